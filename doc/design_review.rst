@@ -1,0 +1,88 @@
+=========================
+Vryheid-PCR design review
+=========================
+
+The plan of this design was reviewed before any design work by reviewers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it and reported only faults that they could
+show, each with its failing case. The plan was fixed for each finding, and no
+requirement was eased. The findings are listed below with the test or run
+that covers each. The scan structures were also walked, and no fault was found
+there.
+
+===  ==============================================  ========  ============================================  ==================
+No.  Failing case                                    Severity  Fix                                           Covered by
+===  ==============================================  ========  ============================================  ==================
+1    The second slot beat held metrics 8 to 15 and   serious   Each beat carries eight metrics in [87:0]     slots, with guard
+     the 16-bit guard count, 8 x 11 + 16 = 104 bits            and one byte of the guard count in [95:88].   counts above 255
+     on a 96-bit port.
+2    The 16-word FIFO was not read during the roll   serious   The FIFO is read each cycle and the weight    roll
+     (264 cycles, 220 words at 62.5 MHz), so about             lanes take each word. An update queue feeds
+     204 words a frame were dropped with their                 the map side and discards only map updates
+     symbol strobes, and the weight lanes starved.             when full, and dropped words keep their
+                                                               strobes.
+3    A read captured at edge t cannot see writes     serious   Forwarding takes the updates issued at t-1    forwarding, on RTL
+     captured at t, yet forwarding used the writes             and t-2, newer first, and a rolled word is    and netlists with
+     at t+1 and t+2, one of them the update's own.             cleared two edges after its read.             the kit's SRAM
+     Pixel P issued at cycles 0 and 2 read c and                                                             model
+     wrote c+1 instead of c+2.
+4    Only the roll cleared a map field, so the       serious   A 1,024-cycle initialization walk zeroes      reset_all, from
+     first two frames after core reset counted on              each map and history word after core reset,   random memory
+     power-up contents, and fits 1 to 5 read                   and map updates are discarded until it ends.  contents
+     history slots that no roll had written.
+5    At LANES = 3, merging and splitting within one  serious   The distributor takes events in order across  saturation, and
+     four-lane word issued three events and then               word boundaries.                              lanes3 in the
+     one, an ingest ratio of 0.67.                                                                           project's
+                                                                                                             regression
+6    With the write pointer at 12 and the read       serious   Each side clears its pointer on its own       reset_evt,
+     pointer at 9, evt_rst_n alone made the read               reset and, through a detector, on the other   reset_core
+     side see 23 words and replay stale entries.               side's reset. The minimum reset lengths
+     The mirror case overwrote unread words.                   cover the release in the other domain.
+7    With both slot banks waiting for slot_ready,    serious   A symbol that opens while its bank still      slots, with
+     symbol n+2 was summed into the unsent symbol n            waits is discarded whole and counted.         slot_ready low
+     of the same parity.                                                                                     across three
+                                                                                                             symbols
+8    The Gaussian fit took the log of 0 on a zero    minor     The fit is used only with three non-zero      fit
+     count, divided by zero on a flat or saturated             points, an interior peak and a negative
+     window, formed 0/0 on a lost spot and lacked              denominator, and the centroid stands
+     an outer point at the window edge.                        otherwise. Below the window floor the centre
+                                                               is kept and nothing is reported.
+9    An idealized tree from the south gap reached    serious   Offsets are early only, the tree is built     clock-tree script
+     gated sinks at 3.1 to 3.26 ns at the slow                 for 3.1 ns at each sink, clock gates sit at   (insertion, skew,
+     corner, which left no room for a late offset              branch level and branches run in channels.    offsets)
+     under 3.5 ns. The macros block met1 to met4
+     and any buffer over them.
+10   Port 1 has addr1 and csb1 on the east face and  minor     Each face is reached through a named          CI floorplan check
+     four addr1 bits at the south-east corner, so              channel, the floorplan script assigns pin
+     turning the read port to the channel left most            groups to channels, and met4 straps stop at
+     read-address bits on the far side.                        the macro halos.
+11   Taps add about 50,000 um2, which moved          minor     The core is sized from cells, taps and        utilization script
+     utilization to 46.1%, and the unit table                  macros (2,665 x 1,775 um), and the unit
+     summed to 35,950 cells.                                   table sums to 37,000.
+===  ==============================================  ========  ============================================  ==================
+
+A second reading of the plan found four further cases, listed below. Each
+held for the plan and was fixed in the design.
+
+===  ==============================================  ========  ============================================  ==========
+No.  Failing case                                    Severity  Fix                                           Covered by
+===  ==============================================  ========  ============================================  ==========
+12   The symbol strobe carries no parity. After a    serious   evt_symbol marks the first word of a symbol.  reset_core
+     core reset that ends inside an odd symbol, the            The open parity toggles at each strobe and
+     accumulator starts at parity 0 and closes the             reloads from any valid event, and nothing is
+     wrong bank at each strobe from then on.                   sent until it is loaded and a whole symbol
+                                                               has been received.
+13   A reset of one domain clears FIFO and bridge    serious   The running domain samples the other          reset_evt,
+     state asynchronously, so at one edge of the               domain's reset with a two-stage detector,     reset_cfg
+     running domain some flops see the old value               which blocks it before a three-stage pointer
+     and some the new.                                         synchronizer can deliver a mixed value. The
+                                                               bridge's hold registers are not reset, and
+                                                               the cfg side's acknowledge synchronizer
+                                                               resets to busy.
+14   Overflow of the 11-bit slot metrics was         serious   Metrics saturate at 2,047 and the guard       slots
+     undefined, and a plain adder wraps, so the                count at 65,535, also when several lanes add
+     brightest slot reads low (137 events of weight            to one slot in one cycle.
+     15 give 2,055, read as 7).
+15   A discarded symbol left no trace in the output  serious   Two all-zero beats are sent in place of each  slots
+     stream, so the decoder lost symbol alignment.             discarded symbol, in symbol order.
+===  ==============================================  ========  ============================================  ==========

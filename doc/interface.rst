@@ -1,0 +1,395 @@
+=====================
+Vryheid-PCR interface
+=====================
+
+----------
+1 Overview
+----------
+
+Vryheid-PCR has three functional clock domains and four interfaces. Events
+enter on the west edge on evt_clk. Slot metrics leave on the east edge and
+the pointing report on the north edge, both on core_clk. The register port on
+the north edge runs on cfg_clk, and the south edge carries core_clk, its
+reset and the scan ports. Inputs are sampled and outputs launched at the
+rising edge of their clock. Each output is driven from a register (scan_out
+through one AND gate), and no output depends combinationally on an input.
+The design behind these ports is described in Vryheid-PCR specification.
+
+-------
+2 Ports
+-------
+
+The ports are listed below. The budget is the external input or output delay
+allowed, counted from the mean clock arrival at the registers, and the
+minimum input and output delays are 0 ns. Each port is driven by
+sky130_fd_sc_hd__buf_2 and loaded with 20 fF, and the clock pins are driven
+by sky130_fd_sc_hd__clkbuf_8. In shift mode each port that has no shift
+budget below is held to 16.0 ns on scan_clk. The reset pins are asynchronous
+and give their minimum low time.
+
+==========  ===  =====  ========  =====  ===========  ============================================
+Name        Dir  Width  Clock     Edge   Budget       Description
+==========  ===  =====  ========  =====  ===========  ============================================
+evt_clk     in   1                west                Event clock, 62.5 MHz, asynchronous to the
+                                                      other clocks.
+evt_rst_n   in   1      async     west   min 64 ns    Reset of the evt domain, active low.
+evt_valid   in   4      evt_clk   west   in 7.2 ns    Bit i is 1 when lane i of evt_data holds an
+                                                      event.
+evt_data    in   64     evt_clk   west   in 7.2 ns    Four 16-bit event words (section 3).
+evt_frame   in   1      evt_clk   west   in 7.2 ns    Marks the first word of a new frame.
+evt_symbol  in   1      evt_clk   west   in 7.2 ns    Marks the first word of a new symbol.
+slot_valid  out  1      core_clk  east   out 5.3 ns   A slot beat is on slot_data.
+slot_data   out  96     core_clk  east   out 5.3 ns   Slot beat (section 4).
+slot_ready  in   1      core_clk  east   in 6.0 ns    The decoder takes the beat.
+ptg_valid   out  1      core_clk  north  out 6.7 ns   One-cycle pulse with each new spot centre.
+ptg_x       out  11     core_clk  north  out 6.7 ns   Spot centre x in 1/64 pixel (section 5).
+ptg_y       out  11     core_clk  north  out 6.7 ns   Spot centre y in 1/64 pixel.
+cfg_clk     in   1                north               Register port clock, 20 MHz, asynchronous to
+                                                      the other clocks.
+cfg_rst_n   in   1      async     north  min 200 ns   Reset of the cfg domain, active low.
+cfg_req     in   1      cfg_clk   north  in 27.5 ns   Request (section 6).
+cfg_we      in   1      cfg_clk   north  in 27.5 ns   1 for a write, 0 for a read.
+cfg_addr    in   8      cfg_clk   north  in 27.5 ns   Register address (section 7).
+cfg_wdata   in   32     cfg_clk   north  in 27.5 ns   Write data.
+cfg_ack     out  1      cfg_clk   north  out 27.5 ns  Acknowledge.
+cfg_rdata   out  32     cfg_clk   north  out 27.5 ns  Read data, valid while cfg_ack is high.
+core_clk    in   1                south               Core clock, 75 MHz from the chip PLL.
+core_rst_n  in   1      async     south  min 200 ns   Reset of the core domain, active low.
+scan_clk    in   1                south               Scan clock, 25 MHz, used in shift mode only.
+scan_mode   in   1      static    south               1 in shift mode, 0 in functional mode.
+scan_en     in   1      scan_clk  south  in 16.0 ns   Shift enable and test enable of the clock
+                                                      gates, 0 in functional mode.
+scan_in     in   8      scan_clk  south  in 16.0 ns   Input of chain i on bit i.
+scan_out    out  8      scan_clk  south  out 16.0 ns  Output of chain i on bit i, low outside
+                                                      scan_mode.
+==========  ===  =====  ========  =====  ===========  ============================================
+
+-------------
+3 Event input
+-------------
+
+3.1 Event word
+~~~~~~~~~~~~~~
+
+Lane i (0 to 3) of evt_data occupies bits [16i+15:16i] and is valid when
+evt_valid[i] is 1. Its fields are listed below. Lanes with evt_valid low are
+ignored.
+
+===============  ======  ==========================================================
+Bits             Field   Meaning
+===============  ======  ==========================================================
+[16i+4:16i]      x       pixel column, 0 to 31
+[16i+9:16i+5]    y       pixel row, 0 to 31
+[16i+14:16i+10]  slot    0 to 15 data slots, 16 to 19 guard slots, 20 to 31 invalid
+[16i+15]         parity  symbol parity
+===============  ======  ==========================================================
+
+3.2 Strobes and rules
+~~~~~~~~~~~~~~~~~~~~~
+
+evt_frame marks the first word of a new frame, and evt_symbol the first word
+of a new symbol. Events in a word that carries a strobe belong to the new
+frame or symbol. A strobe may come in a word with no valid lane, and a word
+with neither a valid lane nor a strobe carries nothing. The symbol parity
+alternates from one symbol to the next, and each event of a symbol must carry
+that symbol's parity.
+
+There is no backpressure. The front-end may present a word at each evt_clk
+edge, and with core_clk at 75 MHz the block takes the full 62.5 M words/s
+without dropping any. Slots 20 to 31 are counted in the map but ignored in
+the slot metrics. Map events beyond the update lanes' rate, or arriving during
+the roll once the update queue is full, are discarded and counted in
+UPDATE_DISCARDS. Their weights still reach the slot metrics.
+
+--------------------
+4 Slot metric output
+--------------------
+
+4.1 Beats
+~~~~~~~~~
+
+Each symbol is sent as two 96-bit beats, beat 0 first. Metric i is the sum of
+the 4-bit weights of the symbol's events in slot i, as an 11-bit unsigned
+number saturating at 2,047. The guard count is the number of the symbol's
+events in slots 16 to 19, as a 16-bit number saturating at 65,535. The
+layout is shown below.
+
+========================  =================  ==================
+Bits                      Beat 0             Beat 1
+========================  =================  ==================
+[11i+10:11i], i = 0 to 7  metric i           metric 8+i
+[95:88]                   guard count [7:0]  guard count [15:8]
+========================  =================  ==================
+
+4.2 Handshake and order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat is transferred at a core_clk edge at which slot_valid and slot_ready
+are both high. Once slot_valid is high it stays high, with slot_data
+unchanged, until the beat is transferred. slot_data has no meaning while
+slot_valid is low. With slot_ready high the block can send a beat in each
+cycle.
+
+Symbols are sent in the order of their strobes. A symbol is sent after the
+strobe that ends it, so the last symbol before a pause waits for the next
+strobe. The block holds up to two closed symbols while slot_ready is low. A
+symbol that would need a third place is discarded and counted in
+SYMBOL_DISCARDS, and two all-zero beats are sent in its place, ahead of the
+next symbol that is kept. The decoder therefore receives two beats for each
+symbol, in symbol order, as long as fewer than 256 symbols in a row are
+discarded. A received symbol without events also gives two all-zero beats.
+With slot_ready held high, no symbol of twelve core_clk cycles (160 ns) or
+longer is discarded.
+
+-----------------
+5 Pointing report
+-----------------
+
+ptg_valid pulses high for one core_clk cycle when the tracker has a new spot
+centre, and ptg_x and ptg_y are registered with it and held until the next
+report. Each is an unsigned 11-bit position in units of 1/64 pixel, with the
+centre of pixel i at 64i and a range of 0 to 1,984. ptg_x runs along pixel
+bits [4:0] and ptg_y along pixel bits [9:5]. There is at most one report per
+frame, and none when the window total is below WINDOW_FLOOR. ptg_valid rises
+at most 513 core_clk cycles after the frame boundary, which is the cycle in
+which the word that carries evt_frame leaves the FIFO, as long as the
+previous fit has ended.
+
+---------------
+6 Register port
+---------------
+
+6.1 Protocol
+~~~~~~~~~~~~
+
+The register port uses a four-phase handshake on cfg_clk. One access is:
+
+1. The master raises cfg_req with cfg_we, cfg_addr and cfg_wdata stable and
+   holds them until it sees cfg_ack high.
+2. The block serves the access in the core domain and raises cfg_ack. For a
+   read, cfg_rdata is valid while cfg_ack is high. After a write it is 0.
+3. The master drops cfg_req.
+4. The block drops cfg_ack. A new request may start once cfg_ack is low.
+
+6.2 Timing
+~~~~~~~~~~
+
+The timing of one access is given below in cfg_clk edges, with core_clk at
+75 MHz. Edge C0 is the first edge that samples cfg_req high, and edge D0 the
+first that samples it low.
+
+========  ========================================================================
+Edge      Event
+========  ========================================================================
+C0        The input register samples cfg_req high.
+C1        The block takes the request if it is idle and its acknowledge
+          synchronizer reads low. Otherwise it waits for that.
+C4 or C5  cfg_ack rises, and cfg_rdata holds the read data (0 after a write). The
+          register was read or written in the core domain about two cfg_clk cycles
+          before.
+D0        The input register samples cfg_req low.
+D1        cfg_ack falls.
+========  ========================================================================
+
+An access therefore takes at least seven cfg_clk cycles (350 ns). The master
+must wait for cfg_ack and not count edges, because the latency through the
+synchronizers varies by one edge.
+
+-----------
+7 Registers
+-----------
+
+7.1 Register map
+~~~~~~~~~~~~~~~~
+
+cfg_addr selects one 32-bit register. The registers are listed below, with
+their reset values at LANES = 4. They are reset by core_rst_n alone.
+
+=======  ===================  ======  ============================================  ===========
+Address  Name                 Access  Fields                                        Reset
+=======  ===================  ======  ============================================  ===========
+0x00     ID                   RO      [31:16] 0x5043, [15:8] version 0x01, [7:0]    0x5043_0104
+                                      LANES
+0x01     CONTROL              RW      [3:0] hist_shift                              0x0000_0000
+0x02     FILTER_GAIN          RW      [4:0] gain                                    0x0000_0008
+0x03     WINDOW_FLOOR         RW      [16:0] floor                                  0x0000_0040
+0x04     CENTER               RO      [10:0] x, [26:16] y                           0x03E0_03E0
+0x08     FIFO_DROPS           RC      [31:0] words dropped at the full FIFO         0x0000_0000
+0x09     UPDATE_DISCARDS      RC      [31:0] map events discarded at the full       0x0000_0000
+                                      update queue
+0x0A     FRAME_OVERRUNS       RC      [31:0] frame strobes that reached the queue   0x0000_0000
+                                      head before the previous fit ended
+0x0B     SYMBOL_DISCARDS      RC      [31:0] symbols discarded while their bank     0x0000_0000
+                                      waited
+0x0C     FRAMES               RC      [31:0] frames rolled                          0x0000_0000
+0x10+i   WEIGHT_THRESHOLD[i]  RW      [15:0] threshold i, for i = 0 to 14 (0x10 to  16*(i+1)^2
+                                      0x1E)
+=======  ===================  ======  ============================================  ===========
+
+RW registers can be written and read back. RO registers ignore writes.
+RC registers are 32-bit counters that saturate at 0xFFFF_FFFF and are cleared
+by a write of any value. Addresses not listed read 0 and ignore writes, and
+unused bits read 0. A write takes effect at the core_clk edge that serves it,
+and a read returns the value in the core_clk cycle that serves it.
+
+7.2 Fields
+~~~~~~~~~~
+
+The fields have the following meaning.
+
+===============  =====================================================================
+Field            Meaning
+===============  =====================================================================
+hist_shift       Right shift applied to a finished 16-bit count before it is stored in
+                 history, saturated at 255. It is read by each roll.
+gain             Filter gain g in sixteenths. Values above 16 act as 16. Gain 16
+                 follows the measurement and 0 holds the centre.
+floor            Smallest window total (sum of the 100 window sums, at most 102,000)
+                 for which a fit is made and reported.
+CENTER           The filtered centre used by the weight lanes, in 1/64 pixel, x and y
+                 from the same fit.
+FIFO_DROPS       Counts at most 15 dropped words between two accepted words.
+UPDATE_DISCARDS  Counts events, not words. Events ignored during the initialization
+                 walk are not counted.
+threshold i      Squared distance in 1/16 pixel squared. An event's weight is the
+                 number of thresholds that its squared distance from the centre is
+                 below.
+===============  =====================================================================
+
+The reset value of WEIGHT_THRESHOLD[i] is 16*(i+1)^2, which gives the values
+below.
+
+=====  ==  ==  ===  ===  ===  ===  ===  ====  ====  ====  ====  ====  ====  ====  ====
+i      0   1   2    3    4    5    6    7     8     9     10    11    12    13    14
+=====  ==  ==  ===  ===  ===  ===  ===  ====  ====  ====  ====  ====  ====  ====  ====
+Value  16  64  144  256  400  576  784  1024  1296  1600  1936  2304  2704  3136  3600
+=====  ==  ==  ===  ===  ===  ===  ===  ====  ====  ====  ====  ====  ====  ====  ====
+
+------------------
+8 Outputs in reset
+------------------
+
+The outputs take the following values while the logic behind them is in
+reset. The minimum reset lengths and the effect of a reset of one domain are
+given in Vryheid-PCR specification, section 10.
+
+============  ===================  =========================
+Output        In reset             Reset that governs it
+============  ===================  =========================
+slot_valid    0                    core_rst_n
+slot_data     no meaning           core_rst_n
+ptg_valid     0                    core_rst_n
+ptg_x, ptg_y  992                  core_rst_n
+cfg_ack       0                    cfg_rst_n or core_rst_n
+cfg_rdata     0                    cfg_rst_n
+scan_out      0 outside scan_mode  none (gated by scan_mode)
+============  ===================  =========================
+
+---------------------
+9 Concurrent requests
+---------------------
+
+9.1 Requests that meet
+~~~~~~~~~~~~~~~~~~~~~~
+
+Where two requests meet on one address or resource, the outcome is given
+below. Where the order is free, the table says so.
+
+===  ==============================  ==========================================================
+No.  Case                            Outcome
+===  ==============================  ==========================================================
+1    The same pixel in two or more   The events of one issue group merge into one update of up
+     lanes of one word.              to +LANES, and each event is counted.
+2    The same pixel issued in        Forwarding from the two updates in flight gives each
+     successive cycles.              update a count that includes the earlier ones. Each event
+                                     is counted, up to 65,535.
+3    Different pixels of one bank    They are issued in successive cycles in arrival order, and
+     in one word.                    each event is counted.
+4    evt_frame in a word with        The events belong to the new frame and are counted after
+     events.                         the roll.
+5    evt_symbol in a word with       The events belong to the new symbol.
+     events.
+6    evt_frame and evt_symbol in     Both apply, and the events belong to the new frame and the
+     one word.                       new symbol.
+7    A strobe in a word with no      It acts as a strobe. A symbol strobe without events opens
+     valid lane.                     the symbol of the other parity.
+8    A frame strobe during the       The strobe waits at the head of the update queue and is
+     roll, or before the fit of the  counted once in FRAME_OVERRUNS, and its roll starts when
+     previous frame has ended.       the fit ends. Map updates behind it wait, and once the
+                                     queue is full the events of further words are discarded
+                                     and counted in UPDATE_DISCARDS. Weights and slot metrics
+                                     go on with the current centre.
+9    A frame strobe in a word that   The events of the word are discarded and counted, and the
+     meets a full update queue.      strobe is attached to the next queued word. Two frame
+                                     strobes that meet the full queue before it has room count
+                                     as one frame.
+10   Strobes in words dropped at a   The strobes are carried into the next accepted word, and
+     full FIFO (core_clk slower      the dropped words are counted in FIFO_DROPS. Two strobes
+     than the word rate).            of one kind merge into one.
+11   A frame strobe during the       It is ignored, with no roll and no FRAMES count.
+     initialization walk.
+12   Symbols closing while           The first closed symbol waits, and the second waits behind
+     slot_ready is low.              it in the other bank.
+13   A symbol opening while the      The symbol is discarded whole and counted in
+     bank of its parity still        SYMBOL_DISCARDS. Two all-zero beats take its place before
+     waits.                          the next stored symbol, in symbol order.
+14   A register write meeting an     The write clears the counter first and the increment of
+     increment of the same counter.  that cycle is kept, so the counter then holds the
+                                     increment.
+15   A register read meeting an      The read returns the value before the increment.
+     increment of the same counter.
+16   A write of WEIGHT_THRESHOLD     The new value applies from the core_clk edge that serves
+     while events are weighted.      the write. Events within two cycles of that edge may use
+                                     either value, and the order is free.
+17   A write of CONTROL during a     The new shift may apply from any word of that roll, and
+     roll.                           the order is free. hist_shift is changed between frames to
+                                     keep one shift per frame.
+18   A write of FILTER_GAIN or       The old or the new value applies to that fit, and the
+     WINDOW_FLOOR during a fit.      order is free.
+19   A read of CENTER while a fit    The read returns the old or the new centre, and x and y
+     updates the centre.             always come from the same fit.
+20   A new request while the block   The request is held until the acknowledge synchronizer
+     still sees the previous         reads low, then served.
+     acknowledge.
+21   cfg_rst_n during an access.     The access completes whole in the core domain or is
+                                     dropped whole, and no partial value is written or
+                                     returned. cfg_ack is low.
+22   core_rst_n during an access.    cfg_ack stays low and the access is served after the
+                                     reset. An access that the core served just before the
+                                     reset is either acknowledged with its result from before
+                                     the reset or served again after it, and the order is free.
+===  ==============================  ==========================================================
+
+9.2 First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcome of an access in the first cycle after each reset is given below,
+with the clocks at their nominal frequencies. A window in which either
+outcome is allowed comes from the synchronizers that carry the release.
+
+==========  ========  ==================================================================
+Reset       Port      Outcome
+==========  ========  ==================================================================
+evt_rst_n   events    Words sampled at the first three evt_clk edges after evt_rst_n
+                      rises are ignored. The word at the fourth edge is accepted or
+                      ignored, and words from the fifth edge on are accepted.
+core_rst_n  events    Events are ignored while the core is in reset. Words sampled up to
+                      29 ns after core_rst_n rises are ignored, and words sampled 88 ns
+                      or more after it are accepted. Either outcome is allowed in
+                      between. Their map events are discarded during the 1,024-cycle
+                      initialization walk, while weights and slot metrics already run.
+core_rst_n  slot      slot_valid is low in reset. The first symbol sent is the first
+                      whole symbol between two strobes that ends after an event has
+                      loaded the parity.
+core_rst_n  pointing  ptg_valid is low in reset. The first report follows the first
+                      frame strobe after the initialization walk.
+core_rst_n  register  cfg_ack is low until the core has left reset. A request raised in
+                      the first cfg_clk cycle after the rise, or held through the reset,
+                      is served two to three core_clk cycles after the core's release
+                      and acknowledged as in section 6.2.
+cfg_rst_n   register  cfg_ack is low in reset. A request raised in the first cfg_clk
+                      cycle after the rise is taken once the reset synchronizer has
+                      released (two edges) and the acknowledge synchronizer, which
+                      restarts at busy, reads low (two more edges). It is then served as
+                      in section 6.2.
+==========  ========  ==================================================================

@@ -1,0 +1,946 @@
+=========================
+Vryheid-PCR specification
+=========================
+
+--------
+1 Design
+--------
+
+Vryheid-PCR is the photon-counting array receiver of the ground optical
+terminal ASIC. It sits between the SPAD front-end on the west and the PPM
+decoder on the east. The block counts photon events per pixel of a 32x32
+array, tracks the received spot on that array, and weights each event by its
+distance from the spot before adding it to the metric of its PPM slot. Slot
+metrics leave east, and the spot centre leaves north for the pointing
+controller. The block is hardened flat as ``pcr`` in sky130hd at 75 MHz with a
+scheduled clock skew. It contains about 37,000 standard cells and eight SRAM
+macros, and has no hardened partition below it.
+
+Events arrive as four-lane words on evt_clk and cross into core_clk through an
+asynchronous FIFO. Each word read from the FIFO goes to four weight lanes,
+which never stall, and to an update queue that feeds LANES update lanes. The
+update lanes count events per pixel in four map banks. At each frame boundary
+the roll moves the finished counts into four history banks, which hold the
+last four frames. The tracker sums those frames over a 10x10 window, fits the
+spot and filters its position. The weight lanes turn the distance of each
+event from the filtered centre into a 4-bit weight, and the slot accumulator
+sums the weights per slot of each 16-PPM symbol. Registers are reached through
+a request/acknowledge port on cfg_clk.
+
+The ports, the register map and the behaviour seen at them are specified in
+Vryheid-PCR interface. The main figures are listed in the following table.
+
+=============  =========================================================================
+Item           Value
+=============  =========================================================================
+Core clock     core_clk, 75 MHz, with a scheduled clock skew
+Event input    four lanes per evt_clk cycle at 62.5 MHz, up to 250 M events/s
+Pixel array    32x32 pixels in four map banks of 256 words
+Map ingest     LANES x 75 M events/s, LANES = 4 planned, 3 accepted
+Tracker        10x10 window over the last four frames, centre in 1/64 pixel
+Centre update  within 512 core cycles of the frame boundary
+Slot metrics   sixteen 11-bit metrics and a 16-bit guard count per symbol, in two 96-bit
+               beats
+Memories       four 256x32 map macros and four 1024x8 history macros
+Size           about 37,000 standard cells (planned)
+Core           2,665 x 1,775 um at 45% utilization (planned)
+Technology     sky130hd, signals on met1 to met4, power grid on met4 and met5
+=============  =========================================================================
+
+--------------------
+2 Units and pipeline
+--------------------
+
+2.1 Units
+~~~~~~~~~
+
+The block is built from the units below. The cell counts are the planned
+budget at LANES = 4 and sum to 37,000. The first synthesis sets the real
+figures, and LANES is then fixed at 3 or 4, whichever brings the total nearer
+the budget. LANES sizes the distributor most.
+
+================  ==============================================================  =================  ======
+Module            Function                                                        Clock              Cells
+================  ==============================================================  =================  ======
+evt_fifo          8-entry asynchronous FIFO of four-lane words and strobes, Gray  evt_clk, core_clk  2,000
+                  pointers, drop count
+lane_dist         16-word update queue, distributor across word boundaries,       core_clk           3,500
+                  same-pixel merge, bank conflict split
+map_update (x4)   registered read data, forwarding, saturating 16-bit add,        core_clk           4,000
+                  masked write
+roll_ctrl         roll of 256 words, history write, field clear, initialization   core_clk           800
+                  walk
+window_sum        history reads, adder tree, 100 window sums                      core_clk, gated    5,500
+spot_fit          scan, centroid, Gaussian fit per axis, divider, log table,      core_clk, gated    4,500
+                  filter
+weight_lane (x4)  squared distance to the centre, weight from 15 thresholds       core_clk           4,800
+slot_accum        two parity banks of sixteen 11-bit metrics and a 16-bit guard   core_clk           6,000
+                  count
+slot_out          two 96-bit beats on valid/ready, zero beats for discarded       core_clk           1,200
+                  symbols, skid buffer
+ptg_out           registered centre and valid                                     core_clk           150
+cfg_bridge        four-phase request/acknowledge, synchronizers                   cfg_clk, core_clk  600
+pcr_regs          ID, control, filter gain, floor, weight thresholds, status      core_clk, gated    3,850
+                  counters
+wrappers          clock muxes, clock gates, reset synchronizers, synchronizers,   all                100
+                  scan-out gates, SRAM wrappers
+Total                                                                                                37,000
+================  ==============================================================  =================  ======
+
+2.2 Event ingress
+~~~~~~~~~~~~~~~~~
+
+The FIFO registers the event ports on evt_clk first. A registered word that
+has a valid lane or a strobe is written into an 8-entry store of 74-bit
+entries (drop count [3:0], symbol strobe, frame strobe, valid [3:0], data
+[63:0]). A word with no valid lane and no strobe carries nothing and is not
+written. The read and write pointers are 4-bit binary counters with Gray
+copies, and each Gray bit crosses into the other domain through a three-stage
+synchronizer.
+
+The core side reads one word per core_clk cycle whenever the FIFO is not
+empty and presents it on its output registers for one cycle (word_valid). At
+75 MHz this is faster than the 62.5 M words/s that evt_clk can bring, and the
+FIFO does not fill (section 12.3). When it is full, which happens only with
+core_clk slowed below the word rate, the incoming word is dropped. Its frame
+and symbol strobes are held in pending bits that are OR-ed into the next
+written word, and a 4-bit drop count (saturating at 15) travels in that
+word's drop field to the FIFO_DROPS counter.
+
+2.3 Event path cycle by cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edge W below is the core_clk edge at which the FIFO output registers load a
+word. The weight path has a fixed latency, and the slot metrics do not wait for
+the map side.
+
+====  ========================================================================================
+Edge  Step
+====  ========================================================================================
+W     The FIFO output registers load the word, and word_valid is high in the following cycle.
+W+1   The first weight stage registers dx and dy of each lane, with the centre sampled at this
+      edge.
+W+2   The second stage registers the weight, slot and parity of each lane (weight_valid). The
+      symbol strobe of the word, delayed by two cycles, lines up with them.
+W+3   The slot accumulator applies the strobe and adds the weights to the metrics and guard
+      counts of their banks.
+====  ========================================================================================
+
+The map side takes the same word into the update queue at edge W+1 when the
+queue has room. From there the distributor issues the events to the update
+pipelines (section 2.4), and each update follows the timeline of section 4.
+
+2.4 Update queue and distributor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The update queue holds 16 entries of frame strobe, valid [3:0] and the four
+10-bit pixels. A word is queued when it has a valid event or a frame strobe
+and the initialization walk has ended. If the queue is full, the events of the
+word are discarded and counted in UPDATE_DISCARDS, but its frame strobe is
+kept. The kept strobe is attached to the next queued word, or queued alone as
+soon as there is room, whichever comes first, so that events behind it still
+count in the new frame.
+
+The distributor keeps a staging register of up to eight events in arrival
+order. In each cycle it issues a group, which is the longest prefix of at most
+LANES staged events in which no two events share a bank with different
+pixels. Events of the group with the same pixel merge into one update. For
+each bank with an event in the group, it issues the word address and the
+number of merged events (1 to 4) as the increment. In the same cycle the head
+word of the queue is appended to staging if its events fit in the eight
+places.
+
+Because groups are taken across word boundaries, LANES = 3 issues three
+events a cycle from four-lane words. Events with different pixels in one bank
+are issued in successive cycles. No update is issued during the roll or the
+initialization walk. A frame word at the queue head starts the frame action of
+section 5.1 before its events are appended.
+
+2.5 Throughput
+~~~~~~~~~~~~~~
+
+The weight lanes take four events a cycle, which is 300 M events/s against
+the 250 M events/s of a full event stream. The map side takes LANES events a
+cycle (300 M or 225 M events/s) while the events of a group hit distinct banks
+or the same pixel, outside the roll. At LANES = 3 a full four-lane stream
+therefore fills the update queue over time, and the excess map events are
+discarded and counted. Slot metrics are not affected.
+
+--------------------------
+3 Memories and word layout
+--------------------------
+
+3.1 Macros
+~~~~~~~~~~
+
+The eight macros are listed below. Each sits behind a wrapper module, and each
+is used with port 0 as a write port and port 1 as a read port.
+
+============  =================================  ==============  ==========  =========  ========================
+Instance      Macro                              Size (um)       Area (um2)  Words      Use
+============  =================================  ==============  ==========  =========  ========================
+u_map[0..3]   sky130_sram_1kbyte_1rw1r_32x256_8  479.78 x 397.5  190,713     256 x 32   count map, one bank each
+u_hist[0..3]  sky130_sram_1kbyte_1rw1r_8x1024_8  455.3 x 446.46  203,273     1,024 x 8  four frames of one bank
+============  =================================  ==============  ==========  =========  ========================
+
+3.2 Map banks
+~~~~~~~~~~~~~
+
+Pixel (x, y) is held in bank 2*y[0] + x[0] at word {y[4:1], x[4:1]}, so each
+2x2 block of pixels spans the four banks. A map word holds two 16-bit counts
+as shown below. The frame parity selects the current field, and updates write
+it through its byte mask. The other field holds the finished frame until the
+roll has moved it, and is zero for the rest of the frame. Counts saturate at
+65,535.
+
+=======  ===========================================  =========
+Bits     Field                                        Byte mask
+=======  ===========================================  =========
+[15:0]   field 0, current when the frame parity is 0  4'b0011
+[31:16]  field 1, current when the frame parity is 1  4'b1100
+=======  ===========================================  =========
+
+3.3 History banks
+~~~~~~~~~~~~~~~~~
+
+History bank b holds the pixels of map bank b for four frames. The word of
+pixel word w in frame slot s is at address {s[1:0], w[7:0]} and holds
+min(255, count >> hist_shift), where hist_shift is CONTROL[3:0]. The frame
+slot of the newest frame (frame_slot) advances by one at each roll, so the
+three older frames are at frame_slot - 1, - 2 and - 3, modulo 4.
+
+3.4 Port timing
+~~~~~~~~~~~~~~~
+
+Both ports of a macro act in the low phase after the edge that captured them.
+Read data therefore appears after the falling edge, and each read has half a
+period (6.67 ns) to reach its register. A read and a write of one word
+captured at the same edge give an undefined read, so a read captured at edge t
+sees only writes captured at edge t-1 or earlier. The Liberty models of the
+macros are typical only. They give 0.34 to 0.51 ns from the falling edge to
+dout1 and 0.10 ns of setup at the address, data and mask pins, and each
+figure on an SRAM path is an estimate.
+
+In R0, port 0 uses the south face (din0, wmask0, clk0) and the west face
+(addr0 and the controls). Port 1 uses the north face (dout1, clk1) and the
+east face (addr1, csb1), with four addr1 bits at the south-east corner.
+
+----------------------------
+4 Update loop and forwarding
+----------------------------
+
+The count update takes one cycle in the loop, so a pixel can take an event
+in each cycle. The timeline of one update is shown below for a read captured
+at edge t.
+
+============  ===================================================================================
+Edge          Step
+============  ===================================================================================
+before t      The distributor's output registers present the word address and increment.
+t             Port 1 captures the read. Stage A captures valid, address and increment.
+t, low phase  dout1 carries the word.
+t+1           The read data register captures dout1, and stage B takes stage A.
+t+1 to t+2    Forwarding, the saturating add and the write mux drive port 0 with the byte mask of
+              the current field.
+t+2           Port 0 captures the write.
+============  ===================================================================================
+
+The forwarding mux takes the base count from the update issued at edge t-1
+when it has the same word, else from the update issued at edge t-2 when it
+has the same word, else from the registered read data. The newer result wins
+because it already includes the older one. Neither result is visible to the
+read captured at edge t, because their writes are captured at edges t+1 and
+t, while the update issued at t-3 was written at edge t-1 and is read
+normally. The address compares can be registered a cycle early. The new count
+is min(base + increment, 65,535), and it is written in both halves of the
+data word with the byte mask of the current field.
+
+The example below follows pixel P, holding count c, through issues at edges
+t, t+1 and t+3, with pixel Q of the same bank at t+2.
+
+=====  =====  ============  ===============  ==========
+Issue  Pixel  Read returns  Base from        Writes
+=====  =====  ============  ===============  ==========
+t      P      c             read data        c+1 at t+2
+t+1    P      c             issue t (c+1)    c+2 at t+3
+t+2    Q      count of Q    read data        at t+4
+t+3    P      c+1           issue t+1 (c+2)  c+3 at t+5
+=====  =====  ============  ===============  ==========
+
+During the roll and the initialization walk the port muxes of each map bank
+select the roll controller, which reads through port 1 and writes zero
+through port 0.
+
+------------------------------
+5 Roll and initialization walk
+------------------------------
+
+5.1 Frame boundary
+~~~~~~~~~~~~~~~~~~
+
+The frame boundary is the cycle in which the frame strobe leaves the FIFO.
+When the strobe word reaches the head of the update queue, the distributor
+stops taking words into staging and issues what is staged. It then waits two
+cycles so that the last updates are written, and waits until the roll, the
+window sums and the fit of the previous frame have ended. A strobe that
+reaches the head while they are still busy is counted once in FRAME_OVERRUNS.
+The distributor then pulses roll_start for one cycle and waits for the roll.
+After the roll, the strobe word's events are appended to staging and count in
+the new frame.
+
+5.2 Roll
+~~~~~~~~
+
+At roll_start the frame parity toggles, so the finished field is the one that
+was current, and frame_slot advances by one. The roll then takes the 256
+words of all four banks together, one word per cycle. Word w is read on port
+1 at edge r and its data is registered at edge r+1. In the next cycle the
+roll forms min(255, finished field >> hist_shift) for each bank. At edge r+2,
+port 0 of each history bank captures that value at {frame_slot, w}, and port
+0 of each map bank captures a zero write of the finished field with its byte
+mask. The clear of word w therefore meets the read of word w+2, not a read
+of the same word. The same values go to the window sums as the newest frame.
+The roll is busy for about 258 to 260 cycles and pulses frame_done, which
+increments FRAMES, when it ends.
+
+Words keep leaving the FIFO during the roll. They reach the weight lanes as
+usual and fill the update queue behind the strobe. At the full word rate about
+200 words a frame find the queue full, and their map events are discarded and
+counted.
+
+5.3 Initialization walk
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the roll controller writes zero to each word of the map
+banks (both fields) and of the history banks. Counter c runs from 0 to 1,023
+and writes map word c[7:0] with mask 4'b1111 and history word c, in all four
+banks at once, so the walk takes 1,024 cycles. The frame parity and frame_slot
+start at 0. Until the walk ends, words are not queued at all, so their map
+events and frame strobes are ignored and not counted. Weights and slot metrics
+run from the first word.
+
+---------
+6 Tracker
+---------
+
+6.1 Coordinates
+~~~~~~~~~~~~~~~
+
+Positions are unsigned 11-bit numbers in units of 1/64 pixel, with the centre
+of pixel i at 64i. The range is 0 to 1,984. After reset the centre is (992,
+992), which is 15.5 pixels on each axis. The x axis follows pixel bits [4:0]
+and the y axis pixel bits [9:5].
+
+6.2 Window and sums
+~~~~~~~~~~~~~~~~~~~
+
+At roll_start the window origin is latched from the filtered centre as
+ox = clamp(((center_x + 32) >> 6) - 5, 0, 22), computed signed, and oy
+likewise. The window covers pixels ox to ox+9 and oy to oy+9, with local
+indices ix = x - ox and iy = y - oy. All 100 window sums S[iy][ix] are cleared
+at the same edge. Each sum has 10 bits, enough for four frames of 255.
+
+The newest frame is added from the roll's own history write data when the
+rolled word holds a window pixel. For the three older frames each bank reads
+history port 1 at {frame_slot - j, w} for j = 1 to 3 and each of its 25
+window pixels, which is 75 reads per bank during the roll. Each read is
+registered after the falling edge and added to its sum. sums_done pulses once
+both the newest values and all older reads have been added.
+
+6.3 Scan, floor and centroid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After sums_done a scan of the ten rows, one row a cycle, forms the window
+total T (17 bits), the moments Mx = sum of ix*S and My = sum of iy*S, and the
+peak (px, py). The peak is the position of the largest sum, with ties going to
+the first in raster order (iy ascending, then ix ascending). If T is below
+WINDOW_FLOOR, the centre is kept, no report is sent and the fit ends there.
+Otherwise the centroid of each axis is qx = min(floor(64*Mx / T), 4095) and
+cx = 64*ox + qx, and likewise for y.
+
+6.4 Log table
+~~~~~~~~~~~~~
+
+The fit uses a base-2 logarithm scaled by 16. For v from 1 to 1,023, let e be
+the position of the leading one (0 to 9) and f = ((16*v) >> e) & 15, the four
+bits below it, with zeros filled in when e < 4. Then L(v) = 16*e + T[f], with
+T[f] = round(16*log2(1 + f/16)) as tabulated below.
+
+====  =  =  =  =  =  =  =  =  =  ==  ==  ==  ==  ==  ==  ==
+f     0  1  2  3  4  5  6  7  8  9   10  11  12  13  14  15
+====  =  =  =  =  =  =  =  =  =  ==  ==  ==  ==  ==  ==  ==
+T[f]  0  1  3  4  5  6  7  8  9  10  11  12  13  14  15  15
+====  =  =  =  =  =  =  =  =  =  ==  ==  ==  ==  ==  ==  ==
+
+6.5 Gaussian fit and fall-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fit of each axis takes three points through the peak. On the x axis they
+are a = S[py][px-1], b = S[py][px] and c = S[py][px+1], and on the y axis
+a = S[py-1][px], b and c = S[py+1][px]. With N = L(a) - L(c) and
+D = L(a) - 2*L(b) + L(c), both signed, the fit is used only when all of the
+following hold:
+
+* the peak lies strictly inside the window on that axis (1 <= p <= 8),
+* a, b and c are non-zero,
+* D is negative.
+
+The offset is then q = min(floor(32*abs(N) / abs(D)), 4095), and delta is -q
+when N is positive and q otherwise, clamped to -32 to 32. The position is
+64*(ox + px) + delta. This is 64 times the vertex offset of the parabola
+through the three logarithms, and the base of the logarithm cancels. When any
+condition fails the centroid stands for that axis, which covers zero counts,
+flat or saturated windows and a peak on the window edge. The two axes are
+decided separately.
+
+6.6 Filter and hand-over
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With m the measured position and c the previous centre of an axis, d = m - c
+(signed) and the new centre is c + ((g*d) >>> 4), clamped to 0 to 1,984. The
+gain g is min(FILTER_GAIN, 16), and >>> is an arithmetic shift, which rounds
+toward minus infinity. A gain of 16 takes the measurement, and 0 holds the
+centre.
+
+Both axes of the centre are registered at the same edge, and report_valid
+pulses in the cycle in which the new centre first appears. The weight lanes
+take it from that cycle, and the pointing report follows one cycle later. The
+four divisions of a fit share one sequential restoring divider of 12 quotient
+bits, which saturates at 4,095. The fit ends within 100 cycles of sums_done.
+
+-----------------
+7 Weight function
+-----------------
+
+Each weight lane computes dx = 64*x - center_x and dy = 64*y - center_y as
+12-bit signed numbers, and d2 = (dx*dx + dy*dy) >> 8, a 15-bit distance
+squared in units of 1/16 pixel squared. The weight is the number of
+thresholds i from 0 to 14 with d2 < WEIGHT_THRESHOLD[i], so it runs from 0 to
+15. The reset thresholds 16*(i+1)^2 give weight 15 within one pixel of the
+centre, falling by one per pixel of distance to 0 at 15 pixels. The lane has a
+latency of two cycles and samples the centre in its first stage.
+
+-----------------------------
+8 Slot accumulator and output
+-----------------------------
+
+8.1 Banks and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulator keeps two banks, one per symbol parity, each with sixteen
+11-bit metrics and a 16-bit guard count. An event goes to the bank of its own
+parity bit. Slots 0 to 15 add the weight to their metric, slots 16 to 19 add
+one to the guard count, and slots 20 to 31 are ignored. An event for a bank
+that waits to be sent is dropped. Metrics saturate at
+2,047 and guard counts at 65,535. When several lanes hit one slot in one
+cycle, their contributions are summed first and then added once with
+saturation. Without saturation 137 events of weight 15 (2,055) would wrap to 7
+and the brightest slot would read low.
+
+8.2 Symbol parity
+~~~~~~~~~~~~~~~~~
+
+The symbol strobe marks the first word of a symbol and carries no parity of
+its own, so the accumulator keeps the open parity P. P, a known flag, a
+started flag and a discarding flag are all cleared by reset. The rules are
+applied in the cycle in which the word reaches the accumulator.
+
+1. A word with a valid event loads P from its lowest valid lane and sets
+   known.
+2. At a strobe the new parity is that of the word's lowest valid lane if it
+   has one, and not-P otherwise.
+3. If known and started are set and the ending symbol was not discarded, the
+   bank of the ending parity is closed and waits to be sent.
+4. If started is clear, the bank of the ending parity and all that has been
+   accumulated since reset are cleared without sending. Started is then set.
+5. If the bank of the new parity still waits, the new symbol is discarded
+   (section 8.4). Otherwise it opens in that bank.
+6. Events of the strobe word belong to the new symbol.
+
+A strobe that comes before P is known therefore closes nothing. Nothing is
+sent after a reset until P has been loaded from an event and a whole symbol
+has been received between two strobes. The banks then follow the symbols
+whichever parity was open when the reset ended.
+
+8.3 Sending
+~~~~~~~~~~~
+
+A closed bank waits until slot_out has sent it and is not changed while it
+waits. slot_out takes the waiting bank that closed first, sends its two beats
+on slot_valid/slot_ready and then clears it. The beat layout is given in
+Vryheid-PCR interface, section 4. slot_valid and slot_data are driven from
+registers, and slot_ready reaches them only through a two-entry skid buffer.
+With slot_ready held high, a bank is sent and cleared within ten cycles of
+its closing strobe leaving the FIFO, so symbols of twelve core cycles (160 ns)
+or longer are not discarded.
+
+8.4 Discarded symbols
+~~~~~~~~~~~~~~~~~~~~~
+
+A symbol that opens while the bank of its parity still waits is discarded
+whole. Its events are dropped, SYMBOL_DISCARDS is incremented and a gap count
+is incremented, saturating at 255. The next symbol that opens in a free bank
+takes the gap count with it, and slot_out sends two all-zero beats for each
+counted symbol before that symbol's own beats. The decoder therefore sees two
+beats for each symbol, in symbol order. More than 255 discards in a row are
+counted but not all marked, and symbol alignment is then lost.
+
+----------
+9 Clocking
+----------
+
+9.1 Clocks and modes
+~~~~~~~~~~~~~~~~~~~~
+
+The clocks are listed below. The three functional clocks are asynchronous to
+one another. Hold uncertainty is 0.05 ns for each clock in both modes.
+
+========  ========  =========  =================  =====  ============================
+Clock     Pin edge  Period     Setup uncertainty  Modes  Source
+========  ========  =========  =================  =====  ============================
+core_clk  south     13.333 ns  0.40 ns            func   chip PLL
+evt_clk   west      16.000 ns  0.48 ns            func   SPAD front-end, asynchronous
+cfg_clk   north     50.000 ns  0.40 ns            func   control block, asynchronous
+scan_clk  south     40.000 ns  0.40 ns            shift  tester
+========  ========  =========  =================  =====  ============================
+
+In mode func, scan_mode and scan_en are 0. In mode shift both are 1, and
+scan_clk clocks all flops through one clock mux at the root of each
+functional clock.
+
+9.2 Crossings
+~~~~~~~~~~~~~
+
+Control signals cross between clocks only through pcr_sync_bit
+synchronizers. These carry the FIFO's Gray pointers (three stages), the reset
+detectors of the FIFO (two stages) and the request and acknowledge levels of
+the register bridge (two stages). Each crossing is bounded by a maximum delay
+of 12 ns, below the 13.333 ns period of the fastest reading clock, so that a
+Gray pointer step reaches the first stage within one period. The FIFO store
+and the bridge's hold registers are read only after their pointer or level
+has crossed, and their paths carry the same bound. No multicycle or false
+path is used inside a clock.
+
+9.3 Clock trees
+~~~~~~~~~~~~~~~
+
+core_clk enters at the south gap, passes its clock mux and runs on a trunk to
+the centre of the die, where it feeds an H-tree. No buffer can sit on a macro,
+so the branches run in the central channel, the gaps and the edge channels,
+and the macro clock pins are reached through them (map clk0 at the south-west
+corner and clk1 on the north face, history clk0 on the west face and clk1 on
+the east face, in R0). The three clock gates (window sums, fit and
+configuration registers) are sky130_fd_sc_hd__sdlclkp_4 cells placed at
+branch level, where each takes the place of a buffer stage.
+
+Insertion delay must stay within 3.5 ns at each sink at the slow corner,
+macro clock pins and gated sinks included, because the chip balances core_clk
+against both neighbours. The tree is built for 3.1 ns at each sink, which
+leaves 0.4 ns for routing and repair. Skew among the sinks outside the
+schedule must stay within 0.6 ns. evt_clk and cfg_clk drive small local
+trees near their pins, on the west edge for the FIFO's write side and in the
+north gap for the cfg side of the bridge.
+
+9.4 Skew schedule
+~~~~~~~~~~~~~~~~~
+
+The skew schedule is a committed table, kept with the constraints, of sink
+groups with their offsets. Each entry gives the group, found by query, its
+offset, the failing path that needs it with its slack without the offset, the
+offset realized on the routed database and the hold slack it leaves at the
+fast corner. Offsets are early only. A group is tapped higher in the tree, so
+that no offset adds insertion delay. Each offset must be realized within
+150 ps on the routed database, and the hold buffers that the offsets cost
+must stay under 8% of the standard-cell area. Port registers take no offset.
+
+The candidate groups are listed below. Their offsets are set from the first
+routed timing, and a candidate that no failing path needs is left out.
+
+===========  ============================  ==============================  ======================================
+Group        Sinks                         Path that may need it           Cost
+===========  ============================  ==============================  ======================================
+sram_read    clk1 of the eight macros      half-period reads from dout1    setup of the address paths into port 1
+                                           into the read data registers
+update_loop  read data, stage B and        update loop from those          the map read into the read data
+             forwarding registers of       registers to din0               registers (pair with sram_read), hold
+             map_update                                                    at din0 at the fast corner
+window_tree  history read data registers   adder tree into the 100 window  the history read (pair with
+             and the first adder stage of  sums                            sram_read), hold into the window sums
+             window_sum
+===========  ============================  ==============================  ======================================
+
+---------
+10 Resets
+---------
+
+10.1 Reset synchronizers and minimum lengths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain has its own active-low reset (core_rst_n, evt_rst_n, cfg_rst_n).
+It is asserted asynchronously and released through a two-flop reset
+synchronizer, which is bypassed in scan_mode so that the tester drives reset
+directly. The clocks must keep running during a reset. The minimum low time
+of each reset pin is given below, and each is long enough for the
+synchronizers that must see it.
+
+==========  =======  ====================================================================================
+Reset       Minimum  Reason
+==========  =======  ====================================================================================
+core_rst_n  200 ns   Four cfg_clk periods (15 core_clk periods). The write-side detector of the FIFO
+                     needs three evt_clk edges (48 ns) to see the core reset, and the pointer
+                     synchronizers settle well before the release. One 200 ns pulse also serves a reset
+                     of all three domains.
+evt_rst_n   64 ns    Four evt_clk periods. The read-side detector of the FIFO needs three core_clk edges
+                     (40 ns), so the read pointer is cleared before the write side leaves reset.
+cfg_rst_n   200 ns   Four cfg_clk periods. The core side of the bridge sees the request level fall within
+                     three core_clk edges, and the cfg side's acknowledge synchronizer restarts at busy.
+==========  =======  ====================================================================================
+
+10.2 Reset of one domain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain leaves the others running. Its effect is given below.
+No port accepts a transfer while the logic behind it is in reset.
+
+==========  ========================================================================================
+Reset       Effect
+==========  ========================================================================================
+core_rst_n  The core domain restarts with the initialization walk, the centre at (992, 992),
+            registers and counters at their reset values and both slot banks empty. slot_valid and
+            ptg_valid are low. The FIFO is emptied on both sides, and events are ignored while the
+            core is in reset. cfg_ack stays low, and a pending register request is served after the
+            core leaves reset, so a write lands in the reset register file and a read returns a
+            value from after the reset.
+evt_rst_n   The FIFO is emptied on both sides, and the words in it are lost whole with their
+            strobes. The core keeps running. A lost frame strobe merges two frames in the map. A
+            lost symbol strobe leaves the open bank unclosed, so the slot stream has one record
+            fewer and the next record of that parity holds two symbols.
+cfg_rst_n   The cfg side of the bridge restarts, and cfg_ack is low. An access that the core has
+            already seen completes whole in the core domain, and one that it has not seen is dropped
+            whole. The registers and the rest of the core are not affected.
+==========  ========================================================================================
+
+10.3 FIFO and bridge under a one-sided reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each side of the FIFO clears its own pointer asynchronously with its own
+reset. It also samples the other domain's synchronized reset with a two-stage
+detector (pcr_sync_bit with reset value 0) and, while the detector reads 0,
+stops reading or writing and clears its pointer synchronously. The write side
+also clears its pending strobes and drop count. A reset asynchronously changes
+several Gray bits at once, and the pointer synchronizer of the running side
+can capture a mix of old and new bits. Because the detector has two stages
+against the pointer synchronizer's three, it blocks the running side no later
+than the cycle in which such a value could first be used. The minimum reset
+lengths keep the detector low until the pointer synchronizers show the
+cleared pointer. A reset of either side thus empties the whole FIFO, and
+words in it are lost whole.
+
+The register bridge passes a request level from cfg_clk to core_clk and an
+acknowledge level back. The command (write flag, address and write data) and
+the read data are held in registers that are not reset, so that no reset
+changes them in the middle of an access. A cfg reset clears the request
+level, and the core either has served the whole access or drops it whole. The
+cfg side's acknowledge synchronizer resets to 1, which reads as busy, so that
+after a cfg reset the cfg side takes no new request until the core has
+dropped an acknowledge left from before. A core reset clears the acknowledge
+level, so cfg_ack stays low, and a request still pending is served after the
+core leaves reset.
+
+---------------------------
+11 Floorplan and power grid
+---------------------------
+
+11.1 Core size
+~~~~~~~~~~~~~~
+
+The core is a 3:2 rectangle, wide in x, sized for 45% utilization counted as
+standard cells, tap cells and macros over the core area. The derivation is
+shown below. The cell and tap areas are planned, and the first synthesis sets
+the real figures.
+
+=====================================  ==========  ===================================
+Item                                   Area (um2)  Note
+=====================================  ==========  ===================================
+Standard cells after repair            500,000     planned, set by the first synthesis
+Tap cells                              50,000      planned
+Map macros, 4 x 479.78 x 397.5 um      762,850     from the LEF
+History macros, 4 x 455.3 x 446.46 um  813,093     from the LEF
+Total counted                          2,125,943
+Core at 45%                            4,724,318   2,662 x 1,775 um at 3:2
+Core, rounded                          4,730,375   2,665 x 1,775 um, 44.9% (planned)
+=====================================  ==========  ===================================
+
+With the macros taking 1,575,943 um2, about 3,154,000 um2 of the core remains
+for cells and taps, which fill it to about 17% and leave the channels easy to
+route. At the planned 500,000 um2 of cells the hold buffers may take up to
+40,000 um2 (8%).
+
+11.2 Macro placement
+~~~~~~~~~~~~~~~~~~~~
+
+Data flows west to east, and the floorplan follows it. Events enter on the
+west edge, where the FIFO sits. The map banks take the western half of the
+south and north rows and the history banks the eastern half, with the
+distributor, update pipelines and roll controller between the map rows, and
+the window sums and fit between the history rows. The weight lanes and slot
+accumulator sit east of them, and slot_out sits at the east edge.
+
+::
+
+        north: ptg_*, cfg_* in the central gap
+     +-----------------------------------------------------------+
+     |      [ M2 ][ M3 ]   gap   [ H2 ][ H3 ]                    |
+     | evt  FIFO, distributor, update pipelines, roll            |
+     | pins   window sums, fit, weight lanes, slot accumulator   | slot
+     |      [ M0 ][ M1 ]   gap   [ H0 ][ H1 ]                    | pins
+     +-----------------------------------------------------------+
+        south: core_clk, core_rst_n, scan_* in the central gap
+
+The macro rows sit 50 um inside the south and north core edges. The macros of
+one group are 60 um apart, and a 120 um gap between the map and history
+groups carries the north and south pins. The two groups are centred in x,
+which leaves a side region of about 277 um at the west and east edges. Each
+macro is oriented so that its dout1 face meets the central channel, which is
+R0 in the south row and MX in the north row. The planned origins (lower left,
+in core coordinates) are listed below.
+
+=========  =====  ===========  =======  =======
+Instance   Row    Orientation  x (um)   y (um)
+=========  =====  ===========  =======  =======
+u_map[0]   south  R0           277.4    50.0
+u_map[1]   south  R0           817.2    50.0
+u_hist[0]  south  R0           1,417.0  50.0
+u_hist[1]  south  R0           1,932.3  50.0
+u_map[2]   north  MX           277.4    1,327.5
+u_map[3]   north  MX           817.2    1,327.5
+u_hist[2]  north  MX           1,417.0  1,278.5
+u_hist[3]  north  MX           1,932.3  1,278.5
+=========  =====  ===========  =======  =======
+
+11.3 Channels
+~~~~~~~~~~~~~
+
+The macros block met1 to met4, so each pin face is reached through a channel.
+These are the central channel between the rows (at least 782 um high), the
+50 um edge channels along the south and north core edges, the 60 um and
+120 um gaps and the side regions. The floorplan script assigns each pin group
+to a named channel as listed below (faces as in R0, swapped north and south
+in the north row), and places the logic that drives each group at the mouth
+of its channel.
+
+==========  ==================  ======================================================================
+Face        Pins                Channel
+==========  ==================  ======================================================================
+north       dout1, clk1         central channel, with the read data registers along its edge
+east        addr1, csb1         gap east of the macro (60 um gap, 120 um gap, or the east side region
+                                for u_hist[1] and u_hist[3])
+south-east  four addr1 bits     end of the same gap at the edge channel
+south       din0, wmask0, clk0  edge channel, entered from the gaps beside the macro
+west        addr0 and controls  gap west of the macro (the west side region for u_map[0] and u_map[2],
+                                60 um gap, or 120 um gap for u_hist[0] and u_hist[2])
+==========  ==================  ======================================================================
+
+11.4 Pins
+~~~~~~~~~
+
+Pins are placed by interface as follows.
+
+=====  ========================================================================================
+Edge   Pins
+=====  ========================================================================================
+west   evt_clk, evt_rst_n, evt_valid[3:0], evt_data[63:0], evt_frame, evt_symbol
+east   slot_valid, slot_data[95:0], slot_ready
+north  ptg_valid, ptg_x[10:0], ptg_y[10:0], cfg_clk, cfg_rst_n, cfg_req, cfg_we, cfg_addr[7:0],
+       cfg_wdata[31:0], cfg_ack, cfg_rdata[31:0], in the central gap
+south  core_clk, core_rst_n, scan_clk, scan_mode, scan_en, scan_in[7:0], scan_out[7:0], in the
+       central gap
+=====  ========================================================================================
+
+11.5 Power grid
+~~~~~~~~~~~~~~~
+
+The grid uses met4 and met5 over met1 rails. The met4 straps stop at the
+macro halos, and only met5 crosses the macros, joining their met4 supply pins.
+Signals route on met1 to met4. The block is fed at the ends of its met5 straps
+on the west and east edges. Static IR drop must stay within 3% of the supply
+per rail, with each SRAM counted at 4 mW (estimate).
+
+--------------------
+12 Sizes and margins
+--------------------
+
+12.1 Port budgets
+~~~~~~~~~~~~~~~~~
+
+Port budgets are counted from the mean clock arrival at the registers. Each
+port is registered at the pin, except scan_out, which passes one AND gate.
+The internal budget below is the period less the external delay and the setup
+uncertainty. Minimum input and output delays are 0 ns. The input registers
+must therefore meet hold with data that changes at the mean clock arrival,
+and their hold buffers count in the 8% budget.
+
+==========================================  ========  ===========  ===========  ========
+Ports                                       Clock     External     Uncertainty  Internal
+==========================================  ========  ===========  ===========  ========
+evt_valid, evt_data, evt_frame, evt_symbol  evt_clk   in 7.2 ns    0.48 ns      8.32 ns
+slot_ready                                  core_clk  in 6.0 ns    0.40 ns      6.93 ns
+slot_valid, slot_data                       core_clk  out 5.3 ns   0.40 ns      7.63 ns
+ptg_valid, ptg_x, ptg_y                     core_clk  out 6.7 ns   0.40 ns      6.23 ns
+cfg_req, cfg_we, cfg_addr, cfg_wdata        cfg_clk   in 27.5 ns   0.40 ns      22.10 ns
+cfg_ack, cfg_rdata                          cfg_clk   out 27.5 ns  0.40 ns      22.10 ns
+scan_in, scan_out (shift)                   scan_clk  16.0 ns      0.40 ns      23.60 ns
+==========================================  ========  ===========  ===========  ========
+
+12.2 Core paths
+~~~~~~~~~~~~~~~
+
+At the slow corner with scan flops, 5% OCV and 0.40 ns of uncertainty, a
+core_clk cycle leaves about 11.5 ns for logic after clock-to-output and setup.
+Each stage is kept to about eight levels of complex gates, or a 16-bit add and
+a mux. The update loop (read data register, forwarding mux, saturating add,
+din0) and the window adder tree are the longest paths by design. A read has
+6.67 ns from the falling edge, less 0.40 ns of uncertainty, the dout1 delay
+of section 3.4 and the capture register's setup, and its slack is an
+estimate. The skew schedule of
+section 9.4 carries whichever of these paths fails at the slow corner.
+
+12.3 FIFO depth
+~~~~~~~~~~~~~~~
+
+A FIFO entry is free again one pointer round trip after it was written. The
+write pointer reaches the core side through three stages in 27 to 40 ns, the
+read follows at the next core_clk edge (13.3 ns), and the read pointer
+returns through three evt_clk stages in 32 to 48 ns. With the next write edge
+(16 ns), the entry can be reused at most 117 ns after it was written. Eight
+words take 128 ns at 62.5 MHz, so the FIFO does not fill at the full word rate
+with core_clk at 75 MHz.
+
+12.4 Frame timeline
+~~~~~~~~~~~~~~~~~~~
+
+A new centre must reach the weight lanes within 512 core cycles (6.83 us) of
+the frame boundary. The worst case is planned below. Ahead of the strobe there
+can be 15 queued words and 8 staged events, which take 68 cycles when all
+fall in one bank with distinct pixels. The testbench asserts the bound in each
+run. The timeline holds when the previous fit has ended, so frames must last
+longer than about 430 core cycles, and a shorter frame is counted as an
+overrun.
+
+=======  ======  =========================================================
+Ends at  Cycles  Step
+=======  ======  =========================================================
+68       68      queued and staged events ahead of the strobe, one a cycle
+72       4       last updates written, roll_start
+332      260     roll of 256 words with the older-frame reads
+336      4       last newest-frame values added, sums_done
+346      10      scan of the ten rows (total, moments, peak)
+374      28      centroid, two divisions
+422      48      log table and Gaussian fit, two divisions
+430      8       filter and hand-over to the weight lanes
+512      82      margin to the bound
+=======  ======  =========================================================
+
+------------------
+13 Test structures
+------------------
+
+Every flop is a scan flop. The flops are stitched by placement into eight
+chains, with core_clk flops in chains 0 to 5, evt_clk flops in chain 6 and
+cfg_clk flops in chain 7, so that no chain crosses a domain. The core chains
+are balanced in length. In mode shift scan_clk (25 MHz) reaches all flops
+through the clock mux at each functional clock root, the clock gates are
+opened by their test enable, which is driven by scan_en, and the reset
+synchronizers are bypassed. The SRAM macros are not on the chains. scan_out is
+forced low outside scan_mode by an AND gate, so that it carries no functional
+path. scan_in and scan_out have 16.0 ns budgets on scan_clk, and in mode shift
+each other port is held to the same budget.
+
+--------------------
+14 Verification plan
+--------------------
+
+14.1 Model and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reference model in SystemVerilog implements sections 2 to 8 of this
+specification bit-exactly at the level of words, updates, rolls, fits, beats
+and register accesses. The self-checking top-level testbench drives the ports
+with constrained random and directed traffic and compares the slot beats,
+pointing reports, register values and map and history contents with the
+model. Each run ends with a pass or fail line, and a run that cannot start or
+times out fails. The runs are listed below. They run on the RTL and on the
+gate-level netlists with the kit's SRAM model.
+
+==========  ==============================================  ==============================================
+Run         Stimulus                                        Checks
+==========  ==============================================  ==============================================
+workload    sustained full-rate traffic over many frames    beats, reports and counters against the model,
+            and symbols with a moving spot                  the measured throughput, and the activity for
+                                                            power
+saturation  core_clk slowed below the word rate,            prints FIGURE ingest_events_per_cycle over at
+            distinct-bank and same-pixel traffic outside    least 2,000 cycles and FIGURE update_lanes
+            the roll                                        from the ID register, goal ratio 1.0 or more
+forwarding  patterns P,P and P,gap,P and P,Q,P on one       each count against the model
+            bank, same pixel in one word, counts near
+            65,535
+roll        frame strobes behind a full queue, during the   each symbol sent, UPDATE_DISCARDS and
+            roll and before the fit ends, short symbols     FRAME_OVERRUNS against the model
+            across frame boundaries
+slots       slot_ready held low across three or more        each beat including the zero beats of
+            symbols, guard counts above 255, metrics        discarded symbols, SYMBOL_DISCARDS
+            driven to 2,047 and guard counts to 65,535
+            with several lanes in one cycle, slots 20 to
+            31
+fit         spots at the array edges and corners, a dark    each centre and report against the model,
+            window, saturated and flat windows, a peak on   bit-exact
+            the window edge
+reset_core  core_rst_n alone at 200 ns in mid-traffic and   FIFO emptied, no stale or partial word, slot
+            in each cycle of a crossing, ending in an odd   stream realigned, pending register access
+            symbol, an access in the first cycle after      served after the reset
+reset_evt   evt_rst_n alone at 64 ns in mid-traffic and in  no replayed or overwritten word, core
+            each cycle of a crossing, an access in the      undisturbed
+            first cycle after
+reset_cfg   cfg_rst_n alone at 200 ns in each cycle of a    each access whole or not at all, no partial
+            register access, an access in the first cycle   register value
+            after
+reset_all   all three resets together at minimum length     no unknown control output, first fits against
+            from random flop and memory contents            the model after the initialization walk
+registers   each address, reset values, writes to           each read against the model
+            read-only and unused addresses, counter clears
+            meeting increments
+==========  ==============================================  ==============================================
+
+14.2 Own checks
+~~~~~~~~~~~~~~~
+
+The project's own scripts cover the targets that the sign-off command does
+not measure. They are listed below, and each must be seen to fail once on a
+bad input.
+
+===========  =========================================  ==================================================
+Check        Runs on                                    Target
+===========  =========================================  ==================================================
+lanes3       the saturation run at LANES = 3, in the    ingest ratio 1.0 or more
+             project's own regression
+scan shift   a shift simulation through each of the     each chain shifts a pattern end to end
+             eight chains
+four-state   a short four-state simulation after reset  no control output unknown after reset
+frame bound  a testbench assertion in each run          centre at the weight lanes within 512 cycles
+floorplan    the placed design and the flow settings,   utilization, keep-outs, pin sides, macro
+             in CI                                      orientation, channel widths, chains, routing
+                                                        layers
+clock tree   the clock-tree and routed databases        insertion 3.5 ns at each sink, skew 0.6 ns outside
+                                                        the schedule, each offset within 150 ps, hold cost
+                                                        at the fast corner
+utilization  the final layout                           45% in a 3:2 rectangle, hold buffers under 8% of
+                                                        standard-cell area
+===========  =========================================  ==================================================
+
+14.3 Sign-off
+~~~~~~~~~~~~~
+
+Sign-off is run at level ``pcr`` in modes func and shift at the corners
+ss_100C_1v60 (slow), tt_025C_1v80 and ff_n40C_1v95 (fast), with extracted
+parasitics and 5% OCV. The design is signed off when that run passes at both
+corners and the own checks above pass.

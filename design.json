@@ -13,6 +13,7 @@
     "rtl/map_update.sv",
     "rtl/roll_ctrl.sv",
     "rtl/window_sum.sv",
+    "rtl/fit_divider.sv",
     "rtl/spot_fit.sv",
     "rtl/weight_lane.sv",
     "rtl/slot_accum.sv",
@@ -24,20 +25,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "evt_clk", "period_ns": 16.0, "target_ns": 16.0},
-    {"port": "cfg_clk", "period_ns": 50.0, "target_ns": 50.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "evt_clk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "evt_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "evt_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pcr_tb",
-    "files": ["tb/pcr_model.sv", "tb/pcr_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/pcr_model.sv",
+      "tb/pcr_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -57,9 +91,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/pcr_model.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/pcr_func.sdc"]},
-  "goal": {"figure": "ingest_per_lane", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/pcr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "ingest_per_lane",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -57,7 +57,8 @@ set_dont_touch $kit_cells
 #  Synthesis
 # ------------------------------------------------------------------------------
 
-synthesize
+# the inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $reports/stages
 
 report_results > $reports/results.rpt
 report_cell_usage -flat > $reports/cells.rpt

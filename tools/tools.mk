@@ -54,6 +54,55 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 # $(call prove,JOB,LOG): the job file lists the reference, the netlist and the clocks
 prove = $(EQCHECK) --config $(1) > $(2) 2>&1
 
+# $(call reference,REFERENCE,LOG): the RTL as the reference of a proof, as
+# one flat module of word-level cells, without the ports of EQUIV_REMOVED
+reference = $(GATESYN) ref --top pcr -G LANES=$(LANES) \
+	$(addprefix --lib ,$(SLOW_LIB) $(SRAM_LIBS)) \
+	$(addprefix -v ,$(SRAM_MODELS)) \
+	$(addprefix --remove-port ,$(EQUIV_REMOVED)) \
+	--findings $(1).findings -o $(1) $(RTL) > $(2) 2>&1
+
+# $(call proof_job,NETLIST,NAME): proof of inputs/NETLIST against
+# inputs/ref.v, run in the job's own folder with the stages of synthesis as
+# hints
+#
+# spot_fit selects from its ten-entry window arrays with four-bit indexes,
+# which the reference reads as x past the tenth entry. Only golden_x
+# dont_care lets the netlist give any value there, and it needs free
+# registers, so the run starts from all three resets at once. With several
+# clocks the control rule is off, so glitches and crossings are left to
+# sign-off's crossing check.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(1)))]
+yaml_map  = {$(subst =,: ,$(subst $(space),$(comma)$(space),$(foreach name,$(1),$(name)=$(2))))}
+
+define proof_job
+input_paths:
+  - ['inputs/ref.v', 'inputs/ref.v.boxes']
+  - ['inputs/$(1)', 'inputs/ref.v.boxes']
+verilog_design1_top: 'pcr'
+verilog_design2_top: 'pcr'
+liberty_files: $(call yaml_list,$(realpath $(SLOW_LIB) $(SRAM_LIBS)))
+mode: replace
+reset: $(call yaml_map,$(EQUIV_RESETS),0)
+reset_cycles: 4
+constants: $(call yaml_map,$(EQUIV_HOLD),0)
+clock: $(call yaml_list,$(EQUIV_CLOCKS))
+control_rule: off
+golden_x: dont_care
+coarse_cells: true
+hints: ['inputs/stages']
+threads: $(THREADS)
+budget_wall_s: 1800
+report_json: '$(2).json'
+log_file: '$(2).detail.log'
+endef
+
+# the verdict line of a proof's log
+proof_verdict = grep -h 'Verdict:' $(1) | sed 's/.*Verdict: //' | cut -c1-400
+
 # ------------------------------------------------------------------------------
 #  Versions
 # ------------------------------------------------------------------------------

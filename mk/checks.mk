@@ -1,0 +1,175 @@
+# ==============================================================================
+#  checks.mk : equivalence, own simulations and the landing checks
+# ==============================================================================
+
+CHECKS         := build/checks
+PLACED_NETLIST := $(FLOW)/place/pcr.v
+CHAINS         := $(FLOW)/scan/chains.txt
+
+# kit cells from their functional models, flops switching one time unit
+# after their clock edge so that buffered and gated clocks cause no race
+KIT_MODELS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS := +define+FUNCTIONAL +define+UNIT_DELAY=\#1 $(KIT_MODELS)/primitives.v \
+               -v $(KIT_MODELS)/sky130_fd_sc_hd.v $(addprefix -v ,$(SRAM_MODELS))
+
+# $(call file_list,FILE,WORDS): a simulator's file list, one word a line
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(foreach word,$(2),'$(word)') > $(1)
+
+# ------------------------------------------------------------------------------
+#  Equivalence
+# ------------------------------------------------------------------------------
+
+# The placed netlist, after the scan swap and stitching, is proved equal to
+# the RTL in functional mode. Scan is held off and the scan outputs leave
+# both designs, since the chains end at them.
+EQUIV         := $(CHECKS)/equiv
+EQUIV_CLOCKS  := core_clk evt_clk cfg_clk scan_clk
+EQUIV_RESETS  := core_rst_n evt_rst_n cfg_rst_n
+EQUIV_HOLD    := scan_en scan_mode
+EQUIV_REMOVED := scan_out
+
+$(EQUIV)/inputs:
+	@mkdir -p $@
+
+equiv-inputs: $(PLACE_DB) $(SRAM_LIBS) | $(EQUIV)/inputs
+	$(call reference,$(EQUIV)/inputs/ref.v,$(EQUIV)/reference.log) || { tail -5 $(EQUIV)/reference.log; false; }
+	rm -rf $(EQUIV)/inputs/stages
+	cp -r $(SYNTH)/stages $(EQUIV)/inputs/stages
+	tclsh scripts/remove_ports.tcl $(PLACED_NETLIST) $(EQUIV)/inputs/pcr.v $(EQUIV_REMOVED)
+
+eqcheck: equiv-inputs
+	$(file >$(EQUIV)/pcr.yaml,$(call proof_job,pcr.v,pcr))
+	cd $(realpath $(EQUIV)) && $(call prove,pcr.yaml,pcr.log) \
+	    || { tail -8 pcr.log; echo "eqcheck: the placed netlist is not proved equal to the RTL"; false; }
+	@$(call proof_verdict,$(EQUIV)/pcr.log)
+
+# One NAND gate of the placed netlist becomes a NOR gate, which the proof
+# must find. Only a verdict of not equivalent passes, not a proof that gave
+# no answer.
+eqcheck-bad: equiv-inputs
+	awk '!done && /^ *sky130_fd_sc_hd__nand2_1 / { sub(/nand2_1/, "nor2_1"); done = 1 } { print }' \
+	    $(EQUIV)/inputs/pcr.v > $(EQUIV)/inputs/bad.v
+	@test "$$(diff $(EQUIV)/inputs/pcr.v $(EQUIV)/inputs/bad.v | grep -c '^>')" = 1 \
+	    || { echo "eqcheck-bad: no gate was changed"; false; }
+	$(file >$(EQUIV)/bad.yaml,$(call proof_job,bad.v,bad))
+	@cd $(realpath $(EQUIV)); status=0; $(call prove,bad.yaml,bad.log) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    grep -h 'suspect' bad.log | head -2; echo "eqcheck-bad: the changed gate was found, as it must be"; \
+	else \
+	    tail -3 bad.log; echo "eqcheck-bad: exit $$status, where a difference must be found"; false; \
+	fi
+
+# ------------------------------------------------------------------------------
+#  Scan shift simulation
+# ------------------------------------------------------------------------------
+
+# Every chain of the placed netlist shifts a pattern from scan_in to scan_out
+# in exactly its length in scan_clk cycles. The lengths come from the scan
+# step, and together they must hold every scan flop of the netlist.
+SCAN_SIM := $(CHECKS)/scan
+
+chain_lengths = awk 'NR > 1 { printf "+length%d=%d\n", $$1, $$3 + $(2) * ($$1 == 0) }' $(CHAINS) >> $(1)
+
+scan-sim: $(PLACE_DB)
+	@flops=$$(grep -c '^ *sky130_fd_sc_hd__sdf' $(PLACED_NETLIST)); \
+	chained=$$(awk 'NR > 1 { total += $$3 } END { print total }' $(CHAINS)); \
+	echo "scan-sim: $$flops scan flops, $$chained in chains"; test "$$flops" -eq "$$chained"
+	@$(call file_list,$(SCAN_SIM)/files.f,$(CELL_MODELS) $(PLACED_NETLIST) scripts/scan_shift_tb.sv)
+	@$(call chain_lengths,$(SCAN_SIM)/files.f,0)
+	$(call simulate,$(SCAN_SIM)/files.f,scan_shift_tb,1,$(SCAN_SIM)/sim.log) \
+	    || { grep -v 'Reading\|Writing' $(SCAN_SIM)/sim.log | tail -12; false; }
+	@grep -E '^chain|^SCAN' $(SCAN_SIM)/sim.log
+	@grep -q '^SCAN PASS' $(SCAN_SIM)/sim.log
+
+# the same shift with chain 0 taken one flop longer than it is, which must fail
+scan-sim-bad: $(PLACE_DB)
+	@$(call file_list,$(SCAN_SIM)-bad/files.f,$(CELL_MODELS) $(PLACED_NETLIST) scripts/scan_shift_tb.sv)
+	@$(call chain_lengths,$(SCAN_SIM)-bad/files.f,1)
+	@if $(call simulate,$(SCAN_SIM)-bad/files.f,scan_shift_tb,1,$(SCAN_SIM)-bad/sim.log) \
+	        && grep -q '^SCAN PASS' $(SCAN_SIM)-bad/sim.log; then \
+	    echo "scan-sim-bad: a wrong chain length passed"; false; \
+	else \
+	    grep -E '^chain 0|^SCAN' $(SCAN_SIM)-bad/sim.log; echo "scan-sim-bad: failed as it must"; \
+	fi
+
+# ------------------------------------------------------------------------------
+#  Four-state simulation after reset
+# ------------------------------------------------------------------------------
+
+# The RTL in four states: after all resets at their minimum length no control
+# output (slot_valid, ptg_valid, cfg_ack, scan_out) may be unknown, through
+# register reads, events and backpressure.
+XSIM := $(CHECKS)/xsim
+
+xsim:
+	@$(call file_list,$(XSIM)/files.f,$(CELL_MODELS) $(RTL) scripts/reset_x_tb.sv)
+	$(call simulate,$(XSIM)/files.f,reset_x_tb,1,$(XSIM)/sim.log) \
+	    || { grep -v 'warning' $(XSIM)/sim.log | tail -12; false; }
+	@grep -E '^after reset|^XSIM' $(XSIM)/sim.log
+	@grep -q '^XSIM PASS' $(XSIM)/sim.log
+
+# A copy of the RTL whose register bridge loses the reset of cfg_ack must fail.
+xsim-bad:
+	@rm -rf $(XSIM)-bad && mkdir -p $(XSIM)-bad/rtl && cp $(RTL) $(XSIM)-bad/rtl/
+	@sed -i '0,/^ *cfg_ack *<= *1.b0;/{//d}' $(XSIM)-bad/rtl/cfg_bridge.sv
+	@! cmp -s rtl/cfg_bridge.sv $(XSIM)-bad/rtl/cfg_bridge.sv || { echo "xsim-bad: the reset of cfg_ack was not found"; false; }
+	@$(call file_list,$(XSIM)-bad/files.f,$(CELL_MODELS) $(addprefix $(XSIM)-bad/,$(RTL)) scripts/reset_x_tb.sv)
+	@if $(call simulate,$(XSIM)-bad/files.f,reset_x_tb,1,$(XSIM)-bad/sim.log) \
+	        && grep -q '^XSIM PASS' $(XSIM)-bad/sim.log; then \
+	    echo "xsim-bad: an unreset cfg_ack passed"; false; \
+	else \
+	    grep -E '^XSIM' $(XSIM)-bad/sim.log; echo "xsim-bad: failed as it must"; \
+	fi
+
+# ------------------------------------------------------------------------------
+#  Testbench in Verilator
+# ------------------------------------------------------------------------------
+
+# Every run of design.json, for quick local regressions; sign-off runs them
+# too. The kit cells that the RTL instantiates come from tb/cells.
+BENCH_MODELS := $(sort $(wildcard tb/cells/*.v)) $(SRAM_MODELS)
+
+bench:
+	tclsh scripts/run_bench.tcl --out $(CHECKS)/bench --threads $(THREADS) --models "$(BENCH_MODELS)"
+
+# The saturation run on a copy of the RTL whose default is three lanes.
+LANES3 := $(CHECKS)/lanes3
+
+lanes3:
+	@mkdir -p $(LANES3)
+	sed 's/parameter int LANES = [0-9]*/parameter int LANES = 3/' rtl/pcr.sv > $(LANES3)/pcr.sv
+	@grep -q 'parameter int LANES = 3' $(LANES3)/pcr.sv || { echo "lanes3: no LANES parameter in rtl/pcr.sv"; false; }
+	tclsh scripts/run_bench.tcl --out $(LANES3) --threads $(THREADS) --models "$(BENCH_MODELS)" \
+	    --replace rtl/pcr.sv=$(LANES3)/pcr.sv --run test=saturation --lanes 3
+
+# ------------------------------------------------------------------------------
+#  Landing checks
+# ------------------------------------------------------------------------------
+
+# Mutants join the function checks once the bench passes.
+FUNCTION_CHECKS := lock,design,bench
+
+ci-function:
+	signoff run signoff/pcr.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci-function
+
+ci-early: $(FLOW)/place/pcr.def
+	signoff run signoff/pcr.toml -j $(THREADS) --early $(FLOW)/place/pcr.def --out build/signoff/ci-early
+
+# Each step runs even after one has failed. The summary ends with the count
+# of steps, which is also kept in $(CHECKS)/ci-summary.txt.
+CI_STEPS := ci-function place eqcheck eqcheck-bad ci-early check-floorplan check-floorplan-bad
+
+ci:
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/ci-summary.txt
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; passed=$$((passed + 1)); \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-5s %-20s %5d s\n' $$verdict $$step $$(($$(date +%s) - start)) >> $(CHECKS)/ci-summary.txt; \
+	done; \
+	echo "$$passed passed, $$failed failed" >> $(CHECKS)/ci-summary.txt; \
+	echo "==== summary"; cat $(CHECKS)/ci-summary.txt; \
+	test $$failed -eq 0
+
+.PHONY: equiv-inputs eqcheck eqcheck-bad scan-sim scan-sim-bad xsim xsim-bad bench lanes3 ci-function ci-early ci

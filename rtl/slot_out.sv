@@ -20,41 +20,48 @@ module slot_out (
   //  Beat sequencer
   // ---------------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     ZERO,
     BEAT0,
-    BEAT1
+    BEAT1,
+    DRAIN
   } beat_state_t;
 
   beat_state_t beat_state;
   logic        send_bank;
   logic [8:0]  zero_left;
-  logic [1:0]  bank_ready;
   logic        bank_pick;
+  logic        start_plain;
   logic        beat_valid;
   logic        beat_ready;
   logic        beat_take;
   logic [95:0] beat_data;
+  logic        last_beat_accepted;
 
-  // a bank being cleared this cycle is not picked again
-  assign bank_ready = bank_waiting & ~bank_sent;
-  assign bank_pick  = bank_ready[bank_oldest] ? bank_oldest : ~bank_oldest;
+  assign bank_pick = bank_waiting[bank_oldest] ? bank_oldest : ~bank_oldest;
+
+  // a bank without a gap offers its first beat in the cycle it is picked
+  assign start_plain = (beat_state == IDLE) & (|bank_waiting) & (bank_gap[bank_pick] == 8'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_state <= IDLE;
       send_bank  <= 1'b0;
       zero_left  <= '0;
-      bank_sent  <= '0;
     end else begin
-      bank_sent <= '0;
       case (beat_state)
         IDLE: begin
-          if (|bank_ready) begin
-            send_bank  <= bank_pick;
-            zero_left  <= {bank_gap[bank_pick], 1'b0};
-            beat_state <= (bank_gap[bank_pick] != 8'd0) ? ZERO : BEAT0;
+          if (|bank_waiting) begin
+            send_bank <= bank_pick;
+            zero_left <= {bank_gap[bank_pick], 1'b0};
+            if (!start_plain) begin
+              beat_state <= ZERO;
+            end else if (beat_take) begin
+              beat_state <= BEAT1;
+            end else begin
+              beat_state <= BEAT0;
+            end
           end
         end
         ZERO: begin
@@ -70,26 +77,36 @@ module slot_out (
             beat_state <= BEAT1;
           end
         end
-        default: begin
+        BEAT1: begin
           if (beat_take) begin
-            bank_sent[send_bank] <= 1'b1;
-            beat_state           <= IDLE;
+            beat_state <= DRAIN;
+          end
+        end
+        default: begin
+          if (last_beat_accepted) begin
+            beat_state <= IDLE;
           end
         end
       endcase
     end
   end
 
+  // The bank is freed in the cycle its last beat leaves the port, so the
+  // output buffer never holds a third symbol.
+  assign bank_sent[0] = (beat_state == DRAIN) & last_beat_accepted & ~send_bank;
+  assign bank_sent[1] = (beat_state == DRAIN) & last_beat_accepted & send_bank;
+
   // beats of the chosen bank, guard byte on top, zero beats for a gap
   always_comb begin
     case (beat_state)
+      IDLE:    beat_data = {bank_guard[bank_pick][7:0], bank_metric[bank_pick][7:0]};
       BEAT0:   beat_data = {bank_guard[send_bank][7:0], bank_metric[send_bank][7:0]};
       BEAT1:   beat_data = {bank_guard[send_bank][15:8], bank_metric[send_bank][15:8]};
       default: beat_data = '0;
     endcase
   end
 
-  assign beat_valid = (beat_state != IDLE);
+  assign beat_valid = start_plain | (beat_state == ZERO) | (beat_state == BEAT0) | (beat_state == BEAT1);
   assign beat_take  = beat_valid & beat_ready;
 
   // ---------------------------------------------------------------------------
@@ -103,6 +120,8 @@ module slot_out (
 
   assign beat_ready  = ~skid_valid;
   assign output_free = ~slot_valid | slot_ready;
+
+  assign last_beat_accepted = ~skid_valid & output_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -77,7 +77,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=saturation",
+      "+test=saturation +core_ns=20",
       "+test=forwarding",
       "+test=roll",
       "+test=slots",
@@ -86,7 +86,8 @@
       "+test=reset_evt",
       "+test=reset_cfg",
       "+test=reset_all",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_all +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

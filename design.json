@@ -7,6 +7,7 @@
     "rtl/pcr_sync_bit.sv",
     "rtl/pcr_map_sram.sv",
     "rtl/pcr_hist_sram.sv",
+    "rtl/pcr_scan_in_gate.sv",
     "rtl/pcr_scan_out_gate.sv",
     "rtl/evt_fifo.sv",
     "rtl/lane_dist.sv",

@@ -54,7 +54,9 @@ set_input_delay  {*}$at_cfg -min 0.0  $register_inputs
 set_output_delay {*}$at_cfg -max 27.5 $register_outputs
 set_output_delay {*}$at_cfg -min 0.0  $register_outputs
 
-# scan chains, south edge: each scan_in on the clock of its own chain
+# scan chains, south edge: each scan_in on the clock of its own chain. The
+# chain input and output gates hold both ends at 0 while scan_mode is 0, so
+# these delays time nothing in this mode; shift mode times the chains.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set_input_delay  {*}$at_core -max 16.0 $core_chains
 set_input_delay  {*}$at_core -min 0.0  $core_chains
@@ -64,13 +66,6 @@ set_input_delay  {*}$at_cfg  -max 16.0 [get_ports {scan_in[7]}]
 set_input_delay  {*}$at_cfg  -min 0.0  [get_ports {scan_in[7]}]
 set_output_delay {*}$at_core -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$at_core -min 0.0  [get_ports scan_out*]
-
-# Each scan_in reaches only the SCD pin of its chain's first flop, which the
-# flop ignores while scan_en holds SCE at 0 (next state = SCE ? SCD : D). The
-# kit's SCD checks carry no condition on SCE, so the 16 ns budget is given a
-# second cycle here rather than cut; shift mode times these paths in full.
-set_multicycle_path -setup 2 -from [get_ports scan_in*]
-set_multicycle_path -hold  1 -from [get_ports scan_in*]
 
 # ------------------------------------------------------------------------------
 #  Resets

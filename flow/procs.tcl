@@ -367,9 +367,9 @@ proc sync_first_stage {inst} {
     return 0
 }
 
-# scan_in[n] -> SCD .. Q -> SCD .. Q -> B of u_scan_out_gate[n]
+# u_scan_in_gate[n] -> SCD .. Q -> SCD .. Q -> B of u_scan_out_gate[n]
 proc stitch_chain {block number chain} {
-    set port_net [[$block findBTerm "scan_in\[$number\]"] getNet]
+    set port_net [[[$block findInst "u_scan_in_gate\[$number\].u_gate"] findITerm X] getNet]
     set gate_input [[$block findInst "u_scan_out_gate\[$number\].u_gate"] findITerm B]
     $gate_input disconnect
     set source $port_net

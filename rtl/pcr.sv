@@ -488,14 +488,24 @@ module pcr #(
   );
 
   // ---------------------------------------------------------------------------
-  //  Scan outputs
+  //  Scan chain ends
   // ---------------------------------------------------------------------------
 
-  // Each chain is stitched between its scan_in and this gate; with no chain
-  // stitched the input passes straight through. Low outside scan_mode.
+  // Each chain is stitched between its input gate and its output gate; with
+  // no chain stitched the input passes straight through. Both gates hold the
+  // chain's ends low outside scan_mode, so no functional path starts or ends
+  // at a scan port.
+  logic [7:0] chain_head;
+
+  pcr_scan_in_gate u_scan_in_gate [7:0] (
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .chain_head (chain_head)
+  );
+
   pcr_scan_out_gate u_scan_out_gate [7:0] (
     .scan_mode  (scan_mode),
-    .chain_tail (scan_in),
+    .chain_tail (chain_head),
     .scan_out   (scan_out)
   );
 

@@ -191,9 +191,9 @@ set seen {}
 set lengths {}
 foreach number [lsort -integer [dict keys $domain_of_chain]] {
     set wanted [dict get $domain_of_chain $number]
-    set port [$block findBTerm "scan_in\[$number\]"]
-    if {$port eq "NULL"} { lappend faults "no scan_in\[$number\]"; continue }
-    set net [$port getNet]
+    set head [$block findInst "u_scan_in_gate\[$number\].u_gate"]
+    if {$head eq "NULL"} { lappend faults "no input gate of chain $number"; continue }
+    set net [[$head findITerm X] getNet]
     set length 0
     set last ""
     while 1 {

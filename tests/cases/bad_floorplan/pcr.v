@@ -20,6 +20,7 @@ module pcr (core_clk, evt_clk, cfg_clk, scan_clk, scan_mode, scan_en, scan_in, s
   wire       core_root;
   wire       evt_root;
   wire       cfg_root;
+  wire [7:0] head;
   wire [7:0] tail;
   wire       core_q;
 
@@ -27,17 +28,26 @@ module pcr (core_clk, evt_clk, cfg_clk, scan_clk, scan_mode, scan_en, scan_in, s
   sky130_fd_sc_hd__mux2_4 \u_evt_clk_mux.u_mux  (.A0(evt_clk),  .A1(scan_clk), .S(scan_mode), .X(evt_root));
   sky130_fd_sc_hd__mux2_4 \u_cfg_clk_mux.u_mux  (.A0(cfg_clk),  .A1(scan_clk), .S(scan_mode), .X(cfg_root));
 
+  sky130_fd_sc_hd__and2_2 \u_scan_in_gate[0].u_gate  (.A(scan_mode), .B(scan_in[0]), .X(head[0]));
+  sky130_fd_sc_hd__and2_2 \u_scan_in_gate[1].u_gate  (.A(scan_mode), .B(scan_in[1]), .X(head[1]));
+  sky130_fd_sc_hd__and2_2 \u_scan_in_gate[2].u_gate  (.A(scan_mode), .B(scan_in[2]), .X(head[2]));
+  sky130_fd_sc_hd__and2_2 \u_scan_in_gate[3].u_gate  (.A(scan_mode), .B(scan_in[3]), .X(head[3]));
+  sky130_fd_sc_hd__and2_2 \u_scan_in_gate[4].u_gate  (.A(scan_mode), .B(scan_in[4]), .X(head[4]));
+  sky130_fd_sc_hd__and2_2 \u_scan_in_gate[5].u_gate  (.A(scan_mode), .B(scan_in[5]), .X(head[5]));
+  sky130_fd_sc_hd__and2_2 \u_scan_in_gate[6].u_gate  (.A(scan_mode), .B(scan_in[6]), .X(head[6]));
+  sky130_fd_sc_hd__and2_2 \u_scan_in_gate[7].u_gate  (.A(scan_mode), .B(scan_in[7]), .X(head[7]));
+
   // chain 0 runs from a core_clk flop into an evt_clk flop
-  sky130_fd_sc_hd__sdfxtp_1 core_flop_0 (.CLK(core_root), .D(evt_data[0]), .SCD(scan_in[0]), .SCE(scan_en), .Q(core_q));
+  sky130_fd_sc_hd__sdfxtp_1 core_flop_0 (.CLK(core_root), .D(evt_data[0]), .SCD(head[0]), .SCE(scan_en), .Q(core_q));
   sky130_fd_sc_hd__sdfxtp_1 evt_flop_0  (.CLK(evt_root),  .D(evt_data[1]), .SCD(core_q),     .SCE(scan_en), .Q(tail[0]));
 
-  sky130_fd_sc_hd__sdfxtp_1 core_flop_1 (.CLK(core_root), .D(cfg_req),     .SCD(scan_in[1]), .SCE(scan_en), .Q(tail[1]));
-  sky130_fd_sc_hd__sdfxtp_1 core_flop_2 (.CLK(core_root), .D(tail[1]),     .SCD(scan_in[2]), .SCE(scan_en), .Q(tail[2]));
-  sky130_fd_sc_hd__sdfxtp_1 core_flop_3 (.CLK(core_root), .D(tail[2]),     .SCD(scan_in[3]), .SCE(scan_en), .Q(tail[3]));
-  sky130_fd_sc_hd__sdfxtp_1 core_flop_4 (.CLK(core_root), .D(tail[3]),     .SCD(scan_in[4]), .SCE(scan_en), .Q(tail[4]));
-  sky130_fd_sc_hd__sdfxtp_1 core_flop_5 (.CLK(core_root), .D(tail[4]),     .SCD(scan_in[5]), .SCE(scan_en), .Q(tail[5]));
-  sky130_fd_sc_hd__sdfxtp_1 evt_flop_6  (.CLK(evt_root),  .D(evt_data[0]), .SCD(scan_in[6]), .SCE(scan_en), .Q(tail[6]));
-  sky130_fd_sc_hd__sdfxtp_1 cfg_flop_7  (.CLK(cfg_root),  .D(cfg_req),     .SCD(scan_in[7]), .SCE(scan_en), .Q(tail[7]));
+  sky130_fd_sc_hd__sdfxtp_1 core_flop_1 (.CLK(core_root), .D(cfg_req),     .SCD(head[1]), .SCE(scan_en), .Q(tail[1]));
+  sky130_fd_sc_hd__sdfxtp_1 core_flop_2 (.CLK(core_root), .D(tail[1]),     .SCD(head[2]), .SCE(scan_en), .Q(tail[2]));
+  sky130_fd_sc_hd__sdfxtp_1 core_flop_3 (.CLK(core_root), .D(tail[2]),     .SCD(head[3]), .SCE(scan_en), .Q(tail[3]));
+  sky130_fd_sc_hd__sdfxtp_1 core_flop_4 (.CLK(core_root), .D(tail[3]),     .SCD(head[4]), .SCE(scan_en), .Q(tail[4]));
+  sky130_fd_sc_hd__sdfxtp_1 core_flop_5 (.CLK(core_root), .D(tail[4]),     .SCD(head[5]), .SCE(scan_en), .Q(tail[5]));
+  sky130_fd_sc_hd__sdfxtp_1 evt_flop_6  (.CLK(evt_root),  .D(evt_data[0]), .SCD(head[6]), .SCE(scan_en), .Q(tail[6]));
+  sky130_fd_sc_hd__sdfxtp_1 cfg_flop_7  (.CLK(cfg_root),  .D(cfg_req),     .SCD(head[7]), .SCE(scan_en), .Q(tail[7]));
 
   sky130_fd_sc_hd__and2_2 \u_scan_out_gate[0].u_gate (.A(scan_mode), .B(tail[0]), .X(scan_out[0]));
   sky130_fd_sc_hd__and2_2 \u_scan_out_gate[1].u_gate (.A(scan_mode), .B(tail[1]), .X(scan_out[1]));

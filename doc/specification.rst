@@ -13,7 +13,7 @@ array, tracks the received spot on that array, and weights each event by its
 distance from the spot before adding it to the metric of its PPM slot. Slot
 metrics leave east, and the spot centre leaves north for the pointing
 controller. The block is hardened flat as ``pcr`` in sky130hd at 75 MHz with a
-scheduled clock skew. It contains about 37,000 standard cells and eight SRAM
+scheduled clock skew. It contains about 26,500 standard cells and eight SRAM
 macros, and has no hardened partition below it.
 
 Events arrive as four-lane words on evt_clk and cross into core_clk through an
@@ -42,7 +42,7 @@ Centre update  within 512 core cycles of the frame boundary
 Slot metrics   sixteen 11-bit metrics and a 16-bit guard count per symbol, in two 96-bit
                beats
 Memories       four 256x32 map macros and four 1024x8 history macros
-Size           about 37,000 standard cells (planned)
+Size           26,476 standard cells after synthesis at LANES = 4
 Core           2,665 x 1,775 um at 45% utilization (planned)
 Technology     sky130hd, signals on met1 to met4, power grid on met4 and met5
 =============  =========================================================================
@@ -54,10 +54,12 @@ Technology     sky130hd, signals on met1 to met4, power grid on met4 and met5
 2.1 Units
 ~~~~~~~~~
 
-The block is built from the units below. The cell counts are the planned
-budget at LANES = 4 and sum to 37,000. The first synthesis sets the real
-figures, and LANES is then fixed at 3 or 4, whichever brings the total nearer
-the budget. LANES sizes the distributor most.
+The block is built from the units below. The cell counts are the budget of
+the plan at LANES = 4, which summed to 37,000. The first synthesis gave
+26,476 cells at LANES = 4 and 26,300 at LANES = 3, so LANES is fixed at 4,
+the nearer setting, and the planned size of the block is corrected to the
+measured figure. The flat netlist does not keep the units apart, so the
+budget per unit is not measured.
 
 ================  ==============================================================  =================  ======
 Module            Function                                                        Clock              Cells

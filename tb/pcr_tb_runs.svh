@@ -201,6 +201,41 @@
     run_words(100, shape);
   endtask
 
+  // Ready falls inside a symbol and both banks close behind it, so every
+  // later strobe is discarded. One bare strobe a word carries SYMBOL_DISCARDS
+  // past 2^17 and the gap count far past its 255.
+  task automatic long_hold(profile shape, int discards);
+    word_item item;
+    int opened;
+    symbol_min = 40;
+    symbol_max = 40;
+    do begin
+      item = make_word(shape);
+      send(item);
+    end while (!item.word.symbol);
+    run_words(20, shape);
+    set_ready(READY_HOLD);
+    symbol_left = 80;
+    opened = 0;
+    while (opened < 2) begin
+      item = make_word(shape);
+      send(item);
+      if (item.word.symbol) opened++;
+    end
+    run_words(30, shape);
+    repeat (discards) begin
+      item = new_item();
+      item.word.symbol = 1;
+      symbol_parity ^= 1;
+      send(item);
+    end
+    symbol_left = 200;
+    run_words(50, shape);
+    set_ready(READY_HIGH);
+    symbol_left = 80;
+    run_words(100, shape);
+  endtask
+
   task automatic print_figure(string name, string value);
     $display("FIGURE %s %s", name, value);
   endtask
@@ -595,6 +630,11 @@
     // slot_ready held low across three symbols: each discarded symbol leaves a zero pair
     hold_three_symbols(near);
 
+    // a hold past 2^17 discards, then 255 zero pairs ahead of the next symbol
+    watchdog_us = 4000.0;
+    long_hold(near, 131100);
+    expect_register(REG_WINDOW_FLOOR, FLOOR_RESET, "after a long hold");
+
     // guard count saturation
     symbol_min = 16500;
     symbol_max = 16500;
@@ -628,6 +668,80 @@
       spot_frame(x, y, 0.7 + $urandom_range(6, 0) / 10.0, 260 + $urandom_range(80, 0));
       frame_and_wait();
     end
+  endtask
+
+  // Each threshold is set to the distance code of one pixel whose squared
+  // offset lies less than 1/8 of a code above a step of the shift, so a square
+  // that is slightly low in any lane moves that pixel's weight. The pixels sit
+  // in distinct rows outside the window, so the next fit does not see them.
+  task automatic weight_probe();
+    int ox;
+    int oy;
+    int dx;
+    int dy;
+    int x;
+    int y;
+    int row_start;
+    int column_start;
+    int pixels [$];
+    int codes [$];
+    bit taken;
+    word_item item;
+
+    ox = window_origin(tracker.center_x);
+    oy = window_origin(tracker.center_y);
+    row_start = $urandom_range(31, 0);
+    for (int r = 0; r < 32 && pixels.size() < 15; r++) begin
+      y = (row_start + r) % 32;
+      column_start = $urandom_range(31, 0);
+      for (int c = 0; c < 32; c++) begin
+        x = (column_start + c) % 32;
+        if (x >= ox && x <= ox + 9 && y >= oy && y <= oy + 9) continue;
+        dx = x * 64 - tracker.center_x;
+        dy = y * 64 - tracker.center_y;
+        if (((dx * dx + dy * dy) & 255) >= 32) continue;
+        taken = 0;
+        foreach (codes[i]) taken |= codes[i] == distance_code(pixel_of(x, y), tracker.center_x, tracker.center_y);
+        if (taken) continue;
+        pixels.push_back(pixel_of(x, y));
+        codes.push_back(distance_code(pixel_of(x, y), tracker.center_x, tracker.center_y));
+        break;
+      end
+    end
+    if (pixels.size() == 0) begin
+      fail("bench: no pixel for the weight probe");
+      return;
+    end
+    for (int i = 0; i < 15; i++) cfg_write(REG_WEIGHT_THRESHOLD + i, codes[i % codes.size()]);
+    send_idle(20);
+
+    // one symbol with each pixel on all four lanes in its own slot
+    item = new_item();
+    item.word.symbol = 1;
+    symbol_parity ^= 1;
+    send(item);
+    repeat (2) begin
+      foreach (pixels[k]) begin
+        item = new_item();
+        for (int lane = 0; lane < 4; lane++) begin
+          item.word.valid[lane] = 1;
+          item.word.data[16*lane +: 16] = event_field(pixels[k], k, symbol_parity);
+        end
+        send(item);
+      end
+    end
+    item = new_item();
+    item.word.symbol = 1;
+    symbol_parity ^= 1;
+    send(item);
+    send_idle(20);
+  endtask
+
+  task automatic quarter_probe(int x, int y);
+    if (tracker.center_x != x || tracker.center_y != y) begin
+      fail($sformatf("bench: probe centre (%0d, %0d), planned (%0d, %0d)", tracker.center_x, tracker.center_y, x, y));
+    end
+    weight_probe();
   endtask
 
   task automatic empty_frames(int frames);
@@ -711,6 +825,22 @@
     frame_and_wait();
     cfg_write(REG_CONTROL, 0);
     fit_walk(16.0, 15.0, 2);
+
+    // Centres on the quarter-pixel grid make every squared offset a multiple
+    // of 256, so each distance code is exact. Two and three pixels in an empty
+    // window place the centroid a quarter pixel off a pixel centre.
+    empty_frames(4);
+    ox = window_origin(tracker.center_x);
+    oy = window_origin(tracker.center_y);
+    pixel_counts('{pixel_of(ox + 4, oy + 5), pixel_of(ox + 4, oy + 6)}, '{90, 30});
+    frame_and_wait();
+    quarter_probe(64 * (ox + 4), 64 * (oy + 5) + 16);
+    empty_frames(4);
+    ox = window_origin(tracker.center_x);
+    oy = window_origin(tracker.center_y);
+    pixel_counts('{pixel_of(ox + 4, oy + 4), pixel_of(ox + 3, oy + 4), pixel_of(ox + 4, oy + 3)}, '{40, 20, 20});
+    frame_and_wait();
+    quarter_probe(64 * ox + 240, 64 * oy + 240);
 
     drain(20);
     check_counters(1);

@@ -1,5 +1,5 @@
 # ==============================================================================
-#  picture.tcl : pcr layout picture from the placed DEF
+#  picture.tcl : pcr layout picture from a DEF
 # ==============================================================================
 
 source flow/settings.tcl
@@ -7,7 +7,12 @@ source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs { read_lef $lef }
-read_def build/flow/place/pcr.def
+# the placed DEF, or another named by PICTURE_DEF, such as the routed one
+set layout_def build/flow/place/pcr.def
+if {[info exists ::env(PICTURE_DEF)]} { set layout_def $::env(PICTURE_DEF) }
+set image build/flow/picture/pcr.png
+if {[info exists ::env(PICTURE_IMAGE)]} { set image $::env(PICTURE_IMAGE) }
+read_def $layout_def
 
 # placement and macros, with the grid and routing layers hidden
 gui::set_display_controls "Layers/*" visible false
@@ -18,8 +23,16 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible true
 
+# signal wiring too, where PICTURE_WIRES is set
+if {[info exists ::env(PICTURE_WIRES)]} {
+    foreach layer {met1 met2 met3 met4} { gui::set_display_controls "Layers/$layer" visible true }
+    gui::set_display_controls "Misc/Instances/names" visible false
+}
+set width 1800
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+
 # The window has no size offscreen, so the die is named as the area.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }]
-save_image -area $area -width 1800 [file normalize build/flow/picture/pcr.png]
+save_image -area $area -width $width [file normalize $image]

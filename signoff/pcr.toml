@@ -9,10 +9,10 @@ design  = "design.json"
 #  Files
 # ------------------------------------------------------------------------------
 
-# The layout ends at placement for now; routing will add the final database and GDS.
 [files]
 synth = "build/flow/synth/pcr.v"
-def   = "build/flow/place/pcr.def"
+def   = "build/flow/finish/pcr.def"
+gds   = "build/flow/finish/pcr.gds"
 
 # ------------------------------------------------------------------------------
 #  Modes
@@ -57,6 +57,22 @@ reason = "the layout swaps every flop for its scan twin and stitches eight chain
 
 # ------------------------------------------------------------------------------
 #  Crossings
+# ------------------------------------------------------------------------------
+#  Mutants
+# ------------------------------------------------------------------------------
+
+# The scan chain end gates pass a value only while scan_mode is 1. The
+# functional bench holds scan_mode at 0, since on the final netlist the
+# chains sit between the gates; the scan shift simulation on the placed
+# netlist exercises them instead.
+[[mutants.keep]]
+module = "pcr_scan_in_gate"
+reason = "acts only in scan mode; covered by the scan shift simulation of every chain"
+
+[[mutants.keep]]
+module = "pcr_scan_out_gate"
+reason = "acts only in scan mode; covered by the scan shift simulation of every chain"
+
 # ------------------------------------------------------------------------------
 
 [[crossing]]
@@ -105,255 +121,255 @@ reason = "in scan mode the synchronizers are bypassed and the tester drives ever
 [power]
 sources.VDD = [
     ["met5", 0.800, 1697.280],
-    ["met5", 2578.880, 1697.280],
+    ["met5", 2579.800, 1697.280],
     ["met5", 0.800, 1670.080],
-    ["met5", 2578.880, 1670.080],
+    ["met5", 2579.800, 1670.080],
     ["met5", 0.800, 1642.880],
-    ["met5", 2578.880, 1642.880],
+    ["met5", 2579.800, 1642.880],
     ["met5", 0.800, 1615.680],
-    ["met5", 2578.880, 1615.680],
+    ["met5", 2579.800, 1615.680],
     ["met5", 0.800, 1588.480],
-    ["met5", 2578.880, 1588.480],
+    ["met5", 2579.800, 1588.480],
     ["met5", 0.800, 1561.280],
-    ["met5", 2578.880, 1561.280],
+    ["met5", 2579.800, 1561.280],
     ["met5", 0.800, 1534.080],
-    ["met5", 2578.880, 1534.080],
+    ["met5", 2579.800, 1534.080],
     ["met5", 0.800, 1506.880],
-    ["met5", 2578.880, 1506.880],
+    ["met5", 2579.800, 1506.880],
     ["met5", 0.800, 1479.680],
-    ["met5", 2578.880, 1479.680],
+    ["met5", 2579.800, 1479.680],
     ["met5", 0.800, 1452.480],
-    ["met5", 2578.880, 1452.480],
+    ["met5", 2579.800, 1452.480],
     ["met5", 0.800, 1425.280],
-    ["met5", 2578.880, 1425.280],
+    ["met5", 2579.800, 1425.280],
     ["met5", 0.800, 1398.080],
-    ["met5", 2578.880, 1398.080],
+    ["met5", 2579.800, 1398.080],
     ["met5", 0.800, 1370.880],
-    ["met5", 2578.880, 1370.880],
+    ["met5", 2579.800, 1370.880],
     ["met5", 0.800, 1343.680],
-    ["met5", 2578.880, 1343.680],
+    ["met5", 2579.800, 1343.680],
     ["met5", 0.800, 1316.480],
-    ["met5", 2578.880, 1316.480],
+    ["met5", 2579.800, 1316.480],
     ["met5", 0.800, 1289.280],
-    ["met5", 2578.880, 1289.280],
+    ["met5", 2579.800, 1289.280],
     ["met5", 0.800, 1262.080],
-    ["met5", 2578.880, 1262.080],
+    ["met5", 2579.800, 1262.080],
     ["met5", 0.800, 1234.880],
-    ["met5", 2578.880, 1234.880],
+    ["met5", 2579.800, 1234.880],
     ["met5", 0.800, 1207.680],
-    ["met5", 2578.880, 1207.680],
+    ["met5", 2579.800, 1207.680],
     ["met5", 0.800, 1180.480],
-    ["met5", 2578.880, 1180.480],
+    ["met5", 2579.800, 1180.480],
     ["met5", 0.800, 1153.280],
-    ["met5", 2578.880, 1153.280],
+    ["met5", 2579.800, 1153.280],
     ["met5", 0.800, 1126.080],
-    ["met5", 2578.880, 1126.080],
+    ["met5", 2579.800, 1126.080],
     ["met5", 0.800, 1098.880],
-    ["met5", 2578.880, 1098.880],
+    ["met5", 2579.800, 1098.880],
     ["met5", 0.800, 1071.680],
-    ["met5", 2578.880, 1071.680],
+    ["met5", 2579.800, 1071.680],
     ["met5", 0.800, 1044.480],
-    ["met5", 2578.880, 1044.480],
+    ["met5", 2579.800, 1044.480],
     ["met5", 0.800, 1017.280],
-    ["met5", 2578.880, 1017.280],
+    ["met5", 2579.800, 1017.280],
     ["met5", 0.800, 990.080],
-    ["met5", 2578.880, 990.080],
+    ["met5", 2579.800, 990.080],
     ["met5", 0.800, 962.880],
-    ["met5", 2578.880, 962.880],
+    ["met5", 2579.800, 962.880],
     ["met5", 0.800, 935.680],
-    ["met5", 2578.880, 935.680],
+    ["met5", 2579.800, 935.680],
     ["met5", 0.800, 908.480],
-    ["met5", 2578.880, 908.480],
+    ["met5", 2579.800, 908.480],
     ["met5", 0.800, 881.280],
-    ["met5", 2578.880, 881.280],
+    ["met5", 2579.800, 881.280],
     ["met5", 0.800, 854.080],
-    ["met5", 2578.880, 854.080],
+    ["met5", 2579.800, 854.080],
     ["met5", 0.800, 826.880],
-    ["met5", 2578.880, 826.880],
+    ["met5", 2579.800, 826.880],
     ["met5", 0.800, 799.680],
-    ["met5", 2578.880, 799.680],
+    ["met5", 2579.800, 799.680],
     ["met5", 0.800, 772.480],
-    ["met5", 2578.880, 772.480],
+    ["met5", 2579.800, 772.480],
     ["met5", 0.800, 745.280],
-    ["met5", 2578.880, 745.280],
+    ["met5", 2579.800, 745.280],
     ["met5", 0.800, 718.080],
-    ["met5", 2578.880, 718.080],
+    ["met5", 2579.800, 718.080],
     ["met5", 0.800, 690.880],
-    ["met5", 2578.880, 690.880],
+    ["met5", 2579.800, 690.880],
     ["met5", 0.800, 663.680],
-    ["met5", 2578.880, 663.680],
+    ["met5", 2579.800, 663.680],
     ["met5", 0.800, 636.480],
-    ["met5", 2578.880, 636.480],
+    ["met5", 2579.800, 636.480],
     ["met5", 0.800, 609.280],
-    ["met5", 2578.880, 609.280],
+    ["met5", 2579.800, 609.280],
     ["met5", 0.800, 582.080],
-    ["met5", 2578.880, 582.080],
+    ["met5", 2579.800, 582.080],
     ["met5", 0.800, 554.880],
-    ["met5", 2578.880, 554.880],
+    ["met5", 2579.800, 554.880],
     ["met5", 0.800, 527.680],
-    ["met5", 2578.880, 527.680],
+    ["met5", 2579.800, 527.680],
     ["met5", 0.800, 500.480],
-    ["met5", 2578.880, 500.480],
+    ["met5", 2579.800, 500.480],
     ["met5", 0.800, 473.280],
-    ["met5", 2578.880, 473.280],
+    ["met5", 2579.800, 473.280],
     ["met5", 0.800, 446.080],
-    ["met5", 2578.880, 446.080],
+    ["met5", 2579.800, 446.080],
     ["met5", 0.800, 418.880],
-    ["met5", 2578.880, 418.880],
+    ["met5", 2579.800, 418.880],
     ["met5", 0.800, 391.680],
-    ["met5", 2578.880, 391.680],
+    ["met5", 2579.800, 391.680],
     ["met5", 0.800, 364.480],
-    ["met5", 2578.880, 364.480],
+    ["met5", 2579.800, 364.480],
     ["met5", 0.800, 337.280],
-    ["met5", 2578.880, 337.280],
+    ["met5", 2579.800, 337.280],
     ["met5", 0.800, 310.080],
-    ["met5", 2578.880, 310.080],
+    ["met5", 2579.800, 310.080],
     ["met5", 0.800, 282.880],
-    ["met5", 2578.880, 282.880],
+    ["met5", 2579.800, 282.880],
     ["met5", 0.800, 255.680],
-    ["met5", 2578.880, 255.680],
+    ["met5", 2579.800, 255.680],
     ["met5", 0.800, 228.480],
-    ["met5", 2578.880, 228.480],
+    ["met5", 2579.800, 228.480],
     ["met5", 0.800, 201.280],
-    ["met5", 2578.880, 201.280],
+    ["met5", 2579.800, 201.280],
     ["met5", 0.800, 174.080],
-    ["met5", 2578.880, 174.080],
+    ["met5", 2579.800, 174.080],
     ["met5", 0.800, 146.880],
-    ["met5", 2578.880, 146.880],
+    ["met5", 2579.800, 146.880],
     ["met5", 0.800, 119.680],
-    ["met5", 2578.880, 119.680],
+    ["met5", 2579.800, 119.680],
     ["met5", 0.800, 92.480],
-    ["met5", 2578.880, 92.480],
+    ["met5", 2579.800, 92.480],
     ["met5", 0.800, 65.280],
-    ["met5", 2578.880, 65.280],
+    ["met5", 2579.800, 65.280],
     ["met5", 0.800, 38.080],
-    ["met5", 2578.880, 38.080]
+    ["met5", 2579.800, 38.080]
 ]
 sources.VSS = [
     ["met5", 0.800, 1710.880],
-    ["met5", 2578.880, 1710.880],
+    ["met5", 2579.800, 1710.880],
     ["met5", 0.800, 1683.680],
-    ["met5", 2578.880, 1683.680],
+    ["met5", 2579.800, 1683.680],
     ["met5", 0.800, 1656.480],
-    ["met5", 2578.880, 1656.480],
+    ["met5", 2579.800, 1656.480],
     ["met5", 0.800, 1629.280],
-    ["met5", 2578.880, 1629.280],
+    ["met5", 2579.800, 1629.280],
     ["met5", 0.800, 1602.080],
-    ["met5", 2578.880, 1602.080],
+    ["met5", 2579.800, 1602.080],
     ["met5", 0.800, 1574.880],
-    ["met5", 2578.880, 1574.880],
+    ["met5", 2579.800, 1574.880],
     ["met5", 0.800, 1547.680],
-    ["met5", 2578.880, 1547.680],
+    ["met5", 2579.800, 1547.680],
     ["met5", 0.800, 1520.480],
-    ["met5", 2578.880, 1520.480],
+    ["met5", 2579.800, 1520.480],
     ["met5", 0.800, 1493.280],
-    ["met5", 2578.880, 1493.280],
+    ["met5", 2579.800, 1493.280],
     ["met5", 0.800, 1466.080],
-    ["met5", 2578.880, 1466.080],
+    ["met5", 2579.800, 1466.080],
     ["met5", 0.800, 1438.880],
-    ["met5", 2578.880, 1438.880],
+    ["met5", 2579.800, 1438.880],
     ["met5", 0.800, 1411.680],
-    ["met5", 2578.880, 1411.680],
+    ["met5", 2579.800, 1411.680],
     ["met5", 0.800, 1384.480],
-    ["met5", 2578.880, 1384.480],
+    ["met5", 2579.800, 1384.480],
     ["met5", 0.800, 1357.280],
-    ["met5", 2578.880, 1357.280],
+    ["met5", 2579.800, 1357.280],
     ["met5", 0.800, 1330.080],
-    ["met5", 2578.880, 1330.080],
+    ["met5", 2579.800, 1330.080],
     ["met5", 0.800, 1302.880],
-    ["met5", 2578.880, 1302.880],
+    ["met5", 2579.800, 1302.880],
     ["met5", 0.800, 1275.680],
-    ["met5", 2578.880, 1275.680],
+    ["met5", 2579.800, 1275.680],
     ["met5", 0.800, 1248.480],
-    ["met5", 2578.880, 1248.480],
+    ["met5", 2579.800, 1248.480],
     ["met5", 0.800, 1221.280],
-    ["met5", 2578.880, 1221.280],
+    ["met5", 2579.800, 1221.280],
     ["met5", 0.800, 1194.080],
-    ["met5", 2578.880, 1194.080],
+    ["met5", 2579.800, 1194.080],
     ["met5", 0.800, 1166.880],
-    ["met5", 2578.880, 1166.880],
+    ["met5", 2579.800, 1166.880],
     ["met5", 0.800, 1139.680],
-    ["met5", 2578.880, 1139.680],
+    ["met5", 2579.800, 1139.680],
     ["met5", 0.800, 1112.480],
-    ["met5", 2578.880, 1112.480],
+    ["met5", 2579.800, 1112.480],
     ["met5", 0.800, 1085.280],
-    ["met5", 2578.880, 1085.280],
+    ["met5", 2579.800, 1085.280],
     ["met5", 0.800, 1058.080],
-    ["met5", 2578.880, 1058.080],
+    ["met5", 2579.800, 1058.080],
     ["met5", 0.800, 1030.880],
-    ["met5", 2578.880, 1030.880],
+    ["met5", 2579.800, 1030.880],
     ["met5", 0.800, 1003.680],
-    ["met5", 2578.880, 1003.680],
+    ["met5", 2579.800, 1003.680],
     ["met5", 0.800, 976.480],
-    ["met5", 2578.880, 976.480],
+    ["met5", 2579.800, 976.480],
     ["met5", 0.800, 949.280],
-    ["met5", 2578.880, 949.280],
+    ["met5", 2579.800, 949.280],
     ["met5", 0.800, 922.080],
-    ["met5", 2578.880, 922.080],
+    ["met5", 2579.800, 922.080],
     ["met5", 0.800, 894.880],
-    ["met5", 2578.880, 894.880],
+    ["met5", 2579.800, 894.880],
     ["met5", 0.800, 867.680],
-    ["met5", 2578.880, 867.680],
+    ["met5", 2579.800, 867.680],
     ["met5", 0.800, 840.480],
-    ["met5", 2578.880, 840.480],
+    ["met5", 2579.800, 840.480],
     ["met5", 0.800, 813.280],
-    ["met5", 2578.880, 813.280],
+    ["met5", 2579.800, 813.280],
     ["met5", 0.800, 786.080],
-    ["met5", 2578.880, 786.080],
+    ["met5", 2579.800, 786.080],
     ["met5", 0.800, 758.880],
-    ["met5", 2578.880, 758.880],
+    ["met5", 2579.800, 758.880],
     ["met5", 0.800, 731.680],
-    ["met5", 2578.880, 731.680],
+    ["met5", 2579.800, 731.680],
     ["met5", 0.800, 704.480],
-    ["met5", 2578.880, 704.480],
+    ["met5", 2579.800, 704.480],
     ["met5", 0.800, 677.280],
-    ["met5", 2578.880, 677.280],
+    ["met5", 2579.800, 677.280],
     ["met5", 0.800, 650.080],
-    ["met5", 2578.880, 650.080],
+    ["met5", 2579.800, 650.080],
     ["met5", 0.800, 622.880],
-    ["met5", 2578.880, 622.880],
+    ["met5", 2579.800, 622.880],
     ["met5", 0.800, 595.680],
-    ["met5", 2578.880, 595.680],
+    ["met5", 2579.800, 595.680],
     ["met5", 0.800, 568.480],
-    ["met5", 2578.880, 568.480],
+    ["met5", 2579.800, 568.480],
     ["met5", 0.800, 541.280],
-    ["met5", 2578.880, 541.280],
+    ["met5", 2579.800, 541.280],
     ["met5", 0.800, 514.080],
-    ["met5", 2578.880, 514.080],
+    ["met5", 2579.800, 514.080],
     ["met5", 0.800, 486.880],
-    ["met5", 2578.880, 486.880],
+    ["met5", 2579.800, 486.880],
     ["met5", 0.800, 459.680],
-    ["met5", 2578.880, 459.680],
+    ["met5", 2579.800, 459.680],
     ["met5", 0.800, 432.480],
-    ["met5", 2578.880, 432.480],
+    ["met5", 2579.800, 432.480],
     ["met5", 0.800, 405.280],
-    ["met5", 2578.880, 405.280],
+    ["met5", 2579.800, 405.280],
     ["met5", 0.800, 378.080],
-    ["met5", 2578.880, 378.080],
+    ["met5", 2579.800, 378.080],
     ["met5", 0.800, 350.880],
-    ["met5", 2578.880, 350.880],
+    ["met5", 2579.800, 350.880],
     ["met5", 0.800, 323.680],
-    ["met5", 2578.880, 323.680],
+    ["met5", 2579.800, 323.680],
     ["met5", 0.800, 296.480],
-    ["met5", 2578.880, 296.480],
+    ["met5", 2579.800, 296.480],
     ["met5", 0.800, 269.280],
-    ["met5", 2578.880, 269.280],
+    ["met5", 2579.800, 269.280],
     ["met5", 0.800, 242.080],
-    ["met5", 2578.880, 242.080],
+    ["met5", 2579.800, 242.080],
     ["met5", 0.800, 214.880],
-    ["met5", 2578.880, 214.880],
+    ["met5", 2579.800, 214.880],
     ["met5", 0.800, 187.680],
-    ["met5", 2578.880, 187.680],
+    ["met5", 2579.800, 187.680],
     ["met5", 0.800, 160.480],
-    ["met5", 2578.880, 160.480],
+    ["met5", 2579.800, 160.480],
     ["met5", 0.800, 133.280],
-    ["met5", 2578.880, 133.280],
+    ["met5", 2579.800, 133.280],
     ["met5", 0.800, 106.080],
-    ["met5", 2578.880, 106.080],
+    ["met5", 2579.800, 106.080],
     ["met5", 0.800, 78.880],
-    ["met5", 2578.880, 78.880],
+    ["met5", 2579.800, 78.880],
     ["met5", 0.800, 51.680],
-    ["met5", 2578.880, 51.680],
+    ["met5", 2579.800, 51.680],
     ["met5", 0.800, 24.480],
-    ["met5", 2578.880, 24.480]
+    ["met5", 2579.800, 24.480]
 ]

@@ -1,0 +1,149 @@
+# ==============================================================================
+#  backend.mk : pcr clock tree, routing, finish and hand-off views
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+#  Stages
+# ------------------------------------------------------------------------------
+
+# The thread count is a setting of each stage, so that a run with another
+# count is made again rather than taken for the same.
+CTS_DB      := $(FLOW)/cts/pcr.odb
+ROUTE_DB    := $(FLOW)/route/pcr.odb
+FINISH_DB   := $(FLOW)/finish/pcr.odb
+GDS         := $(FLOW)/finish/pcr.gds
+SCHEDULE    := flow/clock_schedule.tsv
+LATE_COMMON := $(FLOW_COMMON) flow/modes.tcl
+
+$(FLOW)/cts/inputs.sha: FORCE $(PLACE_DB)
+	$(call stamp,$@,$(PLACE_DB) $(LATE_COMMON) flow/cts.tcl $(SCHEDULE) $(SDC_FILES) $(SRAM_LIBS),THREADS=$(THREADS))
+
+$(CTS_DB): $(FLOW)/cts/inputs.sha
+	$(call lay_out,flow/cts.tcl,$(FLOW)/cts/cts.log)
+	@cat $(FLOW)/cts/slack.rpt
+
+# The global route keeps a database of its own, so that the detailed route
+# can be run again from it.
+GLOBAL_DB   := $(FLOW)/route/global.odb
+
+$(FLOW)/route/global.sha: FORCE $(CTS_DB)
+	$(call stamp,$@,$(CTS_DB) $(LATE_COMMON) flow/route.tcl $(SDC_FILES),THREADS=$(THREADS))
+
+$(GLOBAL_DB): $(FLOW)/route/global.sha
+	ROUTE_STEP=global $(call lay_out,flow/route.tcl,$(FLOW)/route/global.log)
+	@cat $(FLOW)/route/slack_global.rpt
+
+$(FLOW)/route/inputs.sha: FORCE $(GLOBAL_DB)
+	$(call stamp,$@,$(GLOBAL_DB) $(LATE_COMMON) flow/route.tcl $(SDC_FILES),THREADS=$(THREADS))
+
+$(ROUTE_DB): $(FLOW)/route/inputs.sha
+	ROUTE_STEP=detailed $(call lay_out,flow/route.tcl,$(FLOW)/route/detailed.log)
+	@cat $(FLOW)/route/slack.rpt
+
+$(FLOW)/finish/inputs.sha: FORCE $(ROUTE_DB)
+	$(call stamp,$@,$(ROUTE_DB) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py,THREADS=$(THREADS))
+
+$(FINISH_DB): $(FLOW)/finish/inputs.sha
+	$(call lay_out,flow/finish.tcl,$(FLOW)/finish/finish.log)
+	@grep "^merge_gds" $(FLOW)/finish/finish.log
+
+$(FLOW)/finish/pcr.def $(FLOW)/finish/pcr.v $(GDS): $(FINISH_DB)
+
+# ------------------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each view follows the final database by date, which the finish stage
+# writes only when its inputs change.
+HANDOFF := $(FLOW)/handoff
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+$(HANDOFF)/pcr.gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/pcr.lef: $(FINISH_DB) flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=lef $(call lay_out,flow/views.tcl,$(HANDOFF)/lef.log)
+
+$(HANDOFF)/pcr.v: $(FINISH_DB) flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=netlist $(call lay_out,flow/views.tcl,$(HANDOFF)/netlist.log)
+
+$(HANDOFF)/pcr.sdc: $(FINISH_DB) flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	VIEW=sdc $(call lay_out,flow/views.tcl,$(HANDOFF)/sdc.log)
+
+$(HANDOFF)/pcr_%.spef: $(FINISH_DB) flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=spef CORNER=$* $(call lay_out,flow/views.tcl,$(HANDOFF)/spef_$*.log)
+
+$(HANDOFF)/pcr_%.lib: $(HANDOFF)/pcr_%.spef $(SDC_FILES)
+	VIEW=lib CORNER=$* $(call lay_out,flow/views.tcl,$(HANDOFF)/lib_$*.log)
+
+gds:     $(HANDOFF)/pcr.gds
+lef:     $(HANDOFF)/pcr.lef
+netlist: $(HANDOFF)/pcr.v
+sdc:     $(HANDOFF)/pcr.sdc
+spef:    $(CORNERS:%=$(HANDOFF)/pcr_%.spef)
+lib:     $(CORNERS:%=$(HANDOFF)/pcr_%.lib)
+views:   gds lef netlist sdc spef lib
+
+# ------------------------------------------------------------------------------
+#  Picture
+# ------------------------------------------------------------------------------
+
+ROUTED_PICTURE := $(FLOW)/picture/routed.png
+
+$(ROUTED_PICTURE): $(FLOW)/finish/pcr.def flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(FLOW)/picture \
+	    openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(FLOW)/picture/routed.log 2>&1
+	@test -s $@ || { echo "no picture written: $(FLOW)/picture/routed.log"; false; }
+
+picture-routed: $(ROUTED_PICTURE)
+
+# ------------------------------------------------------------------------------
+#  Clock check
+# ------------------------------------------------------------------------------
+
+# insertion, skew, schedule and hold cells on the routed layout, one corner
+# a session
+check-clocks: $(FINISH_DB)
+	@mkdir -p $(FLOW)/clocks
+	@failed=0; for corner in $(CORNERS); do \
+	    CHECK_CORNER=$$corner $(call lay_out,scripts/check_clocks.tcl,$(FLOW)/clocks/$$corner.log) || failed=1; \
+	    grep "^check" $(FLOW)/clocks/$$corner.log; \
+	done; test $$failed = 0
+
+# The same check with a skew limit of 50 ps must fail.
+check-clocks-bad: $(FINISH_DB)
+	@mkdir -p $(FLOW)/clocks
+	@if CHECK_CORNER=ss_100C_1v60 CHECK_MAX_SKEW=0.05 $(call lay_out,scripts/check_clocks.tcl,$(FLOW)/clocks/bad.log); then \
+	    echo "check-clocks-bad: the check passed a skew limit of 50 ps"; false; \
+	else \
+	    grep "^check" $(FLOW)/clocks/bad.log; echo "check-clocks-bad: failed as it must"; \
+	fi
+
+# ------------------------------------------------------------------------------
+#  Targets
+# ------------------------------------------------------------------------------
+
+cts:          $(CTS_DB)
+global-route: $(GLOBAL_DB)
+route:        $(ROUTE_DB)
+finish:       $(FINISH_DB)
+layout:       finish views check-clocks picture-routed
+
+.PHONY: cts global-route route finish layout picture-routed gds lef netlist sdc spef lib views check-clocks check-clocks-bad
+
+# the README's picture: the routed layout with its signal wiring, committed
+doc/pcr_layout.png: $(FINISH_DB) flow/picture.tcl
+	PICTURE_DEF=$(FLOW)/finish/pcr.def PICTURE_IMAGE=$@ PICTURE_WIRES=1 PICTURE_WIDTH=900 \
+	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(FLOW)/picture \
+	    openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(FLOW)/picture/readme.log 2>&1
+	@test -s $@ || { echo "no picture written: $(FLOW)/picture/readme.log"; false; }
+
+readme-picture: doc/pcr_layout.png
+
+.PHONY: readme-picture

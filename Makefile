@@ -4,7 +4,10 @@
 
 SHELL   := /bin/bash
 LANES   ?= 4
-THREADS ?= 4
+THREADS ?= 6
+
+# make alone builds every result: layout, GDS, hand-off views, clock check
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 
@@ -38,7 +41,7 @@ $(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	awk '/^ *PIN /{pin=$$2} /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} {print}' $< > $@
 
-views: $(SRAM_LIBS) $(SRAM_LEFS)
+sram-views: $(SRAM_LIBS) $(SRAM_LEFS)
 
 # ------------------------------------------------------------------------------
 #  Stamps
@@ -67,7 +70,7 @@ SDC_FILES := constraints/pcr_common.sdc constraints/pcr_func.sdc constraints/pcr
 SYNTH     := build/flow/synth
 NETLIST   := $(SYNTH)/pcr.v
 
-$(SYNTH)/inputs.sha: FORCE | views
+$(SYNTH)/inputs.sha: FORCE | sram-views
 	$(call stamp,$@,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SRAM_LIBS) $(SRAM_LEFS),LANES=$(LANES) RTL=$(RTL))
 
 $(NETLIST): $(SYNTH)/inputs.sha
@@ -158,4 +161,11 @@ check-floorplan-bad:
 	    grep "^check" $(FLOW)/bad/check.log; echo "check-floorplan-bad: failed as it must"; \
 	fi
 
-.PHONY: views synth floorplan pdn scan place picture early check-floorplan check-floorplan-bad
+.PHONY: sram-views synth floorplan pdn scan place picture early check-floorplan check-floorplan-bad
+
+include mk/backend.mk
+include mk/checks.mk
+
+all: layout
+
+.PHONY: all

@@ -157,7 +157,8 @@ ci-early: $(FLOW)/place/pcr.def
 
 # Each step runs even after one has failed. The summary ends with the count
 # of steps, which is also kept in $(CHECKS)/ci-summary.txt.
-CI_STEPS := ci-function place eqcheck eqcheck-bad ci-early check-floorplan check-floorplan-bad
+CI_STEPS := ci-function place eqcheck eqcheck-bad ci-early check-floorplan check-floorplan-bad \
+            scan-sim scan-sim-bad xsim xsim-bad
 
 ci:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/ci-summary.txt
@@ -173,3 +174,33 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: equiv-inputs eqcheck eqcheck-bad scan-sim scan-sim-bad xsim xsim-bad bench lanes3 ci-function ci-early ci
+
+# ------------------------------------------------------------------------------
+#  Whole sign-off
+# ------------------------------------------------------------------------------
+
+# The routed layout against the floorplan targets (utilization and outline)
+check-final: $(FINISH_DB)
+	@mkdir -p $(CHECKS)/final
+	CHECK_DB=$(FINISH_DB) $(call lay_out,scripts/check_floorplan.tcl,$(CHECKS)/final/check_floorplan.log)
+	@grep "^check" $(CHECKS)/final/check_floorplan.log
+
+# From a clean checkout: every stage to GDS and the hand-off views, the whole
+# sign-off, then the project's own checks. Each runs even after a failure.
+SIGNOFF_STEPS := signoff-run check-clocks check-final scan-sim xsim lanes3
+
+signoff-run: layout
+	signoff run signoff/pcr.toml -j $(THREADS)
+
+signoff:
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff-summary.txt
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "$$verdict $$step" >> $(CHECKS)/signoff-summary.txt; \
+	done; \
+	echo "==== summary"; cat $(CHECKS)/signoff-summary.txt; \
+	test $$failed -eq 0
+
+.PHONY: check-final signoff-run signoff

@@ -108,3 +108,15 @@ proof_verdict = grep -h 'Verdict:' $(1) | sed 's/.*Verdict: //' | cut -c1-400
 # ------------------------------------------------------------------------------
 
 tool_versions = { $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version; }
+
+# ------------------------------------------------------------------------------
+#  Presence
+# ------------------------------------------------------------------------------
+
+# a check that can't run fails: every tool must be on PATH
+tool-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+.PHONY: tool-check

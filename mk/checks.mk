@@ -37,26 +37,26 @@ equiv-inputs: $(PLACE_DB) $(SRAM_LIBS) | $(EQUIV)/inputs
 	cp -r $(SYNTH)/stages $(EQUIV)/inputs/stages
 	tclsh scripts/remove_ports.tcl $(PLACED_NETLIST) $(EQUIV)/inputs/pcr.v $(EQUIV_REMOVED)
 
-eqcheck: equiv-inputs
+equiv: equiv-inputs
 	$(file >$(EQUIV)/pcr.yaml,$(call proof_job,pcr.v,pcr))
 	cd $(realpath $(EQUIV)) && $(call prove,pcr.yaml,pcr.log) \
-	    || { tail -8 pcr.log; echo "eqcheck: the placed netlist is not proved equal to the RTL"; false; }
+	    || { tail -8 pcr.log; echo "equiv: the placed netlist is not proved equal to the RTL"; false; }
 	@$(call proof_verdict,$(EQUIV)/pcr.log)
 
 # One NAND gate of the placed netlist becomes a NOR gate, which the proof
 # must find. Only a verdict of not equivalent passes, not a proof that gave
 # no answer.
-eqcheck-bad: equiv-inputs
+equiv-bad: equiv-inputs
 	awk '!done && /^ *sky130_fd_sc_hd__nand2_1 / { sub(/nand2_1/, "nor2_1"); done = 1 } { print }' \
 	    $(EQUIV)/inputs/pcr.v > $(EQUIV)/inputs/bad.v
 	@test "$$(diff $(EQUIV)/inputs/pcr.v $(EQUIV)/inputs/bad.v | grep -c '^>')" = 1 \
-	    || { echo "eqcheck-bad: no gate was changed"; false; }
+	    || { echo "equiv-bad: no gate was changed"; false; }
 	$(file >$(EQUIV)/bad.yaml,$(call proof_job,bad.v,bad))
 	@cd $(realpath $(EQUIV)); status=0; $(call prove,bad.yaml,bad.log) || status=$$?; \
 	if [ $$status -eq 1 ]; then \
-	    grep -h 'suspect' bad.log | head -2; echo "eqcheck-bad: the changed gate was found, as it must be"; \
+	    grep -h 'suspect' bad.log | head -2; echo "equiv-bad: the changed gate was found, as it must be"; \
 	else \
-	    tail -3 bad.log; echo "eqcheck-bad: exit $$status, where a difference must be found"; false; \
+	    tail -3 bad.log; echo "equiv-bad: exit $$status, where a difference must be found"; false; \
 	fi
 
 # ------------------------------------------------------------------------------
@@ -157,7 +157,7 @@ ci-early: $(FLOW)/place/pcr.def
 
 # Each step runs even after one has failed. The summary ends with the count
 # of steps, which is also kept in $(CHECKS)/ci-summary.txt.
-CI_STEPS := ci-function place eqcheck eqcheck-bad ci-early check-floorplan check-floorplan-bad \
+CI_STEPS := ci-function place equiv equiv-bad ci-early check-floorplan check-floorplan-bad \
             scan-sim scan-sim-bad xsim xsim-bad
 
 ci:
@@ -173,7 +173,7 @@ ci:
 	echo "==== summary"; cat $(CHECKS)/ci-summary.txt; \
 	test $$failed -eq 0
 
-.PHONY: equiv-inputs eqcheck eqcheck-bad scan-sim scan-sim-bad xsim xsim-bad bench lanes3 ci-function ci-early ci
+.PHONY: equiv-inputs equiv equiv-bad scan-sim scan-sim-bad xsim xsim-bad bench lanes3 ci-function ci-early ci
 
 # ------------------------------------------------------------------------------
 #  Whole sign-off

@@ -469,7 +469,8 @@ whichever parity was open when the reset ended.
 
 A closed bank waits until slot_out has sent it and is not changed while it
 waits. slot_out takes the waiting bank that closed first, sends its two beats
-on slot_valid/slot_ready and then clears it. The beat layout is given in
+on slot_valid/slot_ready and clears it in the cycle its second beat is
+transferred at the port, so beats in the skid buffer never free a bank. The beat layout is given in
 Vryheid-PCR interface, section 4. slot_valid and slot_data are driven from
 registers, and slot_ready reaches them only through a two-entry skid buffer.
 With slot_ready held high, a bank is sent and cleared within ten cycles of

@@ -58,6 +58,16 @@ reason = "the layout swaps every flop for its scan twin and stitches eight chain
 # ------------------------------------------------------------------------------
 #  Crossings
 # ------------------------------------------------------------------------------
+#  Structure
+# ------------------------------------------------------------------------------
+
+# No register field is wider than 17 bits, so writes never use the top bits.
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register field uses write data bits 31 to 17; writes ignore them"
+
+# ------------------------------------------------------------------------------
 #  Mutants
 # ------------------------------------------------------------------------------
 

@@ -86,3 +86,11 @@ No.  Failing case                                    Severity  Fix              
 15   A discarded symbol left no trace in the output  serious   Two all-zero beats are sent in place of each  slots
      stream, so the decoder lost symbol alignment.             discarded symbol, in symbol order.
 ===  ==============================================  ========  ============================================  ==========
+
+Every bench run named above passes on the RTL and, in the sign-off run, on
+the synthesized and final netlists. One finding is only partly covered. The
+lanes3 run (the saturation run at LANES = 3) reaches 2.47 events a cycle, a
+ratio of 0.82, because its words hit the four banks in a random order and an
+issue group that spans two words can then hold two pixels of one bank. The
+block is built with LANES = 4, where the ratio is 1.00, and this shortfall
+is listed as open.

@@ -947,3 +947,11 @@ Sign-off is run at level ``pcr`` in modes func and shift at the corners
 ss_100C_1v60 (slow), tt_025C_1v80 and ff_n40C_1v95 (fast), with extracted
 parasitics and 5% OCV. The design is signed off when that run passes at both
 corners and the own checks above pass.
+
+14.4 RTL freeze
+~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 2744de8, after the whole sign-off run on the
+routed layout passed every check but the mutant bar. A later change to the
+RTL needs a reason from a report, a review or a failing test, named in its
+commit.

@@ -146,8 +146,9 @@ lanes3:
 #  Landing checks
 # ------------------------------------------------------------------------------
 
-# Mutants join the function checks once the bench passes.
-FUNCTION_CHECKS := lock,design,bench
+# Mutants joined the function checks once the bench passed, and coverage at
+# RTL freeze.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci-function:
 	signoff run signoff/pcr.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci-function

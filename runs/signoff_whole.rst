@@ -53,3 +53,13 @@ Excerpts of S1, all other checks::
 Slack, power and the ingest figure rest on typical-only SRAM views at every
 corner and are estimates on the SRAM paths. IR drop was 0.26% (4.65 mV) at
 the workload's power with each SRAM counted at 4 mW.
+
+Run S2 repeated the whole run at commit 2744de8 with the unread inputs
+allowed, the mutant miss in signoff/pending and --record, which wrote
+runs/signoff.csv. Its figures equal those of S1::
+
+    OPEN  mutants      3 of 4 items passed, 1251 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught [open: ...]
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN pcr (not signed off): 28 passed; open: mutants; not
+    applicable: frozen, rebuilt, levels, faults, record

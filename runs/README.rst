@@ -1,0 +1,26 @@
+=========
+Run table
+=========
+
+Each row is a run that decided something. The stage is the last one the run
+reached. Timing is at ss_100C_1v60 for setup and at the worse of
+ss_100C_1v60 and ff_n40C_1v95 for hold, from the flow's own timer up to
+detailed routing and from sign-off after it. Area is standard-cell area
+without fill or taps. Each run's record is named in the last column.
+
+=====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
+Run    Stage            Commit   WNS (ns)  TNS    Hold      Overflow    DRC    Area (um2)  Record
+=====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
+F1     synthesis        9d957ae  n/a       n/a    n/a       n/a         n/a    n/a         first_synthesis.rst
+P1     placement        9d957ae  +1.30     0      n/a       n/a         n/a    n/a         first_synthesis.rst
+P2     placement        e999e52  +1.20     0      n/a       n/a         n/a    n/a         scan_input_gate.rst
+B1     bench            97a8744  n/a       n/a    n/a       n/a         n/a    n/a         slot_bank_release.rst
+C1     clock tree       e999e52  +1.15     0      +0.102    n/a         n/a    n/a         clock_tree_and_routing.rst
+R1     global route     e999e52  +0.60     0      +0.12     48 tracks   n/a    n/a         clock_tree_and_routing.rst
+R2     detailed route   e999e52  +0.62     0      +0.120    n/a         0      342,950     clock_tree_and_routing.rst
+S1     sign-off, whole  d8b4b3a  +0.998    0      +0.115    n/a         0      342,950     signoff_whole.rst
+S2     sign-off, whole  2744de8  +0.998    0      +0.115    n/a         0      342,950     signoff_whole.rst
+=====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
+
+The figures of the last recorded sign-off run are in signoff.csv, which the
+sign-off command writes with --record.

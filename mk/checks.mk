@@ -183,12 +183,12 @@ ci:
 # The routed layout against the floorplan targets (utilization and outline)
 check-final: $(FINISH_DB)
 	@mkdir -p $(CHECKS)/final
-	CHECK_DB=$(FINISH_DB) $(call lay_out,scripts/check_floorplan.tcl,$(CHECKS)/final/check_floorplan.log)
+	CHECK_FINAL=1 CHECK_DB=$(FINISH_DB) $(call lay_out,scripts/check_floorplan.tcl,$(CHECKS)/final/check_floorplan.log)
 	@grep "^check" $(CHECKS)/final/check_floorplan.log
 
 # From a clean checkout: every stage to GDS and the hand-off views, the whole
 # sign-off, then the project's own checks. Each runs even after a failure.
-SIGNOFF_STEPS := signoff-run check-clocks check-final scan-sim xsim lanes3
+SIGNOFF_STEPS := signoff-run check-clocks check-final scan-sim-final xsim lanes3
 
 signoff-run: layout
 	signoff run signoff/pcr.toml -j $(THREADS)
@@ -205,3 +205,17 @@ signoff:
 	test $$failed -eq 0
 
 .PHONY: check-final signoff-run signoff
+
+# The same shift on the final netlist, after the tree, repair and routing
+# have rebuilt cells on the chains.
+FINAL_NETLIST := $(FLOW)/finish/pcr.v
+
+scan-sim-final: $(FINISH_DB)
+	@$(call file_list,$(SCAN_SIM)-final/files.f,$(CELL_MODELS) $(FINAL_NETLIST) scripts/scan_shift_tb.sv)
+	@$(call chain_lengths,$(SCAN_SIM)-final/files.f,0)
+	$(call simulate,$(SCAN_SIM)-final/files.f,scan_shift_tb,1,$(SCAN_SIM)-final/sim.log) \
+	    || { grep -v 'Reading\|Writing' $(SCAN_SIM)-final/sim.log | tail -12; false; }
+	@grep -E '^chain|^SCAN' $(SCAN_SIM)-final/sim.log
+	@grep -q '^SCAN PASS' $(SCAN_SIM)-final/sim.log
+
+.PHONY: scan-sim-final

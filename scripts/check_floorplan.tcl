@@ -183,47 +183,53 @@ proc net_sinks {net} {
     return $sinks
 }
 
-set domain_of_chain {}
-foreach {domain root numbers} $scan_domains { foreach number $numbers { dict set domain_of_chain $number $domain } }
+# On the final layout repair has rebuilt cells on the chains, so the chains
+# are shifted there by simulation (make scan-sim-final) and not traced here.
+if {[info exists ::env(CHECK_FINAL)]} {
+    puts "check scan_chains: NOT RUN on the final layout; make scan-sim-final shifts every chain"
+} else {
+    set domain_of_chain {}
+    foreach {domain root numbers} $scan_domains { foreach number $numbers { dict set domain_of_chain $number $domain } }
 
-set faults {}
-set seen {}
-set lengths {}
-foreach number [lsort -integer [dict keys $domain_of_chain]] {
-    set wanted [dict get $domain_of_chain $number]
-    set head [$block findInst "u_scan_in_gate\[$number\].u_gate"]
-    if {$head eq "NULL"} { lappend faults "no input gate of chain $number"; continue }
-    set net [[$head findITerm X] getNet]
-    set length 0
-    set last ""
-    while 1 {
-        set next [lmap iterm [net_sinks $net] {
-            set pin [[$iterm getMTerm] getName]
+    set faults {}
+    set seen {}
+    set lengths {}
+    foreach number [lsort -integer [dict keys $domain_of_chain]] {
+        set wanted [dict get $domain_of_chain $number]
+        set head [$block findInst "u_scan_in_gate\[$number\].u_gate"]
+        if {$head eq "NULL"} { lappend faults "no input gate of chain $number"; continue }
+        set net [[$head findITerm X] getNet]
+        set length 0
+        set last ""
+        while 1 {
+            set next [lmap iterm [net_sinks $net] {
+                set pin [[$iterm getMTerm] getName]
+                set inst [$iterm getInst]
+                if {$pin eq "SCD" || ($pin eq "B" && [plain_name $inst] eq "u_scan_out_gate\[$number\].u_gate")} { set iterm } else continue
+            }]
+            if {[llength $next] != 1} { lappend faults "chain $number splits or stops after [llength $seen] flops"; break }
+            set iterm [lindex $next 0]
             set inst [$iterm getInst]
-            if {$pin eq "SCD" || ($pin eq "B" && [plain_name $inst] eq "u_scan_out_gate\[$number\].u_gate")} { set iterm } else continue
-        }]
-        if {[llength $next] != 1} { lappend faults "chain $number splits or stops after [llength $seen] flops"; break }
-        set iterm [lindex $next 0]
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "B"} break
-        if {[dict exists $seen [$inst getId]]} { lappend faults "chain $number loops"; break }
-        dict set seen [$inst getId] $number
-        set domain [clock_domain [$inst findITerm CLK]]
-        if {$domain ne $wanted} { lappend faults "chain $number ($wanted) holds [plain_name $inst] of domain '$domain'" }
-        incr length
-        set last $inst
-        set net [[$inst findITerm Q] getNet]
+            if {[[$iterm getMTerm] getName] eq "B"} break
+            if {[dict exists $seen [$inst getId]]} { lappend faults "chain $number loops"; break }
+            dict set seen [$inst getId] $number
+            set domain [clock_domain [$inst findITerm CLK]]
+            if {$domain ne $wanted} { lappend faults "chain $number ($wanted) holds [plain_name $inst] of domain '$domain'" }
+            incr length
+            set last $inst
+            set net [[$inst findITerm Q] getNet]
+        }
+        if {$last ne "" && [sync_first_stage $last]} { lappend faults "chain $number ends on [plain_name $last]" }
+        lappend lengths $length
     }
-    if {$last ne "" && [sync_first_stage $last]} { lappend faults "chain $number ends on [plain_name $last]" }
-    lappend lengths $length
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {![regexp {__sdf} [[$inst getMaster] getName]]} continue
+        incr flops
+        if {![dict exists $seen [$inst getId]]} { lappend faults "[plain_name $inst] is in no chain" }
+    }
+    verdict scan_chains $faults "lengths $lengths, $flops scan flops, each chain in one domain"
 }
-set flops 0
-foreach inst [$block getInsts] {
-    if {![regexp {__sdf} [[$inst getMaster] getName]]} continue
-    incr flops
-    if {![dict exists $seen [$inst getId]]} { lappend faults "[plain_name $inst] is in no chain" }
-}
-verdict scan_chains $faults "lengths $lengths, $flops scan flops, each chain in one domain"
 
 if {$failures} { error "check_floorplan: $failures checks failed" }
 puts "check_floorplan: all checks passed"

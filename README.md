@@ -93,7 +93,7 @@ case. Other targets:
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC in build/flow/handoff |
 | `make bench` | the twelve bench runs in Verilator |
 | `make lanes3` | the saturation run at LANES = 3 |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks (clock check, final utilization and outline, scan shift on the final netlist, four-state reset simulation, LANES = 3 run) |
 
 Make build/ a link to a folder outside the checkout before building.
 

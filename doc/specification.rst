@@ -674,6 +674,11 @@ Core at 45%                            4,724,318   2,662 x 1,775 um at 3:2
 Core, rounded                          4,730,375   2,665 x 1,775 um, 44.9% (planned)
 =====================================  ==========  ===================================
 
+The floorplan script derives the core from the synthesized netlist in the
+same way. On the final layout of sign-off run S2 the standard cells take
+342,953 um2, the core is 2,560.4 x 1,708.2 um (3:2 within 0.1%) and the
+utilization is 44.88%.
+
 With the macros taking 1,575,943 um2, about 3,154,000 um2 of the core remains
 for cells and taps, which fill it to about 17% and leave the channels easy to
 route. At the planned 500,000 um2 of cells the hold buffers may take up to

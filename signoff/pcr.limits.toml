@@ -135,3 +135,8 @@ load_ff   = 20
 figure = "ingest_per_lane"
 value  = "bench_ingest_events_per_cycle / bench_update_lanes"
 min    = 1.0
+
+# outline: 45% utilization of cells, taps and macros in a 3:2 core, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 4.48e6

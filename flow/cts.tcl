@@ -76,9 +76,45 @@ proc cluster {items count} {
     lmap group $members centre $centres { list $centre [lmap item $group { lindex $item 0 }] }
 }
 
-# groups of at most branch_sinks items
-proc branch_groups {items} {
-    cluster $items [expr {int(ceil([llength $items] / double($::branch_sinks)))}]
+# {name x y} items cut along the longer side of their box into count groups
+# of nearly equal size
+proc cut {items count} {
+    if {$count <= 1 || [llength $items] <= 1} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set first [expr {$count / 2}]
+    set split [expr {round([llength $items] * double($first) / $count)}]
+    concat [cut [lrange $sorted 0 [expr {$split - 1}]] $first] \
+           [cut [lrange $sorted $split end] [expr {$count - $first}]]
+}
+
+# half perimeter of the box around items
+proc span_of {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Groups of at most size items, each cut again until its box spans at most
+# reach; sparse sinks, such as the window unit's address registers beside
+# the four history macros, would otherwise share one long net. Returns
+# {{x y} {names}} for each group.
+proc groups_of {items size reach} {
+    set pending [cut $items [expr {int(ceil([llength $items] / double($size)))}]]
+    set groups {}
+    while {[llength $pending]} {
+        set group [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[llength $group] > 1 && [span_of $group] > $reach} {
+            lappend pending {*}[cut $group 2]
+        } else {
+            lappend groups [list [mean_point [lmap item $group { lrange $item 1 2 }]] [lmap item $group { lindex $item 0 }]]
+        }
+    }
+    return $groups
 }
 
 proc iterm_name {iterm} {
@@ -98,17 +134,24 @@ proc sink_items {net {skip {}}} {
     }
 }
 
-# one clock buffer at each group's centre, driving that group's pins
-proc insert_group_buffers {groups prefix} {
+# one clock buffer of cell at each group's centre, driving that group's pins
+proc insert_group_buffers {groups prefix {cell ""}} {
+    if {$cell eq ""} { set cell $::clock_cell }
     set buffers {}
     foreach group $groups {
         lassign $group centre pins
         set name ${prefix}[llength $buffers]
-        set buffer [insert_buffer -buffer_cell $::clock_cell -load_pins [get_pins $pins] \
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
             -location $centre -buffer_name $name -net_name $name]
         lappend buffers [list "[get_full_name $buffer]/A" {*}$centre]
     }
     return $buffers
+}
+
+# leaf buffers over groups of sinks, and branch buffers over groups of leaves
+proc insert_leaves_and_branches {sinks prefix} {
+    set leaves [insert_group_buffers [groups_of $sinks $::leaf_sinks $::leaf_reach] ${prefix}_leaf $::leaf_cell]
+    insert_group_buffers [groups_of $leaves $::branch_leaves $::branch_reach] ${prefix}_branch
 }
 
 # ------------------------------------------------------------------------------
@@ -117,14 +160,20 @@ proc insert_group_buffers {groups prefix} {
 
 # The tree builder alone moves the mux to the middle of the die, copies it
 # and builds a binary tree of nine levels and more, which misses the
-# insertion target. The upper levels are therefore placed here. The mux
+# insertion target. Under branch nets of up to 300 sinks it still built two
+# or three levels of its own, which put the latest sinks at 3.44 ns. The
+# whole tree is therefore placed here, five buffer levels deep. The mux
 # stays at the south gap beside the core_clk pin, and four trunk buffers
 # beside it drive parallel trunks up the central gap to the centre. There
 # they feed the clock gates and the splits of the free sinks. Gates and
-# splits feed branch buffers at the centres of groups of sinks, and the
-# tree builder adds the levels below each branch.
+# splits feed branch buffers, each at the centre of a group of leaf buffers,
+# and each leaf buffer drives a group of sinks cut from the placement.
 set clock_cell      sky130_fd_sc_hd__clkbuf_16
-set branch_sinks    300
+set leaf_cell       sky130_fd_sc_hd__clkbuf_16
+set leaf_sinks      16
+set leaf_reach      250.0
+set branch_leaves   8
+set branch_reach    600.0
 set clock_gates     {u_window_clk_gate.u_gate u_fit_clk_gate.u_gate u_regs_clk_gate.u_gate}
 
 set mux [$block findInst u_core_clk_mux.u_mux]
@@ -137,48 +186,61 @@ set mux_y [microns [$core yMin]]
 $mux setLocation [expr {round($centre_x * $dbu)}] [expr {round($mux_y * $dbu)}]
 set root_net [output_net $mux]
 
-# Splits sit halfway from the centre to their branches. A gate that feeds
-# several branches drives them through one split beside it, because the
-# gate cell itself is too weak for the branch wires.
-proc insert_splits {branches count prefix} {
+# Splits sit halfway from their driver to their branches, with up to
+# split_branches each. A gate that feeds several branches drives them
+# through splits too, because the gate cell itself is too weak for the
+# branch wires.
+proc insert_splits {branches prefix origin} {
+    lassign $origin origin_x origin_y
     set groups {}
-    foreach group [cluster $branches $count] {
+    foreach group [groups_of $branches $::split_branches $::split_reach] {
         lassign $group centre pins
         lassign $centre x y
-        set x [expr {$::centre_x + $::split_pull * ($x - $::centre_x)}]
-        set y [expr {$::centre_y + $::split_pull * ($y - $::centre_y)}]
+        set x [expr {$origin_x + $::split_pull * ($x - $origin_x)}]
+        set y [expr {$origin_y + $::split_pull * ($y - $origin_y)}]
         lappend groups [list [list $x $y] $pins]
     }
     insert_group_buffers $groups $prefix
 }
 
-set split_count    4
+set split_branches 6
+set split_reach    1200.0
 set split_pull     0.5
+set trunk_splits   3
 
+# Each gate sits beside the mux at the south gap and drives a trunk buffer
+# of its own, which runs up to the gate's splits. The gate so takes the
+# place of a trunk buffer, and its weak output drives a short wire: at the
+# centre the window unit's gate took 0.82 ns to drive its splits.
 set spot 0
 foreach name $clock_gates {
     set gate  [$block findInst $name]
     set sinks [sink_items [output_net $gate]]
-    set branches [insert_group_buffers [branch_groups $sinks] ${name}_branch]
-    set x [expr {$centre_x + 15.0 * ($spot - 1)}]
-    set y [expr {$centre_y - 15.0}]
-    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set branches [insert_leaves_and_branches $sinks $name]
+    set splits {}
     if {[llength $branches] > 1} {
-        insert_buffer -net [[output_net $gate] getName] -buffer_cell $clock_cell -location [list $x [expr {$y - 5.0}]] \
-            -buffer_name ${name}_split -net_name ${name}_split
+        set splits [insert_splits $branches ${name}_split [list $centre_x $centre_y]]
     }
-    puts [format "clock: %-26s %5d sinks, %2d branches" $name [llength $sinks] [llength $branches]]
+    set x [expr {$centre_x + 12.0 * ($spot - 1)}]
+    set y [expr {$mux_y + 20.0}]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set loads [sink_items [output_net $gate]]
+    set trunks [lmap group [cluster $loads [expr {int(ceil([llength $loads] / double($trunk_splits)))}]] {
+        list [list $x [expr {$y + 6.0}]] [lindex $group 1]
+    }]
+    insert_group_buffers $trunks ${name}_trunk
+    puts [format "clock: %-26s %5d sinks, %2d branches, %d splits" $name [llength $sinks] [llength $branches] [llength $splits]]
     incr spot
 }
 
 set sinks [sink_items $root_net $clock_gates]
-set branches [insert_group_buffers [branch_groups $sinks] core_clk_branch]
-set splits [insert_splits $branches $split_count core_clk_split]
+set branches [insert_leaves_and_branches $sinks core_clk]
+set splits [insert_splits $branches core_clk_split [list $centre_x $centre_y]]
 puts [format "clock: %-26s %5d sinks, %2d branches, %d splits" core_clk [llength $sinks] [llength $branches] [llength $splits]]
 
 # trunk buffers, each for one group of the centre's loads
 set trunk_count 4
-set centre_loads [sink_items $root_net]
+set centre_loads [sink_items $root_net $clock_gates]
 set trunks {}
 foreach group [cluster $centre_loads $trunk_count] {
     lassign $group centre pins
@@ -189,12 +251,11 @@ insert_group_buffers $trunks core_clk_trunk
 detailed_placement
 
 set built {}
-set leaf_nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match core_clk_* $name] && ![string match *_clk_gate.u_gate* $name] && $inst ne $mux} continue
     $inst setPlacementStatus FIRM
-    if {[string match *_branch* $name]} { lappend leaf_nets [[output_net $inst] getName] }
+    [output_net $inst] setSigType CLOCK
     lappend built $name
 }
 set_dont_touch [get_cells $built]
@@ -202,10 +263,6 @@ set_dont_touch [get_cells $built]
 # ------------------------------------------------------------------------------
 #  Trees
 # ------------------------------------------------------------------------------
-
-clock_tree_synthesis -clk_nets $leaf_nets -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 200 -max_skew 0.3 -apply_ndr none \
-    -no_gate_clones -no_tree_balance
 
 # evt_clk and cfg_clk get local trees at their muxes near their pins. Their
 # leaves are kept smaller, because the event FIFO's rows are dense and
@@ -245,9 +302,10 @@ proc branch_latency {inst} {
 
 # Branches that come early are held back by clock delay cells at their
 # inputs, so that every core_clk sink lies within balance_window of the
-# latest one; a cell may overshoot by balance_overshoot. Delays are those of
+# latest one; a cell may overshoot by balance_overshoot, but never make its
+# branch's own latest sink later than the latest of all. Delays are those of
 # each cell at ss_100C_1v60 in front of a branch buffer.
-set balance_window    0.25
+set balance_window    0.20
 set balance_overshoot 0.15
 set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2 1.00
@@ -263,8 +321,9 @@ for {set round 0} {$round < 3} {incr round} {
     set padded 0
     foreach branch $branches pair $latencies {
         set need [expr {$latest - $balance_window - [lindex $pair 0]}]
+        set room [expr {$latest - [lindex $pair 1]}]
         foreach {cell delay} $delay_cells {
-            if {$delay > $need + $balance_overshoot} continue
+            if {$delay > $need + $balance_overshoot || $delay > $room} continue
             set name [$branch getName]
             unset_dont_touch [get_cells $name]
             lassign [centre_of $branch] x y

@@ -155,25 +155,91 @@ foreach channel [macro_channels $block] {
 
 # Each region is sized for its unit's cells at the region density and lies in
 # the central channel at its edge; other cells may share it.
+proc sequential {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [regexp {__(s?e?df|dl[xr]|s?dlclkp)} [$master getName]]}
+}
+
+# Combinational cells from the seed registers forward to the next registers
+# and back to the registers before them. Clock pins are left out, and so are
+# nets of more than cone_fanout pins, which are buffered later anyway.
+set cone_fanout 32
+proc logic_cone {seeds} {
+    set cone {}
+    set forward {}
+    set backward {}
+    foreach inst $seeds {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "CLK"} continue
+            if {[$iterm isOutputSignal]} { lappend forward $net } else { lappend backward $net }
+        }
+    }
+    set seen {}
+    while {[llength $forward]} {
+        set net [lindex $forward end]
+        set forward [lrange $forward 0 end-1]
+        if {[dict exists $seen [$net getName]] || [llength [$net getITerms]] > $::cone_fanout} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [sequential $inst] || [dict exists $cone [$inst getName]]} continue
+            dict set cone [$inst getName] $inst
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend forward [$other getNet] }
+            }
+        }
+    }
+    set seen {}
+    while {[llength $backward]} {
+        set net [lindex $backward end]
+        set backward [lrange $backward 0 end-1]
+        if {[dict exists $seen [$net getName]] || [llength [$net getITerms]] > $::cone_fanout} continue
+        dict set seen [$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[sequential $inst]} continue
+        dict set cone [$inst getName] $inst
+        foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL"} { lappend backward [$other getNet] }
+        }
+    }
+    dict values $cone
+}
+
 lassign [central_channel $block] channel_y0 channel_y1
 lassign [central_gap $block] gap_x0 gap_x1
-foreach {label unit side} $unit_regions {
+foreach {label unit side shape density} $unit_regions {
     set members [lmap inst [$block getInsts] {
         if {![string match "$unit.*" [plain_name $inst]]} continue
         set inst
     }]
+    if {[dict exists $region_cones $label]} {
+        set pattern [dict get $region_cones $label]
+        set seeds [lmap inst $members { if {![string match $pattern [plain_name $inst]]} continue; set inst }]
+        set cone [logic_cone $seeds]
+        puts [format "floorplan: region %-8s %4d seed registers, %4d cells of logic around them" $label [llength $seeds] [llength $cone]]
+        lappend members {*}[lmap inst $cone { if {$inst in $members} continue; set inst }]
+    }
     set area [tcl::mathop::+ 0.0 {*}[lmap inst $members {
         set master [$inst getMaster]
         set twin [scan_twin [$master getName]]
         if {$twin ne ""} { set master [$db findMaster $twin] }
         expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
     }]]
-    set side_length [expr {sqrt($area / $region_density)}]
+    if {$shape eq "strip"} {
+        set length [expr {$strip_height_share * ($channel_y1 - $channel_y0)}]
+        set depth  [expr {$area / $density / $length}]
+    } else {
+        set length [expr {sqrt($area / $density)}]
+        set depth  $length
+    }
     set middle_y [expr {($channel_y0 + $channel_y1) / 2.0}]
     switch $side {
-        west  { set box [list $core_x0 [expr {$middle_y - $side_length / 2}] [expr {$core_x0 + $side_length}] [expr {$middle_y + $side_length / 2}]] }
-        east  { set box [list [expr {$core_x1 - $side_length}] [expr {$middle_y - $side_length / 2}] $core_x1 [expr {$middle_y + $side_length / 2}]] }
-        north { set box [list [expr {($gap_x0 + $gap_x1 - $side_length) / 2}] [expr {$channel_y1 - $side_length}] [expr {($gap_x0 + $gap_x1 + $side_length) / 2}] $channel_y1] }
+        west  { set box [list $core_x0 [expr {$middle_y - $length / 2}] [expr {$core_x0 + $depth}] [expr {$middle_y + $length / 2}]] }
+        east  { set box [list [expr {$core_x1 - $depth}] [expr {$middle_y - $length / 2}] $core_x1 [expr {$middle_y + $length / 2}]] }
+        north { set box [list [expr {($gap_x0 + $gap_x1 - $length) / 2}] [expr {$channel_y1 - $depth}] [expr {($gap_x0 + $gap_x1 + $length) / 2}] $channel_y1] }
     }
     set region [odb::dbRegion_create $block $label]
     $region setRegionType INCLUSIVE

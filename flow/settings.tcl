@@ -61,13 +61,26 @@ set macro_plan {
 set row_orientation    {south R0 north MX}
 
 # units held near their pins: the event FIFO at the west edge, the register
-# bridge under the north gap and the slot output at the east edge
+# bridge under the north gap and the slot output at the east edge; label,
+# unit, side, shape and density
 set unit_regions {
-    ingress  u_evt_fifo   west
-    register u_cfg_bridge north
-    slots    u_slot_out   east
+    ingress  u_evt_fifo   west  strip  0.25
+    register u_cfg_bridge north square 0.5
+    slots    u_slot_out   east  square 0.5
 }
-set region_density     0.5
+
+# A strip runs along its edge for this share of the central channel. The
+# FIFO's square at 0.5 left its read multiplexers outside and overflowed
+# global routing by 48 tracks; the strip at 0.25 spreads the same cells
+# along the event pins.
+set strip_height_share 0.8
+
+# Synthesis leaves the FIFO's read multiplexers and write enables unnamed,
+# so the region also takes the logic between these registers and the next
+# registers on either side.
+set region_cones {
+    ingress u_evt_fifo.storage*
+}
 
 # ------------------------------------------------------------------------------
 #  Pins

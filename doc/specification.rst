@@ -527,14 +527,26 @@ path is used inside a clock.
 9.3 Clock trees
 ~~~~~~~~~~~~~~~
 
-core_clk enters at the south gap, passes its clock mux and runs on a trunk to
-the centre of the die, where it feeds an H-tree. No buffer can sit on a macro,
-so the branches run in the central channel, the gaps and the edge channels,
-and the macro clock pins are reached through them (map clk0 at the south-west
-corner and clk1 on the north face, history clk0 on the west face and clk1 on
-the east face, in R0). The three clock gates (window sums, fit and
-configuration registers) are sky130_fd_sc_hd__sdlclkp_4 cells placed at
-branch level, where each takes the place of a buffer stage.
+core_clk enters at the south gap and passes its clock mux there. The whole
+tree below the mux is placed by the clock tree script, five buffer levels
+deep for free sinks. Four trunk buffers beside the mux drive trunks up the
+central gap to the splits. Each split sits halfway from the centre to the
+branches that it drives (at most six, within 1,200 um). Each branch buffer
+sits at the centre of up to eight leaf buffers within 600 um, and each leaf
+buffer drives up to 16 sinks within 250 um, cut from the placement along the
+longer side of their box. Every buffer of the tree is a clkbuf_16. No buffer
+can sit on a macro, so the tree runs in the central channel, the gaps and
+the edge channels, and the macro clock pins are reached through them (map
+clk0 at the south-west corner and clk1 on the north face, history clk0 on the
+west face and clk1 on the east face, in R0).
+
+The three clock gates (window sums, fit and configuration registers) are
+sky130_fd_sc_hd__sdlclkp_4 cells. Each sits beside the mux and drives one
+trunk buffer for every three of its splits, so the gate takes the place of a
+trunk buffer and its weak output drives a short wire. Gated sinks therefore
+pass one stage more than free ones. Early branches are held back by clock
+delay cells at their inputs, so that every sink lies within 0.2 ns of the
+latest one on the placement's estimate.
 
 Insertion delay must stay within 3.5 ns at each sink at the slow corner,
 macro clock pins and gated sinks included, because the chip balances core_clk
@@ -725,6 +737,18 @@ u_map[3]   north  MX           817.2    1,327.5
 u_hist[2]  north  MX           1,417.0  1,278.5
 u_hist[3]  north  MX           1,932.3  1,278.5
 =========  =====  ===========  =======  =======
+
+Three units are held near their pins by placement regions, which other
+cells may share. The event FIFO's region is a strip along the west edge over
+0.8 of the central channel's height, sized for a density of 0.25. It holds
+the FIFO's registers and the logic between its storage registers and the
+registers on either side (the read multiplexers and write enables), which
+synthesis leaves without a unit name and the floorplan script finds by
+tracing the netlist. A square region at density 0.5 around the registers
+alone left that logic outside and overflowed global routing at the FIFO by
+42 tracks (run S3), where the strip leaves none (run R3). The register
+bridge's region lies under the north gap and slot_out's at the east edge,
+both squares at density 0.5.
 
 11.3 Channels
 ~~~~~~~~~~~~~

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/procs.tcl
 
-read_db build/flow/route/pcr.odb
+read_db build/flow/eco/pcr.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------

@@ -40,8 +40,19 @@ $(ROUTE_DB): $(FLOW)/route/inputs.sha
 	ROUTE_STEP=detailed $(call lay_out,flow/route.tcl,$(FLOW)/route/detailed.log)
 	@cat $(FLOW)/route/slack.rpt
 
-$(FLOW)/finish/inputs.sha: FORCE $(ROUTE_DB)
-	$(call stamp,$@,$(ROUTE_DB) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py,THREADS=$(THREADS))
+# Repair on the routed layout with extracted parasitics; the stage passes
+# the layout on unchanged when nothing misses, and says so in its log.
+ECO_DB      := $(FLOW)/eco/pcr.odb
+
+$(FLOW)/eco/inputs.sha: FORCE $(ROUTE_DB)
+	$(call stamp,$@,$(ROUTE_DB) $(LATE_COMMON) flow/eco.tcl $(SDC_FILES),THREADS=$(THREADS))
+
+$(ECO_DB): $(FLOW)/eco/inputs.sha
+	$(call lay_out,flow/eco.tcl,$(FLOW)/eco/eco.log)
+	@grep "^eco:" $(FLOW)/eco/eco.log
+
+$(FLOW)/finish/inputs.sha: FORCE $(ECO_DB)
+	$(call stamp,$@,$(ECO_DB) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py,THREADS=$(THREADS))
 
 $(FINISH_DB): $(FLOW)/finish/inputs.sha
 	$(call lay_out,flow/finish.tcl,$(FLOW)/finish/finish.log)
@@ -132,10 +143,11 @@ check-clocks-bad: $(FINISH_DB)
 cts:          $(CTS_DB)
 global-route: $(GLOBAL_DB)
 route:        $(ROUTE_DB)
+eco:          $(ECO_DB)
 finish:       $(FINISH_DB)
 layout:       finish views check-clocks picture-routed
 
-.PHONY: cts global-route route finish layout picture-routed gds lef netlist sdc spef lib views check-clocks check-clocks-bad
+.PHONY: cts global-route route eco finish layout picture-routed gds lef netlist sdc spef lib views check-clocks check-clocks-bad
 
 # the README's picture: the routed layout with its signal wiring, committed
 doc/pcr_layout.png: $(FINISH_DB) flow/picture.tcl

@@ -486,38 +486,58 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# The buffer tree that placement gave scan_en has nets that span up to
-# 900 um, whose far loads (the window unit's registers beside the history
-# macros) saw 2.4 ns of slew after routing. Each such net gets a buffer at
-# the centre of every group of its loads.
-set enable_nets [list [[$block findBTerm scan_en] getNet]]
-set long_nets {}
-while {[llength $enable_nets]} {
-    set net [lindex $enable_nets 0]
-    set enable_nets [lrange $enable_nets 1 end]
-    set box [$net getTermBBox]
-    set span [microns [expr {[$box dx] + [$box dy]}]]
-    set loads [lmap item [sink_items $net] {
-        if {[[[$block findITerm [lindex $item 0]] getInst] isDoNotTouch]} continue
-        set item
-    }]
-    if {$span > $repeater_reach && [llength $loads] > 1} { lappend long_nets [list $net $loads $span] }
+# scan_en reaches every scan flop and the clock gates' test enables. The
+# buffers and inverters that placement repair gave it left nets of up to
+# 900 um behind weak inverters, which saw up to 2.4 ns of slew after
+# routing, and case analysis hides them from repair. They go, and the net
+# gets a tree like the clock's: leaf buffers over groups of loads, branch
+# buffers over groups of leaves and splits over groups of branches, all
+# below the port buffer.
+unset_dont_touch [get_cells $clock_gates]
+set enable_root [[$block findBTerm scan_en] getNet]
+set stale {}
+set enable_loads {}
+set nets [list [list $enable_root 0]]
+while {[llength $nets]} {
+    lassign [lindex $nets 0] net inverted
+    set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} {
-            lappend enable_nets [output_net $inst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clk)?buf_} $master]} {
+            lappend stale $inst
+            lappend nets [list [output_net $inst] $inverted]
+        } elseif {[regexp {__(clk)?inv_} $master]} {
+            lappend stale $inst
+            lappend nets [list [output_net $inst] [expr {!$inverted}]]
+        } else {
+            if {$inverted} { error "scan_en: [iterm_name $iterm] takes scan_en inverted" }
+            lappend enable_loads $iterm
         }
     }
 }
-foreach entry $long_nets {
-    lassign $entry net loads span
-    foreach group [cluster $loads [expr {int(ceil($span / 400.0))}]] {
-        lassign $group centre pins
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $pins] -location $centre \
-            -buffer_name scan_en_repeater -net_name scan_en_repeater
-    }
+foreach iterm $enable_loads {
+    $iterm disconnect
+    $iterm connect $enable_root
 }
-puts "scan_en: [llength $long_nets] nets over [format %.0f $repeater_reach] um split"
+foreach inst $stale {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+}
+
+set loads [sink_items $enable_root]
+set leaves [insert_group_buffers [groups_of $loads 24 300.0] scan_en_leaf sky130_fd_sc_hd__buf_4]
+set branches [insert_group_buffers [groups_of $leaves 8 800.0] scan_en_branch sky130_fd_sc_hd__buf_8]
+set splits [insert_group_buffers [groups_of $branches 6 1500.0] scan_en_split sky130_fd_sc_hd__buf_16]
+insert_group_buffers [list [list [port_location scan_en] [lmap item $splits { lindex $item 0 }]]] scan_en_port sky130_fd_sc_hd__buf_16
+# Case analysis holds scan_en constant in the functional mode, where repair
+# would otherwise shrink these buffers to the smallest cell.
+set_dont_touch [get_cells scan_en_*]
+puts [format "scan_en: %d buffers and inverters removed; %d loads, %d leaves, %d branches, %d splits" \
+    [llength $stale] [llength $loads] [llength $leaves] [llength $branches] [llength $splits]]
+set_dont_touch [get_cells $clock_gates]
 
 set_dont_touch [get_cells $clock_muxes]
 detailed_placement

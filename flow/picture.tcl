@@ -28,6 +28,14 @@ if {[info exists ::env(PICTURE_WIRES)]} {
     foreach layer {met1 met2 met3 met4} { gui::set_display_controls "Layers/$layer" visible true }
     gui::set_display_controls "Misc/Instances/names" visible false
 }
+# markers from a router report, such as the global route's congestion
+# report, where PICTURE_MARKERS names one
+if {[info exists ::env(PICTURE_MARKERS)]} {
+    set chip [[ord::get_db] getChip]
+    set markers [odb::dbMarkerCategory_fromTR $chip markers $::env(PICTURE_MARKERS)]
+    gui::select_marker_category $markers
+    puts "picture: [$markers getMarkerCount] markers from $::env(PICTURE_MARKERS)"
+}
 set width 1800
 if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
 

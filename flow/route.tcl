@@ -52,6 +52,8 @@ if {$step eq "global"} {
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+    # the router writes these only where it leaves overflow
+    file delete $reports/congestion.rpt $reports/congestion_repair.rpt
     global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 
     estimate_parasitics -global_routing

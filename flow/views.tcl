@@ -5,18 +5,20 @@
 source flow/settings.tcl
 source flow/procs.tcl
 
-# One view a session, named by VIEW (lef, lib, spef, sdc or netlist), and
-# for lib and spef one corner, named by CORNER. With several corners in one
-# session a timing model takes the slow clock-to-output at the fast corner.
-set view     $::env(VIEW)
-set handoff  build/flow/handoff
+# One view a session, named by VIEW (lef, lib, spef, sdc or netlist); lib
+# and spef take one corner, named by CORNER, and sdc one mode, named by
+# MODE. With several corners in one session a timing model takes the slow
+# clock-to-output at the fast corner.
+set view      $::env(VIEW)
+set handoff   build/flow/handoff
+set scratch   build/flow/model
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corner_rules {
     ss_100C_1v60 max
     tt_025C_1v80 nom
     ff_n40C_1v95 min
 }
-file mkdir $handoff
+file mkdir $handoff $scratch
 
 # ------------------------------------------------------------------------------
 #  Design
@@ -24,12 +26,30 @@ file mkdir $handoff
 
 if {$view in {lib spef}} {
     set corner $::env(CORNER)
-    read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 } else {
-    read_liberty $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+    set corner ss_100C_1v60
 }
+read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 foreach master $sram_masters { read_liberty $view_dir/${master}_TT_1p8V_25C.lib }
 read_db build/flow/finish/pcr.odb
+set block [ord::get_db_block]
+
+proc read_text {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_text {file text} {
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+proc lef_rect {box} {
+    format "        RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $box { microns $value }]
+}
 
 # ------------------------------------------------------------------------------
 #  Views
@@ -37,7 +57,74 @@ read_db build/flow/finish/pcr.odb
 
 switch $view {
     lef {
-        write_abstract_lef -bloat_occupied_layers $handoff/pcr.lef
+        # The abstract blocks each layer in use over the whole die. On met5
+        # that would hide the grid, so the met5 blockage is replaced by the
+        # straps themselves, and each supply pin by the strap ends at the
+        # west and east edges, where the grid is fed.
+        write_abstract_lef -bloat_occupied_layers $scratch/pcr_abstract.lef
+        set die [$block getDieArea]
+        set pins {}
+        set blockages {}
+        foreach net_name [list $power_net $ground_net] {
+            foreach swire [[$block findNet $net_name] getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met5"} continue
+                    set x0 [$sbox xMin]
+                    set y0 [$sbox yMin]
+                    set x1 [$sbox xMax]
+                    set y1 [$sbox yMax]
+                    set end [expr {$y1 - $y0}]
+                    if {$x0 == [$die xMin] && $x1 == [$die xMax]} {
+                        dict lappend pins $net_name [list $x0 $y0 [expr {$x0 + $end}] $y1] [list [expr {$x1 - $end}] $y0 $x1 $y1]
+                        lappend blockages [list [expr {$x0 + $end}] $y0 [expr {$x1 - $end}] $y1]
+                    } else {
+                        lappend blockages [list $x0 $y0 $x1 $y1]
+                    }
+                }
+            }
+        }
+        foreach net_name [list $power_net $ground_net] {
+            if {![dict exists $pins $net_name]} { error "views: no met5 strap of $net_name reaches both edges" }
+        }
+
+        set lines {}
+        set skip ""
+        set in_obstruction 0
+        set in_met5 0
+        set replaced 0
+        foreach line [split [read_text $scratch/pcr_abstract.lef] \n] {
+            if {$skip ne ""} {
+                if {[regexp $skip $line]} { set skip "" }
+                continue
+            }
+            if {$in_met5} {
+                if {[regexp {^\s*RECT } $line]} continue
+                set in_met5 0
+            }
+            if {[regexp {^\s*PIN (\S+)\s*$} $line -> name] && [dict exists $pins $name]} {
+                set use [expr {$name eq $power_net ? "POWER" : "GROUND"}]
+                lappend lines "  PIN $name" "    DIRECTION INOUT ;" "    USE $use ;" "    PORT" "      LAYER met5 ;"
+                foreach box [dict get $pins $name] { lappend lines [lef_rect $box] }
+                lappend lines "    END" "  END $name"
+                set skip "^\\s*END $name\\s*\$"
+                continue
+            }
+            if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+            if {$in_obstruction && [regexp {^\s*LAYER met5 ;} $line]} {
+                lappend lines $line
+                foreach box $blockages { lappend lines [lef_rect $box] }
+                set in_met5 1
+                set replaced 1
+                continue
+            }
+            if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+            lappend lines $line
+        }
+        set text [join $lines \n]
+        if {!$replaced} { error "views: the abstract has no met5 blockage" }
+        write_text $handoff/pcr.lef $text
+        puts [format "lef: %d VDD and %d VSS feed points on met5, %d met5 straps blocked" \
+            [llength [dict get $pins $power_net]] [llength [dict get $pins $ground_net]] [llength $blockages]]
     }
     netlist {
         # fill and taps have no function and no Liberty view
@@ -45,10 +132,26 @@ switch $view {
                                      sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__tapvpwrvgnd_1} $handoff/pcr.v
     }
     sdc {
+        # Port budgets count from the tree's mean arrival, so the register
+        # nearest that mean is found with the slow corner's wires, and the
+        # written file names it as the reference pin. The file then needs
+        # neither the helper that found it nor the shared driver file.
+        set mode $::env(MODE)
+        read_spef $handoff/pcr_ss_100C_1v60.spef
         set ::clock_tree_built 1
-        read_sdc $func_sdc
+        read_sdc constraints/pcr_$mode.sdc
         set_propagated_clock [all_clocks]
-        write_sdc $handoff/pcr.sdc
+        write_sdc -no_timestamp $scratch/pcr_$mode.sdc
+
+        # SRAM cells by any library name, so that the kit's own views match
+        set text [read_text $scratch/pcr_$mode.sdc]
+        set text [regsub -all {get_lib_cells \{[^/\}]+/(sky130_sram_[^\}]+)\}} $text {get_lib_cells {*/\1}}]
+        foreach pattern {{(^|\n)\s*source } {/opt/} {/var/} {/work/} {\$::env}} {
+            if {[regexp $pattern $text]} { error "views: the written $mode SDC still holds '$pattern'" }
+        }
+        set header "# pcr constraints of mode $mode, written by flow/views.tcl (make sdc) from build/flow/finish/pcr.odb\n"
+        write_text $handoff/pcr_$mode.sdc $header$text
+        puts "sdc: $mode mode written with [llength [regexp -all -inline {\n(create_clock|set_input_delay|set_output_delay)} $text]] clock and port lines"
     }
     spef {
         # the kit's nominal via ohms, which the rules leave out
@@ -63,20 +166,14 @@ switch $view {
         # The model is timed from a copy of the constraints without their
         # driving cells, which name the slow library and would add the
         # clock port's driver to every arc at any corner.
-        file mkdir $handoff/sdc
         foreach file [list $func_sdc constraints/pcr_common.sdc] {
-            set channel [open $file]
-            set text [read $channel]
-            close $channel
-            set kept [lmap line [split $text \n] { if {[string match *set_driving_cell* $line]} continue; set line }]
-            set text [string map [list constraints/pcr_common.sdc $handoff/sdc/pcr_common.sdc] [join $kept \n]]
-            set channel [open $handoff/sdc/[file tail $file] w]
-            puts -nonewline $channel $text
-            close $channel
+            set kept [lmap line [split [read_text $file] \n] { if {[string match *set_driving_cell* $line]} continue; set line }]
+            write_text $scratch/model_[file tail $file] \
+                [string map [list constraints/pcr_common.sdc $scratch/model_pcr_common.sdc] [join $kept \n]]
         }
         read_spef $handoff/pcr_$corner.spef
         set ::clock_tree_built 1
-        read_sdc $handoff/sdc/[file tail $func_sdc]
+        read_sdc $scratch/model_[file tail $func_sdc]
         set_propagated_clock [all_clocks]
         write_timing_model -library_name pcr_$corner -cell_name pcr $handoff/pcr_$corner.lib
     }

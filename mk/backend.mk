@@ -57,6 +57,7 @@ $(FLOW)/finish/pcr.def $(FLOW)/finish/pcr.v $(GDS): $(FINISH_DB)
 # writes only when its inputs change.
 HANDOFF := $(FLOW)/handoff
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES   := func shift
 
 $(HANDOFF)/pcr.gds: $(GDS)
 	@mkdir -p $(@D)
@@ -65,26 +66,29 @@ $(HANDOFF)/pcr.gds: $(GDS)
 $(HANDOFF)/pcr.lef: $(FINISH_DB) flow/views.tcl
 	@mkdir -p $(@D)
 	VIEW=lef $(call lay_out,flow/views.tcl,$(HANDOFF)/lef.log)
+	@grep "^lef:" $(HANDOFF)/lef.log
 
 $(HANDOFF)/pcr.v: $(FINISH_DB) flow/views.tcl
 	@mkdir -p $(@D)
 	VIEW=netlist $(call lay_out,flow/views.tcl,$(HANDOFF)/netlist.log)
 
-$(HANDOFF)/pcr.sdc: $(FINISH_DB) flow/views.tcl $(SDC_FILES)
-	@mkdir -p $(@D)
-	VIEW=sdc $(call lay_out,flow/views.tcl,$(HANDOFF)/sdc.log)
+# Each mode's constraints stand alone: the reference pins of the port
+# budgets are found on the slow corner's wires and written out.
+$(HANDOFF)/pcr_%.sdc: $(HANDOFF)/pcr_ss_100C_1v60.spef flow/views.tcl $(SDC_FILES)
+	VIEW=sdc MODE=$* $(call lay_out,flow/views.tcl,$(HANDOFF)/sdc_$*.log)
+	@grep "^sdc:" $(HANDOFF)/sdc_$*.log
 
 $(HANDOFF)/pcr_%.spef: $(FINISH_DB) flow/views.tcl
 	@mkdir -p $(@D)
 	VIEW=spef CORNER=$* $(call lay_out,flow/views.tcl,$(HANDOFF)/spef_$*.log)
 
-$(HANDOFF)/pcr_%.lib: $(HANDOFF)/pcr_%.spef $(SDC_FILES)
+$(HANDOFF)/pcr_%.lib: $(HANDOFF)/pcr_%.spef flow/views.tcl $(SDC_FILES)
 	VIEW=lib CORNER=$* $(call lay_out,flow/views.tcl,$(HANDOFF)/lib_$*.log)
 
 gds:     $(HANDOFF)/pcr.gds
 lef:     $(HANDOFF)/pcr.lef
 netlist: $(HANDOFF)/pcr.v
-sdc:     $(HANDOFF)/pcr.sdc
+sdc:     $(MODES:%=$(HANDOFF)/pcr_%.sdc)
 spef:    $(CORNERS:%=$(HANDOFF)/pcr_%.spef)
 lib:     $(CORNERS:%=$(HANDOFF)/pcr_%.lib)
 views:   gds lef netlist sdc spef lib

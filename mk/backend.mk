@@ -94,6 +94,47 @@ lib:     $(CORNERS:%=$(HANDOFF)/pcr_%.lib)
 views:   gds lef netlist sdc spef lib
 
 # ------------------------------------------------------------------------------
+#  Read-back of the views
+# ------------------------------------------------------------------------------
+
+# The views are read back as the chip team will read them, each in a fresh
+# session: the netlist with the kit's Liberty, one corner's SPEF and one
+# mode's SDC; the abstract with each corner's timing model around a
+# wrapper, against the port budgets; and the GDS against the abstract. A
+# warning or error of any read fails it. The func reads come first, since
+# the model reads take their reference latencies.
+READBACK := $(FLOW)/readback
+
+read-views: views
+	@mkdir -p $(READBACK)
+	@failed=0; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	    log=$(READBACK)/netlist_$${corner}_$$mode.log; \
+	    READ_STEP=netlist READ_CORNER=$$corner READ_MODE=$$mode $(call lay_out,scripts/read_views.tcl,$$log) || failed=1; \
+	    grep -E "^read (netlist|model)" $$log; \
+	done; done; \
+	for corner in $(CORNERS); do \
+	    log=$(READBACK)/model_$$corner.log; \
+	    READ_STEP=model READ_CORNER=$$corner $(call lay_out,scripts/read_views.tcl,$$log) || failed=1; \
+	    grep -E "^read (netlist|model)" $$log; \
+	done; \
+	klayout -zz -r scripts/read_gds.py -rd gds=$(HANDOFF)/pcr.gds -rd lef=$(HANDOFF)/pcr.lef > $(READBACK)/gds.log 2>&1 || failed=1; \
+	grep "^read gds" $(READBACK)/gds.log; \
+	test $$failed = 0
+
+# The netlist read with a copy of the func SDC that names a port the block
+# lacks must fail.
+read-views-bad: views
+	@mkdir -p $(READBACK)
+	@{ cat $(HANDOFF)/pcr_func.sdc; echo 'set_input_delay 1.0 -clock [get_clocks {core_clk}] [get_ports {slot_stall}]'; } > $(READBACK)/bad_func.sdc
+	@if READ_STEP=netlist READ_CORNER=ss_100C_1v60 READ_MODE=func READ_SDC=$(READBACK)/bad_func.sdc \
+	        $(call lay_out,scripts/read_views.tcl,$(READBACK)/bad.log); then \
+	    echo "read-views-bad: an SDC that names a missing port was read"; false; \
+	else \
+	    grep "^read netlist" $(READBACK)/bad.log; echo "read-views-bad: failed as it must"; \
+	fi
+
+# ------------------------------------------------------------------------------
 #  Picture
 # ------------------------------------------------------------------------------
 
@@ -139,7 +180,8 @@ route:        $(ROUTE_DB)
 finish:       $(FINISH_DB)
 layout:       finish views check-clocks picture-routed
 
-.PHONY: cts global-route route finish layout picture-routed gds lef netlist sdc spef lib views check-clocks check-clocks-bad
+.PHONY: cts global-route route finish layout picture-routed gds lef netlist sdc spef lib views read-views read-views-bad
+.PHONY: check-clocks check-clocks-bad
 
 # the README's picture: the routed layout with its signal wiring, committed
 doc/pcr_layout.png: $(FINISH_DB) flow/picture.tcl

@@ -467,7 +467,7 @@ detailed_placement
 #  Skew schedule
 # ------------------------------------------------------------------------------
 
-# Each row of the schedule names a group of sinks by a pin pattern and an
+# Each row of the schedule names a group of sinks by pin patterns and an
 # early offset. Every sink of the group leaves its leaf net for the net above
 # it whose arrival, with one buffer more, comes nearest to the group's mean
 # arrival less the offset; the sinks on one such net share a new buffer.
@@ -477,11 +477,19 @@ proc driver_inst {net} {
     $driver getInst
 }
 
+# A row without an offset is a candidate that no failing path needs: it is
+# listed and measured by the clock check, and builds nothing here.
 set channel [open flow/clock_schedule.tsv]
-set rows [lmap line [split [read $channel] \n] {
+set rows {}
+foreach line [split [read $channel] \n] {
     if {[string trim $line] eq "" || [string match #* $line]} continue
-    split $line \t
-}]
+    lassign [split $line \t] group pattern offset
+    if {$offset eq "none"} {
+        puts "schedule: $group has no offset, nothing built"
+        continue
+    }
+    lappend rows [list $pattern $offset]
+}
 close $channel
 set buffer_delay 0.35
 estimate_parasitics -placement

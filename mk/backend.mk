@@ -15,8 +15,17 @@ GDS         := $(FLOW)/finish/pcr.gds
 SCHEDULE    := flow/clock_schedule.tsv
 LATE_COMMON := $(FLOW_COMMON) flow/modes.tcl
 
-$(FLOW)/cts/inputs.sha: FORCE $(PLACE_DB)
-	$(call stamp,$@,$(PLACE_DB) $(LATE_COMMON) flow/cts.tcl $(SCHEDULE) $(SDC_FILES) $(SRAM_LIBS),THREADS=$(THREADS))
+# The tree follows the schedule's groups, sinks and offsets alone, so that
+# new figures in the table rebuild nothing.
+SCHEDULE_OFFSETS := $(FLOW)/cts/schedule.tsv
+
+$(SCHEDULE_OFFSETS): FORCE
+	@mkdir -p $(@D)
+	@grep -v '^#' $(SCHEDULE) | cut -f1-3 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW)/cts/inputs.sha: FORCE $(PLACE_DB) $(SCHEDULE_OFFSETS)
+	$(call stamp,$@,$(PLACE_DB) $(LATE_COMMON) flow/cts.tcl $(SCHEDULE_OFFSETS) $(SDC_FILES) $(SRAM_LIBS),THREADS=$(THREADS))
 
 $(CTS_DB): $(FLOW)/cts/inputs.sha
 	$(call lay_out,flow/cts.tcl,$(FLOW)/cts/cts.log)
@@ -158,7 +167,7 @@ check-clocks: $(FINISH_DB)
 	@mkdir -p $(FLOW)/clocks
 	@failed=0; for corner in $(CORNERS); do \
 	    CHECK_CORNER=$$corner $(call lay_out,scripts/check_clocks.tcl,$(FLOW)/clocks/$$corner.log) || failed=1; \
-	    grep "^check" $(FLOW)/clocks/$$corner.log; \
+	    grep -E "^(check|clock|schedule) " $(FLOW)/clocks/$$corner.log; \
 	done; test $$failed = 0
 
 # The same check with a skew limit of 50 ps must fail.

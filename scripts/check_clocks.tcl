@@ -80,23 +80,34 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 #  Schedule
 # ------------------------------------------------------------------------------
 
-# Rows: sink group (pin pattern), early offset, the path that needs it,
-# realized offset. An offset counts from the mean insertion of the sinks
-# outside the schedule.
+# Rows: group, sink pin patterns, early offset or none, the path that needs
+# it, its slack and the realized offset. Rows with an offset are scheduled;
+# the others are candidates, measured here but built by nobody. An offset
+# counts from the mean insertion of the sinks outside the schedule.
+set schedule flow/clock_schedule.tsv
+if {[info exists ::env(CHECK_SCHEDULE)]} { set schedule $::env(CHECK_SCHEDULE) }
 set groups {}
-set channel [open flow/clock_schedule.tsv]
+set channel [open $schedule]
 foreach line [split [read $channel] \n] {
     if {[string trim $line] eq "" || [string match #* $line]} continue
-    lassign [split $line \t] pattern offset
-    dict set groups $pattern $offset
+    lassign [split $line \t] group patterns offset
+    dict set groups $group [list $patterns $offset]
 }
 close $channel
 
-set scheduled {}
-dict for {pattern offset} $groups {
-    dict set scheduled $pattern [lmap pin [dict keys $latency] { if {![string match $pattern $pin]} continue; set pin }]
+set group_pins {}
+set members {}
+dict for {group entry} $groups {
+    lassign $entry patterns offset
+    set pins [lmap pin [dict keys $latency] {
+        set hit 0
+        foreach pattern $patterns { if {[string match $pattern $pin]} { set hit 1; break } }
+        if {!$hit} continue
+        set pin
+    }]
+    dict set group_pins $group $pins
+    if {$offset ne "none"} { lappend members {*}$pins }
 }
-set members [concat {*}[dict values $scheduled]]
 set free [dict filter $latency script {pin time} { expr {$pin ni $members} }]
 set mean [expr {[tcl::mathop::+ {*}[dict values $free]] / [dict size $free]}]
 
@@ -115,22 +126,54 @@ verdict skew [expr {$skew <= $max_skew}] [format "%.3f ns over %d sinks outside 
     $skew [llength $free_times] $max_skew [tcl::mathfunc::min {*}$free_times] [tcl::mathfunc::max {*}$free_times] $mean]
 
 set realized [open $reports/schedule_$corner.tsv w]
-puts $realized "# sink group\tearly offset (ns)\trealized (ns)\tsinks"
+puts $realized "# realized offsets at $corner, written by scripts/check_clocks.tcl (make check-clocks) from $database"
+puts $realized "# group\tearly offset (ns)\trealized (ns)\tsinks"
 set faults {}
-dict for {pattern offset} $groups {
-    set pins [dict get $scheduled $pattern]
-    if {![llength $pins]} { lappend faults "$pattern matches no sink"; continue }
-    set group_mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { dict get $latency $pin }]] / [llength $pins]}]
-    set early [expr {$mean - $group_mean}]
-    puts $realized [format "%s\t%.3f\t%.3f\t%d" $pattern $offset $early [llength $pins]]
-    if {abs($early - $offset) > $offset_tolerance} { lappend faults [format "%s realized %.3f for %.3f" $pattern $early $offset] }
+set scheduled 0
+dict for {group entry} $groups {
+    lassign $entry patterns offset
+    set pins [dict get $group_pins $group]
+    if {![llength $pins]} { lappend faults "$group matches no sink"; continue }
+    set times [lmap pin $pins { dict get $latency $pin }]
+    set others [dict values [dict filter $free script {pin time} { expr {$pin ni $pins} }]]
+    set early [expr {[tcl::mathop::+ {*}$others] / [llength $others] - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $realized [format "%s\t%s\t%.3f\t%d" $group $offset $early [llength $pins]]
+    puts [format "schedule %s: %d sinks, %.3f to %.3f ns, realized %.3f ns early, offset %s" $group [llength $pins] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $early $offset]
+    if {$offset eq "none"} continue
+    incr scheduled
+    if {abs($early - $offset) > $offset_tolerance} { lappend faults [format "%s realized %.3f for %.3f" $group $early $offset] }
 }
 close $realized
-if {[dict size $groups]} {
-    verdict offsets [expr {![llength $faults]}] "[dict size $groups] groups within [format %.3f $offset_tolerance] ns [join $faults {; }]"
-} else {
-    verdict offsets 1 "the schedule holds no offset"
+verdict offsets [expr {![llength $faults]}] [string trim [format "%d scheduled of %d groups, within %.3f ns %s" \
+    $scheduled [dict size $groups] $offset_tolerance [join $faults {; }]]]
+
+# Insertion at the block's clock pins for the chip team: the earliest
+# early and the latest late arrival, and the mean of each sink's midpoint,
+# over the register and SRAM clock pins of each functional clock.
+set boundary [open $reports/insertion_$corner.tsv w]
+puts $boundary "# insertion at $corner, written by scripts/check_clocks.tcl (make check-clocks) from $database"
+puts $boundary "# clock\tearliest (ns)\tlatest (ns)\tmean (ns)\tsinks\tSRAM clock pins"
+foreach clock_name {core_clk evt_clk cfg_clk} {
+    set early {}
+    set late {}
+    set middle {}
+    set macro_pins 0
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        if {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set low  [get_property $pin arrival_min_rise]
+        set high [get_property $pin arrival_max_rise]
+        lappend early $low
+        lappend late $high
+        lappend middle [expr {($low + $high) / 2}]
+        if {[string match *u_macro/clk* [get_full_name $pin]]} { incr macro_pins }
+    }
+    set figures [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
+        [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}] [llength $middle] $macro_pins]
+    puts $boundary [format "%s\t%.3f\t%.3f\t%.3f\t%d\t%d" $clock_name {*}$figures]
+    puts [format "clock %s: insertion %.3f to %.3f ns, mean %.3f ns over %d sinks (%d SRAM clock pins)" $clock_name {*}$figures]
 }
+close $boundary
 
 # Hold repair names its buffers hold*; their share is of the standard-cell
 # area, without taps and fill.

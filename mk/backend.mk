@@ -180,6 +180,26 @@ check-clocks-bad: $(FINISH_DB)
 	fi
 
 # ------------------------------------------------------------------------------
+#  Skew schedule
+# ------------------------------------------------------------------------------
+
+# The worst setup path from each group of the schedule at ss_100C_1v60,
+# with the offsets that the clock check realizes there, written as a new
+# copy of the table. The clock check runs first for its parasitics and
+# offsets, and its verdict is left to make check-clocks.
+schedule: $(FINISH_DB)
+	@mkdir -p $(FLOW)/clocks $(FLOW)/schedule
+	@rm -f $(FLOW)/clocks/schedule_ss_100C_1v60.tsv
+	@CHECK_CORNER=ss_100C_1v60 $(call lay_out,scripts/check_clocks.tcl,$(FLOW)/clocks/ss_100C_1v60.log) \
+	    || echo "schedule: the clock check fails at ss_100C_1v60; its offsets are taken all the same"
+	$(call lay_out,scripts/schedule_paths.tcl,$(FLOW)/schedule/schedule.log)
+	@grep "^schedule" $(FLOW)/schedule/schedule.log
+
+# the committed table takes the new figures
+schedule-table: schedule
+	cp $(FLOW)/schedule/clock_schedule.tsv $(SCHEDULE)
+
+# ------------------------------------------------------------------------------
 #  Targets
 # ------------------------------------------------------------------------------
 
@@ -190,7 +210,7 @@ finish:       $(FINISH_DB)
 layout:       finish views check-clocks picture-routed
 
 .PHONY: cts global-route route finish layout picture-routed gds lef netlist sdc spef lib views read-views read-views-bad
-.PHONY: check-clocks check-clocks-bad
+.PHONY: check-clocks check-clocks-bad schedule schedule-table
 
 # the README's picture: the routed layout with its signal wiring, committed
 doc/pcr_layout.png: $(FINISH_DB) flow/picture.tcl

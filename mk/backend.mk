@@ -179,6 +179,29 @@ check-clocks-bad: $(FINISH_DB)
 	    grep "^check" $(FLOW)/clocks/bad.log; echo "check-clocks-bad: failed as it must"; \
 	fi
 
+# A copy of the schedule whose sram_read row asks for 0.30 ns early, which
+# was never built, must fail at ss_100C_1v60.
+check-clocks-schedule-bad: $(FINISH_DB)
+	@mkdir -p $(FLOW)/clocks
+	@awk 'BEGIN { FS = OFS = "\t" } $$1 == "sram_read" { $$3 = "0.30" } { print }' $(SCHEDULE) > $(FLOW)/clocks/bad_schedule.tsv
+	@grep -q '^sram_read	[^	]*	0.30' $(FLOW)/clocks/bad_schedule.tsv || { echo "check-clocks-schedule-bad: no sram_read row"; false; }
+	@if CHECK_CORNER=ss_100C_1v60 CHECK_SCHEDULE=$(FLOW)/clocks/bad_schedule.tsv \
+	        $(call lay_out,scripts/check_clocks.tcl,$(FLOW)/clocks/bad_schedule.log); then \
+	    echo "check-clocks-schedule-bad: the check passed an offset that was never built"; false; \
+	else \
+	    grep -E "^(check|schedule) " $(FLOW)/clocks/bad_schedule.log; echo "check-clocks-schedule-bad: failed as it must"; \
+	fi
+
+# The same check with an insertion cap of 3.0 ns must fail at ss_100C_1v60.
+check-clocks-insertion-bad: $(FINISH_DB)
+	@mkdir -p $(FLOW)/clocks
+	@if CHECK_CORNER=ss_100C_1v60 CHECK_MAX_INSERTION=3.0 \
+	        $(call lay_out,scripts/check_clocks.tcl,$(FLOW)/clocks/bad_insertion.log); then \
+	    echo "check-clocks-insertion-bad: the check passed an insertion cap of 3.0 ns"; false; \
+	else \
+	    grep "^check" $(FLOW)/clocks/bad_insertion.log; echo "check-clocks-insertion-bad: failed as it must"; \
+	fi
+
 # ------------------------------------------------------------------------------
 #  Skew schedule
 # ------------------------------------------------------------------------------
@@ -210,7 +233,7 @@ finish:       $(FINISH_DB)
 layout:       finish views check-clocks picture-routed
 
 .PHONY: cts global-route route finish layout picture-routed gds lef netlist sdc spef lib views read-views read-views-bad
-.PHONY: check-clocks check-clocks-bad schedule schedule-table
+.PHONY: check-clocks check-clocks-bad check-clocks-schedule-bad check-clocks-insertion-bad schedule schedule-table
 
 # the README's picture: the routed layout with its signal wiring, committed
 doc/pcr_layout.png: $(FINISH_DB) flow/picture.tcl

@@ -180,11 +180,26 @@ ci:
 #  Whole sign-off
 # ------------------------------------------------------------------------------
 
-# The routed layout against the floorplan targets (utilization and outline)
+# The routed layout against the floorplan targets (utilization, outline and
+# hold buffers)
 check-final: $(FINISH_DB)
 	@mkdir -p $(CHECKS)/final
 	CHECK_FINAL=1 CHECK_DB=$(FINISH_DB) $(call lay_out,scripts/check_floorplan.tcl,$(CHECKS)/final/check_floorplan.log)
 	@grep "^check" $(CHECKS)/final/check_floorplan.log
+
+# The same check with a utilization target of 40 %, a square core and a
+# hold-buffer limit of 0.1 % must fail on each of the three.
+check-final-bad: $(FINISH_DB)
+	@mkdir -p $(CHECKS)/final
+	@if CHECK_FINAL=1 CHECK_DB=$(FINISH_DB) CHECK_UTILIZATION=0.40 CHECK_ASPECT=1.0 CHECK_MAX_HOLD_SHARE=0.001 \
+	        $(call lay_out,scripts/check_floorplan.tcl,$(CHECKS)/final/bad.log); then \
+	    echo "check-final-bad: the check passed wrong limits"; false; \
+	else \
+	    grep "^check" $(CHECKS)/final/bad.log; \
+	    test $$(grep -cE "^check (aspect|utilization|hold_cells): FAIL" $(CHECKS)/final/bad.log) = 3 \
+	        || { echo "check-final-bad: not every one of the three failed"; false; }; \
+	    echo "check-final-bad: failed as it must"; \
+	fi
 
 # From a clean checkout: every stage to GDS and the hand-off views, the whole
 # sign-off, then the project's own checks. Each runs even after a failure.
@@ -204,7 +219,7 @@ signoff:
 	echo "==== summary"; cat $(CHECKS)/signoff-summary.txt; \
 	test $$failed -eq 0
 
-.PHONY: check-final signoff-run signoff
+.PHONY: check-final check-final-bad signoff-run signoff
 
 # The same shift on the final netlist, after the tree, repair and routing
 # have rebuilt cells on the chains.

@@ -12,6 +12,15 @@ read_db $database
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 
+# limits of the specification; a check of the check may pass others
+proc limit {name value} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $value
+}
+set wanted_aspect      [limit CHECK_ASPECT $aspect_ratio]
+set wanted_utilization [limit CHECK_UTILIZATION $target_utilization]
+set max_hold_share     [limit CHECK_MAX_HOLD_SHARE 0.08]
+
 set failures 0
 proc verdict {name faults {detail ""}} {
     if {[llength $faults]} {
@@ -45,13 +54,38 @@ verdict settings $faults "utilization 0.45, aspect 3:2, met1-met4, eight chains"
 set core [$block getCoreArea]
 set ratio [expr {double([$core dx]) / [$core dy]}]
 set faults {}
-if {abs($ratio - $aspect_ratio) > 0.01} { lappend faults [format "core width over height %.3f" $ratio] }
+if {abs($ratio - $wanted_aspect) > 0.01} { lappend faults [format "core width over height %.3f, not %.3f" $ratio $wanted_aspect] }
 verdict aspect $faults [format "%.3f" $ratio]
 
 set used [utilization $block]
 set faults {}
-if {abs($used - $target_utilization) > $utilization_slack} { lappend faults [format "%.2f %%" [expr {100 * $used}]] }
+if {abs($used - $wanted_utilization) > $utilization_slack} {
+    lappend faults [format "%.2f %%, not %.0f %% within %.0f points" [expr {100 * $used}] [expr {100 * $wanted_utilization}] [expr {100 * $utilization_slack}]]
+}
 verdict utilization $faults [format "%.2f %%" [expr {100 * $used}]]
+
+# Hold repair names its buffers hold*; on the final layout their share of
+# the standard-cell area, without taps and fill, is held to its budget.
+if {[info exists ::env(CHECK_FINAL)]} {
+    set cell_area 0.0
+    set hold_area 0.0
+    set hold_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *__fill_* [$master getName]]} continue
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match hold* [$inst getName]]} {
+            set hold_area [expr {$hold_area + $area}]
+            incr hold_count
+        }
+    }
+    set share [expr {$hold_area / $cell_area}]
+    set faults {}
+    if {$share >= $max_hold_share} { lappend faults [format "%.2f %% of cell area, limit %.2f %%" [expr {100 * $share}] [expr {100 * $max_hold_share}]] }
+    verdict hold_cells $faults [format "%d buffers, %.0f um2 of %.0f um2, %.2f %% (limit %.2f %%)" \
+        $hold_count $hold_area $cell_area [expr {100 * $share}] [expr {100 * $max_hold_share}]]
+}
 
 set faults {}
 lassign [lrange [split $signal_layers -] 0 1] low high

@@ -1,0 +1,387 @@
+=======================
+Vryheid-PCR integration
+=======================
+
+--------
+1 Block
+--------
+
+Vryheid-PCR is delivered as one hardened block, ``pcr``, in sky130hd, built
+at LANES = 4. It holds 26,468 cells after synthesis, 30,222 placed cells
+and eight SRAM macros (run S2), and has no partition below it. The ports and their behaviour are specified in
+Vryheid-PCR interface, and the design in Vryheid-PCR specification. This
+datasheet gives what the chip team needs to place, power, clock, constrain
+and test the block.
+
+Each figure names the run that made it. Figures of the current layout come
+from run R2 (routing) and its whole sign-off run S2, written here as the
+current layout (run R2/S2). They will be replaced by those of the final
+layout, and the make targets of section 8 print every one of them again.
+
+The outline is listed below.
+
+==================  ========================  ==========================
+Item                Value                     Source
+==================  ========================  ==========================
+Die                 2,580.6 x 1,729.92 um     pcr.lef, make read-views
+Core                2,560.36 x 1,708.16 um    run S2
+Core margin         10.12 um (x), 10.88 um    run S2
+                    (y)
+Utilization         44.88% (cells, taps and   run S2, make check-final
+                    macros over the core)
+Signal layers       met1 to met4              run S2
+Supply layers       met4 and met5 straps,     run S2
+                    met1 rails
+==================  ========================  ==========================
+
+The abstract blocks met1 to met4 over the whole block and met5 only where
+its straps run. Nothing of the chip may cross the block on met1 to met4.
+
+------
+2 Pins
+------
+
+Every signal pin sits on its edge in the 120 um gap between the macro
+groups (north and south) or in the central channel between the macro rows
+(west and east). The pins by edge are listed below (make read-views on the current layout, run R2/S2).
+Positions run along the edge from the south-west corner.
+
+=====  =====  ================  =====  ================================================
+Edge   Layer  Span (um)         Pins   Ports
+=====  =====  ================  =====  ================================================
+west   met3   768.7 to 940.1    72     evt_clk, evt_rst_n, evt_valid[3:0],
+                                       evt_data[63:0], evt_frame, evt_symbol
+east   met3   798.7 to 929.9    98     slot_valid, slot_data[95:0], slot_ready
+north  met2   1,240.8 to        100    ptg_valid, ptg_x[10:0], ptg_y[10:0], cfg_clk,
+              1,340.2                  cfg_rst_n, cfg_req, cfg_we, cfg_addr[7:0],
+                                       cfg_wdata[31:0], cfg_ack, cfg_rdata[31:0]
+south  met2   1,240.8 to        21     core_clk, core_rst_n, scan_clk, scan_mode,
+              1,297.0                  scan_en, scan_in[7:0], scan_out[7:0]
+=====  =====  ================  =====  ================================================
+
+Each pin is drawn on its metal's pin and drawing layers in the GDS, so that
+a wire of the chip that ends on it meets metal. The LEF gives each pin's
+antenna areas.
+
+------------------
+3 Supply and drop
+------------------
+
+3.1 Grid
+~~~~~~~~
+
+The block has one supply, VDD and VSS. Its grid is listed below. The met5
+straps run from the west to the east die edge and cross the macros, where
+they land on the SRAMs' met4 supply rings. The met4 straps stop at each
+macro's 10 um halo.
+
+=========  ==========  =========  ==========  =====================================
+Layer      Width (um)  Pitch      Direction   Use
+                       (um)
+=========  ==========  =========  ==========  =====================================
+met1       0.48        5.44       east-west   rails of the cell rows
+met4       1.6         27.14      north-      straps, VDD and VSS alternating
+                                  south
+met5       1.6         27.2       east-west   straps, 62 VDD and 63 VSS, fed at
+                                              both ends
+=========  ==========  =========  ==========  =====================================
+
+The chip feeds the block at the west and east ends of its met5 straps, and
+nowhere else. The abstract gives each strap end as a supply pin of 1.6 x
+1.6 um on met5, 124 for VDD and 126 for VSS (make views), and blocks the
+rest of each strap. The chip's met5 must reach every strap end on both
+edges.
+
+3.2 Static drop
+~~~~~~~~~~~~~~~
+
+The specification allows 3% of the supply as static drop on each rail,
+from the chip's supply to the worst cell. The block's own drop, with ideal
+supplies at all 250 strap ends, the workload's power and each SRAM counted
+at 4 mW (an estimate, since the SRAM views are typical only), is listed
+below (run S2). The rest of the budget is left to the chip's grid up to the
+strap ends.
+
+====  =========  =======  ====================  ===============  ================
+Rail  Drop (mV)  Drop     Worst at              Share of the 3%  Left to the chip
+                                                budget
+====  =========  =======  ====================  ===============  ================
+VDD   4.65       0.258%   u_map[3] (990.6,      8.6%             2.74%
+                          1,465.0)
+VSS   4.58       0.255%   u_hist[0] (1,578.2,   8.5%             2.75%
+                          288.2)
+====  =========  =======  ====================  ===============  ================
+
+The block takes 81.5 mW on the workload run (run S2), an estimate for the
+same reason.
+
+--------
+4 Clocks
+--------
+
+4.1 Clocks and drivers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks are listed below. The three functional clocks are asynchronous
+to one another, and scan_clk clocks every flop in shift mode. Every clock
+pin was timed with a sky130_fd_sc_hd__clkbuf_8 driving it, every data input
+with a sky130_fd_sc_hd__buf_2 and every output with a 20 fF load.
+
+========  =====  =========  ===========  ===========  ===================================
+Clock     Edge   Period     Setup        Modes        Tree
+                            uncertainty
+========  =====  =========  ===========  ===========  ===================================
+core_clk  south  13.333 ns  0.40 ns      func         mux at the south gap, four trunks
+                                                      to the centre, branches in the
+                                                      channels
+evt_clk   west   16.000 ns  0.48 ns      func         local tree beside the event FIFO
+cfg_clk   north  50.000 ns  0.40 ns      func         local tree in the north gap
+scan_clk  south  40.000 ns  0.40 ns      shift        own repeaters to the three clock
+                                                      muxes, then each domain's tree
+========  =====  =========  ===========  ===========  ===================================
+
+4.2 Insertion at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion is counted from the block's clock pin to each register and SRAM
+clock pin, with the 5% derate (early 0.95, late 1.05) and extracted
+parasitics. The earliest is the least early arrival, the latest the
+greatest late arrival, and the mean is taken over each sink's midpoint
+between the two. The chip balances its clocks against the mean. The
+figures of the current layout (make check-clocks, run R2/S2) are listed
+below.
+
+========  ============  ==============  ============  ===========  =========================
+Clock     Corner        Earliest (ns)   Latest (ns)   Mean (ns)    Sinks
+========  ============  ==============  ============  ===========  =========================
+core_clk  ss_100C_1v60  2.698           3.440         3.075        4,959 (16 SRAM clock pins)
+core_clk  tt_025C_1v80  1.452           1.897         1.675        4,959
+core_clk  ff_n40C_1v95  0.949           1.249         1.104        4,959
+evt_clk   ss_100C_1v60  1.743           1.981         1.860        692
+evt_clk   tt_025C_1v80  0.936           1.066         0.998        692
+evt_clk   ff_n40C_1v95  0.608           0.695         0.649        692
+cfg_clk   ss_100C_1v60  1.192           1.325         1.259        67
+cfg_clk   tt_025C_1v80  0.645           0.717         0.680        67
+cfg_clk   ff_n40C_1v95  0.425           0.472         0.448        67
+========  ============  ==============  ============  ===========  =========================
+
+The SRAM clock pins arrive at 3.04 to 3.37 ns at ss_100C_1v60, and the
+skew among the core_clk sinks is 0.459 ns there (make check-clocks, run
+R2/S2). No sink group carries a scheduled offset (section 4.3). In shift
+mode scan_clk reaches the registers at a mean of 3.484 ns at ss_100C_1v60,
+1.915 ns at tt_025C_1v80 and 1.262 ns at ff_n40C_1v95 (run S2).
+
+4.3 Skew schedule
+~~~~~~~~~~~~~~~~~
+
+The specification names three candidate groups for an early clock offset.
+No path from them fails at ss_100C_1v60, so none has an offset, and the
+chip sees one balanced core_clk tree. Their figures (make schedule, run
+R2/S2) are listed below.
+
+===========  ===================================  =================  ===============
+Group        Worst setup path from the group      Slack, no offset   Realized offset
+===========  ===================================  =================  ===============
+sram_read    u_hist[3] read data to the window    +4.403 ns          +0.078 ns
+             unit's old_value register
+update_loop  forward_newer of map bank 2 to       +1.777 ns          -0.015 ns
+             din0 of u_map[2]
+window_tree  add_column of the window unit to     +1.961 ns          +0.037 ns
+             window sum 959
+===========  ===================================  =================  ===============
+
+--------
+5 Resets
+--------
+
+5.1 Sequence
+~~~~~~~~~~~~
+
+Each domain has its own active-low reset pin, which is asserted
+asynchronously and released through a two-flop synchronizer on its own
+clock. The clocks must run while a reset is low. At power-up all three pins
+are held low together for at least 200 ns, which serves every domain. After
+a core reset the block clears its map and history banks in an
+initialization walk of 1,024 core_clk cycles (13.7 us). Events reach the
+weight lanes and the slot metrics from the first word, but are counted in
+the map only after the walk. The minimum low time of each pin is listed
+below.
+
+==========  =======  ================================================================
+Reset       Minimum  Reason
+==========  =======  ================================================================
+core_rst_n  200 ns   four cfg_clk periods, enough for the FIFO's write-side detector
+                     and the bridge's cfg side to see it
+evt_rst_n   64 ns    four evt_clk periods, enough for the FIFO's read-side detector
+cfg_rst_n   200 ns   four cfg_clk periods
+==========  =======  ================================================================
+
+In scan_mode the synchronizers are bypassed, and each pin resets its domain
+directly.
+
+5.2 Reset of one domain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain leaves the other two running. What the ports show
+during and after it is listed below. No port accepts a transfer while the
+logic behind it is in reset.
+
+==========  ============================================================================
+Reset       Effect at the ports
+==========  ============================================================================
+core_rst_n  slot_valid and ptg_valid are low, and cfg_ack stays low. The event FIFO is
+            emptied and events are ignored. A register request that is pending is
+            served after the reset, so a write lands in the reset registers and a read
+            returns a value from after the reset. The slot stream starts again with
+            both banks empty, and the centre is (992, 992).
+evt_rst_n   The words in the FIFO are lost whole, with their strobes. A lost frame
+            strobe merges two frames in the map. A lost symbol strobe leaves its bank
+            open, so the slot stream has one record fewer and the next record of that
+            parity holds two symbols. The core keeps running.
+cfg_rst_n   cfg_ack is low. An access that the core has seen completes whole, and one
+            that it has not seen is dropped whole. The registers are not changed.
+==========  ============================================================================
+
+--------------
+6 Port budgets
+--------------
+
+Each port is registered at its pin, and its budget is the external delay
+that the chip may use, counted from the block's mean clock arrival at its
+registers (Vryheid-PCR interface, section 2). The timing models were read
+back around a wrapper with these budgets applied from the reference
+register that the hand-off SDC names, and the margins that remain are
+listed below (make read-views, run R2/S2). Setup is given at ss_100C_1v60
+and hold at ff_n40C_1v95, the worse corner for each.
+
+==========================================  ========  =========  =======  ============  ===========
+Ports                                       Clock     Direction  Budget   Setup margin  Hold margin
+==========================================  ========  =========  =======  ============  ===========
+evt_valid, evt_data, evt_frame, evt_symbol  evt_clk   in         7.2 ns   +5.810 ns     +0.223 ns
+slot_ready                                  core_clk  in         6.0 ns   +2.174 ns     +0.245 ns
+slot_valid, slot_data                       core_clk  out        5.3 ns   +5.797 ns     +0.242 ns
+ptg_valid, ptg_x, ptg_y                     core_clk  out        6.7 ns   +3.438 ns     +0.480 ns
+cfg_req, cfg_we, cfg_addr, cfg_wdata        cfg_clk   in         27.5 ns  +20.130 ns    +0.206 ns
+cfg_ack, cfg_rdata                          cfg_clk   out        27.5 ns  +19.808 ns    +0.438 ns
+==========================================  ========  =========  =======  ============  ===========
+
+Each model holds a clock-to-output arc for all 153 outputs of the table, setup and
+hold arcs for the 98 inputs that reach a register, and the insertion,
+pulse width and period of core_clk, evt_clk and cfg_clk. It holds no arc
+for cfg_wdata[31:17], which no register reads. Each reset pin has one
+setup arc, which stands for its 12 ns bound, and no hold arc, since its
+release is synchronized.
+
+The models describe mode func only. The scan ports (scan_clk, scan_mode,
+scan_en, scan_in, scan_out) have no arc in them, and shift mode is timed
+from the netlist, its SPEF and pcr_shift.sdc, where every port is held to
+16.0 ns on scan_clk.
+
+------
+7 Scan
+------
+
+Every flop is a scan flop, stitched into eight chains by placement. No
+chain crosses a clock domain, and the SRAMs are not on the chains. The
+chains are listed below (scan step of the current layout, shifted end to
+end on the final netlist by make scan-sim-final, run R2/S2). Chain i enters
+at scan_in[i] and leaves at scan_out[i].
+
+=======  ========  ==============
+Chain    Domain    Flops
+=======  ========  ==============
+0 to 4   core_clk  824 each
+5        core_clk  823
+6        evt_clk   692
+7        cfg_clk   67
+=======  ========  ==============
+
+A shift is made as follows:
+
+1. Hold core_clk, evt_clk and cfg_clk still and every reset pin high.
+2. Set scan_mode to 1. The three clock muxes then pass scan_clk, and the
+   reset synchronizers pass their pins straight through.
+3. Set scan_en to 1, which makes each flop take its scan input and opens the
+   clock gates, and clock scan_clk at up to 25 MHz. Each chain takes
+   scan_in[i] at each rising edge and shows its last flop on scan_out[i], so
+   a chain of n flops is loaded in n edges.
+
+scan_mode is static and must be 0 in functional operation, where every
+scan_out pin is held low. Sign-off times shift mode alone: capture cycles
+(scan_en at 0 under scan_mode at 1) are not timed, and no test patterns are
+part of the hand-off.
+
+-------------------
+8 Hand-off and runs
+-------------------
+
+8.1 Files
+~~~~~~~~~
+
+``make views`` writes the hand-off files into build/flow/handoff from the
+final database. They are listed below.
+
+=======================  ====================================================================
+File                     Content
+=======================  ====================================================================
+pcr.gds                  the block merged with the kit's cells and the SRAM layouts, fill
+                         included, with pins on the drawing layers too
+pcr.lef                  abstract: outline, signal pins with layers, supply pins at the met5
+                         strap ends, blockages on met1 to met4 and on the met5 straps
+pcr_<corner>.lib         timing model of mode func at one corner, made in a session of its own
+pcr.v                    netlist without fill and tap cells
+pcr_<corner>.spef        parasitics at one corner
+pcr_func.sdc,            constraints of each mode, which name only the block's ports and
+pcr_shift.sdc            pins and source no other file
+=======================  ====================================================================
+
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+
+8.2 Targets
+~~~~~~~~~~~
+
+The make targets that write and check these files are listed below. Each
+one fails on a fault, and each check has a failing case that must fail.
+
+=======================================  ===========================================================
+Target                                   Result
+=======================================  ===========================================================
+make views                               the files of section 8.1
+make read-views                          each view read back in a fresh session: the netlist with
+                                         each SPEF and SDC, the abstract with each model against the
+                                         port budgets, the GDS against the abstract
+make read-views-bad                      the same read of an SDC that names a missing port, which
+                                         must fail
+make check-clocks                        insertion, skew, schedule offsets and hold buffers at each
+                                         corner, and the insertion figures of section 4.2
+make check-clocks-schedule-bad,          the clock check with an offset that was never built, and
+make check-clocks-insertion-bad          with a cap of 3.0 ns, each of which must fail
+make schedule                            the figures of section 4.3
+make check-final, make check-final-bad   utilization, outline and hold buffers of the final layout,
+                                         and the same with wrong limits, which must fail
+make scan-sim-final                      the shift of section 7 on the final netlist
+=======================================  ===========================================================
+
+--------------
+9 Known limits
+--------------
+
+The limits that the chip team must allow for are listed below.
+
+=======================================  =========================================================================
+Limit                                    Effect
+=======================================  =========================================================================
+SRAM views                               The SRAMs have a typical Liberty view alone, used at every corner with a
+                                         10% derate. Every figure on an SRAM path, their power and the drop that
+                                         counts them at 4 mW are estimates.
+LANES                                    The block is built and signed off at LANES = 4. LANES = 3 is not
+                                         supported: the lanes3 run reaches 2.47 events a cycle (ratio 0.82), a
+                                         listed miss of that setting.
+Sign-off                                 Run S2 ends SIGNOFF OPEN. The mutant bar misses, with 25 of 30 mutants
+                                         caught against 26, and is listed in signoff/pending.
+Clock tree                               core_clk's latest sink is at 3.440 ns at ss_100C_1v60, within the cap of
+                                         3.5 ns by 60 ps but over the tree's own target of 3.1 ns (run R2).
+Routing                                  Global routing shows about 48 tracks of overflow at the event FIFO on
+                                         the west edge; detailed routing is clean (run R2).
+Timing models                            Mode func only, with no arc for the scan ports (section 6).
+=======================================  =========================================================================

@@ -203,7 +203,7 @@ check-final-bad: $(FINISH_DB)
 
 # From a clean checkout: every stage to GDS and the hand-off views, the whole
 # sign-off, then the project's own checks. Each runs even after a failure.
-SIGNOFF_STEPS := signoff-run check-clocks check-final scan-sim-final xsim lanes3
+SIGNOFF_STEPS := signoff-run check-clocks check-final read-views scan-sim-final xsim lanes3
 
 signoff-run: layout
 	signoff run signoff/pcr.toml -j $(THREADS)

@@ -297,6 +297,25 @@ if {$step eq "model"} {
     set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set size [list [expr {[$master getWidth] / double($units)}] [expr {[$master getHeight] / double($units)}]]
 
+    # signal pins by edge and layer, for the datasheet
+    set edges {}
+    set spans {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set distance [dict create \
+                    west [$box xMin] east [expr {[$master getWidth] - [$box xMax]}] \
+                    south [$box yMin] north [expr {[$master getHeight] - [$box yMax]}]]
+                set edge [lindex [lsort -integer -stride 2 -index 1 $distance] 0]
+                set key "$edge [[$box getTechLayer] getName]"
+                dict lappend edges $key [$mterm getName]
+                set along [expr {$edge in {west east} ? ([$box yMin] + [$box yMax]) / 2.0 : ([$box xMin] + [$box xMax]) / 2.0}]
+                dict lappend spans $key [expr {$along / $units}]
+            }
+        }
+    }
+
     # arcs that the model must hold
     set inputs {}
     foreach line [split [read_text $reports/inputs.tsv] \n] {
@@ -409,6 +428,12 @@ if {$step eq "model"} {
 
     puts [format "read %s: LEF, Liberty and netlist agree on %d ports; outline %.3f x %.3f um; supplies %s" \
         $label [dict size $netlist_bits] {*}$size [join $supplies {, }]]
+    foreach key [lsort [dict keys $edges]] {
+        set names [lsort -unique -dictionary [dict get $edges $key]]
+        set along [dict get $spans $key]
+        puts [format "read %s: pins on the %s edge, %s, %.1f to %.1f um: %d (%s)" $label {*}$key \
+            [tcl::mathfunc::min {*}$along] [tcl::mathfunc::max {*}$along] [llength $names] [ranges $names]]
+    }
     puts [format "read %s: arcs: clock-to-output %d, setup and hold %d inputs, clocks %d; unread inputs without arcs: %s" \
         $label [dict get $counts outputs] [dict get $counts inputs] [dict get $counts clocks] [expr {[llength $unread] ? [ranges $unread] : "none"}]]
     puts "read $label: other arcs: [join $others {; }]"

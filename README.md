@@ -30,7 +30,7 @@ check-clocks` on the same layout (run R2 in runs/README.rst).
 | evt_clk, cfg_clk, scan_clk setup and hold, port budgets | met | met (slack, clocks, sdc pass) | S2 |
 | core_clk insertion at every sink, macros included | <= 3.5 ns | 3.440 ns at ss (SRAM pins 3.04 to 3.37 ns) | R2 |
 | core_clk skew excluding the schedule | <= 0.6 ns | 0.459 ns at ss | R2 |
-| scheduled offsets realized | within 150 ps | no offset needed; schedule empty | R2 |
+| scheduled offsets realized | within 150 ps | no offset needed: three candidate groups, worst path +1.777 ns without one | R2 |
 | hold buffers | < 8% of cell area | 0.27% (182 cells) | R2 |
 | utilization, aspect | 45%, 3:2 | 44.88%, core 2,560.4 x 1,708.2 um | S2 |
 | signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | S2 |
@@ -57,7 +57,8 @@ functional operation). Further open items, listed in runs/:
   and detailed routing is clean.
 - At LANES = 3 the in-order distributor reaches 2.47 events a cycle (ratio
   0.82) on words that hit four distinct banks in random order, because its
-  issue groups span words (`make lanes3`); the block uses LANES = 4.
+  issue groups span words (`make lanes3`). LANES = 3 is not a supported
+  setting; the block is built and signed off at LANES = 4.
 - Figures on SRAM paths rest on typical-only Liberty and are estimates.
 
 RTL freeze: the RTL of commit 2744de8 is frozen. Later RTL changes need a
@@ -90,10 +91,13 @@ case. Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make layout` | clock tree, routing, fill, GDS, hand-off views, clock check |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC in build/flow/handoff |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode in build/flow/handoff |
+| `make read-views` | every hand-off view read back in a fresh session, with the port budgets against the timing models |
+| `make schedule` | the worst setup path from each skew schedule group, and the table's figures |
+| `make read-views-bad`, `make check-clocks-bad`, `make check-clocks-schedule-bad`, `make check-clocks-insertion-bad`, `make check-final-bad` | each own check on a bad input, which must fail |
 | `make bench` | the twelve bench runs in Verilator |
 | `make lanes3` | the saturation run at LANES = 3 |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks (clock check, final utilization and outline, scan shift on the final netlist, four-state reset simulation, LANES = 3 run) |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks (clock check, final utilization, outline and hold buffers, read-back of the hand-off views, scan shift on the final netlist, four-state reset simulation, LANES = 3 run) |
 
 Make build/ a link to a folder outside the checkout before building.
 
@@ -101,4 +105,6 @@ Make build/ a link to a folder outside the checkout before building.
 
 - doc/specification.rst: the specification, with floorplan and clocking
 - doc/interface.rst: ports, registers and concurrent requests
+- doc/integration.rst: the datasheet for the chip team: outline, pins, supply,
+  clocks, resets, port budgets, scan and hand-off files
 - doc/design_review.rst: the review table

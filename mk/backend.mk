@@ -131,17 +131,31 @@ read-views: views
 	grep "^read gds" $(READBACK)/gds.log; \
 	test $$failed = 0
 
-# The netlist read with a copy of the func SDC that names a port the block
-# lacks must fail.
+# Three reads of bad copies must each fail: the netlist with a func SDC that
+# names a port the block lacks, the abstract with a model whose slot_valid
+# has lost its arcs, and the GDS against an abstract 20 um wider.
 read-views-bad: views
 	@mkdir -p $(READBACK)
 	@{ cat $(HANDOFF)/pcr_func.sdc; echo 'set_input_delay 1.0 -clock [get_clocks {core_clk}] [get_ports {slot_stall}]'; } > $(READBACK)/bad_func.sdc
-	@if READ_STEP=netlist READ_CORNER=ss_100C_1v60 READ_MODE=func READ_SDC=$(READBACK)/bad_func.sdc \
-	        $(call lay_out,scripts/read_views.tcl,$(READBACK)/bad.log); then \
-	    echo "read-views-bad: an SDC that names a missing port was read"; false; \
-	else \
-	    grep "^read netlist" $(READBACK)/bad.log; echo "read-views-bad: failed as it must"; \
-	fi
+	@awk '/pin\("slot_valid"\)/ { pin = 1 } \
+	      pin && /^ *timing\(\) *\{/ { skip = 1; depth = 0 } \
+	      skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
+	      pin && /^    \}$$/ { pin = 0 } { print }' $(HANDOFF)/pcr_ss_100C_1v60.lib > $(READBACK)/bad_model.lib
+	@sed 's/^  SIZE \([0-9.]*\) BY/  SIZE 2600.6 BY/' $(HANDOFF)/pcr.lef > $(READBACK)/bad_outline.lef
+	@failed=0; \
+	if READ_STEP=netlist READ_CORNER=ss_100C_1v60 READ_MODE=func READ_SDC=$(READBACK)/bad_func.sdc \
+	        $(call lay_out,scripts/read_views.tcl,$(READBACK)/bad_sdc.log) > /dev/null; then \
+	    echo "read-views-bad: an SDC that names a missing port was read"; failed=1; \
+	else grep "^read netlist.*FAIL" $(READBACK)/bad_sdc.log; fi; \
+	if READ_STEP=model READ_CORNER=ss_100C_1v60 READ_MODEL=$(READBACK)/bad_model.lib \
+	        $(call lay_out,scripts/read_views.tcl,$(READBACK)/bad_model.log) > /dev/null; then \
+	    echo "read-views-bad: a model without the arcs of slot_valid was read"; failed=1; \
+	else grep "^read model.*FAIL" $(READBACK)/bad_model.log; fi; \
+	if klayout -zz -r scripts/read_gds.py -rd gds=$(HANDOFF)/pcr.gds -rd lef=$(READBACK)/bad_outline.lef \
+	        > $(READBACK)/bad_gds.log 2>&1; then \
+	    echo "read-views-bad: a GDS was read against a wrong outline"; failed=1; \
+	else grep "^read gds.*FAIL" $(READBACK)/bad_gds.log; fi; \
+	test $$failed = 0 && echo "read-views-bad: each read failed as it must"
 
 # ------------------------------------------------------------------------------
 #  Picture

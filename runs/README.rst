@@ -6,7 +6,9 @@ Each row is a run that decided something. The stage is the last one the run
 reached. Timing is at ss_100C_1v60 for setup and at the worse of
 ss_100C_1v60 and ff_n40C_1v95 for hold, from the flow's own timer up to
 detailed routing and from sign-off after it. Area is standard-cell area
-without fill or taps. Each run's record is named in the last column.
+without fill or taps. Runs H1 and K1 read the layout of R2 and S2 and
+built nothing, so their timing stands in their records. Each run's record
+is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 Run    Stage            Commit   WNS (ns)  TNS    Hold      Overflow    DRC    Area (um2)  Record
@@ -20,6 +22,8 @@ R1     global route     e999e52  +0.60     0      +0.12     48 tracks   n/a    n
 R2     detailed route   e999e52  +0.62     0      +0.120    n/a         0      342,950     clock_tree_and_routing.rst
 S1     sign-off, whole  d8b4b3a  +0.998    0      +0.115    n/a         0      342,950     signoff_whole.rst
 S2     sign-off, whole  2744de8  +0.998    0      +0.115    n/a         0      342,950     signoff_whole.rst
+H1     hand-off views   6ebf1dd  n/a       n/a    n/a       n/a         n/a    n/a         handoff_views.rst
+K1     clock check      6ebf1dd  n/a       n/a    n/a       n/a         n/a    342,953     schedule_and_failing_checks.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

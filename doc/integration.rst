@@ -16,7 +16,8 @@ and test the block.
 Each figure names the run that made it. Figures of the current layout come
 from run R2 (routing) and its whole sign-off run S2, written here as the
 current layout (run R2/S2). They will be replaced by those of the final
-layout, and the make targets of section 8 print every one of them again.
+layout, where the make targets of section 8 and the sign-off run print
+every one of them again.
 
 The outline is listed below.
 
@@ -89,8 +90,8 @@ met5       1.6         27.2       east-west   straps, 62 VDD and 63 VSS, fed at
 The chip feeds the block at the west and east ends of its met5 straps, and
 nowhere else. The abstract gives each strap end as a supply pin of 1.6 x
 1.6 um on met5, 124 for VDD and 126 for VSS (make views), and blocks the
-rest of each strap. The chip's met5 must reach every strap end on both
-edges.
+rest of each strap. The drop of section 3.2 holds when every strap end is
+fed.
 
 3.2 Static drop
 ~~~~~~~~~~~~~~~
@@ -252,7 +253,9 @@ registers (Vryheid-PCR interface, section 2). The timing models were read
 back around a wrapper with these budgets applied from the reference
 register that the hand-off SDC names, and the margins that remain are
 listed below (make read-views, run R2/S2). Setup is given at ss_100C_1v60
-and hold at ff_n40C_1v95, the worse corner for each.
+and hold at ff_n40C_1v95, the worse corner for each. The models were
+written without the drivers of section 4.1, so that the chip's own drivers
+count in full and none is counted twice.
 
 ==========================================  ========  =========  =======  ============  ===========
 Ports                                       Clock     Direction  Budget   Setup margin  Hold margin

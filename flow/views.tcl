@@ -135,7 +135,7 @@ switch $view {
         # Port budgets count from the tree's mean arrival, so the register
         # nearest that mean is found with the slow corner's wires, and the
         # written file names it as the reference pin. The file then needs
-        # neither the helper that found it nor the shared driver file.
+        # neither the procedures that found it nor the common constraints.
         set mode $::env(MODE)
         read_spef $handoff/pcr_ss_100C_1v60.spef
         set ::clock_tree_built 1

@@ -3,15 +3,16 @@ Hand-off views and their read-back
 =====================================
 
 Run H1 made the hand-off views from the current layout (run R2/S2) with
-``make views`` at commit 6ebf1dd and read them back with ``make
+``make views`` at commit 7c0fad3 and read them back with ``make
 read-views`` and ``make read-views-bad``. The layout itself was not built
 again.
 
 Two views were not fit to hand over. The only SDC was for mode func, and
-it sourced the shared driver file and the sign-off helper that finds the
-reference registers, so it could not be read away from this project.
-Each mode now gets its own file, written after the helper has run on the
-slow corner's wires, so that the reference pins stand in it by name. The
+it sourced the common constraints file and the sign-off command's SDC
+procedures that find the reference registers, so it could not be read
+away from this project. Each mode now gets its own file, written after
+those procedures have run on the slow corner's wires, so that the
+reference pins stand in it by name. The
 abstract blocked all of met5 over the die and gave every strap, whole, as
 a supply pin. Its met5 blockage is now the 125 straps, and each supply
 pin is the pair of 1.6 x 1.6 um strap ends at the west and east edges,

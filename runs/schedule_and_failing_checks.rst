@@ -4,7 +4,7 @@ Skew schedule candidates and own-check failures
 
 Run K1 measured the skew schedule's candidate groups and the clock
 insertion at the block's pins on the current layout (run R2/S2), with
-``make check-clocks`` and ``make schedule`` at commit 6ebf1dd, and ran the
+``make check-clocks`` and ``make schedule`` at commit 7c0fad3, and ran the
 failing cases of the clock check and of the final check. The layout was
 not built again.
 

@@ -2,16 +2,15 @@
 Vryheid-PCR integration
 =======================
 
---------
+-------
 1 Block
---------
+-------
 
 Vryheid-PCR is delivered as one hardened block, ``pcr``, in sky130hd, built
 at LANES = 4. It holds 26,468 cells after synthesis, 30,222 placed cells
-and eight SRAM macros (run S2), and has no partition below it. The ports and their behaviour are specified in
-Vryheid-PCR interface, and the design in Vryheid-PCR specification. This
-datasheet gives what the chip team needs to place, power, clock, constrain
-and test the block.
+and eight SRAM macros (run S2), and has no partition below it. The ports
+and their behaviour are specified in Vryheid-PCR interface, and the
+design in Vryheid-PCR specification.
 
 Each figure names the run that made it. Figures of the current layout come
 from run R2 (routing) and its whole sign-off run S2, written here as the
@@ -44,8 +43,9 @@ its straps run. Nothing of the chip may cross the block on met1 to met4.
 
 Every signal pin sits on its edge in the 120 um gap between the macro
 groups (north and south) or in the central channel between the macro rows
-(west and east). The pins by edge are listed below (make read-views on the current layout, run R2/S2).
-Positions run along the edge from the south-west corner.
+(west and east). The pins by edge are listed below (make read-views on
+the current layout, run R2/S2). Positions run along the edge from the
+south-west corner.
 
 =====  =====  ================  =====  ================================================
 Edge   Layer  Span (um)         Pins   Ports

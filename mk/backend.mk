@@ -15,8 +15,17 @@ GDS         := $(FLOW)/finish/pcr.gds
 SCHEDULE    := flow/clock_schedule.tsv
 LATE_COMMON := $(FLOW_COMMON) flow/modes.tcl
 
-$(FLOW)/cts/inputs.sha: FORCE $(PLACE_DB)
-	$(call stamp,$@,$(PLACE_DB) $(LATE_COMMON) flow/cts.tcl $(SCHEDULE) $(SDC_FILES) $(SRAM_LIBS),THREADS=$(THREADS))
+# The tree follows the schedule's groups, sinks and offsets alone, so that
+# new figures in the table rebuild nothing.
+SCHEDULE_OFFSETS := $(FLOW)/cts/schedule.tsv
+
+$(SCHEDULE_OFFSETS): FORCE
+	@mkdir -p $(@D)
+	@grep -v '^#' $(SCHEDULE) | cut -f1-3 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW)/cts/inputs.sha: FORCE $(PLACE_DB) $(SCHEDULE_OFFSETS)
+	$(call stamp,$@,$(PLACE_DB) $(LATE_COMMON) flow/cts.tcl $(SCHEDULE_OFFSETS) $(SDC_FILES) $(SRAM_LIBS),THREADS=$(THREADS))
 
 $(CTS_DB): $(FLOW)/cts/inputs.sha
 	$(call lay_out,flow/cts.tcl,$(FLOW)/cts/cts.log)
@@ -68,6 +77,7 @@ $(FLOW)/finish/pcr.def $(FLOW)/finish/pcr.v $(GDS): $(FINISH_DB)
 # writes only when its inputs change.
 HANDOFF := $(FLOW)/handoff
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES   := func shift
 
 $(HANDOFF)/pcr.gds: $(GDS)
 	@mkdir -p $(@D)
@@ -76,29 +86,87 @@ $(HANDOFF)/pcr.gds: $(GDS)
 $(HANDOFF)/pcr.lef: $(FINISH_DB) flow/views.tcl
 	@mkdir -p $(@D)
 	VIEW=lef $(call lay_out,flow/views.tcl,$(HANDOFF)/lef.log)
+	@grep "^lef:" $(HANDOFF)/lef.log
 
 $(HANDOFF)/pcr.v: $(FINISH_DB) flow/views.tcl
 	@mkdir -p $(@D)
 	VIEW=netlist $(call lay_out,flow/views.tcl,$(HANDOFF)/netlist.log)
 
-$(HANDOFF)/pcr.sdc: $(FINISH_DB) flow/views.tcl $(SDC_FILES)
-	@mkdir -p $(@D)
-	VIEW=sdc $(call lay_out,flow/views.tcl,$(HANDOFF)/sdc.log)
+# Each mode's constraints stand alone: the reference pins of the port
+# budgets are found on the slow corner's wires and written out.
+$(HANDOFF)/pcr_%.sdc: $(HANDOFF)/pcr_ss_100C_1v60.spef flow/views.tcl $(SDC_FILES)
+	VIEW=sdc MODE=$* $(call lay_out,flow/views.tcl,$(HANDOFF)/sdc_$*.log)
+	@grep "^sdc:" $(HANDOFF)/sdc_$*.log
 
 $(HANDOFF)/pcr_%.spef: $(FINISH_DB) flow/views.tcl
 	@mkdir -p $(@D)
 	VIEW=spef CORNER=$* $(call lay_out,flow/views.tcl,$(HANDOFF)/spef_$*.log)
 
-$(HANDOFF)/pcr_%.lib: $(HANDOFF)/pcr_%.spef $(SDC_FILES)
+$(HANDOFF)/pcr_%.lib: $(HANDOFF)/pcr_%.spef flow/views.tcl $(SDC_FILES)
 	VIEW=lib CORNER=$* $(call lay_out,flow/views.tcl,$(HANDOFF)/lib_$*.log)
 
 gds:     $(HANDOFF)/pcr.gds
 lef:     $(HANDOFF)/pcr.lef
 netlist: $(HANDOFF)/pcr.v
-sdc:     $(HANDOFF)/pcr.sdc
+sdc:     $(MODES:%=$(HANDOFF)/pcr_%.sdc)
 spef:    $(CORNERS:%=$(HANDOFF)/pcr_%.spef)
 lib:     $(CORNERS:%=$(HANDOFF)/pcr_%.lib)
 views:   gds lef netlist sdc spef lib
+
+# ------------------------------------------------------------------------------
+#  Read-back of the views
+# ------------------------------------------------------------------------------
+
+# The views are read back as the chip team will read them, each in a fresh
+# session: the netlist with the kit's Liberty, one corner's SPEF and one
+# mode's SDC; the abstract with each corner's timing model around a
+# wrapper, against the port budgets; and the GDS against the abstract. A
+# warning or error of any read fails it. The func reads come first, since
+# the model reads take their reference latencies.
+READBACK := $(FLOW)/readback
+
+read-views: views
+	@mkdir -p $(READBACK)
+	@failed=0; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	    log=$(READBACK)/netlist_$${corner}_$$mode.log; \
+	    READ_STEP=netlist READ_CORNER=$$corner READ_MODE=$$mode $(call lay_out,scripts/read_views.tcl,$$log) || failed=1; \
+	    grep -E "^read (netlist|model)" $$log; \
+	done; done; \
+	for corner in $(CORNERS); do \
+	    log=$(READBACK)/model_$$corner.log; \
+	    READ_STEP=model READ_CORNER=$$corner $(call lay_out,scripts/read_views.tcl,$$log) || failed=1; \
+	    grep -E "^read (netlist|model)" $$log; \
+	done; \
+	klayout -zz -r scripts/read_gds.py -rd gds=$(HANDOFF)/pcr.gds -rd lef=$(HANDOFF)/pcr.lef > $(READBACK)/gds.log 2>&1 || failed=1; \
+	grep "^read gds" $(READBACK)/gds.log; \
+	test $$failed = 0
+
+# Three reads of bad copies must each fail: the netlist with a func SDC that
+# names a port the block lacks, the abstract with a model whose slot_valid
+# has lost its arcs, and the GDS against an abstract 20 um wider.
+read-views-bad: views
+	@mkdir -p $(READBACK)
+	@{ cat $(HANDOFF)/pcr_func.sdc; echo 'set_input_delay 1.0 -clock [get_clocks {core_clk}] [get_ports {slot_stall}]'; } > $(READBACK)/bad_func.sdc
+	@awk '/pin\("slot_valid"\)/ { pin = 1 } \
+	      pin && /^ *timing\(\) *\{/ { skip = 1; depth = 0 } \
+	      skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
+	      pin && /^    \}$$/ { pin = 0 } { print }' $(HANDOFF)/pcr_ss_100C_1v60.lib > $(READBACK)/bad_model.lib
+	@sed 's/^  SIZE \([0-9.]*\) BY/  SIZE 2600.6 BY/' $(HANDOFF)/pcr.lef > $(READBACK)/bad_outline.lef
+	@failed=0; \
+	if READ_STEP=netlist READ_CORNER=ss_100C_1v60 READ_MODE=func READ_SDC=$(READBACK)/bad_func.sdc \
+	        $(call lay_out,scripts/read_views.tcl,$(READBACK)/bad_sdc.log) > /dev/null; then \
+	    echo "read-views-bad: an SDC that names a missing port was read"; failed=1; \
+	else grep "^read netlist.*FAIL" $(READBACK)/bad_sdc.log; fi; \
+	if READ_STEP=model READ_CORNER=ss_100C_1v60 READ_MODEL=$(READBACK)/bad_model.lib \
+	        $(call lay_out,scripts/read_views.tcl,$(READBACK)/bad_model.log) > /dev/null; then \
+	    echo "read-views-bad: a model without the arcs of slot_valid was read"; failed=1; \
+	else grep "^read model.*FAIL" $(READBACK)/bad_model.log; fi; \
+	if klayout -zz -r scripts/read_gds.py -rd gds=$(HANDOFF)/pcr.gds -rd lef=$(READBACK)/bad_outline.lef \
+	        > $(READBACK)/bad_gds.log 2>&1; then \
+	    echo "read-views-bad: a GDS was read against a wrong outline"; failed=1; \
+	else grep "^read gds.*FAIL" $(READBACK)/bad_gds.log; fi; \
+	test $$failed = 0 && echo "read-views-bad: each read failed as it must"
 
 # ------------------------------------------------------------------------------
 #  Picture
@@ -124,7 +192,7 @@ check-clocks: $(FINISH_DB)
 	@mkdir -p $(FLOW)/clocks
 	@failed=0; for corner in $(CORNERS); do \
 	    CHECK_CORNER=$$corner $(call lay_out,scripts/check_clocks.tcl,$(FLOW)/clocks/$$corner.log) || failed=1; \
-	    grep "^check" $(FLOW)/clocks/$$corner.log; \
+	    grep -E "^(check|clock|schedule) " $(FLOW)/clocks/$$corner.log; \
 	done; test $$failed = 0
 
 # The same check with a skew limit of 50 ps must fail.
@@ -135,6 +203,49 @@ check-clocks-bad: $(FINISH_DB)
 	else \
 	    grep "^check" $(FLOW)/clocks/bad.log; echo "check-clocks-bad: failed as it must"; \
 	fi
+
+# A copy of the schedule whose sram_read row asks for 0.30 ns early, which
+# was never built, must fail at ss_100C_1v60.
+check-clocks-schedule-bad: $(FINISH_DB)
+	@mkdir -p $(FLOW)/clocks
+	@awk 'BEGIN { FS = OFS = "\t" } $$1 == "sram_read" { $$3 = "0.30" } { print }' $(SCHEDULE) > $(FLOW)/clocks/bad_schedule.tsv
+	@grep -q '^sram_read	[^	]*	0.30' $(FLOW)/clocks/bad_schedule.tsv || { echo "check-clocks-schedule-bad: no sram_read row"; false; }
+	@if CHECK_CORNER=ss_100C_1v60 CHECK_SCHEDULE=$(FLOW)/clocks/bad_schedule.tsv \
+	        $(call lay_out,scripts/check_clocks.tcl,$(FLOW)/clocks/bad_schedule.log); then \
+	    echo "check-clocks-schedule-bad: the check passed an offset that was never built"; false; \
+	else \
+	    grep -E "^(check|schedule) " $(FLOW)/clocks/bad_schedule.log; echo "check-clocks-schedule-bad: failed as it must"; \
+	fi
+
+# The same check with an insertion cap of 3.0 ns must fail at ss_100C_1v60.
+check-clocks-insertion-bad: $(FINISH_DB)
+	@mkdir -p $(FLOW)/clocks
+	@if CHECK_CORNER=ss_100C_1v60 CHECK_MAX_INSERTION=3.0 \
+	        $(call lay_out,scripts/check_clocks.tcl,$(FLOW)/clocks/bad_insertion.log); then \
+	    echo "check-clocks-insertion-bad: the check passed an insertion cap of 3.0 ns"; false; \
+	else \
+	    grep "^check" $(FLOW)/clocks/bad_insertion.log; echo "check-clocks-insertion-bad: failed as it must"; \
+	fi
+
+# ------------------------------------------------------------------------------
+#  Skew schedule
+# ------------------------------------------------------------------------------
+
+# The worst setup path from each group of the schedule at ss_100C_1v60,
+# with the offsets that the clock check realizes there, written as a new
+# copy of the table. The clock check runs first for its parasitics and
+# offsets, and its verdict is left to make check-clocks.
+schedule: $(FINISH_DB)
+	@mkdir -p $(FLOW)/clocks $(FLOW)/schedule
+	@rm -f $(FLOW)/clocks/schedule_ss_100C_1v60.tsv
+	@CHECK_CORNER=ss_100C_1v60 $(call lay_out,scripts/check_clocks.tcl,$(FLOW)/clocks/ss_100C_1v60.log) \
+	    || echo "schedule: the clock check fails at ss_100C_1v60; its offsets are taken all the same"
+	$(call lay_out,scripts/schedule_paths.tcl,$(FLOW)/schedule/schedule.log)
+	@grep "^schedule" $(FLOW)/schedule/schedule.log
+
+# the committed table takes the new figures
+schedule-table: schedule
+	cp $(FLOW)/schedule/clock_schedule.tsv $(SCHEDULE)
 
 # ------------------------------------------------------------------------------
 #  Targets
@@ -147,7 +258,8 @@ eco:          $(ECO_DB)
 finish:       $(FINISH_DB)
 layout:       finish views check-clocks picture-routed
 
-.PHONY: cts global-route route eco finish layout picture-routed gds lef netlist sdc spef lib views check-clocks check-clocks-bad
+.PHONY: cts global-route route eco finish layout picture-routed gds lef netlist sdc spef lib views read-views read-views-bad
+.PHONY: check-clocks check-clocks-bad check-clocks-schedule-bad check-clocks-insertion-bad schedule schedule-table
 
 # the README's picture: the routed layout with its signal wiring, committed
 doc/pcr_layout.png: $(FINISH_DB) flow/picture.tcl

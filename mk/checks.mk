@@ -135,12 +135,17 @@ bench:
 # The saturation run on a copy of the RTL whose default is three lanes.
 LANES3 := $(CHECKS)/lanes3
 
+# The run passes as a simulation; its goal is an ingest of at least one
+# event per lane and cycle, three a cycle.
 lanes3:
 	@mkdir -p $(LANES3)
 	sed 's/parameter int LANES = [0-9]*/parameter int LANES = 3/' rtl/pcr.sv > $(LANES3)/pcr.sv
 	@grep -q 'parameter int LANES = 3' $(LANES3)/pcr.sv || { echo "lanes3: no LANES parameter in rtl/pcr.sv"; false; }
-	tclsh scripts/run_bench.tcl --out $(LANES3) --threads $(THREADS) --models "$(BENCH_MODELS)" \
-	    --replace rtl/pcr.sv=$(LANES3)/pcr.sv --run test=saturation --lanes 3
+	set -o pipefail; tclsh scripts/run_bench.tcl --out $(LANES3) --threads $(THREADS) --models "$(BENCH_MODELS)" \
+	    --replace rtl/pcr.sv=$(LANES3)/pcr.sv --run test=saturation --lanes 3 | tee $(LANES3)/summary.txt
+	@awk '/FIGURE ingest_events_per_cycle/ { found = 1; rate = $$NF } \
+	    END { if (!found) { print "lanes3: no ingest figure"; exit 1 } \
+	          printf "lanes3: %.3f events a cycle, ratio %.2f against 1.0\n", rate, rate / 3; exit !(rate >= 3) }' $(LANES3)/summary.txt
 
 # ------------------------------------------------------------------------------
 #  Landing checks
@@ -209,8 +214,12 @@ SIGNOFF_STEPS := signoff-run check-clocks check-final read-views scan-sim-final 
 LISTED_MISSES := lanes3
 SIGNOFF_ARGS  ?=
 
+# The command ends with status 0 on an open item too, so the verdict line
+# decides.
 signoff-run: layout
-	signoff run signoff/pcr.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	@mkdir -p $(CHECKS)
+	set -o pipefail; signoff run signoff/pcr.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(CHECKS)/signoff-run.txt
+	@grep -q '^SIGNOFF PASS' $(CHECKS)/signoff-run.txt || { echo "signoff-run: no SIGNOFF PASS"; false; }
 
 signoff:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff-summary.txt

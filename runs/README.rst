@@ -24,6 +24,8 @@ S1     sign-off, whole  d8b4b3a  +0.998    0      +0.115    n/a         0      3
 S2     sign-off, whole  2744de8  +0.998    0      +0.115    n/a         0      342,950     signoff_whole.rst
 H1     hand-off views   7c0fad3  n/a       n/a    n/a       n/a         n/a    n/a         handoff_views.rst
 K1     clock check      7c0fad3  n/a       n/a    n/a       n/a         n/a    342,953     schedule_and_failing_checks.rst
+S3     make signoff     31151bd  +0.998    0      +0.115    42 tracks   0      342,950     signoff_baseline.rst
+R3     detailed route   1f1d0ba  +0.758    0      +0.105    0           0      348,106     fifo_region_and_clock_tree.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

@@ -21,9 +21,10 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__dl*
                              */sky130_fd_sc_hd__sdl* */sky130_fd_sc_hd__edf* */sky130_fd_sc_hd__sedf*}]
-# conb_1 and o21ai_0 break npc.2 beside some cells (o21ai_0 beside and2_0
-# was seen in the GDS), so each keeps a site free on both sides.
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0} -left 1 -right 1
+# conb_1, o21ai_0 and and2_0 break npc.2 beside some cells (o21ai_0 and
+# o21ai_1 beside and2_0 were seen in the GDS), so each keeps a site free on
+# both sides.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # Every switching port meets a buffer of its own, which sign-off asks for.
 buffer_ports -inputs -outputs

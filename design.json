@@ -88,7 +88,7 @@
       "+test=reset_cfg",
       "+test=reset_all",
       "+test=registers",
-      "+test=reset_all +seed=2"
+      "+test=shift +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

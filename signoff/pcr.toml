@@ -68,22 +68,6 @@ names  = ["cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "c
 reason = "no register field uses write data bits 31 to 17; writes ignore them"
 
 # ------------------------------------------------------------------------------
-#  Mutants
-# ------------------------------------------------------------------------------
-
-# The scan chain end gates pass a value only while scan_mode is 1. The
-# functional bench holds scan_mode at 0, since on the final netlist the
-# chains sit between the gates; the scan shift simulation on the placed
-# netlist exercises them instead.
-[[mutants.keep]]
-module = "pcr_scan_in_gate"
-reason = "acts only in scan mode; covered by the scan shift simulation of every chain"
-
-[[mutants.keep]]
-module = "pcr_scan_out_gate"
-reason = "acts only in scan mode; covered by the scan shift simulation of every chain"
-
-# ------------------------------------------------------------------------------
 
 [[crossing]]
 scheme = "synchroniser"

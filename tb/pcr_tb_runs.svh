@@ -1377,6 +1377,83 @@
   endtask
 
   // ===========================================================================
+  //  shift: scan ports in both modes, then all resets from the shifted state
+  // ===========================================================================
+
+  localparam real SCAN_PERIOD    = 40.0;
+  localparam int  CHAIN_SEARCH   = 1024;
+  localparam int  SHIFT_CYCLES   = CHAIN_SEARCH + 256;
+
+  // scan_in changes after the falling edge, scan_out is sampled just before
+  // the rising edge
+  task automatic scan_cycle(input logic [7:0] value, output logic [7:0] seen);
+    scan_in = value;
+    #(SCAN_PERIOD / 2.0);
+    seen = scan_out;
+    scan_clk = 1;
+    #(SCAN_PERIOD / 2.0);
+    scan_clk = 0;
+  endtask
+
+  task automatic scan_outside_mode(int cycles, string what);
+    logic [7:0] seen;
+    scan_en = 0;
+    scan_mode = 0;
+    repeat (cycles) begin
+      scan_cycle(8'($urandom()), seen);
+      if (seen !== 8'd0) fail($sformatf("scan_out %h outside scan_mode %s", seen, what));
+    end
+  endtask
+
+  // Each chain gets its own pseudo-random pattern. The RTL and the
+  // synthesized netlist pass scan_in straight through and the final netlist
+  // through its stitched chains, so a chain's length is taken as the first
+  // delay at which scan_out repeats the pattern, which must then hold for
+  // every later bit. At least 256 bits are compared on every chain.
+  task automatic scan_shift();
+    logic [31:0] lfsr [8];
+    logic [7:0]  sent [SHIFT_CYCLES];
+    logic [7:0]  seen [SHIFT_CYCLES];
+    logic [7:0]  value;
+    int          length;
+    bit          agreed;
+
+    for (int chain = 0; chain < 8; chain++) lfsr[chain] = $urandom() | 32'd1;
+    scan_mode = 1;
+    scan_en = 1;
+    for (int t = 0; t < SHIFT_CYCLES; t++) begin
+      for (int chain = 0; chain < 8; chain++) begin
+        lfsr[chain] = {1'b0, lfsr[chain][31:1]} ^ (lfsr[chain][0] ? 32'h8020_0003 : 32'h0);
+        value[chain] = lfsr[chain][0];
+      end
+      sent[t] = value;
+      scan_cycle(value, seen[t]);
+    end
+
+    for (int chain = 0; chain < 8; chain++) begin
+      length = -1;
+      for (int delay = 0; delay <= CHAIN_SEARCH && length < 0; delay++) begin
+        agreed = 1;
+        for (int t = delay; t < SHIFT_CYCLES && agreed; t++) agreed = seen[t][chain] === sent[t - delay][chain];
+        if (agreed) length = delay;
+      end
+      if (length < 0) begin
+        fail($sformatf("scan chain %0d: scan_out does not repeat scan_in at any delay up to %0d cycles", chain, CHAIN_SEARCH));
+      end else begin
+        note($sformatf("scan chain %0d: scan_in reaches scan_out after %0d cycles, %0d bits compared",
+                       chain, length, SHIFT_CYCLES - length));
+      end
+    end
+  endtask
+
+  task automatic run_shift();
+    scan_outside_mode(64, "before the shift");
+    scan_shift();
+    scan_outside_mode(64, "after the shift");
+    run_reset_all();
+  endtask
+
+  // ===========================================================================
   //  Dispatch
   // ===========================================================================
 
@@ -1400,6 +1477,7 @@
       "reset_cfg":  run_reset_cfg();
       "reset_all":  run_reset_all();
       "registers":  run_registers();
+      "shift":      run_shift();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -118,6 +118,7 @@ module pcr_tb;
     bit        far;
     bit        overrun;
     bit        unchecked;
+    bit        unmodeled;
   endclass
 
   class sampled_word;
@@ -239,6 +240,7 @@ module pcr_tb;
   int      frames_base;
   bit      track_discard_lower;
   realtime plain_strobe_at;
+  bit      unmodeled_phase;
 
   // slot_ready control
   int      ready_mode;
@@ -376,7 +378,7 @@ module pcr_tb;
 
   always @(posedge evt_clk) begin
     sampled_word record;
-    if (driven_item != null) begin
+    if (driven_item != null && !driven_item.unmodeled) begin
       if (driven_item.word.valid != 0 || driven_item.word.frame || driven_item.word.symbol) begin
         record = new();
         record.word = driven_item.word;
@@ -1093,6 +1095,7 @@ module pcr_tb;
     item.far = 0;
     item.overrun = 0;
     item.unchecked = slot_unchecked_phase;
+    item.unmodeled = unmodeled_phase;
     return item;
   endfunction
 

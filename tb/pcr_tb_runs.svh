@@ -63,6 +63,7 @@
     pixel_low = 2;
     pixel_high = 29;
     lanes_seen = 0;
+    unmodeled_phase = 0;
     powered = 0;
     core_rst_n = 1;
     evt_rst_n = 1;
@@ -878,6 +879,89 @@
     if (symbol_left < words_after) symbol_left = words_after;
   endtask
 
+  // ---------------------------------------------------------------------------
+  //  Random start
+  // ---------------------------------------------------------------------------
+
+  // An access that the model does not follow. It may go unanswered, since
+  // the register port may not have been reset yet.
+  task automatic cfg_poke(input bit write, input logic [7:0] address, input logic [31:0] data);
+    int waited;
+    @(negedge cfg_clk);
+    cfg_req = 1;
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    waited = 0;
+    while (!cfg_ack && waited < 20) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+    cfg_req = 0;
+    waited = 0;
+    while (cfg_ack && waited < 20) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+  endtask
+
+  // every register at its reset value
+  task automatic expect_register_resets(string what);
+    read_lanes();
+    for (int a = 1; a < 8'h1F; a++) begin
+      if (a >= 5 && a < 8 || a >= 8'h0D && a < 8'h10) continue;
+      expect_register(a, expected_reset(a), what);
+    end
+  endtask
+
+  // The design runs with no reset from the state that the simulator starts
+  // it in, under traffic, frame strobes, random slot_ready and register
+  // writes that the model does not follow. The first reset then meets an
+  // arbitrary state: counts in the map, a roll, fit or walk under way, banks
+  // waiting, an access open. The registers are read back during the walk.
+  task automatic random_start(int init_cycles, profile shape);
+    profile noise;
+    word_item item;
+    longint noise_end;
+    longint walk_end;
+    bit done;
+
+    noise = new(1, 4, 85, 50, SLOT_ANY, 0);
+    noise.bare_strobes = 1;
+    unmodeled_phase = 1;
+    ready_mode = READY_RANDOM;
+    ready_mode_since = $realtime;
+    noise_end = core_cycle + $urandom_range(4000, 400);
+    done = 0;
+    fork
+      begin
+        while (core_cycle < noise_end) begin
+          item = make_word(noise);
+          item.word.frame = $urandom_range(150, 0) == 0;
+          send(item);
+        end
+        ready_mode = READY_HIGH;
+        ready_mode_since = $realtime;
+        run_cycles(READY_SETTLE + 20, noise);
+        done = 1;
+      end
+      while (!done) begin
+        cfg_poke($urandom_range(1, 0), 8'($urandom_range(31, 0)), $urandom());
+        #($urandom_range(2000, 100));
+      end
+    join
+    unmodeled_phase = 0;
+    note($sformatf("random start: first reset after %0d core cycles", core_cycle));
+
+    startup(0, null);
+    walk_end = core_cycle + init_cycles;
+    fork
+      expect_register_resets("after the first reset");
+      if (shape != null) run_cycles(init_cycles, shape);
+    join
+    while (core_cycle < walk_end) @(posedge core_clk);
+  endtask
+
 
 
   task automatic expect_reset_values(string what);
@@ -920,7 +1004,7 @@
     tail = new(1, 1, 100, 0, SLOT_ANY, 1);
     symbol_min = 12;
     symbol_max = 30;
-    startup(1100, far);
+    random_start(1100, far);
     cfg_write(REG_FILTER_GAIN, 16);
     cfg_write(REG_WEIGHT_THRESHOLD + 3, 300);
     spot_x = 12.0;
@@ -1060,7 +1144,7 @@
     tail = new(1, 1, 100, 0, SLOT_ANY, 1);
     symbol_min = 40;
     symbol_max = 60;
-    startup(1100, far);
+    random_start(1100, far);
     cfg_write(REG_FILTER_GAIN, 16);
     cfg_write(REG_WEIGHT_THRESHOLD + 14, 16'hF0F0);
     spot_frames(2, spot, pause, tail);
@@ -1122,7 +1206,7 @@
     tail = new(1, 1, 100, 0, SLOT_ANY, 1);
     symbol_min = 16;
     symbol_max = 40;
-    startup(1100, far);
+    random_start(1100, far);
     read_lanes();
     cfg_write(REG_FILTER_GAIN, 16);
     cfg_write(REG_WEIGHT_THRESHOLD + 14, 16'hF0F0);
@@ -1193,7 +1277,7 @@
     tail = new(1, 1, 100, 0, SLOT_ANY, 1);
     symbol_min = 16;
     symbol_max = 40;
-    startup(1100, far);
+    random_start(1100, far);
     cfg_write(REG_FILTER_GAIN, 16);
     cfg_write(REG_CONTROL, 0);
 

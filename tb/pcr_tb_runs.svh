@@ -962,6 +962,59 @@
     while (core_cycle < walk_end) @(posedge core_clk);
   endtask
 
+  // ---------------------------------------------------------------------------
+  //  Core reset at a chosen point
+  // ---------------------------------------------------------------------------
+
+  // Traffic goes on around the reset. Symbols that close near it are not
+  // checked, and the slot stream restarts on a fresh symbol after it.
+  task automatic core_reset_after(profile shape, int cycles, real length);
+    longint target;
+    bit done;
+    target = core_cycle + cycles;
+    done = 0;
+    fork
+      while (!done) send(make_word(shape));
+      begin
+        while (core_cycle + 40 < target) @(posedge core_clk);
+        slot_unchecked_phase = 1;
+        while (core_cycle < target) @(posedge core_clk);
+        slot_unchecked_phase = 0;
+        free_beats_from = 1.0e18;
+        symbol_parity = 1;
+        symbol_left = 40;
+        symbol_min = 8;
+        symbol_max = 12;
+        pulse_reset(RESET_CORE, length);
+        done = 1;
+      end
+    join
+  endtask
+
+  // A frame of spot counts, then a core reset while its roll runs. Reads of
+  // the roll reach word 255 about 260 cycles after the strobe.
+  task automatic reset_in_roll(profile spot, profile shape);
+    word_item strobe;
+    int delay;
+    place_spot(2.0, 11.0, 20.0);
+    run_words(300, spot);
+    strobe = make_word(shape);
+    strobe.word.frame = 1;
+    send(strobe);
+    at_word_edge(strobe, 0.0);
+    delay = $urandom_range(220, 40);
+    note($sformatf("core reset %0d cycles into a roll", delay));
+    core_reset_after(shape, delay, 200.0 + $urandom_range(200, 0));
+  endtask
+
+  // a core reset while the walk of the last one runs
+  task automatic reset_in_walk(profile shape);
+    int delay;
+    delay = $urandom_range(950, 60);
+    note($sformatf("core reset %0d cycles into the walk", delay));
+    core_reset_after(shape, delay, 200.0 + $urandom_range(200, 0));
+  endtask
+
 
 
   task automatic expect_reset_values(string what);
@@ -1123,6 +1176,16 @@
     send_idle(30);
     run_cycles(1100, far);
     expect_reset_values("after the reset sweeps");
+    cfg_write(REG_FILTER_GAIN, 16);
+    spot_frames(2, spot, pause, tail);
+
+    // a core reset during a roll, and another during the walk after it
+    reset_in_roll(spot, far);
+    reset_in_walk(far);
+    fork
+      expect_register_resets("after resets in a roll and a walk");
+      run_cycles(1100, far);
+    join
     cfg_write(REG_FILTER_GAIN, 16);
     spot_frames(2, spot, pause, tail);
     drain(30);

@@ -827,6 +827,26 @@
     cfg_write(REG_CONTROL, 0);
     fit_walk(16.0, 15.0, 2);
 
+    // Counts on odd window rows only, from an even window column, with
+    // unequal neighbours along x, so the two banks of each row differ in
+    // every column pair. One pixel first moves the window to an even column.
+    empty_frames(4);
+    ox = window_origin(tracker.center_x);
+    oy = window_origin(tracker.center_y);
+    pixel_counts('{pixel_of(ox + 5 + ox % 2, oy + 5)}, '{90});
+    frame_and_wait();
+    empty_frames(3);
+    ox = window_origin(tracker.center_x);
+    oy = window_origin(tracker.center_y);
+    if (ox % 2 != 0) fail($sformatf("bench: window column origin %0d is odd", ox));
+    pixel_counts('{pixel_of(ox + 3, oy + 3), pixel_of(ox + 4, oy + 3), pixel_of(ox + 5, oy + 3),
+                   pixel_of(ox + 3, oy + 5), pixel_of(ox + 4, oy + 5), pixel_of(ox + 5, oy + 5),
+                   pixel_of(ox + 6, oy + 5), pixel_of(ox + 4, oy + 7), pixel_of(ox + 5, oy + 7)},
+                 '{35, 110, 20, 60, 240, 95, 15, 50, 5});
+    frame_and_wait();
+    check_center();
+    empty_frames(3);
+
     // Centres on the quarter-pixel grid make every squared offset a multiple
     // of 256, so each distance code is exact. Two and three pixels in an empty
     // window place the centroid a quarter pixel off a pixel centre.

@@ -745,6 +745,20 @@
     weight_probe();
   endtask
 
+  // Three pixels at (p, q), (p + 1, q) and (p + 1, q + 1) with a total
+  // count of 128 place the centroid at 64p + offset_x, 64q + offset_y, for
+  // offset_x at least offset_y.
+  task automatic offgrid_probe(int offset_x, int offset_y);
+    int p;
+    int q;
+    p = window_origin(tracker.center_x) + 4;
+    q = window_origin(tracker.center_y) + 4;
+    pixel_counts('{pixel_of(p, q), pixel_of(p + 1, q), pixel_of(p + 1, q + 1)},
+                 '{128 - 2 * offset_x, 2 * (offset_x - offset_y), 2 * offset_y});
+    frame_and_wait();
+    quarter_probe(64 * p + offset_x, 64 * q + offset_y);
+  endtask
+
   task automatic empty_frames(int frames);
     repeat (frames) frame_and_wait();
   endtask
@@ -862,6 +876,15 @@
     pixel_counts('{pixel_of(ox + 4, oy + 4), pixel_of(ox + 3, oy + 4), pixel_of(ox + 4, oy + 3)}, '{40, 20, 20});
     frame_and_wait();
     quarter_probe(64 * ox + 240, 64 * oy + 240);
+
+    // Off the quarter grid the low bits of the squares reach the distance
+    // code, and bits 6 to 0 of dx^2 are the same for every pixel. Centres at
+    // 53/64 and 17/64 of a pixel set bits 5 and 6 of dx^2 and bit 5 of dy^2,
+    // centres at 57/64 and 15/64 bit 5 of dx^2 and bits 5 and 6 of dy^2.
+    empty_frames(4);
+    offgrid_probe(53, 17);
+    empty_frames(4);
+    offgrid_probe(57, 15);
 
     drain(20);
     check_counters(1);

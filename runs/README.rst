@@ -20,6 +20,8 @@ R1     global route     e999e52  +0.60     0      +0.12     48 tracks   n/a    n
 R2     detailed route   e999e52  +0.62     0      +0.120    n/a         0      342,950     clock_tree_and_routing.rst
 S1     sign-off, whole  d8b4b3a  +0.998    0      +0.115    n/a         0      342,950     signoff_whole.rst
 S2     sign-off, whole  2744de8  +0.998    0      +0.115    n/a         0      342,950     signoff_whole.rst
+G1     gate-level runs  e04e357  n/a       n/a    n/a       n/a         n/a    n/a         mutant_tests.rst
+B2     bench, mutants   d47c8fd  n/a       n/a    n/a       n/a         n/a    n/a         mutant_tests.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

@@ -43,7 +43,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -88,7 +88,7 @@
       "+test=reset_cfg",
       "+test=reset_all",
       "+test=registers",
-      "+test=reset_all +seed=2"
+      "+test=shift +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

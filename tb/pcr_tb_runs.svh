@@ -63,6 +63,7 @@
     pixel_low = 2;
     pixel_high = 29;
     lanes_seen = 0;
+    unmodeled_phase = 0;
     powered = 0;
     core_rst_n = 1;
     evt_rst_n = 1;
@@ -744,6 +745,20 @@
     weight_probe();
   endtask
 
+  // Three pixels at (p, q), (p + 1, q) and (p + 1, q + 1) with a total
+  // count of 128 place the centroid at 64p + offset_x, 64q + offset_y, for
+  // offset_x at least offset_y.
+  task automatic offgrid_probe(int offset_x, int offset_y);
+    int p;
+    int q;
+    p = window_origin(tracker.center_x) + 4;
+    q = window_origin(tracker.center_y) + 4;
+    pixel_counts('{pixel_of(p, q), pixel_of(p + 1, q), pixel_of(p + 1, q + 1)},
+                 '{128 - 2 * offset_x, 2 * (offset_x - offset_y), 2 * offset_y});
+    frame_and_wait();
+    quarter_probe(64 * p + offset_x, 64 * q + offset_y);
+  endtask
+
   task automatic empty_frames(int frames);
     repeat (frames) frame_and_wait();
   endtask
@@ -826,6 +841,26 @@
     cfg_write(REG_CONTROL, 0);
     fit_walk(16.0, 15.0, 2);
 
+    // Counts on odd window rows only, from an even window column, with
+    // unequal neighbours along x, so the two banks of each row differ in
+    // every column pair. One pixel first moves the window to an even column.
+    empty_frames(4);
+    ox = window_origin(tracker.center_x);
+    oy = window_origin(tracker.center_y);
+    pixel_counts('{pixel_of(ox + 5 + ox % 2, oy + 5)}, '{90});
+    frame_and_wait();
+    empty_frames(3);
+    ox = window_origin(tracker.center_x);
+    oy = window_origin(tracker.center_y);
+    if (ox % 2 != 0) fail($sformatf("bench: window column origin %0d is odd", ox));
+    pixel_counts('{pixel_of(ox + 3, oy + 3), pixel_of(ox + 4, oy + 3), pixel_of(ox + 5, oy + 3),
+                   pixel_of(ox + 3, oy + 5), pixel_of(ox + 4, oy + 5), pixel_of(ox + 5, oy + 5),
+                   pixel_of(ox + 6, oy + 5), pixel_of(ox + 4, oy + 7), pixel_of(ox + 5, oy + 7)},
+                 '{35, 110, 20, 60, 240, 95, 15, 50, 5});
+    frame_and_wait();
+    check_center();
+    empty_frames(3);
+
     // Centres on the quarter-pixel grid make every squared offset a multiple
     // of 256, so each distance code is exact. Two and three pixels in an empty
     // window place the centroid a quarter pixel off a pixel centre.
@@ -841,6 +876,15 @@
     pixel_counts('{pixel_of(ox + 4, oy + 4), pixel_of(ox + 3, oy + 4), pixel_of(ox + 4, oy + 3)}, '{40, 20, 20});
     frame_and_wait();
     quarter_probe(64 * ox + 240, 64 * oy + 240);
+
+    // Off the quarter grid the low bits of the squares reach the distance
+    // code, and bits 6 to 0 of dx^2 are the same for every pixel. Centres at
+    // 53/64 and 17/64 of a pixel set bits 5 and 6 of dx^2 and bit 5 of dy^2,
+    // centres at 57/64 and 15/64 bit 5 of dx^2 and bits 5 and 6 of dy^2.
+    empty_frames(4);
+    offgrid_probe(53, 17);
+    empty_frames(4);
+    offgrid_probe(57, 15);
 
     drain(20);
     check_counters(1);
@@ -876,6 +920,142 @@
   task automatic quiet_point(profile shape, int words_after);
     while ($realtime - last_symbol_at < 420.0 || symbol_left < 2 || queued_symbol()) send(make_word(shape));
     if (symbol_left < words_after) symbol_left = words_after;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  Random start
+  // ---------------------------------------------------------------------------
+
+  // An access that the model does not follow. It may go unanswered, since
+  // the register port may not have been reset yet.
+  task automatic cfg_poke(input bit write, input logic [7:0] address, input logic [31:0] data);
+    int waited;
+    @(negedge cfg_clk);
+    cfg_req = 1;
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    waited = 0;
+    while (!cfg_ack && waited < 20) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+    cfg_req = 0;
+    waited = 0;
+    while (cfg_ack && waited < 20) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+  endtask
+
+  // every register at its reset value
+  task automatic expect_register_resets(string what);
+    read_lanes();
+    for (int a = 1; a < 8'h1F; a++) begin
+      if (a >= 5 && a < 8 || a >= 8'h0D && a < 8'h10) continue;
+      expect_register(a, expected_reset(a), what);
+    end
+  endtask
+
+  // The design runs with no reset from the state that the simulator starts
+  // it in, under traffic, frame strobes, random slot_ready and register
+  // writes that the model does not follow. The first reset then meets an
+  // arbitrary state: counts in the map, a roll, fit or walk under way, banks
+  // waiting, an access open. The registers are read back during the walk.
+  task automatic random_start(int init_cycles, profile shape);
+    profile noise;
+    word_item item;
+    longint noise_end;
+    longint walk_end;
+    bit done;
+
+    noise = new(1, 4, 85, 50, SLOT_ANY, 0);
+    noise.bare_strobes = 1;
+    unmodeled_phase = 1;
+    ready_mode = READY_RANDOM;
+    ready_mode_since = $realtime;
+    noise_end = core_cycle + $urandom_range(4000, 400);
+    done = 0;
+    fork
+      begin
+        while (core_cycle < noise_end) begin
+          item = make_word(noise);
+          item.word.frame = $urandom_range(150, 0) == 0;
+          send(item);
+        end
+        ready_mode = READY_HIGH;
+        ready_mode_since = $realtime;
+        run_cycles(READY_SETTLE + 20, noise);
+        done = 1;
+      end
+      while (!done) begin
+        cfg_poke($urandom_range(1, 0), 8'($urandom_range(31, 0)), $urandom());
+        #($urandom_range(2000, 100));
+      end
+    join
+    unmodeled_phase = 0;
+    note($sformatf("random start: first reset after %0d core cycles", core_cycle));
+
+    startup(0, null);
+    walk_end = core_cycle + init_cycles;
+    fork
+      expect_register_resets("after the first reset");
+      if (shape != null) run_cycles(init_cycles, shape);
+    join
+    while (core_cycle < walk_end) @(posedge core_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  Core reset at a chosen point
+  // ---------------------------------------------------------------------------
+
+  // Traffic goes on around the reset. Symbols that close near it are not
+  // checked, and the slot stream restarts on a fresh symbol after it.
+  task automatic core_reset_after(profile shape, int cycles, real length);
+    longint target;
+    bit done;
+    target = core_cycle + cycles;
+    done = 0;
+    fork
+      while (!done) send(make_word(shape));
+      begin
+        while (core_cycle + 40 < target) @(posedge core_clk);
+        slot_unchecked_phase = 1;
+        while (core_cycle < target) @(posedge core_clk);
+        slot_unchecked_phase = 0;
+        free_beats_from = 1.0e18;
+        symbol_parity = 1;
+        symbol_left = 40;
+        symbol_min = 8;
+        symbol_max = 12;
+        pulse_reset(RESET_CORE, length);
+        done = 1;
+      end
+    join
+  endtask
+
+  // A frame of spot counts, then a core reset while its roll runs. Reads of
+  // the roll reach word 255 about 260 cycles after the strobe.
+  task automatic reset_in_roll(profile spot, profile shape);
+    word_item strobe;
+    int delay;
+    place_spot(2.0, 11.0, 20.0);
+    run_words(300, spot);
+    strobe = make_word(shape);
+    strobe.word.frame = 1;
+    send(strobe);
+    at_word_edge(strobe, 0.0);
+    delay = $urandom_range(220, 40);
+    note($sformatf("core reset %0d cycles into a roll", delay));
+    core_reset_after(shape, delay, 200.0 + $urandom_range(200, 0));
+  endtask
+
+  // a core reset while the walk of the last one runs
+  task automatic reset_in_walk(profile shape);
+    int delay;
+    delay = $urandom_range(950, 60);
+    note($sformatf("core reset %0d cycles into the walk", delay));
+    core_reset_after(shape, delay, 200.0 + $urandom_range(200, 0));
   endtask
 
 
@@ -920,7 +1100,7 @@
     tail = new(1, 1, 100, 0, SLOT_ANY, 1);
     symbol_min = 12;
     symbol_max = 30;
-    startup(1100, far);
+    random_start(1100, far);
     cfg_write(REG_FILTER_GAIN, 16);
     cfg_write(REG_WEIGHT_THRESHOLD + 3, 300);
     spot_x = 12.0;
@@ -1041,6 +1221,16 @@
     expect_reset_values("after the reset sweeps");
     cfg_write(REG_FILTER_GAIN, 16);
     spot_frames(2, spot, pause, tail);
+
+    // a core reset during a roll, and another during the walk after it
+    reset_in_roll(spot, far);
+    reset_in_walk(far);
+    fork
+      expect_register_resets("after resets in a roll and a walk");
+      run_cycles(1100, far);
+    join
+    cfg_write(REG_FILTER_GAIN, 16);
+    spot_frames(2, spot, pause, tail);
     drain(30);
     check_counters(1);
     check_center();
@@ -1060,7 +1250,7 @@
     tail = new(1, 1, 100, 0, SLOT_ANY, 1);
     symbol_min = 40;
     symbol_max = 60;
-    startup(1100, far);
+    random_start(1100, far);
     cfg_write(REG_FILTER_GAIN, 16);
     cfg_write(REG_WEIGHT_THRESHOLD + 14, 16'hF0F0);
     spot_frames(2, spot, pause, tail);
@@ -1122,7 +1312,7 @@
     tail = new(1, 1, 100, 0, SLOT_ANY, 1);
     symbol_min = 16;
     symbol_max = 40;
-    startup(1100, far);
+    random_start(1100, far);
     read_lanes();
     cfg_write(REG_FILTER_GAIN, 16);
     cfg_write(REG_WEIGHT_THRESHOLD + 14, 16'hF0F0);
@@ -1193,7 +1383,7 @@
     tail = new(1, 1, 100, 0, SLOT_ANY, 1);
     symbol_min = 16;
     symbol_max = 40;
-    startup(1100, far);
+    random_start(1100, far);
     cfg_write(REG_FILTER_GAIN, 16);
     cfg_write(REG_CONTROL, 0);
 
@@ -1377,6 +1567,83 @@
   endtask
 
   // ===========================================================================
+  //  shift: scan ports in both modes, then all resets from the shifted state
+  // ===========================================================================
+
+  localparam real SCAN_PERIOD    = 40.0;
+  localparam int  CHAIN_SEARCH   = 1024;
+  localparam int  SHIFT_CYCLES   = CHAIN_SEARCH + 256;
+
+  // scan_in changes after the falling edge, scan_out is sampled just before
+  // the rising edge
+  task automatic scan_cycle(input logic [7:0] value, output logic [7:0] seen);
+    scan_in = value;
+    #(SCAN_PERIOD / 2.0);
+    seen = scan_out;
+    scan_clk = 1;
+    #(SCAN_PERIOD / 2.0);
+    scan_clk = 0;
+  endtask
+
+  task automatic scan_outside_mode(int cycles, string what);
+    logic [7:0] seen;
+    scan_en = 0;
+    scan_mode = 0;
+    repeat (cycles) begin
+      scan_cycle(8'($urandom()), seen);
+      if (seen !== 8'd0) fail($sformatf("scan_out %h outside scan_mode %s", seen, what));
+    end
+  endtask
+
+  // Each chain gets its own pseudo-random pattern. The RTL and the
+  // synthesized netlist pass scan_in straight through and the final netlist
+  // through its stitched chains, so a chain's length is taken as the first
+  // delay at which scan_out repeats the pattern, which must then hold for
+  // every later bit. At least 256 bits are compared on every chain.
+  task automatic scan_shift();
+    logic [31:0] lfsr [8];
+    logic [7:0]  sent [SHIFT_CYCLES];
+    logic [7:0]  seen [SHIFT_CYCLES];
+    logic [7:0]  value;
+    int          length;
+    bit          agreed;
+
+    for (int chain = 0; chain < 8; chain++) lfsr[chain] = $urandom() | 32'd1;
+    scan_mode = 1;
+    scan_en = 1;
+    for (int t = 0; t < SHIFT_CYCLES; t++) begin
+      for (int chain = 0; chain < 8; chain++) begin
+        lfsr[chain] = {1'b0, lfsr[chain][31:1]} ^ (lfsr[chain][0] ? 32'h8020_0003 : 32'h0);
+        value[chain] = lfsr[chain][0];
+      end
+      sent[t] = value;
+      scan_cycle(value, seen[t]);
+    end
+
+    for (int chain = 0; chain < 8; chain++) begin
+      length = -1;
+      for (int delay = 0; delay <= CHAIN_SEARCH && length < 0; delay++) begin
+        agreed = 1;
+        for (int t = delay; t < SHIFT_CYCLES && agreed; t++) agreed = seen[t][chain] === sent[t - delay][chain];
+        if (agreed) length = delay;
+      end
+      if (length < 0) begin
+        fail($sformatf("scan chain %0d: scan_out does not repeat scan_in at any delay up to %0d cycles", chain, CHAIN_SEARCH));
+      end else begin
+        note($sformatf("scan chain %0d: scan_in reaches scan_out after %0d cycles, %0d bits compared",
+                       chain, length, SHIFT_CYCLES - length));
+      end
+    end
+  endtask
+
+  task automatic run_shift();
+    scan_outside_mode(64, "before the shift");
+    scan_shift();
+    scan_outside_mode(64, "after the shift");
+    run_reset_all();
+  endtask
+
+  // ===========================================================================
   //  Dispatch
   // ===========================================================================
 
@@ -1400,6 +1667,7 @@
       "reset_cfg":  run_reset_cfg();
       "reset_all":  run_reset_all();
       "registers":  run_registers();
+      "shift":      run_shift();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

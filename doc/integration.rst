@@ -7,16 +7,15 @@ Vryheid-PCR integration
 -------
 
 Vryheid-PCR is delivered as one hardened block, ``pcr``, in sky130hd, built
-at LANES = 4. It holds 26,468 cells after synthesis, 30,222 placed cells
-and eight SRAM macros (run S2), and has no partition below it. The ports
+at LANES = 4. It holds 26,468 cells after synthesis, 29,852 cells in the
+final netlist without fill and taps, and eight SRAM macros (run S5), and has
+no partition below it. The ports
 and their behaviour are specified in Vryheid-PCR interface, and the
 design in Vryheid-PCR specification.
 
-Each figure names the run that made it. Figures of the current layout come
-from run R2 (routing) and its whole sign-off run S2, written here as the
-current layout (run R2/S2). They will be replaced by those of the final
-layout, where the make targets of section 8 and the sign-off run print
-every one of them again.
+Each figure names the run that made it. The layout's figures come from run
+S5, the whole ``make signoff`` of the release from a clean checkout, and
+from the make targets of section 8 on its database.
 
 The outline is listed below.
 
@@ -24,13 +23,13 @@ The outline is listed below.
 Item                Value                     Source
 ==================  ========================  ==========================
 Die                 2,580.6 x 1,729.92 um     pcr.lef, make read-views
-Core                2,560.36 x 1,708.16 um    run S2
-Core margin         10.12 um (x), 10.88 um    run S2
+Core                2,560.36 x 1,708.16 um    run S5
+Core margin         10.12 um (x), 10.88 um    run S5
                     (y)
-Utilization         44.88% (cells, taps and   run S2, make check-final
+Utilization         45.00% (cells, taps and   run S5, make check-final
                     macros over the core)
-Signal layers       met1 to met4              run S2
-Supply layers       met4 and met5 straps,     run S2
+Signal layers       met1 to met4              run S5
+Supply layers       met4 and met5 straps,     run S5
                     met1 rails
 ==================  ========================  ==========================
 
@@ -44,20 +43,20 @@ its straps run. Nothing of the chip may cross the block on met1 to met4.
 Every signal pin sits on its edge in the 120 um gap between the macro
 groups (north and south) or in the central channel between the macro rows
 (west and east). The pins by edge are listed below (make read-views on
-the current layout, run R2/S2). Positions run along the edge from the
+run S5). Positions run along the edge from the
 south-west corner.
 
 =====  =====  ================  =====  ================================================
 Edge   Layer  Span (um)         Pins   Ports
 =====  =====  ================  =====  ================================================
-west   met3   768.7 to 940.1    72     evt_clk, evt_rst_n, evt_valid[3:0],
+west   met3   902.7 to 1,110.1  72     evt_clk, evt_rst_n, evt_valid[3:0],
                                        evt_data[63:0], evt_frame, evt_symbol
-east   met3   798.7 to 929.9    98     slot_valid, slot_data[95:0], slot_ready
+east   met3   798.7 to 929.2    98     slot_valid, slot_data[95:0], slot_ready
 north  met2   1,240.8 to        100    ptg_valid, ptg_x[10:0], ptg_y[10:0], cfg_clk,
               1,340.2                  cfg_rst_n, cfg_req, cfg_we, cfg_addr[7:0],
                                        cfg_wdata[31:0], cfg_ack, cfg_rdata[31:0]
 south  met2   1,240.8 to        21     core_clk, core_rst_n, scan_clk, scan_mode,
-              1,297.0                  scan_en, scan_in[7:0], scan_out[7:0]
+              1,273.5                  scan_en, scan_in[7:0], scan_out[7:0]
 =====  =====  ================  =====  ================================================
 
 Each pin is drawn on its metal's pin and drawing layers in the GDS, so that
@@ -132,9 +131,10 @@ with a sky130_fd_sc_hd__buf_2 and every output with a 20 fF load.
 Clock     Edge   Period     Setup        Modes        Tree
                             uncertainty
 ========  =====  =========  ===========  ===========  ===================================
-core_clk  south  13.333 ns  0.40 ns      func         mux at the south gap, four trunks
-                                                      to the centre, branches in the
-                                                      channels
+core_clk  south  13.333 ns  0.40 ns      func         mux and clock gates at the south
+                                                      gap, trunks up the central gap,
+                                                      splits, branches and leaves
+                                                      placed in the channels
 evt_clk   west   16.000 ns  0.48 ns      func         local tree beside the event FIFO
 cfg_clk   north  50.000 ns  0.40 ns      func         local tree in the north gap
 scan_clk  south  40.000 ns  0.40 ns      shift        own repeaters to the three clock
@@ -149,28 +149,28 @@ clock pin, with the 5% derate (early 0.95, late 1.05) and extracted
 parasitics. The earliest is the least early arrival, the latest the
 greatest late arrival, and the mean is taken over each sink's midpoint
 between the two. The chip balances its clocks against the mean. The
-figures of the current layout (make check-clocks, run R2/S2) are listed
-below.
+figures (make check-clocks, run S5) are listed below.
 
 ========  ============  ==============  ============  ===========  =========================
 Clock     Corner        Earliest (ns)   Latest (ns)   Mean (ns)    Sinks
 ========  ============  ==============  ============  ===========  =========================
-core_clk  ss_100C_1v60  2.698           3.440         3.075        4,959 (16 SRAM clock pins)
-core_clk  tt_025C_1v80  1.452           1.897         1.675        4,959
-core_clk  ff_n40C_1v95  0.949           1.249         1.104        4,959
-evt_clk   ss_100C_1v60  1.743           1.981         1.860        692
-evt_clk   tt_025C_1v80  0.936           1.066         0.998        692
-evt_clk   ff_n40C_1v95  0.608           0.695         0.649        692
-cfg_clk   ss_100C_1v60  1.192           1.325         1.259        67
-cfg_clk   tt_025C_1v80  0.645           0.717         0.680        67
-cfg_clk   ff_n40C_1v95  0.425           0.472         0.448        67
+core_clk  ss_100C_1v60  2.229           2.989         2.679        4,959 (16 SRAM clock pins)
+core_clk  tt_025C_1v80  1.223           1.623         1.466        4,959
+core_clk  ff_n40C_1v95  0.813           1.076         0.973        4,959
+evt_clk   ss_100C_1v60  1.542           1.829         1.680        692
+evt_clk   tt_025C_1v80  0.837           0.993         0.913        692
+evt_clk   ff_n40C_1v95  0.560           0.664         0.611        692
+cfg_clk   ss_100C_1v60  1.480           1.645         1.563        67
+cfg_clk   tt_025C_1v80  0.786           0.875         0.831        67
+cfg_clk   ff_n40C_1v95  0.508           0.566         0.537        67
 ========  ============  ==============  ============  ===========  =========================
 
-The SRAM clock pins arrive at 3.04 to 3.37 ns at ss_100C_1v60, and the
-skew among the core_clk sinks is 0.459 ns there (make check-clocks, run
-R2/S2). No sink group carries a scheduled offset (section 4.3). In shift
-mode scan_clk reaches the registers at a mean of 3.484 ns at ss_100C_1v60,
-1.915 ns at tt_025C_1v80 and 1.262 ns at ff_n40C_1v95 (run S2).
+The SRAM clock pins arrive at 2.59 to 2.92 ns at ss_100C_1v60, and the
+skew among the core_clk sinks is 0.525 ns there (make check-clocks, run
+S5). No sink group carries a scheduled offset (section 4.3). In shift mode
+scan_clk reaches the three clock muxes through repeaters of its own, with
+delay cells that bring the three domains within about 0.2 ns of one another
+on the tree stage's estimate, and sign-off times shift mode at every corner.
 
 4.3 Skew schedule
 ~~~~~~~~~~~~~~~~~
@@ -178,17 +178,17 @@ mode scan_clk reaches the registers at a mean of 3.484 ns at ss_100C_1v60,
 The specification names three candidate groups for an early clock offset.
 No path from them fails at ss_100C_1v60, so none has an offset, and the
 chip sees one balanced core_clk tree. Their figures (make schedule, run
-R2/S2) are listed below.
+S5) are listed below.
 
 ===========  ===================================  =================  ===============
 Group        Worst setup path from the group      Slack, no offset   Realized offset
 ===========  ===================================  =================  ===============
-sram_read    u_hist[3] read data to the window    +4.403 ns          +0.078 ns
+sram_read    u_hist[1] read data to the window    +4.162 ns          +0.065 ns
              unit's old_value register
-update_loop  forward_newer of map bank 2 to       +1.777 ns          -0.015 ns
+update_loop  forward_newer of map bank 2 to       +1.972 ns          +0.033 ns
              din0 of u_map[2]
-window_tree  add_column of the window unit to     +1.961 ns          +0.037 ns
-             window sum 959
+window_tree  add_column of the window unit to     +1.735 ns          -0.071 ns
+             window sum 508
 ===========  ===================================  =================  ===============
 
 --------
@@ -252,7 +252,7 @@ that the chip may use, counted from the block's mean clock arrival at its
 registers (Vryheid-PCR interface, section 2). The timing models were read
 back around a wrapper with these budgets applied from the reference
 register that the hand-off SDC names, and the margins that remain are
-listed below (make read-views, run R2/S2). Setup is given at ss_100C_1v60
+listed below (make read-views, run S5). Setup is given at ss_100C_1v60
 and hold at ff_n40C_1v95, the worse corner for each. The models were
 written without the drivers of section 4.1, so that the chip's own drivers
 count in full and none is counted twice.
@@ -260,12 +260,12 @@ count in full and none is counted twice.
 ==========================================  ========  =========  =======  ============  ===========
 Ports                                       Clock     Direction  Budget   Setup margin  Hold margin
 ==========================================  ========  =========  =======  ============  ===========
-evt_valid, evt_data, evt_frame, evt_symbol  evt_clk   in         7.2 ns   +5.810 ns     +0.223 ns
-slot_ready                                  core_clk  in         6.0 ns   +2.174 ns     +0.245 ns
-slot_valid, slot_data                       core_clk  out        5.3 ns   +5.797 ns     +0.242 ns
-ptg_valid, ptg_x, ptg_y                     core_clk  out        6.7 ns   +3.438 ns     +0.480 ns
-cfg_req, cfg_we, cfg_addr, cfg_wdata        cfg_clk   in         27.5 ns  +20.130 ns    +0.206 ns
-cfg_ack, cfg_rdata                          cfg_clk   out        27.5 ns  +19.808 ns    +0.438 ns
+evt_valid, evt_data, evt_frame, evt_symbol  evt_clk   in         7.2 ns   +6.204 ns     +0.199 ns
+slot_ready                                  core_clk  in         6.0 ns   +2.078 ns     +0.189 ns
+slot_valid, slot_data                       core_clk  out        5.3 ns   +5.903 ns     +0.248 ns
+ptg_valid, ptg_x, ptg_y                     core_clk  out        6.7 ns   +3.721 ns     +0.484 ns
+cfg_req, cfg_we, cfg_addr, cfg_wdata        cfg_clk   in         27.5 ns  +20.217 ns    +0.202 ns
+cfg_ack, cfg_rdata                          cfg_clk   out        27.5 ns  +20.050 ns    +0.440 ns
 ==========================================  ========  =========  =======  ============  ===========
 
 Each model holds a clock-to-output arc for all 153 outputs of the table, setup and
@@ -287,7 +287,7 @@ from the netlist, its SPEF and pcr_shift.sdc, where every port is held to
 Every flop is a scan flop, stitched into eight chains by placement. No
 chain crosses a clock domain, and the SRAMs are not on the chains. The
 chains are listed below (scan step of the current layout, shifted end to
-end on the final netlist by make scan-sim-final, run R2/S2). Chain i enters
+end on the final netlist by make scan-sim-final, run S5). Chain i enters
 at scan_in[i] and leaves at scan_out[i].
 
 =======  ========  ==============

@@ -22,6 +22,8 @@ S1     sign-off, whole  d8b4b3a  +0.998    0      +0.115    n/a         0      3
 S2     sign-off, whole  2744de8  +0.998    0      +0.115    n/a         0      342,950     signoff_whole.rst
 G1     gate-level runs  e04e357  n/a       n/a    n/a       n/a         n/a    n/a         mutant_tests.rst
 B2     bench, mutants   d47c8fd  n/a       n/a    n/a       n/a         n/a    n/a         mutant_tests.rst
+B3     bench, mutants   f2cf723  n/a       n/a    n/a       n/a         n/a    n/a         mutant_tests.rst
+G2     gate-level runs  f2cf723  n/a       n/a    n/a       n/a         n/a    n/a         mutant_tests.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

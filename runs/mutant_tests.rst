@@ -15,7 +15,11 @@ lock,design,bench,coverage,mutants``, commit d47c8fd) then caught 26 of 30::
     FAIL  mutants      2 of 3 items passed, 1628 s
             fail pending/all: nothing fails under the pending row pcr:mutants:all: remove the row
 
-The only failure was the pending row, which was then removed.
+The only failure was the pending row, which was then removed. Run B3
+repeated the same checks at commit f2cf723 and passed all five::
+
+    PASS  mutants      2 of 2 items passed, 1628 s
+    SIGNOFF PARTIAL pcr (not signed off): 5 passed; not run: gatesim, ...
 
 1 Scan shift run
 ~~~~~~~~~~~~~~~~
@@ -34,7 +38,7 @@ period.
 The gate-level runs of the sign-off command drive scan_en from the bench
 like any other port of the RTL. The hold of scan_en at 0 under [[inserted]]
 is applied by the equivalence checks, whose reports say "compared only
-with scan_en = 0". A gate-level run (``--only gatesim``, run G1 below)
+with scan_en = 0". The gate-level runs G1 and G2 (``--only gatesim``)
 passed on both netlists from every start and found the lengths below, which
 are those of the scan step's chain report.
 
@@ -135,9 +139,12 @@ cfg_bridge read data bit 29 stuck at 0      Only the five counters can read 1 in
 6 Results
 ~~~~~~~~~
 
-Run G1 (``--only gatesim`` on the bench of commit e04e357) passed 24 of 24
-items in 699 s, before the off-grid probes were added. Bench times
-are those of the sign-off command's simulator as printed in its logs.
+Run G1 (``--only gatesim`` on the bench of commit e04e357, before the
+off-grid probes) passed 24 of 24 items in 699 s, and run G2 on the bench of
+commit f2cf723 passed 24 of 24 in 818 s. Bench times are those of the
+sign-off command's simulator as printed in its logs. They move with the
+load of the machine: run slots, which did not change, took 3.1 s in S2,
+3.6 s in B2 and 4.5 s in B3, where all runs took 9.1 s.
 
 =================================  ==========================  ==========================
 Figure                             S2 (2744de8)                B2 (d47c8fd)
@@ -148,7 +155,7 @@ Scan gates in the draw             kept out                    2 drawn, both cau
 Line and branch coverage           99.58%, 97.82%              99.58%, 98.37%
 Bench runs                         12                          12
 Bench time, all runs               6.0 s                       7.4 s
-Gate-level runs                    pass (S2)                   pass (G1)
+Gate-level runs                    pass (S2)                   pass (G1, G2)
 =================================  ==========================  ==========================
 
 The whole sign-off was not rerun, so the layout checks stand at S2. The

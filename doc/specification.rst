@@ -932,19 +932,28 @@ slots       slot_ready held low across three or more        each beat including 
             with several lanes in one cycle, slots 20 to
             31
 fit         spots at the array edges and corners, a dark    each centre and report against the model,
-            window, saturated and flat windows, a peak on   bit-exact
-            the window edge
-reset_core  core_rst_n alone at 200 ns in mid-traffic and   FIFO emptied, no stale or partial word, slot
-            in each cycle of a crossing, ending in an odd   stream realigned, pending register access
-            symbol, an access in the first cycle after      served after the reset
-reset_evt   evt_rst_n alone at 64 ns in mid-traffic and in  no replayed or overwritten word, core
-            each cycle of a crossing, an access in the      undisturbed
-            first cycle after
-reset_cfg   cfg_rst_n alone at 200 ns in each cycle of a    each access whole or not at all, no partial
-            register access, an access in the first cycle   register value
-            after
-reset_all   all three resets together at minimum length     no unknown control output, first fits against
-            from random flop and memory contents            the model after the initialization walk
+            window, saturated and flat windows, a peak on   bit-exact, and each weight at centres off
+            the window edge, counts on odd window rows      the quarter-pixel grid
+            only from an even window column, centres at
+            53/64 and 57/64 of a pixel
+reset_core  from an arbitrary state, core_rst_n alone at    FIFO emptied, no stale or partial word, slot
+            200 ns in mid-traffic and in each cycle of a    stream realigned, pending register access
+            crossing, ending in an odd symbol, during a     served after the reset, registers at their
+            roll and during the initialization walk, an     reset values, spot frames against the model
+            access in the first cycle after
+reset_evt   from an arbitrary state, evt_rst_n alone at     no replayed or overwritten word, core
+            64 ns in mid-traffic and in each cycle of a     undisturbed
+            crossing, an access in the first cycle after
+reset_cfg   from an arbitrary state, cfg_rst_n alone at     each access whole or not at all, no partial
+            200 ns in each cycle of a register access, an   register value
+            access in the first cycle after
+reset_all   from an arbitrary state, all three resets       no unknown control output, first fits against
+            together at minimum length from random flop     the model after the initialization walk
+            and memory contents
+shift       random scan_in with scan_mode low, then a       scan_out low outside scan_mode; each chain's
+            pattern into each scan_in with scan_mode and    length found from its pattern and every later
+            scan_en high and scan_clk at 40 ns, then the    bit at that length; then as reset_all
+            reset_all sequence
 registers   each address, reset values, writes to           each read against the model
             read-only and unused addresses, counter clears
             meeting increments

@@ -99,20 +99,20 @@ The specification allows 3% of the supply as static drop on each rail,
 from the chip's supply to the worst cell. The block's own drop, with ideal
 supplies at all 250 strap ends, the workload's power and each SRAM counted
 at 4 mW (an estimate, since the SRAM views are typical only), is listed
-below (run S2). The rest of the budget is left to the chip's grid up to the
+below (run S5). The rest of the budget is left to the chip's grid up to the
 strap ends.
 
 ====  =========  =======  ====================  ===============  ================
 Rail  Drop (mV)  Drop     Worst at              Share of the 3%  Left to the chip
                                                 budget
 ====  =========  =======  ====================  ===============  ================
-VDD   4.65       0.258%   u_map[3] (990.6,      8.6%             2.74%
+VDD   4.75       0.264%   u_map[3] (990.6,      8.8%             2.74%
                           1,465.0)
-VSS   4.58       0.255%   u_hist[0] (1,578.2,   8.5%             2.75%
+VSS   4.67       0.259%   u_hist[0] (1,578.2,   8.6%             2.74%
                           288.2)
 ====  =========  =======  ====================  ===============  ================
 
-The block takes 81.5 mW on the workload run (run S2), an estimate for the
+The block takes 84.1 mW on the workload run (run S5), an estimate for the
 same reason.
 
 --------
@@ -380,11 +380,11 @@ SRAM views                               The SRAMs have a typical Liberty view a
 LANES                                    The block is built and signed off at LANES = 4. LANES = 3 is not
                                          supported: the lanes3 run reaches 2.47 events a cycle (ratio 0.82), a
                                          listed miss of that setting.
-Sign-off                                 Run S2 ends SIGNOFF OPEN. The mutant bar misses, with 25 of 30 mutants
-                                         caught against 26, and is listed in signoff/pending.
-Clock tree                               core_clk's latest sink is at 3.440 ns at ss_100C_1v60, within the cap of
-                                         3.5 ns by 60 ps but over the tree's own target of 3.1 ns (run R2).
-Routing                                  Global routing shows about 48 tracks of overflow at the event FIFO on
-                                         the west edge; detailed routing is clean (run R2).
+Sign-off                                 Run S5 ends SIGNOFF PASS at both modes and every corner, and every own
+                                         check passes. Timing margins are modest at the fast corner: hold
+                                         +0.083 ns inside the block, +0.189 ns at the ports (section 6).
+Clock tree                               core_clk is not balanced after routing: the tree is balanced on the
+                                         placement's estimate, and the routed skew is 0.525 ns of the 0.6 ns
+                                         allowed (run S5).
 Timing models                            Mode func only, with no arc for the scan ports (section 6).
 =======================================  =========================================================================

@@ -164,7 +164,7 @@ The weight lanes take four events a cycle, which is 300 M events/s against
 the 250 M events/s of a full event stream. At LANES = 4 the map side takes
 four events a cycle (300 M events/s) while the events of a group hit distinct
 banks or the same pixel, outside the roll, and the saturation run measures
-4.000 events a cycle (run S2).
+4.000 events a cycle (run S5).
 
 LANES = 3 is not a supported setting. Its groups of three span words, and
 the next word's distinct banks come in random order, so a group often meets
@@ -694,9 +694,9 @@ Core, rounded                          4,730,375   2,665 x 1,775 um, 44.9% (plan
 =====================================  ==========  ===================================
 
 The floorplan script derives the core from the synthesized netlist in the
-same way. On the final layout of sign-off run S2 the standard cells take
-342,953 um2, the core is 2,560.4 x 1,708.2 um (3:2 within 0.1%) and the
-utilization is 44.88%.
+same way. On the final layout of sign-off run S5 the standard cells take
+348,126 um2, the core is 2,560.4 x 1,708.2 um (3:2 within 0.1%) and the
+utilization is 45.00%.
 
 With the macros taking 1,575,943 um2, about 3,154,000 um2 of the core remains
 for cells and taps, which fill it to about 17% and leave the channels easy to

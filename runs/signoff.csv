@@ -5,17 +5,17 @@ pcr,bench_report_cycles_max,334
 pcr,bench_update_lanes,4
 pcr,bench_workload_end_ns,89428
 pcr,bench_workload_start_ns,15883
-pcr,cell_area_um2,342953
+pcr,cell_area_um2,348126
 pcr,core_area_um2,4.3735e+06
 pcr,die_area_um2,4.46423e+06
 pcr,excepted_endpoints,306
 pcr,exceptions,24
-pcr,hold_slack_ns,0.115373
+pcr,hold_slack_ns,0.083439
 pcr,ingest_per_lane,1
 pcr,max_delays_ns,18
 pcr,period_ns,13.333
-pcr,power_mw,81.5354
-pcr,setup_slack_ns,0.997794
+pcr,power_mw,84.1289
+pcr,setup_slack_ns,0.983537
 pcr,synth_cells,26468
 pcr,timed_endpoints,30017
-pcr,wire_length_um,1.84263e+06
+pcr,wire_length_um,1.81628e+06

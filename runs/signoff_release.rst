@@ -1,0 +1,107 @@
+===========================================
+Release sign-off, runs S5 and S6
+===========================================
+
+Run S5 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+commit 8985562 into an empty build folder, at six threads. It rebuilt every
+stage from synthesis through the repair stage on the routed layout to GDS
+and the hand-off views, ran the whole sign-off and wrote its figures to
+runs/signoff.csv, then ran the project's own checks. It took 56 minutes of
+wall time while a CI run shared the machine. Run S6 is ``signoff run
+signoff/pcr.toml --release -j 8`` on the same checkout and build, right
+after S5.
+
+The sign-off command ended S5 with::
+
+    PASS  mutants      2 of 2 items passed, 3122 s
+    SIGNOFF PASS pcr: 29 passed; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+and the summary of make signoff was::
+
+    PASS signoff-run
+    PASS check-clocks
+    PASS check-final
+    PASS read-views
+    PASS scan-sim-final
+    PASS xsim
+    MISS lanes3 (listed miss, not part of the sign-off)
+
+The record check is not applicable in a run that records. The repair stage
+on the routed layout found setup +0.698 ns at ss, hold +0.089 ns at ff and
+no slew or load miss, and repaired nothing. The clock check, schedule,
+read-back and chain figures of S5 equal those of the same layout built in
+the working folder at six threads, figure for figure.
+
+Worst paths
+-----------
+
+The worst path of each kind, from the sign-off command's timing reports of
+S5, is listed below.
+
+==================  ============  ===================================  ===================================  =========
+Check               Corner        Startpoint                           Endpoint                             Slack
+==================  ============  ===================================  ===================================  =========
+setup, func         ss_100C_1v60  u_spot_fit.center_x[1]               g_lane[0].u_weight_lane              +0.984 ns
+                                                                       .square_x[20]
+setup, shift        ss_100C_1v60  core_rst_n                           u_evt_fifo.u_core_running_sync       +17.401 ns
+                                                                       .sync_stage[0]
+recovery, shift     ss_100C_1v60  core_rst_n                           u_slot_accum.metric_step[125]        +13.233 ns
+hold, func          ff_n40C_1v95  u_slot_accum.symbol_delay[0]         u_slot_accum.symbol_delay[1]         +0.083 ns
+hold, shift         ff_n40C_1v95  u_slot_accum.symbol_delay[0]         u_slot_accum.symbol_delay[1]         +0.083 ns
+output hold, func   ff_n40C_1v95  u_slot_out.slot_data[62]             slot_data[62]                        +0.273 ns
+removal, func       ff_n40C_1v95  u_cfg_rst_sync.stage_2               u_cfg_bridge.cfg_rdata[8]            +0.124 ns
+==================  ============  ===================================  ===================================  =========
+
+The candidate groups of the skew schedule keep no offset, because no path
+that one would serve fails. The worst setup path from each group at ss with
+extracted parasitics, and the group's realized position against the mean of
+the other sinks (``make schedule`` on the layout of S5), are listed below.
+
+===========  ==============================  =====================================  =========  ==========
+Group        Startpoint                      Endpoint                               Slack      Realized
+===========  ==============================  =====================================  =========  ==========
+sram_read    u_hist[1].u_macro (dout1)       u_window_sum.old_value[14]             +4.162 ns  0.065 ns
+                                                                                               early
+update_loop  g_bank[2].u_map_update          u_map[2].u_macro/din0[5]               +1.972 ns  0.033 ns
+             .forward_newer                                                                    early
+window_tree  u_window_sum.add_column[13]     u_window_sum.window_sums[508]          +1.735 ns  0.071 ns
+                                                                                               late
+===========  ==============================  =====================================  =========  ==========
+
+Figures
+-------
+
+The figures of S5 against the targets are listed below, with those of the
+baseline S3.
+
+=======================================  ===============  ===============  ===============
+Figure                                   Target           S3 (31151bd)     S5 (8985562)
+=======================================  ===============  ===============  ===============
+setup slack, ss, both modes              0 or more        +0.998 ns        +0.984 ns
+hold slack, ff                           0 or more        +0.115 ns        +0.083 ns
+core_clk insertion, ss, every sink       3.5 ns (build    3.440 ns         2.989 ns
+                                         target 3.1)
+SRAM clock pins, ss                      3.5 ns           3.04-3.37 ns     2.59-2.92 ns
+skew outside the schedule, ss            0.6 ns           0.459 ns         0.525 ns
+scheduled offsets                        within 150 ps    none             none
+hold buffers                             under 8%         0.27%            0.10% (76)
+utilization                              45%, 3:2         44.88%, 1.499    45.00%, 1.499
+die area                                 4.48e6 um2       4.464e6 um2      4.464e6 um2
+global route overflow                    none             42 tracks        0
+static IR drop, VDD and VSS              3% per rail      0.26%, 0.26%     0.26%, 0.26%
+power on the workload (estimate)         none             81.5 mW          84.1 mW
+mutants, all modules                     26 of 30         25 of 30         26 of 30
+mutants, control logic                   14 of 20         18 of 20         18 of 20
+line and branch coverage                 90%, 90%         99.58%, 97.82%   99.58%, 98.37%
+ingest per lane (LANES = 4)              1.0              1.00             1.00
+frame boundary to new centre             512 cycles       334              334
+DRC, LVS, antenna                        clean            clean            clean
+sign-off verdict                         PASS             OPEN (mutants)   PASS
+=======================================  ===============  ===============  ===============
+
+What stays open: the lanes3 run measures 2.472 events a cycle at LANES = 3
+(ratio 0.82), a listed miss of a setting that the block does not support;
+the routed tree is not balanced again, so its skew rests on the placement's
+estimate (0.525 ns of 0.6 ns); and every figure on an SRAM path rests on the
+typical-only Liberty of the macros.

@@ -79,12 +79,19 @@ lassign [misses] setup hold limits
 #  Repair
 # ------------------------------------------------------------------------------
 
-# Repairs on the extracted wires, with incremental global and detailed
-# routing of the nets that they touch, and extraction again each round.
+# Repairs on the extracted wires, inside an incremental global route, then
+# a detailed route of the nets that they touched, and extraction again.
 if {$setup < $setup_margin || $hold < $hold_margin || $limits > 0} {
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules_dir/rules.openrcx.sky130A.nom.calibre] \
-        -route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin -skip_last_gasp }
+    if {$hold < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
+
+    # hold buffers can land far from their loads, so slew and load once more
+    repair_design -slew_margin 10 -cap_margin 10
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $eco_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
     check_antennas -report_file $eco_dir/antenna.rpt
     check_placement -verbose
     global_connect

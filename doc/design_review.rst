@@ -94,3 +94,31 @@ ratio of 0.82, because its words hit the four banks in a random order and an
 issue group that spans two words can then hold two pixels of one bank. The
 block is built with LANES = 4, where the ratio is 1.00, and this shortfall
 is listed as open.
+
+The clock tree was later rebuilt: it is now placed to its leaves, and the
+clock gates sit beside the mux at the south gap with trunk buffers of their
+own (specification section 9.3). That change was reviewed in the same way,
+against the requirements and the specification alone, and the cases below
+were found. None of them fails on the release layout.
+
+===  ==============================================  ========  ============================================  ================
+No.  Failing case                                    Severity  Fix                                           Covered by
+===  ==============================================  ========  ============================================  ================
+16   The balance cannot reach its 0.2 ns window.     serious   Not made in release 1.0. Finer delay steps,   clock check at
+     Its smallest delay cell is 0.30 ns, so a                  pads at leaf inputs and a second balance on   each corner on
+     branch that needs less than 0.15 ns stays                 the routed layout are the next changes. The   the routed
+     early, and a branch whose own latest sink lies            clock check fails make signoff on any routed  layout (0.525
+     within 0.30 ns of the latest is refused. On               layout over 0.6 ns.                           ns, run S6)
+     the tree stage's estimate the sinks span 0.420
+     ns, and routing moved single sinks by -0.221
+     to +0.150 ns, so the budget reaches about 0.79
+     ns against 0.6 ns.
+17   A scheduled offset of more than about 1.28 ns   minor     Not made, since no group has an offset. A     clock check
+     on a gated group would tap the gate's own                 gated group's tap must stop at the gate's     (offsets within
+     output net at the south gap and load it with              trunk output.                                 150 ps)
+     up to 1,044 um of wire, which moves the window
+     sinks to 3.85 ns, over the 3.5 ns cap.
+18   Section 9.3 gave five buffer levels for free    minor     Corrected: four levels for free sinks and     document
+     sinks. They pass four (trunk, split, branch,              five for gated ones, each with a delay cell
+     leaf), and gated sinks five.                              where the balance placed one.
+===  ==============================================  ========  ============================================  ================

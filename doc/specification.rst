@@ -535,8 +535,9 @@ path is used inside a clock.
 ~~~~~~~~~~~~~~~
 
 core_clk enters at the south gap and passes its clock mux there. The whole
-tree below the mux is placed by the clock tree script, five buffer levels
-deep for free sinks. Four trunk buffers beside the mux drive trunks up the
+tree below the mux is placed by the clock tree script: four buffer levels
+for free sinks (trunk, split, branch and leaf) and five for gated ones, with
+a delay cell where the balance puts one. Four trunk buffers beside the mux drive trunks up the
 central gap to the splits. Each split sits halfway from the centre to the
 branches that it drives (at most six, within 1,200 um). Each branch buffer
 sits at the centre of up to eight leaf buffers within 600 um, and each leaf

@@ -15,13 +15,16 @@ about 26,500 cells and eight SRAM macros, signed off in modes `func` and
 
 ## Targets and results
 
-Release 1.0 is built from commit 8985562. Its whole `make signoff` from a
-clean checkout (run S5) gives **SIGNOFF PASS** at `pcr` in modes func and
-shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and every own check
-passes; runs/signoff_release.rst records it and the release run S6. Later
-commits on main add documents and run records only. Each figure below
-names its run (runs/README.rst has the run table). Figures on SRAM paths
-rest on the macros' typical-only Liberty and are estimates.
+Release 1.0 is commit 025b5c6. Its whole `make signoff` from a clean
+checkout with the sign-off command's release bars (`make signoff
+SIGNOFF_ARGS=--release`, run S6) gives **SIGNOFF PASS** at `pcr` in modes
+func and shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and every
+own check passes. Run S5, the same at commit 8985562 with `--record`, wrote
+runs/signoff.csv; the two commits build the same layout, and
+runs/signoff_release.rst records both runs. Later commits on main add run
+records and documents only. Each figure below names its run (runs/README.rst
+has the run table). Figures on SRAM paths rest on the macros'
+typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,7 +50,7 @@ rest on the macros' typical-only Liberty and are estimates.
 
 ## Status
 
-The design is **signed off** (run S5, SIGNOFF PASS; release run S6).
+The design is **signed off** (runs S5 and S6, SIGNOFF PASS).
 signoff/pending is empty. Listed misses and limits, recorded in runs/:
 
 - At LANES = 3 the in-order distributor reaches 2.472 events a cycle
@@ -56,7 +59,12 @@ signoff/pending is empty. Listed misses and limits, recorded in runs/:
   make signoff prints). LANES = 3 is not a supported setting; the block is
   built and signed off at LANES = 4.
 - The clock tree is balanced on the placement's estimate and not again
-  after routing; its routed skew is 0.525 ns of the 0.6 ns allowed.
+  after routing; its routed skew is 0.525 ns of the 0.6 ns allowed. The
+  review of the rebuilt tree (doc/design_review.rst, cases 16 to 18) shows
+  that the balance's coarse delay steps and the routing's spread could
+  together pass 0.6 ns on another layout; the clock check in make signoff
+  fails such a layout. A scheduled offset on a gated group (none is needed)
+  would need a change to the schedule's tap rule first (case 17).
 - Four mutants survive (runs/mutant_tests.rst gives the cause of each at
   signal level); the bar of 26 of 30 is met.
 - Figures on SRAM paths rest on typical-only Liberty and are estimates.

@@ -14,8 +14,9 @@ and their behaviour are specified in Vryheid-PCR interface, and the
 design in Vryheid-PCR specification.
 
 Each figure names the run that made it. The layout's figures come from run
-S5, the whole ``make signoff`` of the release from a clean checkout, and
-from the make targets of section 8 on its database.
+S5, a whole ``make signoff`` from a clean checkout, and from the make
+targets of section 8 on its database. The release run S6 built the same
+layout and gave the same figures.
 
 The outline is listed below.
 

@@ -32,6 +32,7 @@ S3     make signoff     31151bd  +0.998    0      +0.115    42 tracks   0      3
 R3     detailed route   1f1d0ba  +0.758    0      +0.105    0           0      348,106     fifo_region_and_clock_tree.rst
 S4     make signoff     9f25930  +1.008    0      +0.082    0           1      348,106     signoff_new_layout.rst
 S5     make signoff     8985562  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
+S6     make signoff     025b5c6  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

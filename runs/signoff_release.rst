@@ -7,9 +7,16 @@ commit 8985562 into an empty build folder, at six threads. It rebuilt every
 stage from synthesis through the repair stage on the routed layout to GDS
 and the hand-off views, ran the whole sign-off and wrote its figures to
 runs/signoff.csv, then ran the project's own checks. It took 56 minutes of
-wall time while a CI run shared the machine. Run S6 is ``signoff run
-signoff/pcr.toml --release -j 8`` on the same checkout and build, right
-after S5.
+wall time while a CI run shared the machine.
+
+Run S6 is the release run: ``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone of commit 025b5c6 (release 1.0) into an empty build folder, at
+six threads, 58 minutes of wall time. Between the two commits only the
+repair stage's untaken branch, documents and run records changed. S6 built
+the same layout: every figure of its sign-off, clock check, final check,
+read-back and scan shift equals that of S5, and its record check compared
+them with runs/signoff.csv. A release run of 8985562 itself was started
+after S5 and stopped when that commit changed; it decided nothing.
 
 The sign-off command ended S5 with::
 
@@ -27,7 +34,14 @@ and the summary of make signoff was::
     PASS xsim
     MISS lanes3 (listed miss, not part of the sign-off)
 
-The record check is not applicable in a run that records. The repair stage
+S6 ended with::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS pcr: 30 passed; not applicable: frozen, rebuilt, levels,
+    faults
+
+and the same make signoff summary as S5. The record check is not
+applicable in a run that records, as S5 did. The repair stage
 on the routed layout found setup +0.698 ns at ss, hold +0.089 ns at ff and
 no slew or load miss, and repaired nothing. The clock check, schedule,
 read-back and chain figures of S5 equal those of the same layout built in
@@ -72,11 +86,11 @@ window_tree  u_window_sum.add_column[13]     u_window_sum.window_sums[508]      
 Figures
 -------
 
-The figures of S5 against the targets are listed below, with those of the
-baseline S3.
+The figures of S5 and S6 against the targets are listed below, with those
+of the baseline S3.
 
 =======================================  ===============  ===============  ===============
-Figure                                   Target           S3 (31151bd)     S5 (8985562)
+Figure                                   Target           S3 (31151bd)     S5 and S6
 =======================================  ===============  ===============  ===============
 setup slack, ss, both modes              0 or more        +0.998 ns        +0.984 ns
 hold slack, ff                           0 or more        +0.115 ns        +0.083 ns

@@ -28,25 +28,25 @@ typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +17.401 ns (shift) | S5 |
-| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | S5 |
-| evt_clk, cfg_clk, scan_clk setup and hold, port budgets | met | met (slack, clocks, sdc pass); port margins in doc/integration.rst | S5 |
-| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss (SRAM pins 2.59 to 2.92 ns) | S5 |
-| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | S5 |
-| scheduled offsets realized | within 150 ps | no offset needed: three candidate groups, worst path +1.735 ns without one | S5 |
-| hold buffers | < 8% of cell area | 0.10% (76 cells) | S5 |
-| utilization, aspect, die area | 45%, 3:2, <= 4.48e6 um2 | 45.00%, core 2,560.4 x 1,708.2 um, 4.464e6 um2 | S5 |
-| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | S5 |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% (4.75 mV) | S5 |
-| global route overflow | none | 0 (42 tracks before the FIFO region, run S3) | S5 |
-| ingest per update lane | >= 1.0 | 1.00 (4.000 events a cycle, LANES = 4) | S5 |
-| frame boundary to new centre | <= 512 cycles | 334 cycles | S5 |
-| size (estimate about 37,000) | <= 74,000 | 26,466 cells | S5 |
-| DRC, LVS, antennas, routing | clean | clean | S5 |
-| power on the workload | none | 84.1 mW (estimate: typical SRAM views) | S5 |
-| bench, coverage, gate-level runs, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | S5 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | S5 |
-| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | S5 |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +17.401 ns (shift) | S5, S6 |
+| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | S5, S6 |
+| evt_clk, cfg_clk, scan_clk setup and hold, port budgets | met | met (slack, clocks, sdc pass); port margins in doc/integration.rst | S5, S6 |
+| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss (SRAM pins 2.59 to 2.92 ns) | S5, S6 |
+| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | S5, S6 |
+| scheduled offsets realized | within 150 ps | no offset needed: three candidate groups, worst path +1.735 ns without one | S5, S6 |
+| hold buffers | < 8% of cell area | 0.10% (76 cells) | S5, S6 |
+| utilization, aspect, die area | 45%, 3:2, <= 4.48e6 um2 | 45.00%, core 2,560.4 x 1,708.2 um, 4.464e6 um2 | S5, S6 |
+| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | S5, S6 |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% (4.75 mV) | S5, S6 |
+| global route overflow | none | 0 (42 tracks before the FIFO region, run S3) | S5, S6 |
+| ingest per update lane | >= 1.0 | 1.00 (4.000 events a cycle, LANES = 4) | S5, S6 |
+| frame boundary to new centre | <= 512 cycles | 334 cycles | S5, S6 |
+| size (estimate about 37,000) | <= 74,000 | 26,466 cells | S5, S6 |
+| DRC, LVS, antennas, routing | clean | clean | S5, S6 |
+| power on the workload | none | 84.1 mW (estimate: typical SRAM views) | S5, S6 |
+| bench, coverage, gate-level runs, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | S5, S6 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | S5, S6 |
+| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | S5, S6 |
 
 ## Status
 

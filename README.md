@@ -11,7 +11,7 @@ The block is one flat hardened level, `pcr`, in sky130hd at 75 MHz, with
 about 26,500 cells and eight SRAM macros, signed off in modes `func` and
 `shift`.
 
-![Routed layout of pcr](doc/pcr_layout.png)
+![Routed layout of pcr, release 1.0 (run S6)](doc/pcr_layout.png)
 
 ## Targets and results
 

@@ -6,8 +6,10 @@ package require json
 
 # Words: --out DIR, --threads N, --models "FILES", --replace RTL=COPY (a copy
 # that takes the place of one RTL file), --run NAME (only the runs whose
-# plusargs hold NAME), --lanes N (the number that the runs must report).
-set options [dict create --out build/checks/bench --threads 4 --models {} --replace {} --run {} --lanes {}]
+# plusargs hold NAME), --lanes N (the number that the runs must report),
+# --design FILE (another design description, such as the ECO's).
+set options [dict create --out build/checks/bench --threads 4 --models {} --replace {} --run {} --lanes {} \
+    --design design.json]
 foreach {key value} $argv {
     if {![dict exists $options $key]} {
         puts stderr "run_bench: unknown option $key"
@@ -18,7 +20,7 @@ foreach {key value} $argv {
 set out [dict get $options --out]
 file mkdir $out
 
-set channel [open design.json]
+set channel [open [dict get $options --design]]
 set design [json::json2dict [read $channel]]
 close $channel
 set bench [dict get $design bench]

@@ -10,6 +10,7 @@ set corner   $::env(CHECK_CORNER)
 set database build/flow/finish/pcr.odb
 if {[info exists ::env(CHECK_DB)]} { set database $::env(CHECK_DB) }
 set reports  build/flow/clocks
+if {[info exists ::env(CHECK_REPORTS)]} { set reports $::env(CHECK_REPORTS) }
 file mkdir $reports
 
 # limits of the specification; a check of the check may pass tighter ones

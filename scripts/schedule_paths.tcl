@@ -11,7 +11,9 @@ set database build/flow/finish/pcr.odb
 if {[info exists ::env(SCHEDULE_DB)]} { set database $::env(SCHEDULE_DB) }
 set corner   ss_100C_1v60
 set clocks   build/flow/clocks
+if {[info exists ::env(SCHEDULE_CLOCKS)]} { set clocks $::env(SCHEDULE_CLOCKS) }
 set reports  build/flow/schedule
+if {[info exists ::env(SCHEDULE_REPORTS)]} { set reports $::env(SCHEDULE_REPORTS) }
 file mkdir $reports
 foreach file [list $clocks/$corner.spef $clocks/schedule_$corner.tsv] {
     if {![file exists $file]} { error "schedule_paths: $file is missing; make check-clocks writes it" }

@@ -2,7 +2,7 @@
 #  pcr_eco.toml : Vryheid-PCR release 1.1, window total ECO
 # ==============================================================================
 
-include = "signoff/pcr.limits.toml"
+include = ["signoff/pcr.limits.toml", "signoff/pcr_eco_frozen.toml"]
 name    = "pcr_eco"
 design  = "build/eco/src/design.json"
 

@@ -6,18 +6,28 @@ source flow/settings.tcl
 source flow/procs.tcl
 
 # One view a session, named by VIEW (lef, lib, spef, sdc or netlist); lib
-# and spef take one corner, named by CORNER, and sdc one mode, named by
-# MODE. With several corners in one session a timing model takes the slow
-# clock-to-output at the fast corner.
+# and spef take one corner, named by CORNER, and sdc and lib one mode,
+# named by MODE (func for lib unless given). With several corners in one
+# session a timing model takes the slow clock-to-output at the fast corner.
 set view      $::env(VIEW)
-set handoff   build/flow/handoff
-set scratch   build/flow/model
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corner_rules {
     ss_100C_1v60 max
     tt_025C_1v80 nom
     ff_n40C_1v95 min
 }
+
+# Another layout's views go to a folder of their own, and their scratch
+# files beside them, so that the release's views stay as they are.
+set layout  build/flow/finish/pcr.odb
+set handoff build/flow/handoff
+set scratch build/flow/model
+if {[info exists ::env(VIEW_DB)]} { set layout $::env(VIEW_DB) }
+if {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne $handoff} {
+    set handoff $::env(VIEW_DIR)
+    set scratch $handoff/model
+}
+if {[info exists ::env(VIEW_SCRATCH)]} { set scratch $::env(VIEW_SCRATCH) }
 file mkdir $handoff $scratch
 
 # ------------------------------------------------------------------------------
@@ -31,7 +41,7 @@ if {$view in {lib spef}} {
 }
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 foreach master $sram_masters { read_liberty $view_dir/${master}_TT_1p8V_25C.lib }
-read_db build/flow/finish/pcr.odb
+read_db $layout
 set block [ord::get_db_block]
 
 proc read_text {file} {
@@ -149,7 +159,7 @@ switch $view {
         foreach pattern {{(^|\n)\s*source } {/opt/} {/var/} {/work/} {\$::env}} {
             if {[regexp $pattern $text]} { error "views: the written $mode SDC still holds '$pattern'" }
         }
-        set header "# pcr constraints of mode $mode, written by flow/views.tcl (make sdc) from build/flow/finish/pcr.odb\n"
+        set header "# pcr constraints of mode $mode, written by flow/views.tcl (make sdc) from $layout\n"
         write_text $handoff/pcr_$mode.sdc $header$text
         puts "sdc: $mode mode written with [llength [regexp -all -inline {\n(create_clock|set_input_delay|set_output_delay)} $text]] clock and port lines"
     }
@@ -165,17 +175,23 @@ switch $view {
     lib {
         # The model is timed from a copy of the constraints without their
         # driving cells, which name the slow library and would add the
-        # clock port's driver to every arc at any corner.
-        foreach file [list $func_sdc constraints/pcr_common.sdc] {
+        # clock port's driver to every arc at any corner. The func model
+        # keeps its first name, pcr_<corner>.
+        set mode func
+        if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+        set model [expr {$mode eq "func" ? "pcr_$corner" : "pcr_${mode}_$corner"}]
+        set copies $scratch/$model
+        file mkdir $copies
+        foreach file [list constraints/pcr_$mode.sdc constraints/pcr_common.sdc] {
             set kept [lmap line [split [read_text $file] \n] { if {[string match *set_driving_cell* $line]} continue; set line }]
-            write_text $scratch/model_[file tail $file] \
-                [string map [list constraints/pcr_common.sdc $scratch/model_pcr_common.sdc] [join $kept \n]]
+            write_text $copies/[file tail $file] \
+                [string map [list constraints/pcr_common.sdc $copies/pcr_common.sdc] [join $kept \n]]
         }
         read_spef $handoff/pcr_$corner.spef
         set ::clock_tree_built 1
-        read_sdc $scratch/model_[file tail $func_sdc]
+        read_sdc $copies/pcr_$mode.sdc
         set_propagated_clock [all_clocks]
-        write_timing_model -library_name pcr_$corner -cell_name pcr $handoff/pcr_$corner.lib
+        write_timing_model -library_name $model -cell_name pcr $handoff/$model.lib
     }
     default {
         error "views: no view $view"

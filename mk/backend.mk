@@ -74,43 +74,55 @@ $(FLOW)/finish/pcr.def $(FLOW)/finish/pcr.v $(GDS): $(FINISH_DB)
 # ------------------------------------------------------------------------------
 
 # Each view follows the final database by date, which the finish stage
-# writes only when its inputs change.
-HANDOFF := $(FLOW)/handoff
-CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-MODES   := func shift
+# writes only when its inputs change. Another layout's views are made and
+# read by the same targets, with VIEW_DB, VIEW_GDS, HANDOFF and READBACK
+# given on the command line.
+HANDOFF    := $(FLOW)/handoff
+VIEW_DB    := $(FINISH_DB)
+VIEW_GDS   := $(GDS)
+CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES      := func shift
+write_view  = VIEW_DB=$(VIEW_DB) VIEW_DIR=$(HANDOFF) $(call lay_out,flow/views.tcl,$(1))
 
-$(HANDOFF)/pcr.gds: $(GDS)
+$(HANDOFF)/pcr.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/pcr.lef: $(FINISH_DB) flow/views.tcl
+$(HANDOFF)/pcr.lef: $(VIEW_DB) flow/views.tcl
 	@mkdir -p $(@D)
-	VIEW=lef $(call lay_out,flow/views.tcl,$(HANDOFF)/lef.log)
+	VIEW=lef $(call write_view,$(HANDOFF)/lef.log)
 	@grep "^lef:" $(HANDOFF)/lef.log
 
-$(HANDOFF)/pcr.v: $(FINISH_DB) flow/views.tcl
+$(HANDOFF)/pcr.v: $(VIEW_DB) flow/views.tcl
 	@mkdir -p $(@D)
-	VIEW=netlist $(call lay_out,flow/views.tcl,$(HANDOFF)/netlist.log)
+	VIEW=netlist $(call write_view,$(HANDOFF)/netlist.log)
 
 # Each mode's constraints stand alone: the reference pins of the port
 # budgets are found on the slow corner's wires and written out.
 $(HANDOFF)/pcr_%.sdc: $(HANDOFF)/pcr_ss_100C_1v60.spef flow/views.tcl $(SDC_FILES)
-	VIEW=sdc MODE=$* $(call lay_out,flow/views.tcl,$(HANDOFF)/sdc_$*.log)
+	VIEW=sdc MODE=$* $(call write_view,$(HANDOFF)/sdc_$*.log)
 	@grep "^sdc:" $(HANDOFF)/sdc_$*.log
 
-$(HANDOFF)/pcr_%.spef: $(FINISH_DB) flow/views.tcl
+$(HANDOFF)/pcr_%.spef: $(VIEW_DB) flow/views.tcl
 	@mkdir -p $(@D)
-	VIEW=spef CORNER=$* $(call lay_out,flow/views.tcl,$(HANDOFF)/spef_$*.log)
+	VIEW=spef CORNER=$* $(call write_view,$(HANDOFF)/spef_$*.log)
 
-$(HANDOFF)/pcr_%.lib: $(HANDOFF)/pcr_%.spef flow/views.tcl $(SDC_FILES)
-	VIEW=lib CORNER=$* $(call lay_out,flow/views.tcl,$(HANDOFF)/lib_$*.log)
+# one timing model for each mode and corner, each in a session of its own
+FUNC_MODELS  := $(CORNERS:%=$(HANDOFF)/pcr_%.lib)
+SHIFT_MODELS := $(CORNERS:%=$(HANDOFF)/pcr_shift_%.lib)
+
+$(FUNC_MODELS): $(HANDOFF)/pcr_%.lib: $(HANDOFF)/pcr_%.spef flow/views.tcl $(SDC_FILES)
+	VIEW=lib MODE=func CORNER=$* $(call write_view,$(HANDOFF)/lib_$*.log)
+
+$(SHIFT_MODELS): $(HANDOFF)/pcr_shift_%.lib: $(HANDOFF)/pcr_%.spef flow/views.tcl $(SDC_FILES)
+	VIEW=lib MODE=shift CORNER=$* $(call write_view,$(HANDOFF)/lib_shift_$*.log)
 
 gds:     $(HANDOFF)/pcr.gds
 lef:     $(HANDOFF)/pcr.lef
 netlist: $(HANDOFF)/pcr.v
 sdc:     $(MODES:%=$(HANDOFF)/pcr_%.sdc)
 spef:    $(CORNERS:%=$(HANDOFF)/pcr_%.spef)
-lib:     $(CORNERS:%=$(HANDOFF)/pcr_%.lib)
+lib:     $(FUNC_MODELS) $(SHIFT_MODELS)
 views:   gds lef netlist sdc spef lib
 
 # ------------------------------------------------------------------------------

@@ -131,49 +131,61 @@ views:   gds lef netlist sdc spef lib
 
 # The views are read back as the chip team will read them, each in a fresh
 # session: the netlist with the kit's Liberty, one corner's SPEF and one
-# mode's SDC; the abstract with each corner's timing model around a
-# wrapper, against the port budgets; and the GDS against the abstract. A
-# warning or error of any read fails it. The func reads come first, since
-# the model reads take their reference latencies.
-READBACK := $(FLOW)/readback
+# mode's SDC; the abstract with each timing model of each mode around a
+# wrapper, against that mode's port budgets; and the GDS against the
+# abstract. A warning or error of any read fails it. The netlist reads
+# come first, since the model reads take their reference latencies.
+READBACK  := $(FLOW)/readback
+read_view  = READ_DIR=$(HANDOFF) READ_REPORTS=$(READBACK) $(call lay_out,scripts/read_views.tcl,$(1))
 
 read-views: views
 	@mkdir -p $(READBACK)
 	@failed=0; \
 	for mode in $(MODES); do for corner in $(CORNERS); do \
 	    log=$(READBACK)/netlist_$${corner}_$$mode.log; \
-	    READ_STEP=netlist READ_CORNER=$$corner READ_MODE=$$mode $(call lay_out,scripts/read_views.tcl,$$log) || failed=1; \
+	    READ_STEP=netlist READ_CORNER=$$corner READ_MODE=$$mode $(call read_view,$$log) || failed=1; \
 	    grep -E "^read (netlist|model)" $$log; \
 	done; done; \
-	for corner in $(CORNERS); do \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
 	    log=$(READBACK)/model_$$corner.log; \
-	    READ_STEP=model READ_CORNER=$$corner $(call lay_out,scripts/read_views.tcl,$$log) || failed=1; \
+	    test $$mode = func || log=$(READBACK)/model_$${corner}_$$mode.log; \
+	    READ_STEP=model READ_CORNER=$$corner READ_MODE=$$mode $(call read_view,$$log) || failed=1; \
 	    grep -E "^read (netlist|model)" $$log; \
-	done; \
+	done; done; \
 	klayout -zz -r scripts/read_gds.py -rd gds=$(HANDOFF)/pcr.gds -rd lef=$(HANDOFF)/pcr.lef > $(READBACK)/gds.log 2>&1 || failed=1; \
 	grep "^read gds" $(READBACK)/gds.log; \
 	test $$failed = 0
 
-# Three reads of bad copies must each fail: the netlist with a func SDC that
-# names a port the block lacks, the abstract with a model whose slot_valid
-# has lost its arcs, and the GDS against an abstract 20 um wider.
+# $(call strip_arcs,PIN,MODEL,COPY): a copy of a model without the timing
+# groups of the pins whose names start with PIN
+strip_arcs = awk -v name='pin("$(1)' 'index($$0, name) { pin = 1 } \
+	pin && /^ *timing\(\) *\{/ { skip = 1; depth = 0 } \
+	skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
+	pin && /^    \}$$/ { pin = 0 } { print }' $(2) > $(3)
+
+# Four reads of bad copies must each fail: the netlist with a func SDC that
+# names a port the block lacks, the abstract with a func model whose
+# slot_valid has lost its arcs and with a shift model whose scan_out has
+# lost them, and the GDS against an abstract 20 um wider.
 read-views-bad: views
 	@mkdir -p $(READBACK)
 	@{ cat $(HANDOFF)/pcr_func.sdc; echo 'set_input_delay 1.0 -clock [get_clocks {core_clk}] [get_ports {slot_stall}]'; } > $(READBACK)/bad_func.sdc
-	@awk '/pin\("slot_valid"\)/ { pin = 1 } \
-	      pin && /^ *timing\(\) *\{/ { skip = 1; depth = 0 } \
-	      skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
-	      pin && /^    \}$$/ { pin = 0 } { print }' $(HANDOFF)/pcr_ss_100C_1v60.lib > $(READBACK)/bad_model.lib
+	@$(call strip_arcs,slot_valid,$(HANDOFF)/pcr_ss_100C_1v60.lib,$(READBACK)/bad_model.lib)
+	@$(call strip_arcs,scan_out,$(HANDOFF)/pcr_shift_ss_100C_1v60.lib,$(READBACK)/bad_shift_model.lib)
 	@sed 's/^  SIZE \([0-9.]*\) BY/  SIZE 2600.6 BY/' $(HANDOFF)/pcr.lef > $(READBACK)/bad_outline.lef
 	@failed=0; \
 	if READ_STEP=netlist READ_CORNER=ss_100C_1v60 READ_MODE=func READ_SDC=$(READBACK)/bad_func.sdc \
-	        $(call lay_out,scripts/read_views.tcl,$(READBACK)/bad_sdc.log) > /dev/null; then \
+	        $(call read_view,$(READBACK)/bad_sdc.log) > /dev/null; then \
 	    echo "read-views-bad: an SDC that names a missing port was read"; failed=1; \
 	else grep "^read netlist.*FAIL" $(READBACK)/bad_sdc.log; fi; \
 	if READ_STEP=model READ_CORNER=ss_100C_1v60 READ_MODEL=$(READBACK)/bad_model.lib \
-	        $(call lay_out,scripts/read_views.tcl,$(READBACK)/bad_model.log) > /dev/null; then \
+	        $(call read_view,$(READBACK)/bad_model.log) > /dev/null; then \
 	    echo "read-views-bad: a model without the arcs of slot_valid was read"; failed=1; \
 	else grep "^read model.*FAIL" $(READBACK)/bad_model.log; fi; \
+	if READ_STEP=model READ_CORNER=ss_100C_1v60 READ_MODE=shift READ_MODEL=$(READBACK)/bad_shift_model.lib \
+	        $(call read_view,$(READBACK)/bad_shift_model.log) > /dev/null; then \
+	    echo "read-views-bad: a shift model without the arcs of scan_out was read"; failed=1; \
+	else grep "^read model.*FAIL" $(READBACK)/bad_shift_model.log; fi; \
 	if klayout -zz -r scripts/read_gds.py -rd gds=$(HANDOFF)/pcr.gds -rd lef=$(READBACK)/bad_outline.lef \
 	        > $(READBACK)/bad_gds.log 2>&1; then \
 	    echo "read-views-bad: a GDS was read against a wrong outline"; failed=1; \

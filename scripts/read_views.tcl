@@ -6,12 +6,19 @@ source flow/settings.tcl
 
 # READ_STEP netlist reads the netlist with the kit's Liberty, one corner's
 # SPEF and one mode's SDC; READ_STEP model reads the abstract LEF and one
-# corner's timing model around a wrapper. The netlist step of func mode
-# runs first, since the model step takes its reference latencies.
+# corner's timing model of one mode around a wrapper. The mode is
+# READ_MODE, func unless given. The netlist step of a mode runs before its
+# model step, which takes the reference latencies and registered inputs
+# from it.
 set step    $::env(READ_STEP)
 set corner  $::env(READ_CORNER)
+set mode    func
 set handoff build/flow/handoff
 set reports build/flow/readback
+if {[info exists ::env(READ_MODE)]} { set mode $::env(READ_MODE) }
+if {[info exists ::env(READ_DIR)]} { set handoff $::env(READ_DIR) }
+if {[info exists ::env(READ_REPORTS)]} { set reports $::env(READ_REPORTS) }
+if {$mode ni {func shift}} { error "read_views: no mode $mode" }
 file mkdir $reports
 
 set kit_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
@@ -73,18 +80,39 @@ proc port_bits {ports} {
     return $bits
 }
 
-# Ports that carry a budget in mode func, by clock, and the outputs that
-# the chip team times against the model.
-set budget_inputs {
-    evt_clk  {evt_valid* evt_data* evt_frame evt_symbol}
-    core_clk {slot_ready}
-    cfg_clk  {cfg_req cfg_we cfg_addr* cfg_wdata*}
+# Ports that carry a budget in the mode, by clock, and the outputs that
+# the chip team times against the model. In mode shift every data port,
+# resets and scan chains included, is held to scan_clk.
+set budget_inputs [dict get {
+    func {
+        evt_clk  {evt_valid* evt_data* evt_frame evt_symbol}
+        core_clk {slot_ready}
+        cfg_clk  {cfg_req cfg_we cfg_addr* cfg_wdata*}
+    }
+    shift {
+        scan_clk {evt_rst_n evt_valid* evt_data* evt_frame evt_symbol slot_ready
+                  cfg_rst_n cfg_req cfg_we cfg_addr* cfg_wdata* core_rst_n scan_in*}
+    }
+} $mode]
+set budget_outputs [dict get {
+    func {
+        core_clk {slot_valid slot_data* ptg_*}
+        cfg_clk  {cfg_ack cfg_rdata*}
+    }
+    shift {
+        scan_clk {slot_valid slot_data* ptg_* cfg_ack cfg_rdata* scan_out*}
+    }
+} $mode]
+set mode_clocks [dict get {
+    func  {core_clk evt_clk cfg_clk}
+    shift {scan_clk}
+} $mode]
+
+# reports of a mode; those of func keep their first names
+proc report_file {stem args} {
+    if {$::mode ne "func"} { set args [linsert $args 0 $::mode] }
+    return $::reports/[join [list $stem {*}$args] _].tsv
 }
-set budget_outputs {
-    core_clk {slot_valid slot_data* ptg_*}
-    cfg_clk  {cfg_ack cfg_rdata*}
-}
-set functional_clocks {core_clk evt_clk cfg_clk}
 
 # bits of one bus as a range, such as cfg_wdata[31:17]
 proc ranges {names} {
@@ -117,7 +145,6 @@ proc matches {name patterns} {
 # ------------------------------------------------------------------------------
 
 if {$step eq "netlist"} {
-    set mode $::env(READ_MODE)
     set sdc $handoff/pcr_$mode.sdc
     if {[info exists ::env(READ_SDC)]} { set sdc $::env(READ_SDC) }
     set label "netlist $corner $mode"
@@ -154,13 +181,14 @@ if {$step eq "netlist"} {
 
     checked [list read_sdc $sdc]
     set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
-    set wanted [expr {$mode eq "func" ? [lsort $functional_clocks] : {scan_clk}}]
+    set wanted [lsort $mode_clocks]
     if {$clocks ne $wanted} { fault "clocks $clocks, not $wanted" }
     set setup [sta::worst_slack -max]
     set hold  [sta::worst_slack -min]
 
-    # reference latencies and registered inputs, for the model step
-    if {$mode eq "func"} {
+    # Reference latencies and registered inputs, for the model step. A
+    # copy of the SDC given in READ_SDC leaves them as they are.
+    if {![info exists ::env(READ_SDC)]} {
         set references {}
         foreach {all clock_name at} [regexp -all -inline {set_input_delay [^\n]*-clock \[get_clocks \{(\w+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} [read_text $sdc]] {
             dict set references $clock_name $at
@@ -171,7 +199,7 @@ if {$step eq "netlist"} {
             lappend lines [format "%s\t%s\t%.4f\t%.4f" $clock_name $at \
                 [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
         }
-        write_text $reports/reference_$corner.tsv "# clock\treference pin\tearly (ns)\tlate (ns)\n[join $lines \n]\n"
+        write_text [report_file reference $corner] "# clock\treference pin\tearly (ns)\tlate (ns)\n[join $lines \n]\n"
 
         set lines {}
         foreach {clock_name patterns} $budget_inputs {
@@ -180,7 +208,7 @@ if {$step eq "netlist"} {
                 lappend lines "[get_full_name $port]\t$clock_name\t[expr {[llength $paths] > 0}]"
             }
         }
-        write_text $reports/inputs.tsv "# input\tclock\tregistered\n[join $lines \n]\n"
+        write_text [report_file inputs] "# input\tclock\tregistered\n[join $lines \n]\n"
     }
 
     puts [format "read %s: %d cells, %d SRAMs, no fill or tap; SPEF on every loaded net (%d drivers without load); SDC %s, %d clocks; setup %+.3f ns, hold %+.3f ns" \
@@ -240,11 +268,16 @@ proc arc_types {pins name} {
 }
 
 if {$step eq "model"} {
-    set label "model $corner"
-    set model $handoff/pcr_$corner.lib
-    if {[info exists ::env(READ_MODEL)]} { set model $::env(READ_MODEL) }
-    foreach file [list $reports/reference_$corner.tsv $reports/inputs.tsv] {
-        if {![file exists $file]} { error "read_views: $file is missing; the netlist step of func mode must run first" }
+    set label [expr {$mode eq "func" ? "model $corner" : "model $corner $mode"}]
+    set model_name [expr {$mode eq "func" ? "pcr_$corner" : "pcr_${mode}_$corner"}]
+    set model $handoff/$model_name.lib
+    set budgets [report_file budgets $corner]
+    if {[info exists ::env(READ_MODEL)]} {
+        set model $::env(READ_MODEL)
+        set budgets $reports/budgets_[file rootname [file tail $model]].tsv
+    }
+    foreach file [list [report_file reference $corner] [report_file inputs]] {
+        if {![file exists $file]} { error "read_views: $file is missing; the netlist step of mode $mode must run first" }
     }
 
     # The wrapper has the ports of the netlist and one instance of the
@@ -265,8 +298,8 @@ if {$step eq "model"} {
     checked [list read_lef $cell_lef]
     checked [list read_lef $handoff/pcr.lef]
     checked [list read_liberty $kit_liberty]
-    # STA-9716: the scan outputs have no arc in the functional model
-    checked [list read_liberty $model] STA-9716
+    # STA-9716: the scan outputs have no arc in the func model
+    checked [list read_liberty $model] [expr {$mode eq "func" ? "STA-9716" : ""}]
     checked [list read_verilog $reports/pcr_top.v]
     checked {link_design pcr_top}
 
@@ -318,7 +351,7 @@ if {$step eq "model"} {
 
     # arcs that the model must hold
     set inputs {}
-    foreach line [split [read_text $reports/inputs.tsv] \n] {
+    foreach line [split [read_text [report_file inputs]] \n] {
         if {$line eq "" || [string match #* $line]} continue
         lassign [split $line \t] name clock_name registered
         dict set inputs $name [list $clock_name $registered]
@@ -326,8 +359,8 @@ if {$step eq "model"} {
     set lacking {}
     set counts {outputs 0 inputs 0 clocks 0}
     foreach {clock_name patterns} $budget_outputs {
-        foreach name [dict keys $liberty_bits] {
-            if {![matches $name $patterns]} continue
+        dict for {name direction} $liberty_bits {
+            if {$direction ne "output" || ![matches $name $patterns]} continue
             if {[list $clock_name rising_edge] ni [dict get $liberty $name arcs]} { lappend lacking "$name clock-to-output from $clock_name" } else { dict incr counts outputs }
         }
     }
@@ -338,7 +371,7 @@ if {$step eq "model"} {
         set missing [lmap type {setup_rising hold_rising} { if {[list $clock_name $type] in [dict get $liberty $name arcs]} continue; set type }]
         if {[llength $missing]} { lappend lacking "$name [join $missing { and }] to $clock_name" } else { dict incr counts inputs }
     }
-    foreach clock_name $functional_clocks {
+    foreach clock_name $mode_clocks {
         set missing {}
         if {![dict get $liberty $clock_name clock]} { lappend missing "clock attribute" }
         foreach type {min_clock_tree_path max_clock_tree_path} {
@@ -356,7 +389,8 @@ if {$step eq "model"} {
     }]
     set others {}
     foreach name [lsort -dictionary [dict keys $liberty_bits]] {
-        if {[dict exists $inputs $name] || [matches $name [concat {*}[dict values $budget_outputs]]] || $name in $functional_clocks} continue
+        if {[dict exists $inputs $name] || $name in $mode_clocks} continue
+        if {[dict get $liberty_bits $name] eq "output" && [matches $name [concat {*}[dict values $budget_outputs]]]} continue
         if {![llength [dict get $liberty $name arcs]]} continue
         lappend others "$name ([join [lsort -unique [lmap arc [dict get $liberty $name arcs] { join $arc { } }]] {, }])"
     }
@@ -365,30 +399,45 @@ if {$step eq "model"} {
     # drivers and loads of the interface, and port delays that count from
     # the reference register's latency in the netlist, as the SDC does.
     set references {}
-    foreach line [split [read_text $reports/reference_$corner.tsv] \n] {
+    foreach line [split [read_text [report_file reference $corner]] \n] {
         if {$line eq "" || [string match #* $line]} continue
         lassign [split $line \t] clock_name at early late
         dict set references $clock_name [list $early $late]
     }
-    set periods   {core_clk 13.333 evt_clk 16.0 cfg_clk 50.0}
-    set setup_margins {core_clk 0.40 evt_clk 0.48 cfg_clk 0.40}
+    set periods [dict get {
+        func  {core_clk 13.333 evt_clk 16.0 cfg_clk 50.0}
+        shift {scan_clk 40.0}
+    } $mode]
+    set setup_margins [dict get {
+        func  {core_clk 0.40 evt_clk 0.48 cfg_clk 0.40}
+        shift {scan_clk 0.40}
+    } $mode]
     dict for {clock_name period} $periods {
         create_clock -name $clock_name -period $period [get_ports $clock_name]
         set_clock_uncertainty -setup [dict get $setup_margins $clock_name] [get_clocks $clock_name]
         set_clock_uncertainty -hold 0.05 [get_clocks $clock_name]
     }
     set_propagated_clock [all_clocks]
-    set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports $functional_clocks]
+    set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports $mode_clocks]
     set_load 0.020 [all_outputs]
 
-    set groups {
-        events     evt_clk  in  7.2  {evt_valid* evt_data* evt_frame evt_symbol}
-        slot_ready core_clk in  6.0  {slot_ready}
-        slots      core_clk out 5.3  {slot_valid slot_data*}
-        pointing   core_clk out 6.7  {ptg_*}
-        register   cfg_clk  in  27.5 {cfg_req cfg_we cfg_addr* cfg_wdata*}
-        register   cfg_clk  out 27.5 {cfg_ack cfg_rdata*}
-    }
+    set groups [dict get {
+        func {
+            events     evt_clk  in  7.2  {evt_valid* evt_data* evt_frame evt_symbol}
+            slot_ready core_clk in  6.0  {slot_ready}
+            slots      core_clk out 5.3  {slot_valid slot_data*}
+            pointing   core_clk out 6.7  {ptg_*}
+            register   cfg_clk  in  27.5 {cfg_req cfg_we cfg_addr* cfg_wdata*}
+            register   cfg_clk  out 27.5 {cfg_ack cfg_rdata*}
+        }
+        shift {
+            chains     scan_clk in  16.0 {scan_in*}
+            chains     scan_clk out 16.0 {scan_out*}
+            data       scan_clk in  16.0 {evt_rst_n evt_valid* evt_data* evt_frame evt_symbol slot_ready
+                                          cfg_rst_n cfg_req cfg_we cfg_addr* cfg_wdata* core_rst_n}
+            data       scan_clk out 16.0 {slot_valid slot_data* ptg_* cfg_ack cfg_rdata*}
+        }
+    } $mode]
     foreach {group clock_name direction budget patterns} $groups {
         lassign [dict get $references $clock_name] early late
         set targets [get_ports $patterns]
@@ -419,12 +468,12 @@ if {$step eq "model"} {
         }
         lappend lines [format "%s\t%s\t%s\t%.1f\t%s\t%s" $group $clock_name $direction $budget {*}$slacks]
         puts [format "read %s: budget %-10s %-8s %-3s %5.1f ns: setup margin %s ns, hold margin %s ns" $label $group $clock_name $direction $budget {*}$slacks]
-        foreach slack $slacks {
-            if {$slack eq "none" || $slack < 0} { fault "port budget of $group ($direction): margin $slack" }
+        foreach check {setup hold} slack $slacks {
+            if {$slack eq "none" || $slack < 0} { fault "port budget of $group ($direction): $check margin $slack" }
         }
     }
-    write_text $reports/budgets_$corner.tsv \
-        "# port budgets against pcr_$corner.lib, written by scripts/read_views.tcl (make read-views)\n# group\tclock\tdirection\tbudget (ns)\tsetup margin (ns)\thold margin (ns)\n[join $lines \n]\n"
+    write_text $budgets \
+        "# port budgets against [file tail $model], written by scripts/read_views.tcl (make read-views)\n# group\tclock\tdirection\tbudget (ns)\tsetup margin (ns)\thold margin (ns)\n[join $lines \n]\n"
 
     puts [format "read %s: LEF, Liberty and netlist agree on %d ports; outline %.3f x %.3f um; supplies %s" \
         $label [dict size $netlist_bits] {*}$size [join $supplies {, }]]
@@ -436,7 +485,7 @@ if {$step eq "model"} {
     }
     puts [format "read %s: arcs: clock-to-output %d, setup and hold %d inputs, clocks %d; unread inputs without arcs: %s" \
         $label [dict get $counts outputs] [dict get $counts inputs] [dict get $counts clocks] [expr {[llength $unread] ? [ranges $unread] : "none"}]]
-    puts "read $label: other arcs: [join $others {; }]"
+    puts "read $label: other arcs: [expr {[llength $others] ? [join $others {; }] : "none"}]"
     puts "read $label: ports without any arc: [ranges $bare]"
     finish $label
 }

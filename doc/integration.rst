@@ -276,10 +276,13 @@ for cfg_wdata[31:17], which no register reads. Each reset pin has one
 setup arc, which stands for its 12 ns bound, and no hold arc, since its
 release is synchronized.
 
-The models describe mode func only. The scan ports (scan_clk, scan_mode,
-scan_en, scan_in, scan_out) have no arc in them, and shift mode is timed
-from the netlist, its SPEF and pcr_shift.sdc, where every port is held to
-16.0 ns on scan_clk.
+These models describe mode func and have no arc for the scan ports. Each
+corner also has a model of mode shift (section 8.1), read back in the same
+way with every port held to 16.0 ns on scan_clk. The least margins of the
+shift models are +12.924 ns of setup at ss_100C_1v60 and +0.104 ns of hold
+at ff_n40C_1v95, both on the data inputs (make read-views, run H2).
+scan_en and scan_mode have no arc in them, since shift mode holds both
+at 1.
 
 ------
 7 Scan
@@ -333,6 +336,7 @@ pcr.gds                  the block merged with the kit's cells and the SRAM layo
 pcr.lef                  abstract: outline, signal pins with layers, supply pins at the met5
                          strap ends, blockages on met1 to met4 and on the met5 straps
 pcr_<corner>.lib         timing model of mode func at one corner, made in a session of its own
+pcr_shift_<corner>.lib   timing model of mode shift at one corner, made in a session of its own
 pcr.v                    netlist without fill and tap cells
 pcr_<corner>.spef        parasitics at one corner
 pcr_func.sdc,            constraints of each mode, which name only the block's ports and
@@ -354,8 +358,9 @@ make views                               the files of section 8.1
 make read-views                          each view read back in a fresh session: the netlist with
                                          each SPEF and SDC, the abstract with each model against the
                                          port budgets, the GDS against the abstract
-make read-views-bad                      the same read of an SDC that names a missing port, which
-                                         must fail
+make read-views-bad                      the same reads of an SDC that names a missing port, of a
+                                         func and a shift model that lack output arcs and of a wider
+                                         outline, each of which must fail
 make check-clocks                        insertion, skew, schedule offsets and hold buffers at each
                                          corner, and the insertion figures of section 4.2
 make check-clocks-schedule-bad,          the clock check with an offset that was never built, and
@@ -387,5 +392,8 @@ Sign-off                                 Run S5 ends SIGNOFF PASS at both modes 
 Clock tree                               core_clk is not balanced after routing: the tree is balanced on the
                                          placement's estimate, and the routed skew is 0.525 ns of the 0.6 ns
                                          allowed (run S5).
-Timing models                            Mode func only, with no arc for the scan ports (section 6).
+Timing models                            The clock-to-output and insertion arcs lack the 5% derate, so the
+                                         output margins that the models give are high by up to 0.34 ns
+                                         of setup and 0.17 ns of hold (run H2). The shift models have no
+                                         arc for scan_en and scan_mode (section 6).
 =======================================  =========================================================================

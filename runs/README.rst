@@ -6,9 +6,9 @@ Each row is a run that decided something. The stage is the last one the run
 reached. Timing is at ss_100C_1v60 for setup and at the worse of
 ss_100C_1v60 and ff_n40C_1v95 for hold, from the flow's own timer up to
 detailed routing and from sign-off after it. Area is standard-cell area
-without fill or taps. Runs H1 and K1 read the layout of R2 and S2 and
-built nothing, so their timing stands in their records. Each run's record
-is named in the last column.
+without fill or taps. Runs H1 and K1 read the layout of R2 and S2, and
+run H2 that of S6, and built nothing, so their timing stands in their
+records. Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 Run    Stage            Commit   WNS (ns)  TNS    Hold      Overflow    DRC    Area (um2)  Record
@@ -33,6 +33,7 @@ R3     detailed route   1f1d0ba  +0.758    0      +0.105    0           0      3
 S4     make signoff     9f25930  +1.008    0      +0.082    0           1      348,106     signoff_new_layout.rst
 S5     make signoff     8985562  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
 S6     make signoff     025b5c6  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
+H2     hand-off views   c2a3625  n/a       n/a    n/a       n/a         n/a    n/a         shift_models.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

@@ -98,7 +98,7 @@ case. Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make layout` | clock tree, routing, repair on the routed layout, fill, GDS, hand-off views, clock check |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode in build/flow/handoff |
+| `make views` | GDS, LEF, Liberty per corner and mode, netlist, SPEF per corner, SDC per mode in build/flow/handoff |
 | `make read-views` | every hand-off view read back in a fresh session, with the port budgets against the timing models |
 | `make schedule`, `make schedule-table` | the worst setup path from each skew schedule group, and the committed table's figures (flow/clock_schedule.tsv) |
 | `make eco` | the repair stage on the routed layout (flow/eco.tcl), which says in its log when it repairs nothing |

@@ -425,6 +425,10 @@ dict for {name entry} $added {
     set moved [expr {max($moved, abs($lx - $x) + abs($ly - $y))}]
 }
 puts [format "eco: new cells legalized, the farthest %.1f um from its start" [microns $moved]]
+set boxes [lmap {name entry} $added { box_of [lindex $entry 0] }]
+puts [format "eco: new cells within %.1f %.1f %.1f %.1f um" \
+    [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]]
 
 # ------------------------------------------------------------------------------
 #  Routing

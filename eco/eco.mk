@@ -64,10 +64,10 @@ eco-synth: $(ECO_NETLIST)
 ECO_CONES := $(ECO)/cones/patch.tcl
 
 $(ECO)/cones/inputs.sha: FORCE $(ECO_NETLIST) $(FINISH_DB)
-	$(call stamp,$@,eco/cones.py $(SLOW_LIB) $(NETLIST) $(ECO_NETLIST) $(FLOW)/finish/pcr.v)
+	$(call stamp,$@,eco/cones.py $(SLOW_LIB) $(FLOW)/finish/pcr.v $(ECO_NETLIST))
 
 $(ECO_CONES): $(ECO)/cones/inputs.sha
-	python3 eco/cones.py $(SLOW_LIB) $(NETLIST) $(ECO_NETLIST) $(FLOW)/finish/pcr.v $@ > $(ECO)/cones/cones.log
+	python3 eco/cones.py $(SLOW_LIB) $(FLOW)/finish/pcr.v $(ECO_NETLIST) $@ > $(ECO)/cones/cones.log
 	@head -1 $(ECO)/cones/cones.log
 
 # ------------------------------------------------------------------------------
@@ -204,3 +204,46 @@ eco-scan-sim-bad: $(ECO_FINAL_DB)
 	fi
 
 .PHONY: eco-check-clocks eco-schedule eco-schedule-table eco-check-final eco-scan-sim-final eco-xsim eco-scan-sim-bad
+
+# ------------------------------------------------------------------------------
+#  Hand-off views of release 1.1
+# ------------------------------------------------------------------------------
+
+ECO_VIEWS := VIEW_DB=$(ECO_FINAL_DB) VIEW_GDS=$(ECO_GDS) HANDOFF=$(ECO)/handoff READBACK=$(ECO)/readback
+
+eco-views: $(ECO_FINAL_DB)
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+eco-read-views: $(ECO_FINAL_DB)
+	$(MAKE) --no-print-directory read-views $(ECO_VIEWS)
+
+.PHONY: eco-views eco-read-views
+
+# ------------------------------------------------------------------------------
+#  Pictures
+# ------------------------------------------------------------------------------
+
+# the whole routed ECO layout, and the area of the patch with its cells
+# highlighted
+ECO_PICTURE      := $(ECO)/picture/routed.png
+ECO_AREA_PICTURE := $(ECO)/picture/patch.png
+
+$(ECO_PICTURE): $(ECO)/finish/pcr.def flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(@D) \
+	    openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(@D)/routed.log 2>&1
+	@test -s $@ || { echo "no picture written: $(@D)/routed.log"; false; }
+
+$(ECO_AREA_PICTURE): $(ECO)/finish/pcr.def flow/picture.tcl
+	@mkdir -p $(@D)
+	@box=$$(awk '/^eco: new cells within/ { printf "%d %d %d %d", $$5 - 40, $$6 - 40, $$7 + 40, $$8 + 40 }' $(ECO)/apply/apply.log); \
+	test -n "$$box" || { echo "no area of the patch in $(ECO)/apply/apply.log"; exit 1; }; \
+	PICTURE_DEF=$< PICTURE_IMAGE=$@ PICTURE_WIRES=1 PICTURE_AREA="$$box" \
+	    PICTURE_HIGHLIGHT="eco_* u_pcr_regs.window_* u_cfg_bridge.hold_rdata*" \
+	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(@D) \
+	    openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(@D)/patch.log 2>&1
+	@test -s $@ || { echo "no picture written: $(@D)/patch.log"; false; }
+
+eco-picture: $(ECO_PICTURE) $(ECO_AREA_PICTURE)
+
+.PHONY: eco-picture

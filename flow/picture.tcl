@@ -36,11 +36,17 @@ if {[info exists ::env(PICTURE_MARKERS)]} {
     gui::select_marker_category $markers
     puts "picture: [$markers getMarkerCount] markers from $::env(PICTURE_MARKERS)"
 }
+# cells whose names match PICTURE_HIGHLIGHT, such as an ECO's, in colour
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    foreach pattern $::env(PICTURE_HIGHLIGHT) { select -type Inst -name $pattern -highlight 0 }
+}
 set width 1800
 if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
 
-# The window has no size offscreen, so the die is named as the area.
+# The window has no size offscreen, so the die, or the part of it given in
+# um by PICTURE_AREA, is named as the area.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }]
+if {[info exists ::env(PICTURE_AREA)]} { set area $::env(PICTURE_AREA) }
 save_image -area $area -width $width [file normalize $image]

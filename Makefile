@@ -165,6 +165,7 @@ check-floorplan-bad:
 
 include mk/backend.mk
 include mk/checks.mk
+include mk/timer.mk
 include eco/eco.mk
 
 all: layout

@@ -61,15 +61,16 @@ foreach scene [timer_scenes] {
 #  Worst paths
 # ------------------------------------------------------------------------------
 
-# The worst endpoints of each scene over all path groups, the worst path of
-# each; an endpoint can head a path in more than one group.
+# The worst endpoint pins of each scene over all path groups, the worst
+# path of each; a pin can end a path in more than one group.
 proc worst_paths {scene side count} {
     with_output_to_variable text [list report_checks -path_delay $side -scenes $scene \
         -group_path_count $count -endpoint_path_count 1 -format full -digits 4]
     set paths {}
     foreach block [lrange [split [string map {"Startpoint: " \x01} $text] \x01] 1 end] {
         regexp {^(\S+)} $block -> start
-        regexp {Endpoint: (\S+)} $block -> end
+        set arrival [string range $block 0 [string first "data arrival time" $block]]
+        set end [lindex [regexp -all -inline {[\^v] (\S+)} $arrival] end]
         regexp {(-?[0-9.]+) +slack \(} $block -> slack
         lappend paths [list $slack $start $end]
     }

@@ -6,9 +6,11 @@ Each row is a run that decided something. The stage is the last one the run
 reached. Timing is at ss_100C_1v60 for setup and at the worse of
 ss_100C_1v60 and ff_n40C_1v95 for hold, from the flow's own timer up to
 detailed routing and from sign-off after it. Area is standard-cell area
-without fill or taps. Runs H1 and K1 read the layout of R2 and S2 and
-built nothing, so their timing stands in their records. Each run's record
-is named in the last column.
+without fill or taps. Runs H1 and K1 read the layout of R2 and S2 and built
+nothing, so their timing stands in their records. Runs T1 to T5 read the
+layout of release 1.0 and built nothing. T2 is the repair stage's own timer
+on it, and T4 the timer set-up that follows sign-off. Each run's record is
+named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 Run    Stage            Commit   WNS (ns)  TNS    Hold      Overflow    DRC    Area (um2)  Record
@@ -33,6 +35,11 @@ R3     detailed route   1f1d0ba  +0.758    0      +0.105    0           0      3
 S4     make signoff     9f25930  +1.008    0      +0.082    0           1      348,106     signoff_new_layout.rst
 S5     make signoff     8985562  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
 S6     make signoff     025b5c6  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
+T1     sign-off, slack  803d5e3  +0.984    0      +0.083    n/a         n/a    n/a         timer_correlation.rst
+T2     repair stage     025b5c6  +0.698    0      +0.089    n/a         n/a    n/a         timer_correlation.rst
+T3     timer sessions   803d5e3  n/a       n/a    n/a       n/a         n/a    n/a         timer_correlation.rst
+T4     timer compare    06f609a  +0.984    0      +0.083    n/a         n/a    n/a         timer_correlation.rst
+T5     timer compare    06f609a  n/a       n/a    n/a       n/a         n/a    n/a         timer_correlation.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

@@ -2,8 +2,9 @@
 #  signoff_timing.tcl : pcr timer set-up that follows sign-off
 # ==============================================================================
 
-# Sourced after read_db. Each scene times one mode at one corner, with that
-# corner's Liberty and its own extracted wires.
+# Sourced after read_db, in a session that has read no Liberty yet. Each
+# scene times one mode at one corner, with that corner's Liberty and its
+# own extracted wires.
 
 source flow/settings.tcl
 

@@ -26,8 +26,9 @@ if {$report ne ""} {
     set channel [open $report]
     set text [read $channel]
     close $channel
+    # the figures come first; later entries of the same name describe them
     foreach {match key value} [regexp -all -inline {"((?:setup|hold)_slack_\w+_ns)": *(-?[0-9.eE+-]+)} $text] {
-        dict set signoff $key $value
+        if {![dict exists $signoff $key]} { dict set signoff $key $value }
     }
     if {![dict size $signoff]} { error "timer_compare: no slack figures in $report" }
 }

@@ -28,7 +28,8 @@ T2     025b5c6  the repair stage's log and reports of the release 1.0 build
 T3     803d5e3  scratch sessions in the router's timer on ``build/flow/eco/pcr.odb``,
                 whose scripts were not kept (section 2)
 T4     06f609a  ``make timer-compare THREADS=4
-                TIMER_SIGNOFF=build/signoff/timer-slack/report.json``, 30 s
+                TIMER_SIGNOFF=build/signoff/timer-slack/report.json``, 30 s, and again
+                at 6915dd3 with the same output
 T5     06f609a  the same with ``TIMER_TOLERANCE=0.0001``, and with ``TIMER_DB`` naming a
                 missing file
 =====  =======  ==========================================================================

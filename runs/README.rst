@@ -8,7 +8,9 @@ ss_100C_1v60 and ff_n40C_1v95 for hold, from the flow's own timer up to
 detailed routing and from sign-off after it. Area is standard-cell area
 without fill or taps. Runs H1 and K1 read the layout of R2 and S2, and
 run H2 that of S6, and built nothing, so their timing stands in their
-records. Each run's record is named in the last column.
+records. Runs T1 to T5 read the layout of release 1.0 and built nothing.
+T2 is the repair stage's own timer on it, and T4 the timer set-up that
+follows sign-off. Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 Run    Stage            Commit   WNS (ns)  TNS    Hold      Overflow    DRC    Area (um2)  Record
@@ -34,6 +36,11 @@ S4     make signoff     9f25930  +1.008    0      +0.082    0           1      3
 S5     make signoff     8985562  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
 S6     make signoff     025b5c6  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
 H2     hand-off views   c2a3625  n/a       n/a    n/a       n/a         n/a    n/a         shift_models.rst
+T1     sign-off, slack  803d5e3  +0.984    0      +0.083    n/a         n/a    n/a         timer_correlation.rst
+T2     repair stage     025b5c6  +0.698    0      +0.089    n/a         n/a    n/a         timer_correlation.rst
+T3     timer sessions   803d5e3  n/a       n/a    n/a       n/a         n/a    n/a         timer_correlation.rst
+T4     timer compare    06f609a  +0.984    0      +0.083    n/a         n/a    n/a         timer_correlation.rst
+T5     timer compare    06f609a  n/a       n/a    n/a       n/a         n/a    n/a         timer_correlation.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

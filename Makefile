@@ -168,6 +168,6 @@ include mk/checks.mk
 include mk/timer.mk
 include eco/eco.mk
 
-all: layout
+all: layout eco-layout
 
 .PHONY: all

@@ -31,6 +31,11 @@ set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0
 set start_status {}
 foreach inst [$block getInsts] { dict set start_status [$inst getName] [$inst getPlacementStatus] }
 
+# the release's global-route cuts, so that the patch's routes see the
+# capacity that the release's saw
+foreach {layer adjustment} {met1 0.10 met2 0.10 met3 0.00 met4 0.00} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -448,9 +453,20 @@ puts "eco: [dict size $touched] nets touched, $rerouted of them had wires"
 
 global_connect
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 detailed_route -output_drc $eco_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-check_antennas -report_file $eco_dir/antenna.rpt
+
+# Antennas are repaired on the detailed wires of the nets that break the
+# rule, not on the whole die's global routes, whose estimate finds faults
+# that the release's wires do not have.
+with_output_to_variable text { check_antennas -report_file $eco_dir/antenna.rpt }
+puts -nonewline $text
+if {![regexp {Found (\d+) net violations} $text -> faults]} { error "eco: no antenna count in the check's output" }
+puts "eco: $faults nets break the antenna rule after the first detailed route"
+if {$faults > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $eco_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    check_antennas -report_file $eco_dir/antenna.rpt
+}
 check_placement -verbose
 global_connect
 check_supply_pins $block

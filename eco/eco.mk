@@ -90,7 +90,7 @@ $(ECO_APPLY_DB): $(ECO)/apply/inputs.sha
 	@grep "^eco:" $(ECO)/apply/apply.log | grep -v "^eco: removed"
 
 $(ECO)/repair/inputs.sha: FORCE $(ECO_APPLY_DB)
-	$(call stamp,$@,$(ECO_APPLY_DB) $(LATE_COMMON) eco/repair.tcl $(SDC_FILES),THREADS=$(THREADS))
+	$(call stamp,$@,$(ECO_APPLY_DB) $(FLOW_COMMON) flow/signoff_timing.tcl flow/extract_rc.tcl eco/repair.tcl $(SDC_FILES),THREADS=$(THREADS))
 
 $(ECO_REPAIR_DB): $(ECO)/repair/inputs.sha
 	$(call lay_out,eco/repair.tcl,$(ECO)/repair/repair.log)
@@ -238,7 +238,7 @@ $(ECO_AREA_PICTURE): $(ECO)/finish/pcr.def flow/picture.tcl
 	@mkdir -p $(@D)
 	@box=$$(awk '/^eco: new cells within/ { printf "%d %d %d %d", $$5 - 40, $$6 - 40, $$7 + 40, $$8 + 40 }' $(ECO)/apply/apply.log); \
 	test -n "$$box" || { echo "no area of the patch in $(ECO)/apply/apply.log"; exit 1; }; \
-	PICTURE_DEF=$< PICTURE_IMAGE=$@ PICTURE_WIRES=1 PICTURE_AREA="$$box" \
+	PICTURE_DEF=$< PICTURE_IMAGE=$@ PICTURE_WIDTH=600 PICTURE_AREA="$$box" \
 	    PICTURE_HIGHLIGHT="eco_* u_pcr_regs.window_* u_cfg_bridge.hold_rdata*" \
 	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(@D) \
 	    openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(@D)/patch.log 2>&1
@@ -247,3 +247,11 @@ $(ECO_AREA_PICTURE): $(ECO)/finish/pcr.def flow/picture.tcl
 eco-picture: $(ECO_PICTURE) $(ECO_AREA_PICTURE)
 
 .PHONY: eco-picture
+
+# ------------------------------------------------------------------------------
+#  Targets
+# ------------------------------------------------------------------------------
+
+eco-layout: eco-finish eco-views eco-check-clocks eco-picture
+
+.PHONY: eco-layout

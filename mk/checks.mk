@@ -152,11 +152,19 @@ lanes3:
 # ------------------------------------------------------------------------------
 
 # Mutants joined the function checks once the bench passed, and coverage at
-# RTL freeze.
+# RTL freeze. Release 1.0's and the ECO's run side by side.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-ci-function:
-	signoff run signoff/pcr.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci-function
+ci-function: eco-src
+	@mkdir -p $(CHECKS)
+	@signoff run signoff/pcr.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci-function \
+	    > $(CHECKS)/ci-function.txt 2>&1 & release=$$!; \
+	signoff run signoff/pcr_eco.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci-function-eco \
+	    > $(CHECKS)/ci-function-eco.txt 2>&1; eco=$$?; \
+	wait $$release; release=$$?; \
+	echo "== release 1.0"; cat $(CHECKS)/ci-function.txt; \
+	echo "== release 1.1"; cat $(CHECKS)/ci-function-eco.txt; \
+	test $$release = 0 -a $$eco = 0
 
 ci-early: $(FLOW)/place/pcr.def
 	signoff run signoff/pcr.toml -j $(THREADS) --early $(FLOW)/place/pcr.def --out build/signoff/ci-early
@@ -206,11 +214,14 @@ check-final-bad: $(FINISH_DB)
 	    echo "check-final-bad: failed as it must"; \
 	fi
 
-# From a clean checkout: every stage to GDS and the hand-off views, the whole
-# sign-off, then the project's own checks. Each runs even after a failure.
-# The lanes3 run judges LANES = 3, which the block does not support: it runs
-# and reports, as a listed miss, but does not decide the sign-off.
-SIGNOFF_STEPS := signoff-run check-clocks check-final read-views scan-sim-final xsim
+# From a clean checkout: every stage to GDS and the hand-off views of
+# release 1.0, the whole sign-off, then the project's own checks; then the
+# same for the ECO of release 1.1 on 1.0's routed database. Each runs even
+# after a failure. The lanes3 run judges LANES = 3, which the block does not
+# support: it runs and reports, as a listed miss, but does not decide the
+# sign-off.
+SIGNOFF_STEPS := signoff-run check-clocks check-final read-views scan-sim-final xsim \
+                 eco-signoff-run eco-check-clocks eco-check-final eco-read-views eco-scan-sim-final eco-xsim
 LISTED_MISSES := lanes3
 SIGNOFF_ARGS  ?=
 
@@ -220,6 +231,11 @@ signoff-run: layout
 	@mkdir -p $(CHECKS)
 	set -o pipefail; signoff run signoff/pcr.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(CHECKS)/signoff-run.txt
 	@grep -q '^SIGNOFF PASS' $(CHECKS)/signoff-run.txt || { echo "signoff-run: no SIGNOFF PASS"; false; }
+
+eco-signoff-run: eco-layout
+	@mkdir -p $(CHECKS)
+	set -o pipefail; signoff run signoff/pcr_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(CHECKS)/eco-signoff-run.txt
+	@grep -q '^SIGNOFF PASS' $(CHECKS)/eco-signoff-run.txt || { echo "eco-signoff-run: no SIGNOFF PASS"; false; }
 
 signoff:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff-summary.txt

@@ -368,3 +368,23 @@ sources.VSS = [
     ["met5", 0.800, 24.480],
     ["met5", 2579.800, 24.480]
 ]
+
+# ------------------------------------------------------------------------------
+#  Goals of the ECO
+# ------------------------------------------------------------------------------
+
+# Bounds set from the patch before it was laid out: 188 cells (18 registers
+# and 170 gates of the read-data cones) and 427 nets whose pins it touches.
+# Repair may add one buffer or diode for every two cells of the patch, and
+# the router may reroute one neighbour for every net that it touches.
+[[goal]]
+figure = "cells_added"
+max    = 282
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 854

@@ -1,0 +1,126 @@
+=====================================================
+Window total ECO on the release 1.0 layout, E1 to E3
+=====================================================
+
+Release 1.1 adds the read-only register WINDOW_TOTAL (address 0x05) and
+steps the ID version to 0x02. The release 1.0 RTL, testbench and scripts
+are unchanged; the change is three patches in ``eco/`` that make applies to
+a copy under ``build/eco/src``, and a scripted stage on the routed 1.0
+database before fill (``build/flow/eco/pcr.odb``), which is also the start
+of the frozen check (written as ``build/eco/start/pcr.def``).
+
+1 The stage
+===========
+
+``eco/cones.py`` compares the routed 1.0 netlist with the synthesis of the
+patched RTL by function. Every register output, macro output and input
+port gets one random 8,192-bit word in both, and each net's word is
+simulated through the Liberty functions of its gates. It found 18 changed
+register pins, the D inputs of ``u_cfg_bridge.hold_rdata`` bits 0 to 16 and
+31, and 18 new registers (``u_pcr_regs.window_total[16:0]`` and
+``window_fit_made``). Their cones are copied down to nets that the layout
+already carries: 170 gates. ``eco/apply.tcl`` creates them on the routed
+database, makes the new registers scan flops, connects each wide source
+(clock, reset, scan enable) to the nearest buffer of its tree, joins the new
+flops to scan chain 3, legalizes them with every start cell locked, sweeps
+the 129 cells of the replaced read-data cones and routes the touched nets
+incrementally. ``eco/repair.tcl`` repairs with start cells held
+(dont_touch and locked), and ``eco/finish.tcl`` fills and streams the GDS.
+
+2 Runs
+======
+
+The runs are listed below. Each was followed by sign-off checks with
+``--only`` and an output folder of its own.
+
+=====  =======  =======================================================================
+Run    Commit   What was run, and what it showed
+=====  =======  =======================================================================
+E1     6e84fb9  cones compared with the 1.0 synthesis netlist; ``equiv`` and ``rtl``
+                failed: 14 of the 18 read-data registers differed
+E2     bd89a57  cones compared with the routed 1.0 netlist; ``equiv``, ``rtl``,
+                ``frozen`` and ``slack`` passed; 316 cells added, 1,123 nets rerouted
+E3     7c1e9e9  repair on the timer that follows sign-off, antennas repaired on the
+                detailed wires alone; every check of groups logic, layout, timing and
+                decks passed (``--only logic,layout,timing,decks,goals``, 1,067 s)
+=====  =======  =======================================================================
+
+E1. The first cone copy reused nets of the layout by their names in the 1.0
+synthesis netlist. Repair on the 1.0 layout had remapped gates under their
+old names (the routed netlist holds 577 ``remap`` cells), so a reused name
+could carry another function there. Equivalence named the registers::
+
+    fail registers: 14 of 5720 registers' next states differ from the
+    synthesised netlist: u_cfg_bridge.hold_rdata[0], ...[10], ...[12], ...
+
+The fix compares with the routed netlist itself, whose nets are what the
+copy connects to. E2 found the same 18 pins and 170 gates, and equivalence
+passed.
+
+E2 to E3. E2 ran antenna repair over the whole die's global routes, which
+found 325 faults that the 1.0 wires do not have and put in 130 diodes, and
+its global route used no layer cuts, so the incremental route overflowed
+and rerouted neighbours. E3 uses the release's cuts (met1 and met2 0.10)
+and checks antennas on the detailed wires first: none broke the rule, so no
+diode was added. E3 also repairs on the timer of ``flow/signoff_timing.tcl``
+(runs/timer_correlation.rst). Its figures before repair were +0.974 ns
+setup and +0.082 ns hold; sign-off then read +0.974 ns and +0.082 ns.
+
+3 Figures
+=========
+
+The table below sets release 1.0 (run S6) beside the ECO layout (run E3).
+Timing is sign-off's, insertion and skew the clock check's at ss_100C_1v60.
+
+==============================================  ==============  ===============
+Figure                                          1.0 (S6)        1.1 (E3)
+==============================================  ==============  ===============
+setup, func, ss_100C_1v60                       +0.984 ns       +0.974 ns
+hold, ff_n40C_1v95                              +0.083 ns       +0.082 ns
+core_clk insertion, latest sink                 2.989 ns        2.989 ns
+core_clk skew outside the schedule              0.525 ns        0.525 ns
+core_clk skew at tt_025C_1v80 / ff_n40C_1v95    0.272 / 0.178   0.306 / 0.203
+core_clk sinks                                  4,959           4,977
+hold buffers                                    76 (0.10 %)     76 (0.10 %)
+cell area                                       348,126 um2     349,080 um2
+utilization                                     45.00 %         45.03 %
+power on the workload (estimate)                84.13 mW        84.27 mW
+cells added, removed, resized, moved            n/a             222, 129, 0, 0
+nets rerouted                                   n/a             830
+==============================================  ==============  ===============
+
+Causes of the figures that moved:
+
+- Setup lost 10 ps on center_x[1] to square_x[20]. Its data path is the
+  same to the picosecond; the launch clock arrives 8 ps later, at the split
+  of the fit clock gate's tree (+4.9 ps) and at a pad of the core trunk
+  (+3.5 ps), whose wires the router rerouted around the patch.
+- Hold at ff is now set by the removal check of the new flops' reset
+  (u_core_rst_sync.stage_2 to u_pcr_regs.window_total[14]/RESET_B,
+  +0.082 ns). Each new flop adds a load to a leaf of the free core_clk
+  tree, at most four to a leaf, so its clock arrives late.
+- The same loads make the new flops the latest sinks at tt and ff
+  (window_total[13], 1.658 ns and 1.101 ns), which raises the skew there.
+  At ss the latest sink and the skew are unchanged.
+- The 222 added cells are the 188 of the patch and 34 buffers of repair on
+  the long new nets (70 slew and load misses before it). Scan chain 3 holds
+  842 flops, 18 more than in 1.0.
+
+The ECO's goals were written after E2, from the size of the patch rather
+than from a layout: 188 cells and 427 touched nets give at most 282 added
+cells (one repair buffer or diode for every two cells), no moved cell and at
+most 854 rerouted nets (one neighbour for every touched net). E2 would have
+missed the first and the last; E3 meets all three.
+
+The patch's area is drawn in eco_window_total.png: the copied read
+multiplexer lies near the register bridge in the north, and the new
+registers near the spot fit's total, 570 um south, with their read wires
+between.
+
+4 Not run here
+==============
+
+E1 to E3 ran no function check of the ECO configuration, which needs the
+testbench patch; the record run and the release run of 1.1 do. The
+hand-off SPEF and timing models of both releases come from the router's
+extraction, whose bias runs/timer_correlation.rst gives.

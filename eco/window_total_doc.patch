@@ -1,3 +1,34 @@
+diff -ruN a/doc/design_review.rst b/doc/design_review.rst
+--- a/doc/design_review.rst
++++ b/doc/design_review.rst
+@@ -122,3 +122,27 @@
+      sinks. They pass four (trunk, split, branch,              five for gated ones, each with a delay cell
+      leaf), and gated sinks five.                              where the balance placed one.
+ ===  ==============================================  ========  ============================================  ================
++
++The window total ECO of release 1.1 was reviewed in the same way, against
++the requirements, the specification and the RTL patch alone. No fault was
++found in the RTL patch. The cases below were found in what came with it at
++the time, and each is fixed in release 1.1.
++
++===  ==============================================  ========  ============================================  ==================
++No.  Failing case                                    Severity  Fix                                           Covered by
++===  ==============================================  ========  ============================================  ==================
++19   The release 1.0 testbench and model on the      serious   The model predicts ID version 0x02 and the    every run
++     patched RTL: the first ID read returns                    runs follow it.
++     0x5043_0204 against 0x01 expected, and seven
++     of the twelve runs fail.
++20   A WINDOW_TOTAL that never loads passes every    serious   The model keeps the last fit's total and      fit, reset_core,
++     run, since the model reads 0 at an unused                 flag, and the runs read the register after    registers, every
++     address and the register run reads 0x05 only              fits made and not made, at and after the      run after its
++     before the first frame.                                   load's cycle and after a core reset.          drain
++21   The interface still gives ID version 0x01,      minor     Vryheid-PCR interface gives the register,     document
++     no register at 0x05, and says that unlisted               its fields, reset value and the read that
++     addresses read 0.                                         meets its load, and the ID version 0x02.
++22   The ECO's 18 new flops make chain 3 842 flops   minor     Section 13 of the specification gives the     scan shift on the
++     long against 823 or 824, where section 13                 1.1 chain lengths; shift takes 18 cycles      ECO layout
++     says the core chains are balanced.                        more.
++===  ==============================================  ========  ============================================  ==================
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
@@ -82,7 +113,18 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  6.4 Log table
  ~~~~~~~~~~~~~
  
-@@ -933,15 +937,17 @@
+@@ -888,7 +892,9 @@
+ Every flop is a scan flop. The flops are stitched by placement into eight
+ chains, with core_clk flops in chains 0 to 5, evt_clk flops in chain 6 and
+ cfg_clk flops in chain 7, so that no chain crosses a domain. The core chains
+-are balanced in length. In mode shift scan_clk (25 MHz) reaches all flops
++are balanced in length in release 1.0. The 18 flops that the window total
++ECO adds in release 1.1 join chain 3 at the link nearest to them, so chain 3
++holds 842 flops and the other core chains 823 or 824. In mode shift scan_clk (25 MHz) reaches all flops
+ through the clock mux at each functional clock root, the clock gates are
+ opened by their test enable, which is driven by scan_en, and the reset
+ synchronizers are bypassed. The SRAM macros are not on the chains. scan_out is
+@@ -933,15 +939,17 @@
              with several lanes in one cycle, slots 20 to
              31
  fit         spots at the array edges and corners, a dark    each centre and report against the model,
@@ -106,7 +148,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  reset_evt   from an arbitrary state, evt_rst_n alone at     no replayed or overwritten word, core
              64 ns in mid-traffic and in each cycle of a     undisturbed
              crossing, an access in the first cycle after
-@@ -955,8 +961,8 @@
+@@ -955,8 +963,8 @@
              pattern into each scan_in with scan_mode and    length found from its pattern and every later
              scan_en high and scan_clk at 40 ns, then the    bit at that length; then as reset_all
              reset_all sequence
@@ -117,3 +159,13 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
              meeting increments
  ==========  ==============================================  ==============================================
  
+@@ -1003,3 +1011,9 @@
+ routed layout passed every check but the mutant bar. A later change to the
+ RTL needs a reason from a report, a review or a failing test, named in its
+ commit.
++
++Release 1.1 changes the RTL by one ECO, the register WINDOW_TOTAL and the
++ID version 0x02, because WINDOW_FLOOR could only be set without sight of
++the total that the fit compares with it. The change is a patch on the
++frozen RTL of release 1.0, and it is placed and routed on the routed
++database of release 1.0, whose cells stay where they are.

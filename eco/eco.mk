@@ -255,3 +255,16 @@ eco-picture: $(ECO_PICTURE) $(ECO_AREA_PICTURE)
 eco-layout: eco-finish eco-views eco-check-clocks eco-picture
 
 .PHONY: eco-layout
+
+# the README's picture: the routed layout of the latest release, release
+# 1.1, with its signal wiring, committed
+doc/pcr_layout.png: $(ECO)/finish/pcr.def flow/picture.tcl
+	@mkdir -p $(ECO)/picture
+	PICTURE_DEF=$(ECO)/finish/pcr.def PICTURE_IMAGE=$@ PICTURE_WIRES=1 PICTURE_WIDTH=900 \
+	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(ECO)/picture \
+	    openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(ECO)/picture/readme.log 2>&1
+	@test -s $@ || { echo "no picture written: $(ECO)/picture/readme.log"; false; }
+
+readme-picture: doc/pcr_layout.png
+
+.PHONY: readme-picture

@@ -284,14 +284,3 @@ layout:       finish views check-clocks picture-routed
 
 .PHONY: cts global-route route eco finish layout picture-routed gds lef netlist sdc spef lib views read-views read-views-bad
 .PHONY: check-clocks check-clocks-bad check-clocks-schedule-bad check-clocks-insertion-bad schedule schedule-table
-
-# the README's picture: the routed layout with its signal wiring, committed
-doc/pcr_layout.png: $(FINISH_DB) flow/picture.tcl
-	PICTURE_DEF=$(FLOW)/finish/pcr.def PICTURE_IMAGE=$@ PICTURE_WIRES=1 PICTURE_WIDTH=900 \
-	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(FLOW)/picture \
-	    openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(FLOW)/picture/readme.log 2>&1
-	@test -s $@ || { echo "no picture written: $(FLOW)/picture/readme.log"; false; }
-
-readme-picture: doc/pcr_layout.png
-
-.PHONY: readme-picture

@@ -19,3 +19,23 @@ pcr,setup_slack_ns,0.983537
 pcr,synth_cells,26468
 pcr,timed_endpoints,30017
 pcr,wire_length_um,1.81628e+06
+pcr_eco,bench_cycles,5515
+pcr_eco,bench_ingest_events_per_cycle,4
+pcr_eco,bench_report_cycles_max,334
+pcr_eco,bench_update_lanes,4
+pcr_eco,bench_workload_end_ns,89428
+pcr_eco,bench_workload_start_ns,15883
+pcr_eco,cell_area_um2,349079
+pcr_eco,core_area_um2,4.3735e+06
+pcr_eco,die_area_um2,4.46423e+06
+pcr_eco,excepted_endpoints,306
+pcr_eco,exceptions,24
+pcr_eco,hold_slack_ns,0.081847
+pcr_eco,ingest_per_lane,1
+pcr_eco,max_delays_ns,18
+pcr_eco,period_ns,13.333
+pcr_eco,power_mw,84.2378
+pcr_eco,setup_slack_ns,0.973667
+pcr_eco,synth_cells,27002
+pcr_eco,timed_endpoints,30125
+pcr_eco,wire_length_um,1.84819e+06

@@ -8,10 +8,11 @@ four frames, and weights every event by its distance from that centre into
 sixteen PPM slot metrics per symbol. Slot metrics leave east as two 96-bit
 beats, the centre leaves north, and registers sit behind a four-phase port.
 The block is one flat hardened level, `pcr`, in sky130hd at 75 MHz, with
-about 26,500 cells and eight SRAM macros, signed off in modes `func` and
-`shift`.
+about 27,000 cells and eight SRAM macros, signed off in modes `func` and
+`shift`. Release 1.1 adds the read-only register WINDOW_TOTAL, as an ECO on
+the routed database of release 1.0.
 
-![Routed layout of pcr, release 1.0 (run S6)](doc/pcr_layout.png)
+![Routed layout of pcr, release 1.1 (run S8)](doc/pcr_layout.png)
 
 ## Targets and results
 

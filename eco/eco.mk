@@ -191,14 +191,14 @@ eco-xsim: $(ECO_DESIGN)
 	@grep -E '^after reset|^XSIM' $(ECO)/xsim/sim.log
 	@grep -q '^XSIM PASS' $(ECO)/xsim/sim.log
 
-# the release's check on the ECO's own unused chain: chain 3 taken one flop
-# longer than the ECO makes it must fail
+# the same shift with chain 3 taken one flop shorter than the ECO makes it,
+# which must fail
 eco-scan-sim-bad: $(ECO_FINAL_DB)
 	@$(call file_list,$(ECO)/scan-bad/files.f,$(CELL_MODELS) $(ECO)/finish/pcr.v scripts/scan_shift_tb.sv)
 	@awk 'NR > 1 { printf "+length%d=%d\n", $$1, $$3 - ($$1 == 3) }' $(ECO_CHAINS) >> $(ECO)/scan-bad/files.f
 	@if $(call simulate,$(ECO)/scan-bad/files.f,scan_shift_tb,1,$(ECO)/scan-bad/sim.log) \
 	        && grep -q '^SCAN PASS' $(ECO)/scan-bad/sim.log; then \
-	    echo "eco-scan-sim-bad: the chain length of 1.0 passed on the ECO layout"; false; \
+	    echo "eco-scan-sim-bad: a wrong chain length passed"; false; \
 	else \
 	    grep -E '^chain 3|^SCAN' $(ECO)/scan-bad/sim.log; echo "eco-scan-sim-bad: failed as it must"; \
 	fi

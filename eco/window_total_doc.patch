@@ -113,18 +113,21 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  6.4 Log table
  ~~~~~~~~~~~~~
  
-@@ -888,7 +892,9 @@
+@@ -888,8 +892,11 @@
  Every flop is a scan flop. The flops are stitched by placement into eight
  chains, with core_clk flops in chains 0 to 5, evt_clk flops in chain 6 and
  cfg_clk flops in chain 7, so that no chain crosses a domain. The core chains
 -are balanced in length. In mode shift scan_clk (25 MHz) reaches all flops
+-through the clock mux at each functional clock root, the clock gates are
 +are balanced in length in release 1.0. The 18 flops that the window total
 +ECO adds in release 1.1 join chain 3 at the link nearest to them, so chain 3
-+holds 842 flops and the other core chains 823 or 824. In mode shift scan_clk (25 MHz) reaches all flops
- through the clock mux at each functional clock root, the clock gates are
++holds 842 flops and the other core chains 823 or 824. In mode shift
++scan_clk (25 MHz) reaches all flops through the clock mux at each
++functional clock root, the clock gates are
  opened by their test enable, which is driven by scan_en, and the reset
  synchronizers are bypassed. The SRAM macros are not on the chains. scan_out is
-@@ -933,15 +939,17 @@
+ forced low outside scan_mode by an AND gate, so that it carries no functional
+@@ -933,15 +940,17 @@
              with several lanes in one cycle, slots 20 to
              31
  fit         spots at the array edges and corners, a dark    each centre and report against the model,
@@ -148,7 +151,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  reset_evt   from an arbitrary state, evt_rst_n alone at     no replayed or overwritten word, core
              64 ns in mid-traffic and in each cycle of a     undisturbed
              crossing, an access in the first cycle after
-@@ -955,8 +963,8 @@
+@@ -955,8 +964,8 @@
              pattern into each scan_in with scan_mode and    length found from its pattern and every later
              scan_en high and scan_clk at 40 ns, then the    bit at that length; then as reset_all
              reset_all sequence
@@ -159,7 +162,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
              meeting increments
  ==========  ==============================================  ==============================================
  
-@@ -1003,3 +1011,9 @@
+@@ -1003,3 +1012,9 @@
  routed layout passed every check but the mutant bar. A later change to the
  RTL needs a reason from a report, a review or a failing test, named in its
  commit.

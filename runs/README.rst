@@ -12,7 +12,8 @@ records. Runs T1 to T5 read the layout of release 1.0 and built nothing.
 T2 is the repair stage's own timer on it, and T4 the timer set-up that
 follows sign-off. Runs E1 to E3 and S7 are of the ECO of release 1.1 and
 of its sign-off configuration ``pcr_eco``, each with ``--only``; run S8 is
-the whole ``make signoff`` of both releases. Each run's record is named in the last column.
+the whole ``make signoff`` of both releases, whose second line gives
+release 1.1. Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 Run    Stage            Commit   WNS (ns)  TNS    Hold      Overflow    DRC    Area (um2)  Record
@@ -47,6 +48,8 @@ E1     ECO, sign-off    6e84fb9  +0.957    0      +0.075    n/a         n/a    n
 E2     ECO, sign-off    bd89a57  +0.973    0      +0.080    n/a         n/a    n/a         eco_window_total.rst
 E3     ECO, sign-off    7c1e9e9  +0.974    0      +0.082    n/a         0      349,080     eco_window_total.rst
 S7     ECO, record      6231942  +0.974    0      +0.082    n/a         n/a    349,079     eco_window_total.rst
+S8     make signoff     b33d1f3  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
+       (1.0 and 1.1)             +0.974    0      +0.082    0           0      349,079     eco_window_total.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

@@ -119,3 +119,10 @@ What stays open: the lanes3 run measures 2.472 events a cycle at LANES = 3
 the routed tree is not balanced again, so its skew rests on the placement's
 estimate (0.525 ns of 0.6 ns); and every figure on an SRAM path rests on the
 typical-only Liberty of the macros.
+
+Run S8 (commit b33d1f3, ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout, runs/eco_window_total.rst) rebuilt release 1.0 from its
+unchanged RTL, testbench and stage scripts before the ECO of release 1.1.
+It ended ``SIGNOFF PASS pcr: 30 passed`` with the figures above to the last
+digit (setup +0.983537 ns, hold +0.083439 ns, cell area 348,126 um2, power
+84.13 mW), and the record check against runs/signoff.csv passed.

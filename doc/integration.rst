@@ -409,11 +409,11 @@ and the place of every cell of 1.0 are unchanged, and the core_clk tree
 differs only by 18 new sinks. Its views are written by ``make eco-views``
 into ``build/eco/handoff`` with the names of section 8.1, and ``make
 eco-read-views`` reads them back as section 8.2 describes. Every section
-above holds for release 1.1 except the figures listed below (run E3, and
-the make targets named, on its database).
+above holds for release 1.1 except the figures listed below (run S8, the
+release run of both, and the make targets named, on its database).
 
 ==========================================  =======================  =======================
-Figure                                      Release 1.0 (run S5)     Release 1.1 (run E3)
+Figure                                      Release 1.0 (run S5)     Release 1.1 (run S8)
 ==========================================  =======================  =======================
 ID register                                 0x5043_0104              0x5043_0204
 Cells of the final netlist, without fill    29,852                   29,945
@@ -425,10 +425,11 @@ earliest, latest, mean
 core_clk insertion at tt_025C_1v80          1.223, 1.623, 1.466 ns   1.223, 1.658, 1.469 ns
 core_clk insertion at ff_n40C_1v95          0.813, 1.076, 0.973 ns   0.813, 1.101, 0.974 ns
 Setup inside the block, func, ss            +0.984 ns                +0.974 ns
+Recovery inside the block, shift, ss        +13.233 ns               +12.108 ns
 Hold inside the block, ff                   +0.083 ns                +0.082 ns
 Port margins (section 6)                    as listed                within 20 ps of 1.0
 Scan chain 3                                824 flops                842 flops
-Power on the workload (estimate)            84.1 mW                  84.3 mW
+Power on the workload (estimate)            84.1 mW                  84.2 mW
 ==========================================  =======================  =======================
 
 The chip team can tell the releases apart by the ID register. A shift

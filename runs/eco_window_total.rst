@@ -84,7 +84,7 @@ the clock check's at ss_100C_1v60 unless a corner is named.
 Figure                                          1.0 (S6, S8)    1.1 (S8)
 ==============================================  ==============  ===============
 setup, func, ss_100C_1v60                       +0.984 ns       +0.974 ns
-setup, shift, ss_100C_1v60                      +13.233 ns      +12.108 ns
+recovery, shift, ss_100C_1v60                   +13.233 ns      +12.108 ns
 hold, ff_n40C_1v95, func and shift              +0.083 ns       +0.082 ns
 core_clk insertion, latest sink                 2.989 ns        2.989 ns
 core_clk skew outside the schedule              0.525 ns        0.525 ns
@@ -113,7 +113,7 @@ Causes of the figures that moved:
 - The same loads make the new flops the latest sinks at tt and ff
   (window_total[13], 1.658 ns and 1.101 ns), which raises the skew there.
   At ss the latest sink and the skew are unchanged.
-- Shift setup lost 1.125 ns on the recovery path from core_rst_n to the
+- Shift-mode slack lost 1.125 ns on the recovery path from core_rst_n to the
   slot accumulator's flops. The new flops' resets hang on the output net of
   the core reset's scan bypass mux (a mux2_1), which in 1.0 drove one buffer
   of the reset tree and so looked like a net of few loads to the stage.

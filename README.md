@@ -16,43 +16,51 @@ the routed database of release 1.0.
 
 ## Targets and results
 
-Release 1.0 is commit 025b5c6. Its whole `make signoff` from a clean
-checkout with the sign-off command's release bars (`make signoff
-SIGNOFF_ARGS=--release`, run S6) gives **SIGNOFF PASS** at `pcr` in modes
+Two releases stand. Release 1.0 is commit 025b5c6, frozen: its RTL,
+testbench and scripts are unchanged since, and `make` still builds its
+database as released. Release 1.1 is commit b33d1f3: the register
+WINDOW_TOTAL and the ID version 0x02, as an ECO on the routed database of
+1.0 (eco/, runs/eco_window_total.rst). One `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of b33d1f3 (run S8) rebuilt
+1.0 and then the ECO and gave **SIGNOFF PASS** for both configurations,
+`pcr` (signoff/pcr.toml) and `pcr_eco` (signoff/pcr_eco.toml), in modes
 func and shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and every
-own check passes. Run S5, the same at commit 8985562 with `--record`, wrote
-runs/signoff.csv; the two commits build the same layout, and
-runs/signoff_release.rst records both runs. Later commits on main add run
-records and documents only. Each figure below names its run (runs/README.rst
-has the run table). Figures on SRAM paths rest on the macros'
-typical-only Liberty and are estimates.
+own check passed on both layouts. Release 1.0's own runs were S5 (with
+`--record`) and S6 (`--release`) at 025b5c6; S8 rebuilt the same layout and
+read the same figures. Run S7 recorded the figures of `pcr_eco` in
+runs/signoff.csv. Later commits on main add run records, documents and
+comments only. Each figure below names its run (runs/README.rst has the
+run table). Figures on SRAM paths rest on the macros' typical-only Liberty
+and are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | 1.0 (S6, S8) | 1.1 (S8) |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +17.401 ns (shift) | S5, S6 |
-| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | S5, S6 |
-| evt_clk, cfg_clk, scan_clk setup and hold, port budgets | met | met (slack, clocks, sdc pass); port margins in doc/integration.rst | S5, S6 |
-| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss (SRAM pins 2.59 to 2.92 ns) | S5, S6 |
-| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | S5, S6 |
-| scheduled offsets realized | within 150 ps | no offset needed: three candidate groups, worst path +1.735 ns without one | S5, S6 |
-| hold buffers | < 8% of cell area | 0.10% (76 cells) | S5, S6 |
-| utilization, aspect, die area | 45%, 3:2, <= 4.48e6 um2 | 45.00%, core 2,560.4 x 1,708.2 um, 4.464e6 um2 | S5, S6 |
-| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | S5, S6 |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% (4.75 mV) | S5, S6 |
-| global route overflow | none | 0 (42 tracks before the FIFO region, run S3) | S5, S6 |
-| ingest per update lane | >= 1.0 | 1.00 (4.000 events a cycle, LANES = 4) | S5, S6 |
-| frame boundary to new centre | <= 512 cycles | 334 cycles | S5, S6 |
-| size (estimate about 37,000) | <= 74,000 | 26,466 cells | S5, S6 |
-| DRC, LVS, antennas, routing | clean | clean | S5, S6 |
-| power on the workload | none | 84.1 mW (estimate: typical SRAM views) | S5, S6 |
-| bench, coverage, gate-level runs, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | S5, S6 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | S5, S6 |
-| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | S5, S6 |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) |
+| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns |
+| evt_clk, cfg_clk, scan_clk setup and hold, port budgets | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 |
+| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss |
+| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | 0.525 ns at ss |
+| scheduled offsets realized | within 150 ps | no offset needed (three candidate groups; flow/clock_schedule.tsv) | no offset needed (eco/clock_schedule.tsv) |
+| hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) |
+| utilization, aspect, die area | 45%, 3:2, <= 4.48e6 um2 | 45.00%, 4.464e6 um2 | 45.03%, 4.464e6 um2 |
+| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% | 0.26% |
+| global route overflow | none | 0 | 0 |
+| ingest per update lane | >= 1.0 | 1.00 (LANES = 4) | 1.00 |
+| frame boundary to new centre | <= 512 cycles | 334 cycles | 334 cycles |
+| size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells |
+| DRC, LVS, antennas, routing | clean | clean | clean |
+| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) |
+| bench, coverage, gate-level runs, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) |
+| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 |
 
 ## Status
 
-The design is **signed off** (runs S5 and S6, SIGNOFF PASS).
-signoff/pending is empty. Listed misses and limits, recorded in runs/:
+Releases 1.0 and 1.1 are **signed off** (run S8, SIGNOFF PASS for both;
+1.0 also S5 and S6). signoff/pending is empty. Listed misses and limits,
+recorded in runs/:
 
 - At LANES = 3 the in-order distributor reaches 2.472 events a cycle
   (ratio 0.82) on words that hit four distinct banks in random order,
@@ -66,13 +74,27 @@ signoff/pending is empty. Listed misses and limits, recorded in runs/:
   together pass 0.6 ns on another layout; the clock check in make signoff
   fails such a layout. A scheduled offset on a gated group (none is needed)
   would need a change to the schedule's tap rule first (case 17).
-- Four mutants survive (runs/mutant_tests.rst gives the cause of each at
-  signal level); the bar of 26 of 30 is met.
+- Four mutants survive in each release (runs/mutant_tests.rst gives the
+  cause of each at signal level); the bar of 26 of 30 is met. None of the
+  drawn mutants falls in the new logic of 1.1, which four broken copies of
+  the register test instead (runs/eco_window_total.rst).
+- The ECO connected the 18 new flops' resets to the reset bypass mux
+  itself, which in 1.0 drove one buffer of the reset tree, and their scan
+  enables to one leaf of the scan enable tree. Every limit holds, but the
+  shift-mode recovery path from core_rst_n lost 1.125 ns (+12.108 ns left)
+  and the func setup 10 ps; runs/eco_window_total.rst gives the causes and
+  the rule to change for a next ECO.
+- The hand-off SPEF and timing models of both releases come from the
+  router's own extraction, which gives nets about a fifth more capacitance
+  than sign-off's (runs/timer_correlation.rst), and the models leave the 5%
+  derate out of clock-to-output and insertion arcs (runs/shift_models.rst).
 - Figures on SRAM paths rest on typical-only Liberty and are estimates.
 
-RTL freeze: the RTL of commit 2744de8 is frozen and unchanged since. The
-design is flat, so the sign-off command's flat timing is the block's
-timing; there is no hierarchy to time apart.
+RTL freeze: the RTL of commit 2744de8 is frozen and unchanged since, and it
+is the locked RTL of release 1.0. Release 1.1 changes it only by the
+patches in eco/, applied to a copy under build/. The design is flat, so the
+sign-off command's flat timing is the block's timing; there is no hierarchy
+to time apart.
 
 ## Tools
 
@@ -89,7 +111,8 @@ project's own checks in scripts/.
     bash .ci/run
 
 This is what CI runs. It calls `make ci`: the sign-off function checks
-(lock, design, bench, coverage, mutants), the flow through placement, equivalence of the placed
+(lock, design, bench, coverage, mutants) of release 1.0 and of the ECO
+configuration side by side, the flow through placement, equivalence of the placed
 scan netlist with the RTL and its failing case, the early sign-off on the
 placed DEF, the floorplan and scan check with its failing case, the scan
 shift simulation and the four-state reset simulation, each with a failing
@@ -106,7 +129,11 @@ case. Other targets:
 | `make read-views-bad`, `make check-clocks-bad`, `make check-clocks-schedule-bad`, `make check-clocks-insertion-bad`, `make check-final-bad` | each own check on a bad input, which must fail |
 | `make bench` | the twelve bench runs in Verilator |
 | `make lanes3` | the saturation run at LANES = 3 |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off (SIGNOFF_ARGS passes options such as --record) and the project's own checks (clock check, final utilization, outline and hold buffers, read-back of the hand-off views, scan shift on the final netlist, four-state reset simulation), then the LANES = 3 run as a listed miss |
+| `make eco-layout` | the ECO of release 1.1 on 1.0's routed database: patched sources, synthesis, cone copy, placement and routing, repair, fill, GDS, views, clock check and pictures in build/eco |
+| `make eco-bench`, `make eco-read-views`, `make eco-check-final`, `make eco-scan-sim-final`, `make eco-xsim` | the release's checks on the ECO's sources and layout |
+| `make eco-frozen-table` | the frozen check's exceptions (signoff/pcr_eco_frozen.toml) from a run of the ECO |
+| `make timer-compare` | the flow's timer set-up that follows sign-off, against a sign-off report |
+| `make signoff` | everything from a clean checkout to GDS for 1.0, then the ECO of 1.1, the whole sign-off of each (SIGNOFF_ARGS passes options such as --record) and the project's own checks on each layout (clock check, final utilization, outline and hold buffers, read-back of the hand-off views, scan shift on the final netlist, four-state reset simulation), then the LANES = 3 run as a listed miss |
 
 Make build/ a link to a folder outside the checkout before building.
 
@@ -117,3 +144,5 @@ Make build/ a link to a folder outside the checkout before building.
 - doc/integration.rst: the datasheet for the chip team: outline, pins, supply,
   clocks, resets, port budgets, scan and hand-off files
 - doc/design_review.rst: the review table
+- Release 1.1 patches these documents (eco/window_total_doc.patch); make
+  eco-src writes the patched copies to build/eco/src/doc

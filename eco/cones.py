@@ -1,9 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
-#  cones.py : changed register cones between two synthesized netlists
+#  cones.py : changed register cones, layout against new synthesis
 # ==============================================================================
-#
-# usage: cones.py LIBERTY LAYOUT.v NEW.v PATCH.tcl
 #
 # Synthesis restructures logic far from an RTL change, and repair restructures
 # the layout's gates again, so cones are compared by function, not by gates.

@@ -36,6 +36,20 @@ eco-bench: $(ECO_DESIGN)
 	tclsh scripts/run_bench.tcl --design $(ECO_DESIGN) --out $(ECO)/bench --threads $(THREADS) \
 	    --models "$(BENCH_MODELS:tb/%=$(ECO_SRC)/tb/%)"
 
+# A copy of the patched register file that loads WINDOW_TOTAL only after a
+# fit that was made must fail the fit run.
+eco-bench-bad: $(ECO_DESIGN)
+	@mkdir -p $(ECO)/bench-bad
+	@sed 's/end else if (fit_done) begin/end else if (fit_done \&\& fit_made) begin/' $(ECO_SRC)/rtl/pcr_regs.sv > $(ECO)/bench-bad/pcr_regs.sv
+	@! cmp -s $(ECO_SRC)/rtl/pcr_regs.sv $(ECO)/bench-bad/pcr_regs.sv || { echo "eco-bench-bad: the load of WINDOW_TOTAL was not found"; false; }
+	@if tclsh scripts/run_bench.tcl --design $(ECO_DESIGN) --out $(ECO)/bench-bad --threads $(THREADS) \
+	        --models "$(BENCH_MODELS:tb/%=$(ECO_SRC)/tb/%)" --run test=fit \
+	        --replace $(ECO_SRC)/rtl/pcr_regs.sv=$(ECO)/bench-bad/pcr_regs.sv > $(ECO)/bench-bad/summary.txt; then \
+	    cat $(ECO)/bench-bad/summary.txt; echo "eco-bench-bad: a register that misses fits below the floor passed"; false; \
+	else \
+	    grep -E "^(PASS|FAIL)|MISMATCH" $(ECO)/bench-bad/summary.txt; echo "eco-bench-bad: failed as it must"; \
+	fi
+
 # ------------------------------------------------------------------------------
 #  Synthesis
 # ------------------------------------------------------------------------------
@@ -54,7 +68,7 @@ $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha
 
 eco-synth: $(ECO_NETLIST)
 
-.PHONY: eco-src eco-bench eco-synth
+.PHONY: eco-src eco-bench eco-bench-bad eco-synth
 
 # ------------------------------------------------------------------------------
 #  Cones

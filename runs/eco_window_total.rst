@@ -165,8 +165,10 @@ Open after 1.1:
 - None of the 50 mutants that sign-off drew falls in the new logic, so the
   mutant figures do not test it. Four broken copies of the register (a
   load only when the fit is made, the old ID version, a load one cycle
-  late, no reset) were each seen to fail the bench; they were run by hand
-  on scratch copies and are not a make target.
+  late, no reset) were each seen to fail the bench on scratch copies. The
+  first of them is ``make eco-bench-bad``, which fails run fit with
+  ``MISMATCH WINDOW_TOTAL after a fit: expected 00000230, seen 80000104``
+  (at commit b4f04d4); the other three were run by hand only.
 - The timed reads of run fit rest on two constants of the design's timing
   (the bridge captures a read three core cycles after its request is first
   sampled, and a fit below the floor ends 47 cycles before a made one). A

@@ -130,6 +130,7 @@ case. Other targets:
 | `make bench` | the twelve bench runs in Verilator |
 | `make lanes3` | the saturation run at LANES = 3 |
 | `make eco-layout` | the ECO of release 1.1 on 1.0's routed database: patched sources, synthesis, cone copy, placement and routing, repair, fill, GDS, views, clock check and pictures in build/eco |
+| `make eco-bench-bad` | the fit run on a copy of the 1.1 register file that loads WINDOW_TOTAL only after a made fit, which must fail |
 | `make eco-bench`, `make eco-read-views`, `make eco-check-final`, `make eco-scan-sim-final`, `make eco-xsim` | the release's checks on the ECO's sources and layout |
 | `make eco-frozen-table` | the frozen check's exceptions (signoff/pcr_eco_frozen.toml) from a run of the ECO |
 | `make timer-compare` | the flow's timer set-up that follows sign-off, against a sign-off report |

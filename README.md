@@ -28,8 +28,9 @@ func and shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and every
 own check passed on both layouts. Release 1.0's own runs were S5 (with
 `--record`) and S6 (`--release`) at 025b5c6; S8 rebuilt the same layout and
 read the same figures. Run S7 recorded the figures of `pcr_eco` in
-runs/signoff.csv. Later commits on main add run records, documents and
-comments only. Each figure below names its run (runs/README.rst has the
+runs/signoff.csv. Later commits on main add run records, documents,
+comments and the failing case `make eco-bench-bad`; none changes what a
+stage or the sign-off reads. Each figure below names its run (runs/README.rst has the
 run table). Figures on SRAM paths rest on the macros' typical-only Liberty
 and are estimates.
 

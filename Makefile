@@ -167,6 +167,7 @@ include mk/backend.mk
 include mk/checks.mk
 include mk/timer.mk
 include eco/eco.mk
+include grade/grade.mk
 
 all: layout eco-layout
 

@@ -63,6 +63,11 @@ set core_height [expr {$core_width / $aspect_ratio}]
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 
+# A speed grade keeps the outline of its release, so its core is given.
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+}
+
 puts [format "floorplan: cells %.0f um2 (with scan twins), placed estimate %.0f um2" $cell_area $placed_cell_area]
 puts [format "floorplan: macros %.0f um2, tap share %.4f" $macro_area $tap_share]
 puts [format "floorplan: core %.2f x %.2f um" $core_width $core_height]

@@ -1,0 +1,153 @@
+# ==============================================================================
+#  grade.mk : 90 MHz speed grade of release 1.1
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+#  Sources
+# ------------------------------------------------------------------------------
+
+# The grade starts from release 1.1's sources: the release's files patched
+# with the window total ECO, then with the grade's own RTL patches, in a copy
+# under build/. Its design description names the copy, the grade's SDC and
+# the new period.
+GRADE         := build/grade
+GRADE_SRC     := $(GRADE)/src
+GRADE_PATCHES := $(sort $(wildcard grade/*_rtl.patch))
+GRADE_DESIGN  := $(GRADE_SRC)/design.json
+GRADE_RTL     := $(patsubst %,$(GRADE_SRC)/%,$(RTL))
+
+$(GRADE_SRC)/inputs.sha: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) $(GRADE_PATCHES) $(ECO_ORIGINAL))
+
+$(GRADE_DESIGN): $(GRADE_SRC)/inputs.sha
+	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_SRC)/doc
+	cp -r rtl tb doc $(GRADE_SRC)/
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -E 's#"(rtl|tb|doc)/#"$(GRADE_SRC)/\1/#; s#^( *)"tb"#\1"$(GRADE_SRC)/tb"#' design.json \
+	    | sed -E 's#"constraints/pcr_func.sdc"#"constraints/pcr90_func.sdc"#; s#("(period|target)_ns": )13\.333#\111.111#' > $@.new
+	@grep -q '"period_ns": 11.111' $@.new || { echo "grade-src: core_clk's period was not found in design.json"; false; }
+	mv $@.new $@
+
+grade-src: $(GRADE_DESIGN)
+
+.PHONY: grade-src
+
+# ------------------------------------------------------------------------------
+#  Work folder
+# ------------------------------------------------------------------------------
+
+# The grade runs the release's flow scripts from a folder of its own, in
+# which rtl/ is the grade's copy of the sources and flow/settings.tcl is the
+# release's settings followed by the grade's. Four files differ from the
+# release's: constraints/pcr_func.sdc is a copy of the grade's SDC
+# (synthesis reads SDCs only from real folders), flow/clock_schedule.tsv is
+# the grade's schedule and flow/eco.tcl its repair on the sign-off-matched
+# timer. Every other file is a link to the project's own, and build/ inside
+# the folder holds the grade's stages.
+GRADE_ROOT  := $(GRADE)/root
+GRADE_SETUP := $(GRADE_ROOT)/flow/settings.tcl
+GRADE_LINKS := Makefile mk tools scripts tests signoff eco grade doc
+
+# $(call grade_copy,FROM,TO): a real copy, replaced only when its content
+# changes, so that its date moves only then
+grade_copy = @cmp -s $(1) $(2) || { rm -f $(2); cp $(1) $(2); }
+
+$(GRADE_SETUP): $(GRADE_DESIGN) FORCE
+	@mkdir -p $(GRADE_ROOT)/flow $(GRADE_ROOT)/constraints $(GRADE_ROOT)/build
+	@for name in $(GRADE_LINKS); do ln -sfn $(CURDIR)/$$name $(GRADE_ROOT)/$$name; done
+	@ln -sfn $(CURDIR)/$(GRADE_SRC)/rtl $(GRADE_ROOT)/rtl
+	@ln -sfn $(CURDIR)/$(GRADE_SRC)/tb $(GRADE_ROOT)/tb
+	@ln -sfn $(CURDIR)/$(GRADE_DESIGN) $(GRADE_ROOT)/design.json
+	@for file in $(filter-out flow/settings.tcl flow/clock_schedule.tsv flow/eco.tcl,$(wildcard flow/*)); do \
+	    ln -sfn $(CURDIR)/$$file $(GRADE_ROOT)/$$file; \
+	done
+	@ln -sfn $(CURDIR)/grade/clock_schedule.tsv $(GRADE_ROOT)/flow/clock_schedule.tsv
+	@ln -sfn $(CURDIR)/grade/repair.tcl $(GRADE_ROOT)/flow/eco.tcl
+	$(call grade_copy,constraints/pcr_common.sdc,$(GRADE_ROOT)/constraints/pcr_common.sdc)
+	$(call grade_copy,constraints/pcr_shift.sdc,$(GRADE_ROOT)/constraints/pcr_shift.sdc)
+	$(call grade_copy,constraints/pcr90_func.sdc,$(GRADE_ROOT)/constraints/pcr_func.sdc)
+	@cat flow/settings.tcl grade/settings.tcl > $(GRADE)/settings.tcl
+	$(call grade_copy,$(GRADE)/settings.tcl,$@)
+
+grade-root: $(GRADE_SETUP)
+
+# a stage of the release's flow, run in the grade's folder: make grade-place,
+# grade-finish, grade-views and so on
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_ROOT) THREADS=$(THREADS)
+
+grade-%: $(GRADE_SETUP)
+	$(GRADE_MAKE) $*
+
+.PHONY: grade-root
+
+# ------------------------------------------------------------------------------
+#  Path groups
+# ------------------------------------------------------------------------------
+
+# The worst setup path of each group that the grade's plan names, on the
+# placed trial (placement parasitics, ideal clocks), on the routed grade and
+# on release 1.1's routed layout timed at the grade's period, each at
+# ss_100C_1v60 in func mode.
+GRADE_FLOW := $(GRADE_ROOT)/build/flow
+
+# $(call grade_paths,DATABASE,REPORTS)
+grade_paths = mkdir -p $(GRADE_ROOT)/$(2) && cd $(GRADE_ROOT) && PATHS_DB=$(1) PATHS_REPORTS=$(2) \
+	$(call lay_out,scripts/path_groups.tcl,$(2)/paths.log) && grep '^paths' $(2)/paths.log
+
+grade-paths-placed: grade-place
+	@$(call grade_paths,build/flow/place/pcr.odb,build/flow/paths/placed)
+
+grade-paths: grade-finish
+	@$(call grade_paths,build/flow/finish/pcr.odb,build/flow/paths/routed)
+
+grade-paths-release: $(ECO_FINAL_DB) $(GRADE_SETUP)
+	@$(call grade_paths,$(CURDIR)/$(ECO_FINAL_DB),build/flow/paths/release)
+
+.PHONY: grade-paths-placed grade-paths grade-paths-release
+
+# ------------------------------------------------------------------------------
+#  Outline and pins
+# ------------------------------------------------------------------------------
+
+# The grade takes release 1.1's slot in the chip: its abstract must have
+# 1.1's outline and every pin where 1.1 has it.
+GRADE_LEF   := $(GRADE_FLOW)/handoff/pcr.lef
+RELEASE_LEF := $(ECO)/handoff/pcr.lef
+
+grade-check-outline: grade-lef eco-views
+	tclsh scripts/compare_outline.tcl $(RELEASE_LEF) $(GRADE_LEF)
+
+# A copy of the grade's abstract with slot_ready moved 0.34 um north must fail.
+grade-check-outline-bad: grade-lef eco-views
+	@mkdir -p $(GRADE)/outline-bad
+	@awk '/^  PIN slot_ready$$/ { pin = 1 } pin && /^ *RECT / { $$3 += 0.34; $$5 += 0.34; $$0 = "        " $$0; pin = 0 } { print }' \
+	    $(GRADE_LEF) > $(GRADE)/outline-bad/pcr.lef
+	@! cmp -s $(GRADE_LEF) $(GRADE)/outline-bad/pcr.lef || { echo "grade-check-outline-bad: slot_ready was not found"; false; }
+	@if tclsh scripts/compare_outline.tcl $(RELEASE_LEF) $(GRADE)/outline-bad/pcr.lef; then \
+	    echo "grade-check-outline-bad: a moved pin passed"; false; \
+	else \
+	    echo "grade-check-outline-bad: failed as it must"; \
+	fi
+
+.PHONY: grade-check-outline grade-check-outline-bad
+
+# ------------------------------------------------------------------------------
+#  Sign-off
+# ------------------------------------------------------------------------------
+
+# The grade's layout and views, the whole sign-off of pcr90, then the
+# project's own checks on the grade: the clock check at three corners, the
+# floorplan targets on the final layout, the views read back against the
+# port budgets, the scan shift on the final netlist and the four-state reset
+# run. make signoff runs these beside release 1.0 and 1.1, and the outline
+# check after both.
+grade-signoff-run: grade-layout
+	@mkdir -p $(CHECKS)
+	set -o pipefail; signoff run signoff/pcr90.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(CHECKS)/grade-signoff-run.txt
+	@grep -q '^SIGNOFF PASS' $(CHECKS)/grade-signoff-run.txt || { echo "grade-signoff-run: no SIGNOFF PASS"; false; }
+
+GRADE_SIGNOFF_STEPS := grade-signoff-run grade-check-clocks grade-check-final grade-read-views \
+                       grade-scan-sim-final grade-xsim
+GRADE_AFTER_STEPS   := grade-check-outline
+
+.PHONY: grade-signoff-run

@@ -151,3 +151,13 @@ GRADE_SIGNOFF_STEPS := grade-signoff-run grade-check-clocks grade-check-final gr
 GRADE_AFTER_STEPS   := grade-check-outline
 
 .PHONY: grade-signoff-run
+
+# ------------------------------------------------------------------------------
+#  Landing checks
+# ------------------------------------------------------------------------------
+
+# sign-off's constraint and tap checks on the grade's placed DEF
+grade-ci-early: grade-place
+	signoff run signoff/pcr90.toml -j $(THREADS) --early $(GRADE_FLOW)/place/pcr.def --out build/signoff/grade-ci-early
+
+.PHONY: grade-ci-early

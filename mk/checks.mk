@@ -152,19 +152,20 @@ lanes3:
 # ------------------------------------------------------------------------------
 
 # Mutants joined the function checks once the bench passed, and coverage at
-# RTL freeze. Release 1.0's and the ECO's run side by side.
+# RTL freeze. Release 1.1's sources and bench are those of the 90 MHz grade,
+# so the grade's configuration runs them once for both, beside release 1.0's.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-ci-function: eco-src
+ci-function: grade-src
 	@mkdir -p $(CHECKS)
 	@signoff run signoff/pcr.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci-function \
 	    > $(CHECKS)/ci-function.txt 2>&1 & release=$$!; \
-	signoff run signoff/pcr_eco.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci-function-eco \
-	    > $(CHECKS)/ci-function-eco.txt 2>&1; eco=$$?; \
+	signoff run signoff/pcr90.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci-function-grade \
+	    > $(CHECKS)/ci-function-grade.txt 2>&1; grade=$$?; \
 	wait $$release; release=$$?; \
 	echo "== release 1.0"; cat $(CHECKS)/ci-function.txt; \
-	echo "== release 1.1"; cat $(CHECKS)/ci-function-eco.txt; \
-	test $$release = 0 -a $$eco = 0
+	echo "== release 1.1 and the 90 MHz grade"; cat $(CHECKS)/ci-function-grade.txt; \
+	test $$release = 0 -a $$grade = 0
 
 ci-early: $(FLOW)/place/pcr.def
 	signoff run signoff/pcr.toml -j $(THREADS) --early $(FLOW)/place/pcr.def --out build/signoff/ci-early
@@ -172,7 +173,8 @@ ci-early: $(FLOW)/place/pcr.def
 # Each step runs even after one has failed. The summary ends with the count
 # of steps, which is also kept in $(CHECKS)/ci-summary.txt.
 CI_STEPS := ci-function place equiv equiv-bad ci-early check-floorplan check-floorplan-bad \
-            scan-sim scan-sim-bad xsim xsim-bad
+            scan-sim scan-sim-bad xsim xsim-bad \
+            grade-place grade-equiv grade-ci-early grade-check-floorplan
 
 ci:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/ci-summary.txt
@@ -216,10 +218,12 @@ check-final-bad: $(FINISH_DB)
 
 # From a clean checkout: every stage to GDS and the hand-off views of
 # release 1.0, the whole sign-off, then the project's own checks; then the
-# same for the ECO of release 1.1 on 1.0's routed database. Each runs even
-# after a failure. The lanes3 run judges LANES = 3, which the block does not
-# support: it runs and reports, as a listed miss, but does not decide the
-# sign-off.
+# same for the ECO of release 1.1 on 1.0's routed database. The 90 MHz
+# grade starts from synthesis, so its chain runs beside that one, into a log
+# of its own; its outline check compares its abstract with 1.1's and runs
+# once both chains have ended. Each step runs even after a failure. The
+# lanes3 run judges LANES = 3, which the block does not support: it runs and
+# reports, as a listed miss, but does not decide the sign-off.
 SIGNOFF_STEPS := signoff-run check-clocks check-final read-views scan-sim-final xsim \
                  eco-signoff-run eco-check-clocks eco-check-final eco-read-views eco-scan-sim-final eco-xsim
 LISTED_MISSES := lanes3
@@ -237,14 +241,24 @@ eco-signoff-run: eco-layout
 	set -o pipefail; signoff run signoff/pcr_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(CHECKS)/eco-signoff-run.txt
 	@grep -q '^SIGNOFF PASS' $(CHECKS)/eco-signoff-run.txt || { echo "eco-signoff-run: no SIGNOFF PASS"; false; }
 
-signoff:
-	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff-summary.txt
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+# $(call signoff_steps,STEPS,SUMMARY): runs each step and appends its
+# verdict to SUMMARY; the status is the number of failed steps
+signoff_steps = failed=0; \
+	for step in $(1); do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	    echo "$$verdict $$step" >> $(CHECKS)/signoff-summary.txt; \
+	    echo "$$verdict $$step" >> $(2); \
 	done; \
+	test $$failed -eq 0
+
+signoff:
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff-summary.txt $(CHECKS)/grade-summary.txt
+	@( $(call signoff_steps,$(GRADE_SIGNOFF_STEPS),$(CHECKS)/grade-summary.txt) ) > $(CHECKS)/grade-signoff.log 2>&1 & grade=$$!; \
+	( $(call signoff_steps,$(SIGNOFF_STEPS),$(CHECKS)/signoff-summary.txt) ); failed=$$?; \
+	wait $$grade || failed=1; \
+	echo "==== grade chain (log $(CHECKS)/grade-signoff.log)"; cat $(CHECKS)/grade-signoff.log; \
+	cat $(CHECKS)/grade-summary.txt >> $(CHECKS)/signoff-summary.txt; \
+	( $(call signoff_steps,$(GRADE_AFTER_STEPS),$(CHECKS)/signoff-summary.txt) ) || failed=1; \
 	for step in $(LISTED_MISSES); do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then verdict="PASS"; else verdict="MISS"; fi; \

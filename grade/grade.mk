@@ -161,3 +161,24 @@ grade-ci-early: grade-place
 	signoff run signoff/pcr90.toml -j $(THREADS) --early $(GRADE_FLOW)/place/pcr.def --out build/signoff/grade-ci-early
 
 .PHONY: grade-ci-early
+
+# ------------------------------------------------------------------------------
+#  Area by stage
+# ------------------------------------------------------------------------------
+
+# Standard-cell area after each stage of the grade and of release 1.0, and
+# of release 1.1, so that the area that each lever spends can be read off.
+AREA_STAGES := scan place cts route finish
+
+grade-areas: grade-finish $(ECO_FINAL_DB)
+	@mkdir -p $(GRADE)/areas
+	@for stage in $(AREA_STAGES); do \
+	    ( cd $(GRADE_ROOT) && AREAS_DB=build/flow/$$stage/pcr.odb AREAS_LABEL=grade-$$stage \
+	        $(call lay_out,scripts/stage_areas.tcl,$(CURDIR)/$(GRADE)/areas/grade_$$stage.log) ) || exit 1; \
+	    AREAS_DB=$(FLOW)/$$stage/pcr.odb AREAS_LABEL=1.0-$$stage \
+	        $(call lay_out,scripts/stage_areas.tcl,$(GRADE)/areas/release_$$stage.log) || exit 1; \
+	done
+	@AREAS_DB=$(ECO_FINAL_DB) AREAS_LABEL=1.1-finish $(call lay_out,scripts/stage_areas.tcl,$(GRADE)/areas/eco_finish.log)
+	@grep -h '^areas' $(GRADE)/areas/*.log | sort -k2,2
+
+.PHONY: grade-areas

@@ -61,6 +61,52 @@ proc lef_rect {box} {
     format "        RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $box { microns $value }]
 }
 
+# Scales the delay tables of the clock-to-output and clock tree groups of
+# a written model by the derates; returns the counts of scaled tables as
+# {early N late N tree N}.
+proc derate_model {file early late} {
+    set counts {early 0 late 0 tree 0}
+    set lines {}
+    set group {}
+    set depth 0
+    foreach line [split [read_text $file] \n] {
+        if {!$depth && [regexp {^\s*timing\(\)\s*\{} $line]} { set depth 1; set group [list $line]; continue }
+        if {!$depth} { lappend lines $line; continue }
+        lappend group $line
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$depth} continue
+
+        set text [join $group \n]
+        set type ""
+        regexp {timing_type\s*:\s*(\w+)\s*;} $text -> type
+        switch -- $type {
+            rising_edge - falling_edge {
+                set kind [expr {[regexp {sdf_cond\s*:} $text] ? "early" : "late"}]
+            }
+            min_clock_tree_path { set kind tree_early }
+            max_clock_tree_path { set kind tree_late }
+            default { set kind "" }
+        }
+        if {$kind eq ""} { lappend lines {*}$group; continue }
+        set factor [expr {[string match *early $kind] ? $early : $late}]
+        set table ""
+        foreach line $group {
+            if {[regexp {^\s*(\w+)\s*\(\w*\)\s*\{} $line -> table]} {
+                if {$table in {cell_rise cell_fall}} { dict incr counts [expr {[string match tree* $kind] ? "tree" : $kind}] }
+            } elseif {$table in {cell_rise cell_fall} && [regexp {^([^"]*")([^"]*)(".*)$} $line -> head numbers tail]} {
+                set scaled [lmap value [split $numbers ,] { regsub {\.?0+$} [format %.5f [expr {$value * $factor}]] {} }]
+                set line $head[join $scaled ,]$tail
+            } elseif {[regexp {^\s*\}} $line]} {
+                set table ""
+            }
+            lappend lines $line
+        }
+        set group {}
+    }
+    write_text $file [join $lines \n]
+    return $counts
+}
+
 # ------------------------------------------------------------------------------
 #  Views
 # ------------------------------------------------------------------------------
@@ -164,13 +210,32 @@ switch $view {
         puts "sdc: $mode mode written with [llength [regexp -all -inline {\n(create_clock|set_input_delay|set_output_delay)} $text]] clock and port lines"
     }
     spef {
-        # the kit's nominal via ohms, which the rules leave out
-        foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        # The router's own extraction gives short nets about a fifth more
+        # capacitance than sign-off's. Each corner is therefore extracted
+        # by OpenROAD from a DEF of the layout, as the flow's timer does.
+        set def $scratch/pcr_$corner.def
+        write_def $def
+        set ::env(EXTRACT_DEF)   $def
+        set ::env(EXTRACT_RULES) $rules_dir/rules.openrcx.sky130A.[dict get $corner_rules $corner].calibre
+        set ::env(EXTRACT_SPEF)  $scratch/pcr_$corner.spef
+        file delete $::env(EXTRACT_SPEF)
+        exec openroad -no_init -no_splash -threads [ord::thread_count] -exit flow/extract_rc.tcl \
+            > $scratch/extract_$corner.log 2>@1
+        if {![file exists $::env(EXTRACT_SPEF)]} { error "views: no parasitics for $corner: $scratch/extract_$corner.log" }
+        file rename -force $::env(EXTRACT_SPEF) $handoff/pcr_$corner.spef
+        file delete $def
+
+        # nets and their total capacitance, for the record
+        set text [read_text $handoff/pcr_$corner.spef]
+        if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(PF|FF)} $text -> scale unit]} { error "views: no capacitance unit in the $corner SPEF" }
+        set picofarads [expr {$scale * ($unit eq "FF" ? 1e-3 : 1.0)}]
+        set nets 0
+        set total 0.0
+        foreach {all value} [regexp -all -inline -line {^\*D_NET\s+\S+\s+(\S+)} $text] {
+            incr nets
+            set total [expr {$total + $value * $picofarads}]
         }
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $corner_rules $corner].calibre
-        write_spef $handoff/pcr_$corner.spef
+        puts [format "spef: %s from the %s rules, %d nets, %.1f pF in all" $corner [dict get $corner_rules $corner] $nets $total]
     }
     lib {
         # The model is timed from a copy of the constraints without their
@@ -191,7 +256,34 @@ switch $view {
         set ::clock_tree_built 1
         read_sdc $copies/pcr_$mode.sdc
         set_propagated_clock [all_clocks]
-        write_timing_model -library_name $model -cell_name pcr $handoff/$model.lib
+        write_timing_model -library_name $model -cell_name pcr $copies/$model.lib
+
+        # The model writer puts the derates of the constraints into the
+        # setup, hold, pulse width and period checks, but leaves them out of
+        # the clock-to-output delays and the clock tree paths, which are
+        # written as if underated. Every stage on those paths is a standard
+        # cell or a wire, never an SRAM, and a derate scales delays but not
+        # slews, so each written delay times the global derate is exactly
+        # what the timer reports here. The cell_rise and cell_fall tables
+        # are scaled by the early derate in the early clock-to-output groups
+        # (those with an sdf_cond) and in min_clock_tree_path, and by the
+        # late derate in the other clock-to-output groups and in
+        # max_clock_tree_path. Transitions and checks stay as written, and
+        # the model as written is kept beside the copies of the constraints.
+        set derates {}
+        foreach file [glob $copies/*.sdc] {
+            foreach {all edge factor} [regexp -all -inline -line {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} [read_text $file]] {
+                dict set derates $edge $factor
+            }
+        }
+        if {[dict size $derates] != 2} { error "views: no early and late derate in the $mode constraints" }
+        file copy -force $copies/$model.lib $handoff/$model.lib
+        set counts [derate_model $handoff/$model.lib [dict get $derates early] [dict get $derates late]]
+        if {[dict get $counts early] == 0 || [dict get $counts early] != [dict get $counts late]} {
+            error "views: $model has [dict get $counts early] early and [dict get $counts late] late clock-to-output tables"
+        }
+        puts [format "lib: %s with the derate in %d early and %d late clock-to-output tables (x%s, x%s) and %d clock tree tables" \
+            $model [dict get $counts early] [dict get $counts late] [dict get $derates early] [dict get $derates late] [dict get $counts tree]]
     }
     default {
         error "views: no view $view"

@@ -82,7 +82,8 @@ VIEW_DB    := $(FINISH_DB)
 VIEW_GDS   := $(GDS)
 CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 MODES      := func shift
-write_view  = VIEW_DB=$(VIEW_DB) VIEW_DIR=$(HANDOFF) $(call lay_out,flow/views.tcl,$(1))
+VIEW_SCRATCH = $(if $(filter $(FLOW)/handoff,$(HANDOFF)),$(FLOW)/model,$(HANDOFF)/model)
+write_view  = VIEW_DB=$(VIEW_DB) VIEW_DIR=$(HANDOFF) VIEW_SCRATCH=$(VIEW_SCRATCH) $(call lay_out,flow/views.tcl,$(1))
 
 $(HANDOFF)/pcr.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
@@ -103,19 +104,25 @@ $(HANDOFF)/pcr_%.sdc: $(HANDOFF)/pcr_ss_100C_1v60.spef flow/views.tcl $(SDC_FILE
 	VIEW=sdc MODE=$* $(call write_view,$(HANDOFF)/sdc_$*.log)
 	@grep "^sdc:" $(HANDOFF)/sdc_$*.log
 
-$(HANDOFF)/pcr_%.spef: $(VIEW_DB) flow/views.tcl
+# each corner extracted by OpenROAD from a DEF, as sign-off extracts it
+$(HANDOFF)/pcr_%.spef: $(VIEW_DB) flow/views.tcl flow/extract_rc.tcl
 	@mkdir -p $(@D)
 	VIEW=spef CORNER=$* $(call write_view,$(HANDOFF)/spef_$*.log)
+	@grep "^spef:" $(HANDOFF)/spef_$*.log
 
-# one timing model for each mode and corner, each in a session of its own
+# One timing model for each mode and corner, each in a session of its own,
+# with the derates put into its clock-to-output and clock tree arcs. The
+# model as written stays in the scratch folder.
 FUNC_MODELS  := $(CORNERS:%=$(HANDOFF)/pcr_%.lib)
 SHIFT_MODELS := $(CORNERS:%=$(HANDOFF)/pcr_shift_%.lib)
 
 $(FUNC_MODELS): $(HANDOFF)/pcr_%.lib: $(HANDOFF)/pcr_%.spef flow/views.tcl $(SDC_FILES)
 	VIEW=lib MODE=func CORNER=$* $(call write_view,$(HANDOFF)/lib_$*.log)
+	@grep "^lib:" $(HANDOFF)/lib_$*.log
 
 $(SHIFT_MODELS): $(HANDOFF)/pcr_shift_%.lib: $(HANDOFF)/pcr_%.spef flow/views.tcl $(SDC_FILES)
 	VIEW=lib MODE=shift CORNER=$* $(call write_view,$(HANDOFF)/lib_shift_$*.log)
+	@grep "^lib:" $(HANDOFF)/lib_shift_$*.log
 
 gds:     $(HANDOFF)/pcr.gds
 lef:     $(HANDOFF)/pcr.lef
@@ -132,9 +139,10 @@ views:   gds lef netlist sdc spef lib
 # The views are read back as the chip team will read them, each in a fresh
 # session: the netlist with the kit's Liberty, one corner's SPEF and one
 # mode's SDC; the abstract with each timing model of each mode around a
-# wrapper, against that mode's port budgets; and the GDS against the
-# abstract. A warning or error of any read fails it. The netlist reads
-# come first, since the model reads take their reference latencies.
+# wrapper, against that mode's port budgets and the netlist's port timing;
+# and the GDS against the abstract. A warning or error of any read fails
+# it. The netlist reads come first, since the model reads take their
+# reference latencies and port timing.
 READBACK  := $(FLOW)/readback
 read_view  = READ_DIR=$(HANDOFF) READ_REPORTS=$(READBACK) $(call lay_out,scripts/read_views.tcl,$(1))
 
@@ -163,15 +171,20 @@ strip_arcs = awk -v name='pin("$(1)' 'index($$0, name) { pin = 1 } \
 	skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
 	pin && /^    \}$$/ { pin = 0 } { print }' $(2) > $(3)
 
-# Four reads of bad copies must each fail: the netlist with a func SDC that
+# Five reads of bad copies must each fail: the netlist with a func SDC that
 # names a port the block lacks, the abstract with a func model whose
-# slot_valid has lost its arcs and with a shift model whose scan_out has
-# lost them, and the GDS against an abstract 20 um wider.
+# slot_valid has lost its arcs, with a shift model whose scan_out has lost
+# them and with the func model as written, without the derates in its
+# clock-to-output and clock tree arcs, and the GDS against an abstract
+# 20 um wider. The model steps need the netlist reads of read-views first.
 read-views-bad: views
 	@mkdir -p $(READBACK)
 	@{ cat $(HANDOFF)/pcr_func.sdc; echo 'set_input_delay 1.0 -clock [get_clocks {core_clk}] [get_ports {slot_stall}]'; } > $(READBACK)/bad_func.sdc
 	@$(call strip_arcs,slot_valid,$(HANDOFF)/pcr_ss_100C_1v60.lib,$(READBACK)/bad_model.lib)
 	@$(call strip_arcs,scan_out,$(HANDOFF)/pcr_shift_ss_100C_1v60.lib,$(READBACK)/bad_shift_model.lib)
+	@cp $(VIEW_SCRATCH)/pcr_ss_100C_1v60/pcr_ss_100C_1v60.lib $(READBACK)/bad_derate_model.lib
+	@! cmp -s $(HANDOFF)/pcr_ss_100C_1v60.lib $(READBACK)/bad_derate_model.lib \
+	    || { echo "read-views-bad: the model as written already equals the hand-off model"; false; }
 	@sed 's/^  SIZE \([0-9.]*\) BY/  SIZE 2600.6 BY/' $(HANDOFF)/pcr.lef > $(READBACK)/bad_outline.lef
 	@failed=0; \
 	if READ_STEP=netlist READ_CORNER=ss_100C_1v60 READ_MODE=func READ_SDC=$(READBACK)/bad_func.sdc \
@@ -186,6 +199,10 @@ read-views-bad: views
 	        $(call read_view,$(READBACK)/bad_shift_model.log) > /dev/null; then \
 	    echo "read-views-bad: a shift model without the arcs of scan_out was read"; failed=1; \
 	else grep "^read model.*FAIL" $(READBACK)/bad_shift_model.log; fi; \
+	if READ_STEP=model READ_CORNER=ss_100C_1v60 READ_MODEL=$(READBACK)/bad_derate_model.lib \
+	        $(call read_view,$(READBACK)/bad_derate_model.log) > /dev/null; then \
+	    echo "read-views-bad: a model without the derates in its clock-to-output arcs was read"; failed=1; \
+	else grep "^read model.*FAIL" $(READBACK)/bad_derate_model.log; fi; \
 	if klayout -zz -r scripts/read_gds.py -rd gds=$(HANDOFF)/pcr.gds -rd lef=$(READBACK)/bad_outline.lef \
 	        > $(READBACK)/bad_gds.log 2>&1; then \
 	    echo "read-views-bad: a GDS was read against a wrong outline"; failed=1; \

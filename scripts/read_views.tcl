@@ -8,8 +8,8 @@ source flow/settings.tcl
 # SPEF and one mode's SDC; READ_STEP model reads the abstract LEF and one
 # corner's timing model of one mode around a wrapper. The mode is
 # READ_MODE, func unless given. The netlist step of a mode runs before its
-# model step, which takes the reference latencies and registered inputs
-# from it.
+# model step, which takes the reference latencies, registered inputs and
+# port timing from it.
 set step    $::env(READ_STEP)
 set corner  $::env(READ_CORNER)
 set mode    func
@@ -140,6 +140,67 @@ proc matches {name patterns} {
     return 0
 }
 
+set clock_arrivals {}
+
+# Early and late arrival of a clock at its port, in ns from the edge, as
+# the capture of a registered input of the clock sees it. It is the delay
+# of the port's driver alone, which the netlist step takes on the wire and
+# the model step on the model's lumped pin load.
+proc clock_at_port {clock_name} {
+    if {[dict exists $::clock_arrivals $clock_name]} { return [dict get $::clock_arrivals $clock_name] }
+    foreach {clock patterns} $::budget_inputs {
+        if {$clock ne $clock_name} continue
+        foreach port [get_ports $patterns] {
+            set arrivals {}
+            foreach delay {max min} {
+                set paths [find_timing_paths -from $port -to [get_clocks $clock_name] -path_delay $delay -group_path_count 1]
+                if {![llength $paths]} break
+                set start [[[lindex $paths 0] target_clk_path] start_path]
+                if {[get_full_name [$start pin]] ne $clock_name} break
+                lappend arrivals [expr {[$start arrival] * 1e9}]
+            }
+            if {[llength $arrivals] == 2} {
+                dict set ::clock_arrivals $clock_name $arrivals
+                return $arrivals
+            }
+        }
+    }
+    error "read_views: no registered input shows the arrival of $clock_name at its port"
+}
+
+# Late and early timing of a port against one clock, in ns from the clock
+# at its port, with the derates: clock-to-output of an output, and the
+# setup and hold that an input needs at its pin; none where nothing is
+# timed.
+proc port_timing {port clock_name direction} {
+    lassign [clock_at_port $clock_name] clock_early clock_late
+    set figures {}
+    foreach delay {max min} {
+        if {$direction eq "output"} {
+            set paths [find_timing_paths -from [get_clocks $clock_name] -to $port -path_delay $delay -group_path_count 1]
+        } else {
+            set paths [find_timing_paths -from $port -to [get_clocks $clock_name] -path_delay $delay -group_path_count 1]
+        }
+        if {![llength $paths]} { lappend figures none; continue }
+        set path [lindex $paths 0]
+        if {$direction eq "output"} {
+            set figure [expr {[$path data_arrival_time] * 1e9 - ($delay eq "max" ? $clock_late : $clock_early)}]
+        } else {
+            # the latest (setup) or earliest (hold) arrival at the pin that
+            # the check allows, counted from the capturing clock at its port
+            set at_pin [[[$path path] start_path] arrival]
+            set edge [$path target_clk_time]
+            if {$delay eq "max"} {
+                set figure [expr {($edge - $at_pin - [$path slack]) * 1e9 + $clock_early}]
+            } else {
+                set figure [expr {($at_pin - [$path slack] - $edge) * 1e9 - $clock_late}]
+            }
+        }
+        lappend figures [format %.4f $figure]
+    }
+    return $figures
+}
+
 # ------------------------------------------------------------------------------
 #  Netlist, SPEF and SDC
 # ------------------------------------------------------------------------------
@@ -209,6 +270,17 @@ if {$step eq "netlist"} {
             }
         }
         write_text [report_file inputs] "# input\tclock\tregistered\n[join $lines \n]\n"
+
+        set lines {}
+        foreach direction {output input} ports [list $budget_outputs $budget_inputs] {
+            foreach {clock_name patterns} $ports {
+                foreach port [get_ports $patterns] {
+                    lappend lines [join [list [get_full_name $port] $clock_name $direction {*}[port_timing $port $clock_name $direction]] \t]
+                }
+            }
+        }
+        write_text [report_file ports $corner] \
+            "# port\tclock\tdirection\tlate: clock-to-output or setup (ns)\tearly: clock-to-output or hold (ns)\n[join $lines \n]\n"
     }
 
     puts [format "read %s: %d cells, %d SRAMs, no fill or tap; SPEF on every loaded net (%d drivers without load); SDC %s, %d clocks; setup %+.3f ns, hold %+.3f ns" \
@@ -276,7 +348,7 @@ if {$step eq "model"} {
         set model $::env(READ_MODEL)
         set budgets $reports/budgets_[file rootname [file tail $model]].tsv
     }
-    foreach file [list [report_file reference $corner] [report_file inputs]] {
+    foreach file [list [report_file reference $corner] [report_file inputs] [report_file ports $corner]] {
         if {![file exists $file]} { error "read_views: $file is missing; the netlist step of mode $mode must run first" }
     }
 
@@ -404,22 +476,40 @@ if {$step eq "model"} {
         lassign [split $line \t] clock_name at early late
         dict set references $clock_name [list $early $late]
     }
-    set periods [dict get {
-        func  {core_clk 13.333 evt_clk 16.0 cfg_clk 50.0}
-        shift {scan_clk 40.0}
-    } $mode]
-    set setup_margins [dict get {
-        func  {core_clk 0.40 evt_clk 0.48 cfg_clk 0.40}
-        shift {scan_clk 0.40}
-    } $mode]
-    dict for {clock_name period} $periods {
-        create_clock -name $clock_name -period $period [get_ports $clock_name]
-        set_clock_uncertainty -setup [dict get $setup_margins $clock_name] [get_clocks $clock_name]
-        set_clock_uncertainty -hold 0.05 [get_clocks $clock_name]
+    # periods and uncertainties of the view set's own SDC, so that another
+    # grade's views are read at that grade's clocks
+    set sdc_text [read_text $handoff/pcr_$mode.sdc]
+    set clock_lines {}
+    foreach {all clock_name period} [regexp -all -inline -line {^create_clock -name (\w+) -period ([0-9.]+)} $sdc_text] {
+        dict set clock_lines $clock_name period $period
+    }
+    foreach {all check margin clock_name} [regexp -all -inline -line {^set_clock_uncertainty -(setup|hold) ([0-9.]+) (\w+)$} $sdc_text] {
+        dict set clock_lines $clock_name $check $margin
+    }
+    foreach clock_name $mode_clocks {
+        foreach key {period setup hold} {
+            if {![dict exists $clock_lines $clock_name $key]} { error "read_views: pcr_$mode.sdc gives no $key of $clock_name" }
+        }
+        create_clock -name $clock_name -period [dict get $clock_lines $clock_name period] [get_ports $clock_name]
+        set_clock_uncertainty -setup [dict get $clock_lines $clock_name setup] [get_clocks $clock_name]
+        set_clock_uncertainty -hold [dict get $clock_lines $clock_name hold] [get_clocks $clock_name]
     }
     set_propagated_clock [all_clocks]
     set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports $mode_clocks]
     set_load 0.020 [all_outputs]
+
+    # The wrapper's drivers take the SDC's derates, as they do in the
+    # netlist step. The model carries them already, so its instance is
+    # held at 1.0, as the chip team must hold it.
+    set derates {}
+    foreach {all edge factor} [regexp -all -inline -line {^set_timing_derate -(early|late) ([0-9.]+)$} $sdc_text] {
+        dict set derates $edge $factor
+    }
+    if {[dict size $derates] != 2} { error "read_views: pcr_$mode.sdc gives no early and late derate" }
+    dict for {edge factor} $derates {
+        set_timing_derate -$edge $factor
+        set_timing_derate -$edge -cell_delay 1.0 [get_cells u_pcr]
+    }
 
     set groups [dict get {
         func {
@@ -474,6 +564,46 @@ if {$step eq "model"} {
     }
     write_text $budgets \
         "# port budgets against [file tail $model], written by scripts/read_views.tcl (make read-views)\n# group\tclock\tdirection\tbudget (ns)\tsetup margin (ns)\thold margin (ns)\n[join $lines \n]\n"
+
+    # Port timing of the model against the netlist's, with the derates.
+    # The model may be pessimistic, but never optimistic by more than the
+    # tolerance: a later clock-to-output, setup or hold in the netlist, or
+    # an earlier clock-to-output, is a fault. A right model is within a few
+    # ps (interpolation and the lumped pin loads), and a missing derate
+    # takes 5% of a clock-to-output delay, so 10 ps tells the two apart.
+    set tolerance 0.010
+    set kinds {
+        output max {clock-to-output, late}  1
+        output min {clock-to-output, early} -1
+        input  max {setup}                   1
+        input  min {hold}                    1
+    }
+    set worst {}
+    set untimed {}
+    foreach line [split [read_text [report_file ports $corner]] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        lassign [split $line \t] name clock_name direction late early
+        set figures [port_timing [get_ports $name] $clock_name $direction]
+        foreach {kind_direction delay kind sign} $kinds {
+            if {$kind_direction ne $direction} continue
+            set netlist_figure [expr {$delay eq "max" ? $late : $early}]
+            set model_figure [lindex $figures [expr {$delay eq "max" ? 0 : 1}]]
+            if {$netlist_figure eq "none"} continue
+            if {$model_figure eq "none"} { dict lappend untimed $kind $name; continue }
+            set optimism [expr {$sign * ($netlist_figure - $model_figure)}]
+            dict lappend worst $kind [list $optimism $name $model_figure $netlist_figure]
+        }
+    }
+    dict for {kind names} $untimed { fault "the model times no $kind of [ranges $names], which the netlist times" }
+    foreach {kind_direction delay kind sign} $kinds {
+        if {![dict exists $worst $kind]} { fault "no $kind of any port to compare with the netlist"; continue }
+        set entries [lsort -real -decreasing -index 0 [dict get $worst $kind]]
+        lassign [lindex $entries 0] optimism name model_figure netlist_figure
+        set over [llength [lmap entry $entries { if {[lindex $entry 0] <= $tolerance} continue; set entry }]]
+        puts [format "read %s: %-22s of %3d ports against the netlist: at most %+.3f ns optimistic (%s, %.3f ns in the model, %.3f ns in the netlist)" \
+            $label $kind [llength $entries] $optimism $name $model_figure $netlist_figure]
+        if {$over} { fault [format "%s of %d ports optimistic by more than %.3f ns, by up to %.3f ns at %s" $kind $over $tolerance $optimism $name] }
+    }
 
     puts [format "read %s: LEF, Liberty and netlist agree on %d ports; outline %.3f x %.3f um; supplies %s" \
         $label [dict size $netlist_bits] {*}$size [join $supplies {, }]]

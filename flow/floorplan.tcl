@@ -258,18 +258,38 @@ foreach {label unit side shape density} $unit_regions {
 #  Pins
 # ------------------------------------------------------------------------------
 
-foreach {edge patterns} $pin_edges {
-    set names [port_names $block $patterns]
-    switch $edge {
-        left   { set region left:$channel_y0-$channel_y1 }
-        right  { set region right:$channel_y0-$channel_y1 }
-        top    { set region top:$gap_x0-$gap_x1 }
-        bottom { set region bottom:$gap_x0-$gap_x1 }
+# A speed grade takes its release's pins from a table, each at the same
+# place; a release places its own within the edge regions.
+if {[info exists pin_positions]} {
+    # Shapes are drawn on the database, since place_pin centres a pin and
+    # cannot give a shape of an odd number of database units its corners.
+    set tech [ord::get_db_tech]
+    foreach {name layer x0 y0 x1 y1} $pin_positions {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "floorplan: the pin table names $name, which the design lacks" }
+        foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+        $bpin setPlacementStatus PLACED
     }
-    set_io_pin_constraint -pin_names $names -region $region
+    if {[llength [$block getBTerms]] != [llength $pin_positions] / 6} {
+        error "floorplan: the pin table has [expr {[llength $pin_positions] / 6}] pins, the design [llength [$block getBTerms]]"
+    }
+    puts "floorplan: [expr {[llength $pin_positions] / 6}] pins placed from the table"
+} else {
+    foreach {edge patterns} $pin_edges {
+        set names [port_names $block $patterns]
+        switch $edge {
+            left   { set region left:$channel_y0-$channel_y1 }
+            right  { set region right:$channel_y0-$channel_y1 }
+            top    { set region top:$gap_x0-$gap_x1 }
+            bottom { set region bottom:$gap_x0-$gap_x1 }
+        }
+        set_io_pin_constraint -pin_names $names -region $region
+    }
+    place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] \
+        -min_distance 1 -min_distance_in_tracks
 }
-place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] \
-    -min_distance 1 -min_distance_in_tracks
 
 # ------------------------------------------------------------------------------
 #  Result

@@ -1,11 +1,10 @@
 diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -122,3 +122,27 @@
-      sinks. They pass four (trunk, split, branch,              five for gated ones, each with a delay cell
+@@ -123,6 +123,30 @@
       leaf), and gated sinks five.                              where the balance placed one.
  ===  ==============================================  ========  ============================================  ================
-+
+ 
 +The window total ECO of release 1.1 was reviewed in the same way, against
 +the requirements, the specification and the RTL patch alone. No fault was
 +found in the RTL patch. The cases below were found in what came with it at
@@ -29,6 +28,10 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 +     long against 823 or 824, where section 13                 1.1 chain lengths; shift takes 18 cycles      ECO layout
 +     says the core chains are balanced.                        more.
 +===  ==============================================  ========  ============================================  ==================
++
+ The 90 MHz grade's plan was reviewed in the same way, against the
+ requirements, the plan and the measured figures of release 1.1. Release
+ 1.1's own cases, 19 to 22, stand in its patched documents (make eco-src).
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
@@ -162,13 +165,16 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
              meeting increments
  ==========  ==============================================  ==============================================
  
-@@ -1003,3 +1012,9 @@
- routed layout passed every check but the mutant bar. A later change to the
+@@ -1004,6 +1013,12 @@
  RTL needs a reason from a report, a review or a failing test, named in its
  commit.
-+
+ 
 +Release 1.1 changes the RTL by one ECO, the register WINDOW_TOTAL and the
 +ID version 0x02, because WINDOW_FLOOR could only be set without sight of
 +the total that the fit compares with it. The change is a patch on the
 +frozen RTL of release 1.0, and it is placed and routed on the routed
 +database of release 1.0, whose cells stay where they are.
++
+ --------------------
+ 15 The 90 MHz grade
+ --------------------

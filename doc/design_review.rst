@@ -122,3 +122,47 @@ No.  Failing case                                    Severity  Fix              
      sinks. They pass four (trunk, split, branch,              five for gated ones, each with a delay cell
      leaf), and gated sinks five.                              where the balance placed one.
 ===  ==============================================  ========  ============================================  ================
+
+The 90 MHz grade's plan was reviewed in the same way, against the
+requirements, the plan and the measured figures of release 1.1. Release
+1.1's own cases, 19 to 22, stand in its patched documents (make eco-src).
+The cases below were found in the grade's plan. Each was then measured on
+release 1.1's layout timed at 11.111 ns (run N4), on the grade's trial (run
+N1) and on its layout (run N5), and signed off in run N6.
+
+===  ==============================================  ========  ============================================  ==================
+No.  Failing case                                    Severity  Fix                                           Covered by
+===  ==============================================  ========  ============================================  ==================
+23   The weight lanes' square misses by 1.248 ns     serious   Synthesis at 11.111 ns, with no RTL change:   path groups of N4
+     on release 1.1's layout at 11.111 ns, and an              the square meets with +0.776 ns on the        and N5 (make
+     early offset large enough would tap the                   grade's layout. No offset is built.           grade-paths),
+     centre registers above the tree's earliest                                                              sign-off slack
+     sink (2.229 ns).                                                                                        (N6), bench
+24   The update loop feeds forward_newer back to     serious   The loop meets alone: forward_newer.D         path groups of N1
+     itself, so an offset on its group gains                   +6.472 ns, newer_count.D +2.622 ns, din0      and N5, bench
+     nothing for the loop, only for its exits to               +1.518 ns on the grade's layout. No RTL       runs
+     din0 (-0.004 ns on release 1.1's layout).                 change and no offset.                         forwarding and
+                                                                                                             workload
+25   The port budgets were scaled with the period,   serious   The budgets stay 6.0, 5.3 and 6.7 ns.         sign-off port
+     though pins and neighbours stay; at the chip's            slot_ready meets with +0.920 ns (-0.082 ns    timing (N6),
+     budgets slot_ready misses by 0.082 ns on                  on 1.1's layout), the slot outputs with       model read-back
+     release 1.1's layout.                                     +3.482 ns and ptg_* with +1.472 ns.           (grade-read-views)
+26   A utilization of 47% would ease the 45%         serious   45% within one point, with 1.1's cell and     final utilization
+     target in a fixed outline.                                tap area plus that point as the budget. The   check on the
+                                                               grade uses 45.36% (+14,810 um2 over 1.1).     grade's layout
+27   An 11.0 ns bound on the Gray pointers plus      moderate  The Gray pointers keep 6.0 ns; 11.0 ns        sign-off
+     0.9 ns of clock spread passes the 11.111 ns               bounds only the store, handshake levels,      constrained and
+     period.                                                   hold registers, detectors and reset inputs.   slack checks (N6)
+28   The hand-off SPEF of releases 1.0 and 1.1       serious   The views are written from the sign-off-      read-views and
+     comes from the router's extraction, about a               matched extraction, the derates are carried   read-views-bad,
+     fifth more capacitance than sign-off's, and               into every clock-to-output and clock tree     eco-read-views,
+     the models leave the 5% derate out of                     arc, and the read-back compares each model    grade-read-views
+     clock-to-output and insertion arcs (0.34 ns               with the netlist's port timing. 1.0's and     (run H3)
+     optimistic at outputs).                                   1.1's views are issued again.
+===  ==============================================  ========  ============================================  ==================
+
+The lesser findings were measured too. The core reset's release from its
+synchronizer meets with +3.080 ns on the grade's layout (+0.205 ns on
+release 1.1's layout). No offset is built, so none costs hold at ff. The
+half-period reads keep +3.768 ns (history) and +3.631 ns (map), estimates
+on the SRAMs' typical-only Liberty.

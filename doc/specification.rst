@@ -1003,3 +1003,82 @@ The RTL is frozen at commit 2744de8, after the whole sign-off run on the
 routed layout passed every check but the mutant bar. A later change to the
 RTL needs a reason from a report, a review or a failing test, named in its
 commit.
+
+--------------------
+15 The 90 MHz grade
+--------------------
+
+15.1 Function and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 90 MHz grade, released as 1.2, is the function of release 1.1 for a chip
+whose PLL runs core_clk at 90 MHz. Its RTL is release 1.1's RTL unchanged,
+so ports, pin positions, outline, register map and ID register are those of
+release 1.1, and the chip places it in the same slot. Every section above
+holds for the grade except the figures given here. The clocks of the grade
+are listed below.
+
+========  ========  =========  =================  =====
+Clock     Pin edge  Period     Setup uncertainty  Modes
+========  ========  =========  =================  =====
+core_clk  south     11.111 ns  0.40 ns            func
+evt_clk   west      16.000 ns  0.48 ns            func
+cfg_clk   north     50.000 ns  0.40 ns            func
+scan_clk  south     40.000 ns  0.40 ns            shift
+========  ========  =========  =================  =====
+
+The port budgets are the chip's figures and stay those of section 9 and
+Vryheid-PCR integration, section 6 (slot_ready 6.0 ns, slot_valid and
+slot_data 5.3 ns, ptg_* 6.7 ns, evt_* 7.2 ns, cfg_* 27.5 ns), because the
+neighbours' wires and clock-to-output do not shrink with the period. The
+constraints of mode func are constraints/pcr90_func.sdc. It differs from
+the release's only in the period of core_clk and in the bounds of section
+15.2. Mode shift has no core_clk and uses the release's constraints.
+
+15.2 Crossings and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Gray pointers of the FIFO keep their 6.0 ns bound, so that the spread of
+a pointer's bits and the clock's own spread stay within one period of the
+reading clock. The FIFO store, the bridge's levels and hold registers, the
+reset detectors and the reset inputs are bounded at 11.0 ns, under the
+11.111 ns period of core_clk. The minimum reset lengths of section 10.1
+hold: 200 ns is 18 core_clk periods, and the read-side detector of the FIFO
+sees an evt_clk reset within three core_clk edges (33.3 ns).
+
+15.3 Throughput and frame timeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ingest at LANES = 4 is four events a core cycle, 360 M events/s. The FIFO
+is read at 90 M words/s against the 62.5 M words/s that evt_clk can bring.
+The frame timeline of section 12.4 is counted in core cycles and holds
+unchanged: the new centre reaches the weight lanes 334 cycles after the
+frame boundary in the bench (3.71 us), and frames must last longer than
+about 430 core cycles (4.78 us).
+
+15.4 Implementation
+~~~~~~~~~~~~~~~~~~~
+
+The grade is synthesized at 11.111 ns from release 1.1's RTL and laid out
+with the release's flow on release 1.1's core of 2,560.36 x 1,708.16 um,
+which fixes the outline and the pins. Synthesis at the new period meets
+every path that release 1.1's layout misses at 11.111 ns, so no RTL change
+and no scheduled offset is needed (runs/grade_trial.rst). The figures of the
+grade are listed below (run N1 for the layout, run N3 for sign-off).
+
+===============================================  ======================
+Figure                                           Grade
+===============================================  ======================
+Cells after synthesis                            28,328
+Cells of the final netlist, without fill, taps   32,385
+Standard-cell area, without fill and taps        358,195 um2
+Utilization                                      45.23%
+core_clk insertion at ss_100C_1v60               2.236 to 2.921 ns
+core_clk skew outside the schedule at ss         0.450 ns
+Scheduled offsets                                none (three candidates measured)
+Hold buffers                                     92 cells, 0.10% of cell area
+===============================================  ======================
+
+The skew schedule of the grade is grade/clock_schedule.tsv, with the same
+three candidate groups as section 9.4, and runs/grade_schedule.rst gives
+each group's path and realized figure at every corner.

@@ -253,21 +253,32 @@ that the chip may use, counted from the block's mean clock arrival at its
 registers (Vryheid-PCR interface, section 2). The timing models were read
 back around a wrapper with these budgets applied from the reference
 register that the hand-off SDC names, and the margins that remain are
-listed below (make read-views, run S5). Setup is given at ss_100C_1v60
-and hold at ff_n40C_1v95, the worse corner for each. The models were
-written without the drivers of section 4.1, so that the chip's own drivers
-count in full and none is counted twice.
+listed below (make read-views on the views issued again in run H3, layout
+of run S5). Setup is given at ss_100C_1v60 and hold at ff_n40C_1v95, the
+worse corner for each. The models were written without the drivers of
+section 4.1, so that the chip's own drivers count in full and none is
+counted twice.
 
 ==========================================  ========  =========  =======  ============  ===========
 Ports                                       Clock     Direction  Budget   Setup margin  Hold margin
 ==========================================  ========  =========  =======  ============  ===========
-evt_valid, evt_data, evt_frame, evt_symbol  evt_clk   in         7.2 ns   +6.204 ns     +0.199 ns
-slot_ready                                  core_clk  in         6.0 ns   +2.078 ns     +0.189 ns
-slot_valid, slot_data                       core_clk  out        5.3 ns   +5.903 ns     +0.248 ns
-ptg_valid, ptg_x, ptg_y                     core_clk  out        6.7 ns   +3.721 ns     +0.484 ns
-cfg_req, cfg_we, cfg_addr, cfg_wdata        cfg_clk   in         27.5 ns  +20.217 ns    +0.202 ns
-cfg_ack, cfg_rdata                          cfg_clk   out        27.5 ns  +20.050 ns    +0.440 ns
+evt_valid, evt_data, evt_frame, evt_symbol  evt_clk   in         7.2 ns   +6.167 ns     +0.195 ns
+slot_ready                                  core_clk  in         6.0 ns   +2.143 ns     +0.174 ns
+slot_valid, slot_data                       core_clk  out        5.3 ns   +5.669 ns     +0.181 ns
+ptg_valid, ptg_x, ptg_y                     core_clk  out        6.7 ns   +3.444 ns     +0.408 ns
+cfg_req, cfg_we, cfg_addr, cfg_wdata        cfg_clk   in         27.5 ns  +20.059 ns    +0.178 ns
+cfg_ack, cfg_rdata                          cfg_clk   out        27.5 ns  +19.840 ns    +0.389 ns
 ==========================================  ========  =========  =======  ============  ===========
+
+The models carry the 5% derate of the block in every arc, clock-to-output
+and clock insertion included (late arcs x1.05, early arcs x0.95), so the
+chip must hold the block's instance at a derate of 1.0 (for example
+``set_timing_derate -cell_delay 1.0`` on it) to avoid derating the block
+twice. The SPEF of each corner comes from the same OpenROAD extraction and
+rules as sign-off's. These views were written by flow/views.tcl as of
+commit c7a266c; the views of releases 1.0 and 1.1 written before it came
+from the router's own extraction, about a fifth more capacitance, and
+lacked the derate in those arcs (runs/handoff_derates.rst).
 
 Each model holds a clock-to-output arc for all 153 outputs of the table, setup and
 hold arcs for the 98 inputs that reach a register, and the insertion,
@@ -279,8 +290,8 @@ release is synchronized.
 These models describe mode func and have no arc for the scan ports. Each
 corner also has a model of mode shift (section 8.1), read back in the same
 way with every port held to 16.0 ns on scan_clk. The least margins of the
-shift models are +12.924 ns of setup at ss_100C_1v60 and +0.104 ns of hold
-at ff_n40C_1v95, both on the data inputs (make read-views, run H2).
+shift models are +13.233 ns of setup at ss_100C_1v60 and +0.110 ns of hold
+at ff_n40C_1v95, both on the data inputs (make read-views, run H3).
 scan_en and scan_mode have no arc in them, since shift mode holds both
 at 1.
 
@@ -357,10 +368,12 @@ Target                                   Result
 make views                               the files of section 8.1
 make read-views                          each view read back in a fresh session: the netlist with
                                          each SPEF and SDC, the abstract with each model against the
-                                         port budgets, the GDS against the abstract
+                                         port budgets and against the netlist's port timing, the GDS
+                                         against the abstract
 make read-views-bad                      the same reads of an SDC that names a missing port, of a
-                                         func and a shift model that lack output arcs and of a wider
-                                         outline, each of which must fail
+                                         func and a shift model that lack output arcs, of a func
+                                         model without its derates and of a wider outline, each of
+                                         which must fail
 make check-clocks                        insertion, skew, schedule offsets and hold buffers at each
                                          corner, and the insertion figures of section 4.2
 make check-clocks-schedule-bad,          the clock check with an offset that was never built, and
@@ -392,10 +405,9 @@ Sign-off                                 Run S5 ends SIGNOFF PASS at both modes 
 Clock tree                               core_clk is not balanced after routing: the tree is balanced on the
                                          placement's estimate, and the routed skew is 0.525 ns of the 0.6 ns
                                          allowed (run S5).
-Timing models                            The clock-to-output and insertion arcs lack the 5% derate, so the
-                                         output margins that the models give are high by up to 0.34 ns
-                                         of setup and 0.17 ns of hold (run H2). The shift models have no
-                                         arc for scan_en and scan_mode (section 6).
+Timing models                            The models carry the block's derate in every arc (section 6), so the
+                                         chip holds the block's instance at a derate of 1.0. The shift models
+                                         have no arc for scan_en and scan_mode (section 6).
 =======================================  =========================================================================
 
 --------------

@@ -206,3 +206,20 @@ grade-pin-table: eco-views
 	@echo "grade-pin-table: $$(grep -c '^    ' $(GRADE_PINS)) pins written to $(GRADE_PINS)"
 
 .PHONY: grade-pin-table
+
+# ------------------------------------------------------------------------------
+#  Picture
+# ------------------------------------------------------------------------------
+
+# the README's picture: the grade's routed layout with its signal wiring,
+# committed
+doc/pcr90_layout.png: $(GRADE_FLOW)/finish/pcr.def flow/picture.tcl
+	@mkdir -p $(GRADE)/picture
+	PICTURE_DEF=$(GRADE_FLOW)/finish/pcr.def PICTURE_IMAGE=$@ PICTURE_WIRES=1 PICTURE_WIDTH=900 \
+	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(GRADE)/picture \
+	    openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(GRADE)/picture/readme.log 2>&1
+	@test -s $@ || { echo "no picture written: $(GRADE)/picture/readme.log"; false; }
+
+grade-picture: doc/pcr90_layout.png
+
+.PHONY: grade-picture

@@ -170,21 +170,33 @@ ci-function: grade-src
 ci-early: $(FLOW)/place/pcr.def
 	signoff run signoff/pcr.toml -j $(THREADS) --early $(FLOW)/place/pcr.def --out build/signoff/ci-early
 
-# Each step runs even after one has failed. The summary ends with the count
-# of steps, which is also kept in $(CHECKS)/ci-summary.txt.
-CI_STEPS := ci-function place equiv equiv-bad ci-early check-floorplan check-floorplan-bad \
+# The function checks take most of the time and share nothing with the
+# other steps, so they run in the background from the start, into a log of
+# their own, while the other steps run in turn; the grade's sources are
+# copied first, since both read them. Each step runs even after one has
+# failed. The summary ends with the count of steps, which is also
+# kept in $(CHECKS)/ci-summary.txt.
+CI_STEPS := place equiv equiv-bad ci-early check-floorplan check-floorplan-bad \
             scan-sim scan-sim-bad xsim xsim-bad \
             grade-place grade-equiv grade-ci-early grade-check-floorplan
 
 ci:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/ci-summary.txt
-	@passed=0; failed=0; \
+	@$(MAKE) --no-print-directory grade-src
+	@begin=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-function > $(CHECKS)/ci-function.log 2>&1 & function=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "==== $$step"; start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; passed=$$((passed + 1)); \
 	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	    printf '%-5s %-20s %5d s\n' $$verdict $$step $$(($$(date +%s) - start)) >> $(CHECKS)/ci-summary.txt; \
 	done; \
+	echo "==== ci-function (log $(CHECKS)/ci-function.log)"; \
+	if wait $$function; then verdict=PASS; passed=$$((passed + 1)); else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	cat $(CHECKS)/ci-function.log; \
+	printf '%-5s %-20s %5d s\n' $$verdict ci-function $$(($$(date +%s) - begin)) >> $(CHECKS)/ci-summary.txt; \
+	echo "all steps in $$(($$(date +%s) - begin)) s" >> $(CHECKS)/ci-summary.txt; \
 	echo "$$passed passed, $$failed failed" >> $(CHECKS)/ci-summary.txt; \
 	echo "==== summary"; cat $(CHECKS)/ci-summary.txt; \
 	test $$failed -eq 0

@@ -1044,7 +1044,10 @@ reading clock. The FIFO store, the bridge's levels and hold registers, the
 reset detectors and the reset inputs are bounded at 11.0 ns, under the
 11.111 ns period of core_clk. The minimum reset lengths of section 10.1
 hold: 200 ns is 18 core_clk periods, and the read-side detector of the FIFO
-sees an evt_clk reset within three core_clk edges (33.3 ns).
+sees an evt_clk reset within three core_clk edges (33.3 ns). The core side
+of a register access takes about three core_clk cycles, under one cfg_clk
+period at either frequency, so cfg_ack rises at C4 or C5 as Vryheid-PCR
+interface, section 6.2, gives for 75 MHz.
 
 15.3 Throughput and frame timeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -169,6 +169,6 @@ include mk/timer.mk
 include eco/eco.mk
 include grade/grade.mk
 
-all: layout eco-layout
+all: layout eco-layout grade-layout
 
 .PHONY: all

@@ -13,7 +13,13 @@ T2 is the repair stage's own timer on it, and T4 the timer set-up that
 follows sign-off. Runs E1 to E3 and S7 are of the ECO of release 1.1 and
 of its sign-off configuration ``pcr_eco``, each with ``--only``; run S8 is
 the whole ``make signoff`` of both releases, whose second line gives
-release 1.1. Each run's record is named in the last column.
+release 1.1. Runs N1 to N6 are of the 90 MHz grade (``pcr90``), timed at
+11.111 ns: N4 times release 1.1's layout at that period and builds nothing,
+N1 and N5 time with the repair stage's timer, which follows sign-off, and
+N3 was stopped after five checks once the outline check had failed on N1's
+pins. N5's overflow is two tracks over the adjusted capacity on two gcell
+edges that still have free tracks. Each run's record is named in the last
+column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 Run    Stage            Commit   WNS (ns)  TNS    Hold      Overflow    DRC    Area (um2)  Record
@@ -50,6 +56,14 @@ E3     ECO, sign-off    7c1e9e9  +0.974    0      +0.082    n/a         0      3
 S7     ECO, record      6231942  +0.974    0      +0.082    n/a         n/a    349,079     eco_window_total.rst
 S8     make signoff     b33d1f3  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
        (1.0 and 1.1)             +0.974    0      +0.082    0           0      349,079     eco_window_total.rst
+N4     timer, 1.1       606898e  -1.248    n/a    n/a       n/a         n/a    349,079     grade_trial.rst
+       at 11.111 ns
+N1     detailed route   606898e  +0.631    0      +0.085    0           0      358,195     grade_trial.rst
+N2     sign-off, slack  606898e  +0.630    0      +0.084    n/a         n/a    358,195     grade_trial.rst
+N3     sign-off, whole  af90934  n/a       n/a    n/a       n/a         n/a    358,195     grade_trial.rst
+H3     hand-off views   c7a266c  n/a       n/a    n/a       n/a         n/a    n/a         handoff_derates.rst
+N5     detailed route   2e93ee5  +0.776    0      +0.098    2 tracks    0      363,889     grade_trial.rst
+N6     sign-off, record 63d8aad  N6_SETUP  0      N6_HOLD   n/a         0      363,889     grade_trial.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

@@ -446,3 +446,87 @@ Power on the workload (estimate)            84.1 mW                  84.2 mW
 
 The chip team can tell the releases apart by the ID register. A shift
 through chain 3 takes 842 scan_clk cycles in release 1.1.
+
+--------------------------------
+11 Release 1.2, the 90 MHz grade
+--------------------------------
+
+Release 1.2 is release 1.1's function with core_clk at 90 MHz (11.111 ns),
+for a chip whose PLL runs that fast (Vryheid-PCR specification, section
+15). Its RTL is release 1.1's RTL unchanged, and so are its ports, pin
+positions, outline, register map and ID register: the chip places it in
+the slot of release 1.1, and cannot tell the two apart by the ID register.
+Its abstract was compared with 1.1's, shape by shape, by ``make
+grade-check-outline``. The grade is synthesized and laid out afresh at the
+new period, so its cells, wiring and tree are its own. Its views are
+written by ``make grade-views`` into ``build/grade/root/build/flow/handoff``
+with the names of section 8.1, from commit c7a266c's scripts as for the
+other releases, and ``make grade-read-views`` reads them back against the
+budgets of section 6 at 11.111 ns. The grade is signed off as ``pcr90``
+(signoff/pcr90.toml).
+
+Every section above holds for release 1.2 except the figures listed below
+(run N5 for the layout and the make targets named, run N6 for sign-off).
+
+==========================================  ==========================================
+Figure                                      Release 1.2
+==========================================  ==========================================
+core_clk                                    11.111 ns, setup uncertainty 0.40 ns
+Crossing and reset bounds                   11.0 ns; Gray pointers 6.0 ns
+Cells after synthesis                       28,320
+Cells of the final netlist, without fill    33,172
+and taps
+Utilization                                 45.36%
+core_clk sinks                              4,977
+Scheduled offsets                           none
+Hold buffers                                109 cells, 0.12% of cell area
+Setup inside the block, func, ss            +0.776 ns
+Setup inside the block, shift, ss           +14.356 ns (recovery of the reset)
+Hold inside the block, ff                   +0.098 ns
+Power on the workload (estimate)            93.5 mW
+==========================================  ==========================================
+
+Insertion at the boundary, counted as in section 4.2 (make
+grade-check-clocks, run N5), is listed below.
+
+========  ============  ==============  ============  ===========
+Clock     Corner        Earliest (ns)   Latest (ns)   Mean (ns)
+========  ============  ==============  ============  ===========
+core_clk  ss_100C_1v60  2.266           2.967         2.632
+core_clk  tt_025C_1v80  1.248           1.631         1.438
+core_clk  ff_n40C_1v95  0.826           1.077         0.954
+evt_clk   ss_100C_1v60  1.525           1.814         1.662
+evt_clk   tt_025C_1v80  0.827           0.979         0.900
+evt_clk   ff_n40C_1v95  0.551           0.653         0.600
+cfg_clk   ss_100C_1v60  1.415           1.636         1.553
+cfg_clk   tt_025C_1v80  0.753           0.878         0.833
+cfg_clk   ff_n40C_1v95  0.486           0.573         0.543
+========  ============  ==============  ============  ===========
+
+The SRAM clock pins arrive at 2.538 to 2.903 ns at ss_100C_1v60, and the
+skew among the core_clk sinks is 0.463 ns there. No group of the schedule
+needs an offset, and each group's realized spread at every corner is in
+runs/grade_schedule.rst.
+
+The port budgets are those of section 6, since the neighbours' wires and
+clock-to-output do not shrink with the period. The margins that the
+grade's models leave against them (make grade-read-views, run N5) are
+listed below, setup at ss_100C_1v60 and hold at ff_n40C_1v95.
+
+==========================================  ========  =========  =======  ============  ===========
+Ports                                       Clock     Direction  Budget   Setup margin  Hold margin
+==========================================  ========  =========  =======  ============  ===========
+evt_valid, evt_data, evt_frame, evt_symbol  evt_clk   in         7.2 ns   +6.217 ns     +0.209 ns
+slot_ready                                  core_clk  in         6.0 ns   +0.919 ns     +0.310 ns
+slot_valid, slot_data                       core_clk  out        5.3 ns   +3.432 ns     +0.195 ns
+ptg_valid, ptg_x, ptg_y                     core_clk  out        6.7 ns   +1.360 ns     +0.312 ns
+cfg_req, cfg_we, cfg_addr, cfg_wdata        cfg_clk   in         27.5 ns  +20.354 ns    +0.168 ns
+cfg_ack, cfg_rdata                          cfg_clk   out        27.5 ns  +19.587 ns    +0.393 ns
+==========================================  ========  =========  =======  ============  ===========
+
+The shift models leave +14.355 ns of setup at ss_100C_1v60 and +0.093 ns of
+hold at ff_n40C_1v95, both on the data inputs. A shift through chain 3
+takes 827 scan_clk cycles, and every core chain holds 826 or 827 flops.
+The frame timeline of the specification, section 12.4, is counted in core
+cycles and holds, so the new centre reaches the weight lanes 3.71 us after
+the frame boundary at 90 MHz.

@@ -1067,19 +1067,21 @@ with the release's flow on release 1.1's core of 2,560.36 x 1,708.16 um,
 which fixes the outline and the pins. Synthesis at the new period meets
 every path that release 1.1's layout misses at 11.111 ns, so no RTL change
 and no scheduled offset is needed (runs/grade_trial.rst). The figures of the
-grade are listed below (run N1 for the layout, run N3 for sign-off).
+grade are listed below (run N5 for the layout, run N6 for sign-off).
 
 ===============================================  ======================
 Figure                                           Grade
 ===============================================  ======================
-Cells after synthesis                            28,328
-Cells of the final netlist, without fill, taps   32,385
-Standard-cell area, without fill and taps        358,195 um2
-Utilization                                      45.23%
-core_clk insertion at ss_100C_1v60               2.236 to 2.921 ns
-core_clk skew outside the schedule at ss         0.450 ns
+Cells after synthesis                            28,320
+Cells of the final netlist, without fill, taps   33,172
+Standard-cell area, without fill and taps        363,889 um2
+Utilization                                      45.36%
+core_clk insertion at ss_100C_1v60               2.266 to 2.967 ns
+core_clk skew outside the schedule at ss         0.463 ns
 Scheduled offsets                                none (three candidates measured)
-Hold buffers                                     92 cells, 0.10% of cell area
+Hold buffers                                     109 cells, 0.12% of cell area
+Setup slack, func, ss_100C_1v60                  +0.776 ns
+Hold slack, ff_n40C_1v95                         +0.098 ns
 ===============================================  ======================
 
 The skew schedule of the grade is grade/clock_schedule.tsv, with the same

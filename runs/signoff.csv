@@ -19,6 +19,27 @@ pcr,setup_slack_ns,0.983537
 pcr,synth_cells,26468
 pcr,timed_endpoints,30017
 pcr,wire_length_um,1.81628e+06
+pcr90,bench_cycles,6220
+pcr90,bench_ingest_events_per_cycle,4
+pcr90,bench_report_cycles_max,334
+pcr90,bench_update_lanes,4
+pcr90,bench_workload_end_ns,82548
+pcr90,bench_workload_start_ns,13433
+pcr90,cell_area_um2,363889
+pcr90,core_area_um2,4.3735e+06
+pcr90,die_area_um2,4.46423e+06
+pcr90,excepted_endpoints,306
+pcr90,exceptions,24
+pcr90,hold_slack_ns,0.097683
+pcr90,ingest_mevents_per_s,360
+pcr90,ingest_per_lane,1
+pcr90,max_delays_ns,17
+pcr90,period_ns,11.111
+pcr90,power_mw,93.4869
+pcr90,setup_slack_ns,0.776284
+pcr90,synth_cells,28320
+pcr90,timed_endpoints,30125
+pcr90,wire_length_um,1.86405e+06
 pcr_eco,bench_cycles,5515
 pcr_eco,bench_ingest_events_per_cycle,4
 pcr_eco,bench_report_cycles_max,334

@@ -10,92 +10,115 @@ beats, the centre leaves north, and registers sit behind a four-phase port.
 The block is one flat hardened level, `pcr`, in sky130hd at 75 MHz, with
 about 27,000 cells and eight SRAM macros, signed off in modes `func` and
 `shift`. Release 1.1 adds the read-only register WINDOW_TOTAL, as an ECO on
-the routed database of release 1.0.
+the routed database of release 1.0. Release 1.2 is the 90 MHz grade: 1.1's
+function with core_clk at 11.111 ns, synthesized and laid out afresh in
+1.1's outline, with 1.1's pins.
 
-![Routed layout of pcr, release 1.1 (run S8)](doc/pcr_layout.png)
+![Routed layout of pcr, release 1.2, the 90 MHz grade (run N5)](doc/pcr90_layout.png)
 
 ## Targets and results
 
-Two releases stand. Release 1.0 is commit 025b5c6, frozen: its RTL,
+Three releases stand. Release 1.0 is commit 025b5c6, frozen: its RTL,
 testbench and scripts are unchanged since, and `make` still builds its
 database as released. Release 1.1 is commit b33d1f3: the register
 WINDOW_TOTAL and the ID version 0x02, as an ECO on the routed database of
-1.0 (eco/, runs/eco_window_total.rst). One `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of b33d1f3 (run S8) rebuilt
-1.0 and then the ECO and gave **SIGNOFF PASS** for both configurations,
-`pcr` (signoff/pcr.toml) and `pcr_eco` (signoff/pcr_eco.toml), in modes
-func and shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and every
-own check passed on both layouts. Release 1.0's own runs were S5 (with
-`--record`) and S6 (`--release`) at 025b5c6; S8 rebuilt the same layout and
-read the same figures. Run S7 recorded the figures of `pcr_eco` in
-runs/signoff.csv. Later commits on main add run records, documents,
-comments and the failing case `make eco-bench-bad`; none changes what a
-stage or the sign-off reads. Each figure below names its run (runs/README.rst has the
-run table). Figures on SRAM paths rest on the macros' typical-only Liberty
-and are estimates.
+1.0 (eco/, runs/eco_window_total.rst). Run S8, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of b33d1f3, gave **SIGNOFF
+PASS** for both, `pcr` (signoff/pcr.toml) and `pcr_eco`
+(signoff/pcr_eco.toml), in modes func and shift at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, with every own check passing on both
+layouts. Release 1.2 is the 90 MHz grade, `pcr90` (signoff/pcr90.toml,
+grade/): release 1.1's RTL unchanged, synthesized at 11.111 ns and laid out
+in 1.1's outline with 1.1's pins (runs/grade_trial.rst). Its whole sign-off
+(run N6) passed every check but two gate-level items of one bench run,
+which the locked bench's model cannot judge at 90 MHz (see Status); it is
+**SIGNOFF OPEN**, not signed off. The release run of all three is S9
+(runs/signoff_release.rst). Each figure below names its run, and
+runs/README.rst has the run table. Figures on SRAM paths rest on the
+macros' typical-only Liberty and are estimates.
 
-| Target | Limit | 1.0 (S6, S8) | 1.1 (S8) |
-|---|---|---|---|
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) |
-| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns |
-| evt_clk, cfg_clk, scan_clk setup and hold, port budgets | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 |
-| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss |
-| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | 0.525 ns at ss |
-| scheduled offsets realized | within 150 ps | no offset needed (three candidate groups; flow/clock_schedule.tsv) | no offset needed (eco/clock_schedule.tsv) |
-| hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) |
-| utilization, aspect, die area | 45%, 3:2, <= 4.48e6 um2 | 45.00%, 4.464e6 um2 | 45.03%, 4.464e6 um2 |
-| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% | 0.26% |
-| global route overflow | none | 0 | 0 |
-| ingest per update lane | >= 1.0 | 1.00 (LANES = 4) | 1.00 |
-| frame boundary to new centre | <= 512 cycles | 334 cycles | 334 cycles |
-| size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells |
-| DRC, LVS, antennas, routing | clean | clean | clean |
-| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) |
-| bench, coverage, gate-level runs, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
-| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) |
-| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 |
+| Target | Limit | 1.0 (S6, S8) | 1.1 (S8) | 1.2, 90 MHz (N5, N6) |
+|---|---|---|---|---|
+| core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) |
+| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns |
+| evt_clk, cfg_clk, scan_clk setup and hold, port budgets (slot_ready 6.0, slot out 5.3, ptg 6.7 ns) | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 | met; slot_ready +0.919 ns at the model (doc/integration.rst, section 11) |
+| crossing and reset bounds | 12.0 ns; 11.0 ns for 1.2, Gray pointers 6.0 ns | met | met | met |
+| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss | 2.967 ns at ss |
+| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | 0.525 ns at ss | 0.463 ns at ss |
+| scheduled offsets realized | within 150 ps | no offset needed (flow/clock_schedule.tsv) | no offset needed (eco/clock_schedule.tsv) | no offset needed (grade/clock_schedule.tsv, runs/grade_schedule.rst) |
+| hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) | 0.12% (109 cells) |
+| utilization, aspect, die area | 45% (+-1 point), 3:2, <= 4.48e6 um2 | 45.00%, 4.464e6 um2 | 45.03%, 4.464e6 um2 | 45.36%, 4.464e6 um2 |
+| outline and pins of 1.1 | equal | n/a | n/a | equal (make grade-check-outline) |
+| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% | 0.26% | 0.29% |
+| global route overflow | none | 0 | 0 | 2 tracks over the adjusted capacity on 2 edges with free tracks; detailed routing clean |
+| ingest per update lane; events per second | >= 1.0; 360 M for 1.2 | 1.00 (LANES = 4) | 1.00 | 1.00; 360 M events/s |
+| frame boundary to new centre | <= 512 cycles | 334 cycles | 334 cycles | 334 cycles |
+| size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells | 28,320 cells |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean |
+| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) | 93.5 mW at 90 MHz (estimate) |
+| bench, coverage, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.38% |
+| gate-level runs | pass | pass | pass | 22 of 24: reset_evt from seed 2 on both netlists, pending (runs/grade_gatesim.rst) |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) | pass (8 chains, 827 to 67 flops) |
+| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a |
 
 ## Status
 
 Releases 1.0 and 1.1 are **signed off** (run S8, SIGNOFF PASS for both;
-1.0 also S5 and S6). signoff/pending is empty. Listed misses and limits,
-recorded in runs/:
+1.0 also S5 and S6). Their layouts are unchanged; their hand-off views were
+issued again from commit c7a266c (run H3), with the SPEF from sign-off's
+own extraction and the block's derate in every model arc
+(runs/handoff_derates.rst). Release 1.2, the 90 MHz grade, is **not signed
+off**: its sign-off is OPEN on the two items of tb/pending, and every other
+check and every own check passes on its layout (runs N5, N6). Open and
+listed items, recorded in runs/:
 
+- 1.2: the locked bench's reset_evt run, from random start seed 2 on both
+  netlists, puts two event resets into one symbol at 11.111 ns, a case that
+  its model declares it cannot judge ("two resets may lose words of one
+  symbol"). The RTL bench and the other 22 gate-level items pass. A sweep
+  of random starts hit the case in 69 of 200 on the netlist and 5 of 100 on
+  the RTL at 11.111 ns, and never at 13.333 ns; in each RTL case the beats
+  seen lie within the bounds of the words that may stay, so no fault of the
+  design was found, but the bench cannot pass these starts as it stands
+  (runs/grade_gatesim.rst).
+- 1.2: no RTL change and no scheduled offset was needed; synthesis at
+  11.111 ns closes every path that release 1.1's layout misses at that
+  period (runs/grade_trial.rst). The grade's global routing ends 2 tracks
+  over the adjusted capacity on two gcell edges that still have free
+  tracks; detailed routing is clean.
 - At LANES = 3 the in-order distributor reaches 2.472 events a cycle
   (ratio 0.82) on words that hit four distinct banks in random order,
   because its issue groups span words (`make lanes3`, a listed miss that
   make signoff prints). LANES = 3 is not a supported setting; the block is
   built and signed off at LANES = 4.
 - The clock tree is balanced on the placement's estimate and not again
-  after routing; its routed skew is 0.525 ns of the 0.6 ns allowed. The
-  review of the rebuilt tree (doc/design_review.rst, cases 16 to 18) shows
-  that the balance's coarse delay steps and the routing's spread could
-  together pass 0.6 ns on another layout; the clock check in make signoff
-  fails such a layout. A scheduled offset on a gated group (none is needed)
-  would need a change to the schedule's tap rule first (case 17).
+  after routing; its routed skew is 0.525 ns of the 0.6 ns allowed in 1.0
+  and 1.1 and 0.463 ns in 1.2. The review of the rebuilt tree
+  (doc/design_review.rst, cases 16 to 18) shows that the balance's coarse
+  delay steps and the routing's spread could together pass 0.6 ns on
+  another layout; the clock check in make signoff fails such a layout.
 - Four mutants survive in each release (runs/mutant_tests.rst gives the
   cause of each at signal level); the bar of 26 of 30 is met. None of the
   drawn mutants falls in the new logic of 1.1, which four broken copies of
   the register test instead (runs/eco_window_total.rst).
-- The ECO connected the 18 new flops' resets to the reset bypass mux
+- The ECO of 1.1 connected the 18 new flops' resets to the reset bypass mux
   itself, which in 1.0 drove one buffer of the reset tree, and their scan
   enables to one leaf of the scan enable tree. Every limit holds, but the
-  shift-mode recovery path from core_rst_n lost 1.125 ns (+12.108 ns left)
-  and the func setup 10 ps; runs/eco_window_total.rst gives the causes and
-  the rule to change for a next ECO.
-- The hand-off SPEF and timing models of both releases come from the
-  router's own extraction, which gives nets about a fifth more capacitance
-  than sign-off's (runs/timer_correlation.rst), and the models leave the 5%
-  derate out of clock-to-output and insertion arcs (runs/shift_models.rst).
+  shift-mode recovery path from core_rst_n lost 1.125 ns (+12.108 ns left);
+  runs/eco_window_total.rst gives the rule to change for a next ECO.
+- The repair stage of release 1.0 still times with the router's own
+  extraction (runs/timer_correlation.rst); those of the ECO and the grade
+  use the set-up that follows sign-off.
 - Figures on SRAM paths rest on typical-only Liberty and are estimates.
 
 RTL freeze: the RTL of commit 2744de8 is frozen and unchanged since, and it
 is the locked RTL of release 1.0. Release 1.1 changes it only by the
-patches in eco/, applied to a copy under build/. The design is flat, so the
-sign-off command's flat timing is the block's timing; there is no hierarchy
-to time apart.
+patches in eco/, applied to a copy under build/, and release 1.2 uses
+1.1's copy as it is. The design is flat, so the sign-off command's flat
+timing is the block's timing; there is no hierarchy to time apart.
 
 ## Tools
 
@@ -112,12 +135,16 @@ project's own checks in scripts/.
     bash .ci/run
 
 This is what CI runs. It calls `make ci`: the sign-off function checks
-(lock, design, bench, coverage, mutants) of release 1.0 and of the ECO
-configuration side by side, the flow through placement, equivalence of the placed
-scan netlist with the RTL and its failing case, the early sign-off on the
-placed DEF, the floorplan and scan check with its failing case, the scan
-shift simulation and the four-state reset simulation, each with a failing
-case. Other targets:
+(lock, design, bench, coverage, mutants) of release 1.0 and of the grade,
+whose sources and bench are release 1.1's, side by side in the background;
+meanwhile the flow through placement, equivalence of the placed scan
+netlist with the RTL and its failing case, the early sign-off on the placed
+DEF, the floorplan and scan check with its failing case, the scan shift
+simulation and the four-state reset simulation, each with a failing case,
+and the grade's placement, equivalence, early sign-off and floorplan check.
+A clean clone of c5a3aca with an empty HOME passed all 15 steps in
+1,603 s (26.7 min), beside a sign-off run (run C1).
+Other targets:
 
 | Target | Result |
 |---|---|
@@ -135,7 +162,12 @@ case. Other targets:
 | `make eco-bench`, `make eco-read-views`, `make eco-check-final`, `make eco-scan-sim-final`, `make eco-xsim` | the release's checks on the ECO's sources and layout |
 | `make eco-frozen-table` | the frozen check's exceptions (signoff/pcr_eco_frozen.toml) from a run of the ECO |
 | `make timer-compare` | the flow's timer set-up that follows sign-off, against a sign-off report |
-| `make signoff` | everything from a clean checkout to GDS for 1.0, then the ECO of 1.1, the whole sign-off of each (SIGNOFF_ARGS passes options such as --record) and the project's own checks on each layout (clock check, final utilization, outline and hold buffers, read-back of the hand-off views, scan shift on the final netlist, four-state reset simulation), then the LANES = 3 run as a listed miss |
+| `make grade-layout` | the 90 MHz grade in build/grade/root: release 1.1's sources, synthesis at 11.111 ns, the release's flow with 1.1's core and pins, repair on the sign-off-matched timer, GDS, views, clock check |
+| `make grade-paths`, `make grade-paths-placed`, `make grade-paths-release` | the worst path of each group of the grade's plan on the grade's routed and placed layouts and on 1.1's layout at 11.111 ns |
+| `make grade-check-outline`, `make grade-check-outline-bad` | the grade's abstract against 1.1's outline and pins, and a copy with one pin moved, which must fail |
+| `make grade-read-views`, `make grade-check-final`, `make grade-scan-sim-final`, `make grade-xsim`, `make grade-schedule`, `make grade-areas` | the release's checks on the grade, and its area after each stage |
+| `make grade-pin-table` | grade/pins.tcl from 1.1's abstract |
+| `make signoff` | everything from a clean checkout to GDS for 1.0, then the ECO of 1.1, and beside them the grade, the whole sign-off of each (SIGNOFF_ARGS passes options such as --record) and the project's own checks on each layout (clock check, final utilization, outline and hold buffers, read-back of the hand-off views, scan shift on the final netlist, four-state reset simulation, the grade's outline against 1.1's), then the LANES = 3 run as a listed miss |
 
 Make build/ a link to a folder outside the checkout before building.
 
@@ -148,3 +180,5 @@ Make build/ a link to a folder outside the checkout before building.
 - doc/design_review.rst: the review table
 - Release 1.1 patches these documents (eco/window_total_doc.patch); make
   eco-src writes the patched copies to build/eco/src/doc
+- The 90 MHz grade is section 15 of the specification, section 11 of the
+  integration datasheet and cases 23 to 28 of the review

@@ -63,7 +63,7 @@ N2     sign-off, slack  606898e  +0.630    0      +0.084    n/a         n/a    3
 N3     sign-off, whole  af90934  n/a       n/a    n/a       n/a         n/a    358,195     grade_trial.rst
 H3     hand-off views   c7a266c  n/a       n/a    n/a       n/a         n/a    n/a         handoff_derates.rst
 N5     detailed route   2e93ee5  +0.776    0      +0.098    2 tracks    0      363,889     grade_trial.rst
-N6     sign-off, record 63d8aad  +0.776    0      +0.098    n/a         0      363,889     grade_gatesim.rst
+N6     sign-off, whole  63d8aad  +0.776    0      +0.098    n/a         0      363,889     grade_gatesim.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

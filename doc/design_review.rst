@@ -128,7 +128,7 @@ requirements, the plan and the measured figures of release 1.1. Release
 1.1's own cases, 19 to 22, stand in its patched documents (make eco-src).
 The cases below were found in the grade's plan. Each was then measured on
 release 1.1's layout timed at 11.111 ns (run N4), on the grade's trial (run
-N1) and on its layout (run N5), and signed off in run N6.
+N1) and on its layout (run N5), and run through sign-off in run N6.
 
 ===  ==============================================  ========  ============================================  ==================
 No.  Failing case                                    Severity  Fix                                           Covered by

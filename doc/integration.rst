@@ -462,8 +462,11 @@ new period, so its cells, wiring and tree are its own. Its views are
 written by ``make grade-views`` into ``build/grade/root/build/flow/handoff``
 with the names of section 8.1, from commit c7a266c's scripts as for the
 other releases, and ``make grade-read-views`` reads them back against the
-budgets of section 6 at 11.111 ns. The grade is signed off as ``pcr90``
-(signoff/pcr90.toml).
+budgets of section 6 at 11.111 ns. The grade's sign-off configuration is
+``pcr90`` (signoff/pcr90.toml). Its whole run N6 passed every check but two
+gate-level items of the bench's reset_evt run, which the locked bench's
+model cannot judge at 90 MHz (runs/grade_gatesim.rst), so release 1.2 is
+not signed off: its sign-off is OPEN on those two items alone.
 
 Every section above holds for release 1.2 except the figures listed below
 (run N5 for the layout and the make targets named, run N6 for sign-off).

@@ -18,8 +18,9 @@ release 1.1. Runs N1 to N6 are of the 90 MHz grade (``pcr90``), timed at
 N1 and N5 time with the repair stage's timer, which follows sign-off, and
 N3 was stopped after five checks once the outline check had failed on N1's
 pins. N5's overflow is two tracks over the adjusted capacity on two gcell
-edges that still have free tracks. Each run's record is named in the last
-column.
+edges that still have free tracks. Run S9 is the release run of all three,
+whose lines give releases 1.0, 1.1 and 1.2. Each run's record is named in
+the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 Run    Stage            Commit   WNS (ns)  TNS    Hold      Overflow    DRC    Area (um2)  Record
@@ -64,6 +65,9 @@ N3     sign-off, whole  af90934  n/a       n/a    n/a       n/a         n/a    3
 H3     hand-off views   c7a266c  n/a       n/a    n/a       n/a         n/a    n/a         handoff_derates.rst
 N5     detailed route   2e93ee5  +0.776    0      +0.098    2 tracks    0      363,889     grade_trial.rst
 N6     sign-off, whole  63d8aad  +0.776    0      +0.098    n/a         0      363,889     grade_gatesim.rst
+S9     make signoff     74d2f34  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
+       (1.0, 1.1, 1.2)           +0.974    0      +0.082    0           0      349,079     eco_window_total.rst
+                                 +0.776    0      +0.098    2 tracks    0      363,889     grade_gatesim.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

@@ -126,3 +126,35 @@ unchanged RTL, testbench and stage scripts before the ECO of release 1.1.
 It ended ``SIGNOFF PASS pcr: 30 passed`` with the figures above to the last
 digit (setup +0.983537 ns, hold +0.083439 ns, cell area 348,126 um2, power
 84.13 mW), and the record check against runs/signoff.csv passed.
+
+Run S9 (commit 74d2f34, ``make signoff THREADS=6 SIGNOFF_ARGS=--release``
+from a clean clone into an empty build folder, 102 min) is the release run
+of release 1.2 and rebuilt all three layouts: release 1.0 and then the ECO
+of 1.1, and beside them the 90 MHz grade from synthesis. Releases 1.0 and
+1.1 ended as in S8, to the last digit (``SIGNOFF PASS pcr: 30 passed``,
+setup +0.983537 ns, hold +0.083439 ns; ``SIGNOFF PASS pcr_eco: 31
+passed``, setup +0.973667 ns, hold +0.081847 ns, 222 cells added, 0 moved,
+830 nets rerouted), and the record check passed for each. The grade gave
+the figures of its run N6 to the last digit, passed its record check and
+28 other checks, and failed gatesim on the two reset_evt items that
+tb/pending lists (runs/grade_gatesim.rst):
+
+::
+
+    FAIL  gatesim      22 of 24 items passed, 3004 s
+    SIGNOFF FAIL pcr90 (not signed off): 29 passed; failed: gatesim; not applicable: frozen, rebuilt, levels, faults
+
+With --release no item may stay open, so the listed items fail the run;
+without it the same items leave the grade OPEN (run N6 with tb/pending).
+Every own check passed on all three layouts, the grade's outline check
+against release 1.1's abstract among them, and the lanes3 run printed its
+listed miss. The summary of make signoff:
+
+::
+
+    PASS signoff-run, check-clocks, check-final, read-views, scan-sim-final, xsim
+    PASS eco-signoff-run, eco-check-clocks, eco-check-final, eco-read-views, eco-scan-sim-final, eco-xsim
+    FAIL grade-signoff-run
+    PASS grade-check-clocks, grade-check-final, grade-read-views, grade-scan-sim-final, grade-xsim
+    PASS grade-check-outline
+    MISS lanes3 (listed miss, not part of the sign-off)

@@ -32,12 +32,16 @@ grade/): release 1.1's RTL unchanged, synthesized at 11.111 ns and laid out
 in 1.1's outline with 1.1's pins (runs/grade_trial.rst). Its whole sign-off
 (run N6) passed every check but two gate-level items of one bench run,
 which the locked bench's model cannot judge at 90 MHz (see Status); it is
-**SIGNOFF OPEN**, not signed off. The release run of all three is S9
-(runs/signoff_release.rst). Each figure below names its run, and
+**SIGNOFF OPEN**, not signed off. The release run of all three, S9, `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of 74d2f34 (102 min,
+runs/signoff_release.rst), rebuilt every layout and gave SIGNOFF PASS for
+`pcr` and `pcr_eco` with S8's figures to the last digit, and for `pcr90`
+N6's figures with SIGNOFF FAIL, since --release admits no open item; every
+own check passed on all three layouts. Each figure below names its run, and
 runs/README.rst has the run table. Figures on SRAM paths rest on the
 macros' typical-only Liberty and are estimates.
 
-| Target | Limit | 1.0 (S6, S8) | 1.1 (S8) | 1.2, 90 MHz (N5, N6) |
+| Target | Limit | 1.0 (S6, S8, S9) | 1.1 (S8, S9) | 1.2, 90 MHz (N5, N6, S9) |
 |---|---|---|---|---|
 | core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns |
 | core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) |
@@ -72,7 +76,7 @@ issued again from commit c7a266c (run H3), with the SPEF from sign-off's
 own extraction and the block's derate in every model arc
 (runs/handoff_derates.rst). Release 1.2, the 90 MHz grade, is **not signed
 off**: its sign-off is OPEN on the two items of tb/pending, and every other
-check and every own check passes on its layout (runs N5, N6). Open and
+check and every own check passes on its layout (runs N5, N6, S9). Open and
 listed items, recorded in runs/:
 
 - 1.2: the locked bench's reset_evt run, from random start seed 2 on both

@@ -146,8 +146,9 @@ netlist with the RTL and its failing case, the early sign-off on the placed
 DEF, the floorplan and scan check with its failing case, the scan shift
 simulation and the four-state reset simulation, each with a failing case,
 and the grade's placement, equivalence, early sign-off and floorplan check.
-A clean clone of c5a3aca with an empty HOME passed all 15 steps in
-1,603 s (26.7 min), beside a sign-off run (run C1).
+A clean clone of cd80074 with an empty HOME passed all 15 steps in
+1,664 s on a quiet machine (27.7 min with the set-up, run C2); most of it
+is the grade's mutants.
 Other targets:
 
 | Target | Result |

@@ -141,6 +141,23 @@ discarded. A received symbol without events also gives two all-zero beats.
 With slot_ready held high, no symbol of twelve core_clk cycles (160 ns) or
 longer is discarded.
 
+4.3 Event resets
+~~~~~~~~~~~~~~~~
+
+A reset of the evt domain empties the event FIFO on both sides (Vryheid-PCR
+specification, section 10.2), and the events that it loses are those of one
+run of consecutive words. The run holds the last words sampled before
+evt_rst_n falls that the core side has not yet read when it sees the reset,
+every word sampled while evt_rst_n is low, and the words that section 9.2
+lists as ignored after it rises. A symbol's metrics and guard count are the
+sums over its words outside the run.
+
+Two event resets can fall within one symbol. Each reset then loses a run of
+its own, set by its own edges and independent of the other, and the symbol's
+metrics and guard count are the sums over every word outside both runs. A
+symbol strobe in a lost word is lost with it, as the specification
+describes.
+
 -----------------
 5 Pointing report
 -----------------

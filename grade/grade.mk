@@ -7,12 +7,13 @@
 # ------------------------------------------------------------------------------
 
 # The grade starts from release 1.1's sources: the release's files patched
-# with the window total ECO, then with the grade's own RTL patches, in a copy
+# with the window total ECO, then with the grade's own patches, in a copy
 # under build/. Its design description names the copy, the grade's SDC and
-# the new period.
+# the new period. The one bench patch lets the model judge two event resets
+# in one symbol, which the grade's timing brings about.
 GRADE         := build/grade
 GRADE_SRC     := $(GRADE)/src
-GRADE_PATCHES := $(sort $(wildcard grade/*_rtl.patch))
+GRADE_PATCHES := $(sort $(wildcard grade/*_rtl.patch grade/*_bench.patch))
 GRADE_DESIGN  := $(GRADE_SRC)/design.json
 GRADE_RTL     := $(patsubst %,$(GRADE_SRC)/%,$(RTL))
 
@@ -31,6 +32,38 @@ $(GRADE_DESIGN): $(GRADE_SRC)/inputs.sha
 grade-src: $(GRADE_DESIGN)
 
 .PHONY: grade-src
+
+# ------------------------------------------------------------------------------
+#  Testbench
+# ------------------------------------------------------------------------------
+
+GRADE_MODELS = $(BENCH_MODELS:tb/%=$(GRADE_SRC)/tb/%)
+
+grade-bench: $(GRADE_DESIGN)
+	tclsh scripts/run_bench.tcl --design $(GRADE_DESIGN) --out $(GRADE)/bench --threads $(THREADS) \
+	    --models "$(GRADE_MODELS)"
+
+# A copy of the event FIFO whose read side never sees evt_rst_n replays the
+# words left in it after each event reset. It must fail run reset_evt from
+# random start 31 on the RTL, a start that puts two event resets into one
+# symbol at 11.111 ns, with beats that the model judges wrong.
+GRADE_BAD := $(GRADE)/bench-bad
+
+grade-bench-bad: $(GRADE_DESIGN)
+	@mkdir -p $(GRADE_BAD)
+	@sed 's/^    \.d     (evt_rst_n),$$/    .d     (1'"'"'b1),/' $(GRADE_SRC)/rtl/evt_fifo.sv > $(GRADE_BAD)/evt_fifo.sv
+	@! cmp -s $(GRADE_SRC)/rtl/evt_fifo.sv $(GRADE_BAD)/evt_fifo.sv || { echo "grade-bench-bad: the read side's reset detector was not found"; false; }
+	@if tclsh scripts/run_bench.tcl --design $(GRADE_DESIGN) --out $(GRADE_BAD) --threads $(THREADS) \
+	        --models "$(GRADE_MODELS)" --run test=reset_evt --start 31 \
+	        --replace $(GRADE_SRC)/rtl/evt_fifo.sv=$(GRADE_BAD)/evt_fifo.sv > $(GRADE_BAD)/summary.txt; then \
+	    cat $(GRADE_BAD)/summary.txt; echo "grade-bench-bad: a FIFO that replays words after an event reset passed"; false; \
+	elif ! grep -q "MISMATCH beats" $(GRADE_BAD)/summary.txt; then \
+	    cat $(GRADE_BAD)/summary.txt; echo "grade-bench-bad: the run failed without a beat mismatch"; false; \
+	else \
+	    grep -E "^(PASS|FAIL)|MISMATCH" $(GRADE_BAD)/summary.txt; echo "grade-bench-bad: failed as it must"; \
+	fi
+
+.PHONY: grade-bench grade-bench-bad
 
 # ------------------------------------------------------------------------------
 #  Work folder
@@ -138,16 +171,16 @@ grade-check-outline-bad: grade-lef eco-views
 # The grade's layout and views, the whole sign-off of pcr90, then the
 # project's own checks on the grade: the clock check at three corners, the
 # floorplan targets on the final layout, the views read back against the
-# port budgets, the scan shift on the final netlist and the four-state reset
-# run. make signoff runs these beside release 1.0 and 1.1, and the outline
-# check after both.
+# port budgets, the scan shift on the final netlist, the four-state reset
+# run, and the bench's bad input. make signoff runs these beside release 1.0
+# and 1.1, and the outline check after both.
 grade-signoff-run: grade-layout
 	@mkdir -p $(CHECKS)
 	set -o pipefail; signoff run signoff/pcr90.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(CHECKS)/grade-signoff-run.txt
 	@grep -q '^SIGNOFF PASS' $(CHECKS)/grade-signoff-run.txt || { echo "grade-signoff-run: no SIGNOFF PASS"; false; }
 
 GRADE_SIGNOFF_STEPS := grade-signoff-run grade-check-clocks grade-check-final grade-read-views \
-                       grade-scan-sim-final grade-xsim
+                       grade-scan-sim-final grade-xsim grade-bench-bad
 GRADE_AFTER_STEPS   := grade-check-outline
 
 .PHONY: grade-signoff-run

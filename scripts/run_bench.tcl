@@ -7,9 +7,11 @@ package require json
 # Words: --out DIR, --threads N, --models "FILES", --replace RTL=COPY (a copy
 # that takes the place of one RTL file), --run NAME (only the runs whose
 # plusargs hold NAME), --lanes N (the number that the runs must report),
-# --design FILE (another design description, such as the ECO's).
+# --design FILE (another design description, such as the ECO's), --start N
+# (a random start state from Verilator seed N, as sign-off's gate-level runs
+# take it).
 set options [dict create --out build/checks/bench --threads 4 --models {} --replace {} --run {} --lanes {} \
-    --design design.json]
+    --design design.json --start {}]
 foreach {key value} $argv {
     if {![dict exists $options $key]} {
         puts stderr "run_bench: unknown option $key"
@@ -87,7 +89,11 @@ foreach plusargs $runs {
     set name [string map {+ {} { } ,} $plusargs]
     set log $out/run.$name.log
     set started [clock seconds]
-    set status [catch {exec timeout 300 $out/obj/bench +verilator+seed+1 {*}$plusargs +period_ns=$period > $log 2>@1}]
+    set start {}
+    if {[dict get $options --start] ne ""} {
+        set start [list +verilator+rand+reset+2 +verilator+seed+[dict get $options --start]]
+    }
+    set status [catch {exec timeout 300 $out/obj/bench +verilator+seed+1 {*}$plusargs +period_ns=$period {*}$start > $log 2>@1}]
 
     # Pass: exit 0, BENCH PASS as the last line of the bench, no failure or
     # error printed. The simulator's own closing lines begin with "- ".

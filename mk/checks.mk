@@ -178,7 +178,7 @@ ci-early: $(FLOW)/place/pcr.def
 # kept in $(CHECKS)/ci-summary.txt.
 CI_STEPS := place equiv equiv-bad ci-early check-floorplan check-floorplan-bad \
             scan-sim scan-sim-bad xsim xsim-bad \
-            grade-place grade-equiv grade-ci-early grade-check-floorplan
+            grade-place grade-equiv grade-ci-early grade-check-floorplan grade-bench-bad
 
 ci:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/ci-summary.txt

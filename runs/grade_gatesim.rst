@@ -82,3 +82,12 @@ with this reason, and the grade's sign-off is OPEN on them alone. The
 release's own bench and the RTL bench of the grade pass. A model that
 takes each reset group's lost words as a run of its own would judge these
 starts; that is a change to the locked bench, not made here.
+
+4 Closure
+---------
+
+The interface specification now states the case (section 4.3), and the
+grade's bench carries one patch to its model, which takes each reset
+group's lost words as a run of its own. Runs D2 and D3 and the release run
+S10 close the two items, and tb/pending no longer lists them
+(runs/grade_reset_groups.rst).

@@ -68,6 +68,18 @@ ones. The scratch copy's logs equal the patched bench's in all 600 starts
 once its display lines are taken out. No start failed on the patched
 bench, so no fault of the design was found.
 
+Sign-off's own gate-level check, ``signoff run signoff/pcr90.toml --only
+lock,gatesim`` on run N5's netlists with the patched bench, then passed
+all 24 items, reset_evt from seed 2 on both netlists among them. It failed
+on one item more, because tb/pending still held the grade's row:
+
+::
+
+    FAIL  gatesim      24 of 25 items passed, 891 s
+        fail pending/*/test=reset_evt: nothing fails under the pending row pcr90:gatesim:*/test=reset_evt: remove the row
+
+The row was then removed.
+
 2 Bad input (D3)
 ----------------
 

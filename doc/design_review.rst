@@ -126,9 +126,10 @@ No.  Failing case                                    Severity  Fix              
 The 90 MHz grade's plan was reviewed in the same way, against the
 requirements, the plan and the measured figures of release 1.1. Release
 1.1's own cases, 19 to 22, stand in its patched documents (make eco-src).
-The cases below were found in the grade's plan. Each was then measured on
+Cases 23 to 28 were found in the grade's plan. Each was then measured on
 release 1.1's layout timed at 11.111 ns (run N4), on the grade's trial (run
-N1) and on its layout (run N5), and run through sign-off in run N6.
+N1) and on its layout (run N5), and run through sign-off in run N6. Case 29
+was found by the grade's sign-off (runs N6 and S9).
 
 ===  ==============================================  ========  ============================================  ==================
 No.  Failing case                                    Severity  Fix                                           Covered by
@@ -159,6 +160,12 @@ No.  Failing case                                    Severity  Fix              
      the models leave the 5% derate out of                     arc, and the read-back compares each model    grade-read-views
      clock-to-output and insertion arcs (0.34 ns               with the netlist's port timing. 1.0's and     (run H3)
      optimistic at outputs).                                   1.1's views are issued again.
+29   At 11.111 ns run reset_evt puts the words of    moderate  The interface specification (section 4.3)     starts swept on
+     two event resets into one symbol (69 of 200               states that each reset loses a run of its     RTL and netlist
+     netlist starts, 5 of 100 RTL starts,                      own. The grade's bench patch makes the model  (run D2), make
+     sign-off's seed 2 among them). The bench's                take each reset's words as a run of its own.  grade-bench-bad
+     model took both resets' words as one run and              All 300 starts pass and judge the 74          (run D3), gatesim
+     could not judge the beats, so gatesim failed.             two-reset symbols. No design fault.           (run S10)
 ===  ==============================================  ========  ============================================  ==================
 
 The lesser findings were measured too. The core reset's release from its

@@ -463,13 +463,31 @@ written by ``make grade-views`` into ``build/grade/root/build/flow/handoff``
 with the names of section 8.1, from commit c7a266c's scripts as for the
 other releases, and ``make grade-read-views`` reads them back against the
 budgets of section 6 at 11.111 ns. The grade's sign-off configuration is
-``pcr90`` (signoff/pcr90.toml). Its whole run N6 passed every check but two
-gate-level items of the bench's reset_evt run, which the locked bench's
-model cannot judge at 90 MHz (runs/grade_gatesim.rst), so release 1.2 is
-not signed off: its sign-off is OPEN on those two items alone.
+``pcr90`` (signoff/pcr90.toml). Release 1.2 is signed off: run S10, make
+signoff with --release from a clean checkout of commit 96ffef5, gave
+SIGNOFF PASS for pcr90 in modes func and shift at every corner, with every
+own check passing on its layout. Its testbench is release 1.1's with one
+patch to the model, which judges two event resets within one symbol as
+Vryheid-PCR interface, section 4.3, specifies (runs/grade_reset_groups.rst).
+
+The items below stay listed with release 1.2, each with its record in
+runs/.
+
+- LANES = 3 is not a supported setting. Its ingest is 2.472 events a
+  cycle, a ratio of 0.82 (make lanes3).
+- The clock tree is balanced on the placement's estimate and not again
+  after routing. The routed skew is 0.463 ns of the 0.6 ns allowed.
+- The ECO stage of release 1.1 caps the new loads of each buffer only on
+  the clock, so the reset bypass mux and one scan enable leaf took all 18
+  new flops. Every limit holds, and the rule is to change for a next ECO.
+- The grade's global routing ends 2 tracks over the adjusted capacity on 2
+  gcell edges that still have free tracks. Detailed routing is clean.
+- Figures on SRAM paths rest on the macros' typical-only Liberty and are
+  estimates.
 
 Every section above holds for release 1.2 except the figures listed below
-(run N5 for the layout and the make targets named, run N6 for sign-off).
+(run N5 for the layout and the make targets named, runs N6 and S10 for
+sign-off).
 
 ==========================================  ==========================================
 Figure                                      Release 1.2

@@ -1087,3 +1087,34 @@ Hold slack, ff_n40C_1v95                         +0.098 ns
 The skew schedule of the grade is grade/clock_schedule.tsv, with the same
 three candidate groups as section 9.4, and runs/grade_schedule.rst gives
 each group's path and realized figure at every corner.
+
+15.5 Verification and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's testbench is release 1.1's with one patch to the reference
+model (grade/reset_groups_bench.patch). At 11.111 ns the reset_evt run
+puts the words of two event resets into one symbol from some random
+starts, and the patched model judges that symbol as Vryheid-PCR interface,
+section 4.3, specifies: each reset loses a run of its own. With one reset
+in a symbol its outcomes are those of the release's model. The stimulus,
+the runs and every other check are unchanged.
+
+Release 1.2 is signed off. Run S10, make signoff with --release from a
+clean checkout of commit 96ffef5, gave SIGNOFF PASS for the grade's
+configuration pcr90, in modes func and shift at every corner, with every
+own check passing on its layout (runs/signoff_release.rst).
+
+The items below stay listed with release 1.2, each with its record in
+runs/.
+
+- LANES = 3 is not a supported setting. Its ingest is 2.472 events a
+  cycle, a ratio of 0.82 (make lanes3).
+- The clock tree is balanced on the placement's estimate and not again
+  after routing. The routed skew is 0.463 ns of the 0.6 ns allowed.
+- The ECO stage of release 1.1 caps the new loads of each buffer only on
+  the clock, so the reset bypass mux and one scan enable leaf took all 18
+  new flops. Every limit holds, and the rule is to change for a next ECO.
+- The grade's global routing ends 2 tracks over the adjusted capacity on 2
+  gcell edges that still have free tracks. Detailed routing is clean.
+- Figures on SRAM paths rest on the macros' typical-only Liberty and are
+  estimates.

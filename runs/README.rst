@@ -18,10 +18,11 @@ release 1.1. Runs N1 to N6 are of the 90 MHz grade (``pcr90``), timed at
 N1 and N5 time with the repair stage's timer, which follows sign-off, and
 N3 was stopped after five checks once the outline check had failed on N1's
 pins. N5's overflow is two tracks over the adjusted capacity on two gcell
-edges that still have free tracks. Run S9 is the release run of all three,
-whose lines give releases 1.0, 1.1 and 1.2. Runs D2 and D3 are bench runs
-of the grade's patched model on its RTL and synthesized netlist, and build
-no layout. Each run's record is named in the last column.
+edges that still have free tracks. Runs S9 and S10 are release runs of all
+three, whose lines give releases 1.0, 1.1 and 1.2; S10 is the one that
+signed off 1.2. Runs D2 and D3 are bench runs of the grade's patched model
+on its RTL and synthesized netlist, and build no layout. Each run's record
+is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 Run    Stage            Commit   WNS (ns)  TNS    Hold      Overflow    DRC    Area (um2)  Record
@@ -71,6 +72,9 @@ S9     make signoff     74d2f34  +0.984    0      +0.083    0           0      3
                                  +0.776    0      +0.098    2 tracks    0      363,889     grade_gatesim.rst
 D2     bench, starts    96ffef5  n/a       n/a    n/a       n/a         n/a    n/a         grade_reset_groups.rst
 D3     bench, bad FIFO  96ffef5  n/a       n/a    n/a       n/a         n/a    n/a         grade_reset_groups.rst
+S10    make signoff     96ffef5  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
+       (1.0, 1.1, 1.2)           +0.974    0      +0.082    0           0      349,079     eco_window_total.rst
+                                 +0.776    0      +0.098    2 tracks    0      363,889     grade_reset_groups.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

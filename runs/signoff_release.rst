@@ -158,3 +158,38 @@ listed miss. The summary of make signoff:
     PASS grade-check-clocks, grade-check-final, grade-read-views, grade-scan-sim-final, grade-xsim
     PASS grade-check-outline
     MISS lanes3 (listed miss, not part of the sign-off)
+
+Run S10 (commit 96ffef5, ``make signoff THREADS=6 SIGNOFF_ARGS=--release``
+from a clean clone into an empty build folder, 109 min) is the release run
+of release 1.2 and rebuilt all three layouts as S9 did. The grade's bench
+now carries its model patch (runs/grade_reset_groups.rst) and tb/pending
+is empty. All three configurations passed with no open item:
+
+::
+
+    SIGNOFF PASS pcr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pcr_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pcr90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Releases 1.0 and 1.1 ended as in S8 and S9, to the last digit (setup
++0.983537 ns and hold +0.083439 ns; setup +0.973667 ns and hold +0.081847
+ns, 222 cells added, 0 moved, 830 nets rerouted). The grade gave the
+figures of N6 and S9 to the last digit (setup +0.776284 ns at
+ss_100C_1v60, hold +0.097683 ns at ff_n40C_1v95, IR drop 0.29%, 93.5 mW,
+28,320 cells, utilization 45.36%), and each configuration passed its
+record check. The grade's gate-level check passed all 24 items
+(``reset_evt ... passes from seed1, seed2, seed3, ones`` on the
+synthesized and the final netlist). Its mutant run caught 26 of 30 and 18
+of 20, as in N6, with the same survivors (5, 8, 25, 29 and 99, 109;
+runs/mutant_tests.rst). Every own check passed on all three layouts,
+grade-bench-bad failed its bad FIFO as it must, and the lanes3 run printed
+its listed miss. The summary of make signoff:
+
+::
+
+    PASS signoff-run, check-clocks, check-final, read-views, scan-sim-final, xsim
+    PASS eco-signoff-run, eco-check-clocks, eco-check-final, eco-read-views, eco-scan-sim-final, eco-xsim
+    PASS grade-signoff-run, grade-check-clocks, grade-check-final, grade-read-views, grade-scan-sim-final, grade-xsim
+    PASS grade-bench-bad
+    PASS grade-check-outline
+    MISS lanes3 (listed miss, not part of the sign-off)

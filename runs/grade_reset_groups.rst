@@ -105,3 +105,25 @@ The same start passes on the unchanged FIFO (D2). The mutant also fails
 symbols with one reset group, so it shows that the two-group outcomes
 reject replayed words, not that they catch a fault that only two groups
 expose.
+
+3 Mutants and sign-off (S10)
+----------------------------
+
+The release run S10 (commit 96ffef5, runs/signoff_release.rst) ran the
+grade's whole sign-off with the patched bench and tb/pending empty, under
+--release. gatesim passed all 24 items, reset_evt from every start on both
+netlists among them, and pcr90 ended with SIGNOFF PASS. The mutant run
+caught what it caught in N6, with the same survivors:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 2948 s
+    PASS  mutants      2 of 2 items passed, 3195 s
+        all 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+        control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 2 set aside)
+    SIGNOFF PASS pcr90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The survivors are 5, 8, 25 and 29 of the whole draw and 99 and 109 of the
+control draw, each in RTL that the patch does not touch. No mutant of the
+model itself was drawn; the bad FIFO of section 2 is the patch's own
+failing case.

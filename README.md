@@ -167,7 +167,7 @@ Other targets:
 | `make grade-pin-table` | grade/pins.tcl from 1.1's abstract |
 | `make grade-bench` | the twelve bench runs on the grade's RTL, with the grade's bench patch (grade/reset_groups_bench.patch) |
 | `make grade-bench-bad` | run reset_evt from random start 31 on a copy of the event FIFO whose read side never sees evt_rst_n, which must fail |
-| `make signoff` | everything from a clean checkout to GDS for 1.0, then the ECO of 1.1, and beside them the grade, the whole sign-off of each (SIGNOFF_ARGS passes options such as --record) and the project's own checks on each layout (clock check, final utilization, outline and hold buffers, read-back of the hand-off views, scan shift on the final netlist, four-state reset simulation, the grade's outline against 1.1's), then the LANES = 3 run as a listed miss |
+| `make signoff` | everything from a clean checkout to GDS for 1.0, then the ECO of 1.1, and beside them the grade, the whole sign-off of each (SIGNOFF_ARGS passes options such as --record) and the project's own checks on each layout (clock check, final utilization, outline and hold buffers, read-back of the hand-off views, scan shift on the final netlist, four-state reset simulation, the grade's outline against 1.1's, the grade's bench on a FIFO blind to evt_rst_n), then the LANES = 3 run as a listed miss |
 
 Make build/ a link to a folder outside the checkout before building.
 

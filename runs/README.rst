@@ -21,8 +21,9 @@ pins. N5's overflow is two tracks over the adjusted capacity on two gcell
 edges that still have free tracks. Runs S9 and S10 are release runs of all
 three, whose lines give releases 1.0, 1.1 and 1.2; S10 is the one that
 signed off 1.2. Runs D2 and D3 are bench runs of the grade's patched model
-on its RTL and synthesized netlist, and build no layout. Each run's record
-is named in the last column.
+on its RTL and synthesized netlist, and build no layout. Run L1 is CI's
+landing checks from a clean clone, timed on a quiet machine. Each run's
+record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 Run    Stage            Commit   WNS (ns)  TNS    Hold      Overflow    DRC    Area (um2)  Record
@@ -75,6 +76,7 @@ D3     bench, bad FIFO  96ffef5  n/a       n/a    n/a       n/a         n/a    n
 S10    make signoff     96ffef5  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
        (1.0, 1.1, 1.2)           +0.974    0      +0.082    0           0      349,079     eco_window_total.rst
                                  +0.776    0      +0.098    2 tracks    0      363,889     grade_reset_groups.rst
+L1     landing checks   76885e6  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

@@ -1,0 +1,44 @@
+==========================
+Landing checks timed (L1)
+==========================
+
+Run L1 is ``bash .ci/run`` on a clean clone of commit 76885e6, with an
+empty HOME and an empty build folder, on a quiet machine after the release
+run S10. It is the first landing run with the grade's bench patch and the
+step grade-bench-bad. Every step passed, in 1,720 s (28.7 min), under the
+35 minutes allowed. The summary:
+
+::
+
+    PASS  place                   18 s
+    PASS  equiv                   11 s
+    PASS  equiv-bad               59 s
+    PASS  ci-early                50 s
+    PASS  check-floorplan          0 s
+    PASS  check-floorplan-bad      0 s
+    PASS  scan-sim                 1 s
+    PASS  scan-sim-bad             0 s
+    PASS  xsim                     1 s
+    PASS  xsim-bad                 0 s
+    PASS  grade-place             15 s
+    PASS  grade-equiv              8 s
+    PASS  grade-ci-early          51 s
+    PASS  grade-check-floorplan     0 s
+    PASS  grade-bench-bad         96 s
+    PASS  ci-function           1720 s
+    all steps in 1720 s
+    16 passed, 0 failed
+
+The function checks run in the background from the start, so their time is
+the run's time. The grade's mutants take the longest (1,719 s, release
+1.0's 1,334 s), and its bench with the patched model passed 18 of 18 items:
+
+::
+
+    == release 1.1 and the 90 MHz grade
+    PASS  bench        18 of 18 items passed, 888 s
+    PASS  mutants      2 of 2 items passed, 1719 s
+    SIGNOFF PARTIAL pcr90 (not signed off): 5 passed; not run: gatesim, ...
+
+The steps that CI leaves out (layout, whole sign-off, gate-level runs) ran
+in the release run S10.

@@ -133,15 +133,17 @@ project's own checks in scripts/.
 
 This is what CI runs. It calls `make ci`: the sign-off function checks
 (lock, design, bench, coverage, mutants) of release 1.0 and of the grade,
-whose sources and bench are release 1.1's, side by side in the background;
-meanwhile the flow through placement, equivalence of the placed scan
-netlist with the RTL and its failing case, the early sign-off on the placed
-DEF, the floorplan and scan check with its failing case, the scan shift
-simulation and the four-state reset simulation, each with a failing case,
-and the grade's placement, equivalence, early sign-off and floorplan check.
-A clean clone of cd80074 with an empty HOME passed all 15 steps in
-1,664 s on a quiet machine (27.7 min with the set-up, run C2); most of it
-is the grade's mutants.
+whose sources are release 1.1's and whose bench is 1.1's with the grade's
+model patch, side by side in the background; meanwhile the flow through
+placement, equivalence of the placed scan netlist with the RTL and its
+failing case, the early sign-off on the placed DEF, the floorplan and scan
+check with its failing case, the scan shift simulation and the four-state
+reset simulation, each with a failing case, the grade's placement,
+equivalence, early sign-off and floorplan check, and the grade's bench on a
+FIFO blind to evt_rst_n, which must fail. A clean clone of 76885e6 with an
+empty HOME passed all 16 steps in 1,720 s (28.7 min) on a quiet machine
+(run L1, runs/ci_landing.rst); most of it is the grade's mutants.
+
 Other targets:
 
 | Target | Result |

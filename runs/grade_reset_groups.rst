@@ -27,9 +27,10 @@ bench: the locked one (release 1.1's patches only), the patched one, and a
 scratch copy of the patched one, outside the project, with two display
 lines that print each symbol record holding two or more reset groups and
 whether its beats are checked. The RTL builds are scripts/run_bench.tcl's;
-the netlist builds use sign-off's own gate-level build of the grade's
-synthesized netlist (its flattened netlist and cell models, from run S9's
-folder) with only the model file changed. Every start is run reset_evt
+the netlist builds use sign-off's own gate-level build command for the
+grade's synthesized netlist (its flattened netlist and cell models, from
+run S9's folder) with the model file changed and without sign-off's probe
+module, which only prints clock figures. Every start is run reset_evt
 alone, ``+verilator+rand+reset+2 +verilator+seed+N`` for N from 1.
 
 ==================================  ======  =============  ==============  ===============

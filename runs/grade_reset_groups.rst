@@ -30,8 +30,9 @@ whether its beats are checked. The RTL builds are scripts/run_bench.tcl's;
 the netlist builds use sign-off's own gate-level build command for the
 grade's synthesized netlist (its flattened netlist and cell models, from
 run S9's folder) with the model file changed and without sign-off's probe
-module, which only prints clock figures. Every start is run reset_evt
-alone, ``+verilator+rand+reset+2 +verilator+seed+N`` for N from 1.
+module, which only prints figures of the clocks and the reset when a run
+ends. Every start is run reset_evt alone, ``+verilator+rand+reset+2
++verilator+seed+N`` for N from 1.
 
 ==================================  ======  =============  ==============  ===============
 Build, core_clk period              Starts  Locked passed  Patched passed  Two groups in

@@ -1118,3 +1118,144 @@ runs/.
   gcell edges that still have free tracks. Detailed routing is clean.
 - Figures on SRAM paths rest on the macros' typical-only Liberty and are
   estimates.
+
+---------------------------------------
+16 Spare cells and metal-only changes
+---------------------------------------
+
+16.1 Release 1.3
+~~~~~~~~~~~~~~~~
+
+Release 1.3 is the 75 MHz block for the chip's next mask set. It has
+release 1.1's function, register map and ID value 0x02, in release 1.1's
+outline and with its pins, so the chip places it in the same slot. It adds
+what a functional fix after tape-out needs to be made in metal alone:
+spare cells in the base layers, ID version bits that metal can set, and a
+scripted stage that maps a change onto the spares. Every section above
+holds for release 1.3 except where this section says otherwise. The
+interface is that of release 1.1, and Vryheid-PCR interface is unchanged.
+
+Release 1.3 is built from release 1.1's sources (the window total patches
+applied to a copy) with one RTL patch of its own, spare/version_rtl.patch,
+which puts the version field behind tie cells (section 16.3). It is
+synthesized at 13.333 ns and laid out afresh on release 1.0's floorplan,
+in release 1.1's core of 2,560.36 x 1,708.16 um with release 1.1's pin
+table. Its sign-off configuration is ``pcr_spare``, with the limits of
+``pcr``.
+
+16.2 Spare islands
+~~~~~~~~~~~~~~~~~~
+
+Spare cells stand in islands, which are placed and fixed after the macros
+and taps and before the first placement of the standard cells, so the
+logic is placed around them. Each island fills two rows. Its cells are
+listed below. The functions are the ones that the netlist uses most (the
+scan flop with asynchronous reset, inverter, NAND, NOR, AND-OR-invert and
+OR-AND-invert gates, and the mux and exclusive-or that stand in for the
+many AND-OR selects and adders), plus the cells that a metal fix needs
+and cannot add later: a strong buffer for a new long net, a delay cell for
+hold and an antenna diode.
+
+==========  ==============================  =============================================
+Function    Cell                            Inputs
+==========  ==============================  =============================================
+dff0        sky130_fd_sc_hd__sdfrtp_1       CLK, D, SCD, SCE and RESET_B tied low
+inv0        sky130_fd_sc_hd__inv_2          A tied low
+nand0       sky130_fd_sc_hd__nand2_1        tied low
+nor0        sky130_fd_sc_hd__nor2_1         tied low
+aoi0        sky130_fd_sc_hd__a21oi_1        tied low
+oai0        sky130_fd_sc_hd__o21ai_1        tied low
+mux0        sky130_fd_sc_hd__mux2_1         tied low
+xor0        sky130_fd_sc_hd__xor2_1         tied low
+buf0        sky130_fd_sc_hd__buf_8          tied low
+dly0        sky130_fd_sc_hd__dlygate4sd3_1  tied low
+diode0      sky130_fd_sc_hd__diode_2        DIODE tied low
+tie0-tie2   sky130_fd_sc_hd__conb_1         none; LO feeds the island's inputs
+==========  ==============================  =============================================
+
+Every spare input is tied through one of the island's own three tie
+cells, never straight to a rail, and each tie cell keeps a free site on
+both sides as in the rest of the layout. Outputs are left open. The spare
+flop's clock is tied low and its reset held asserted, so it is no clock
+sink and holds zero. Islands within 350 um of the register region under
+the north gap hold a second flop (dff1), because register changes land
+there. Every spare is named spare_i<island>_<function>, for example
+spare_i07_nand0, and the islands are numbered in the order they are
+placed. The generated table spare/spare_table.tsv lists each spare with
+its island, cell, function and place.
+
+The islands stand on a staggered grid. Rows of islands lie 175 um apart,
+islands lie 350 um apart along a row, and every other row is offset by
+175 um, starting at the core's south-west corner. On such a grid no point
+is farther than 175 um (Manhattan) from a grid point, which leaves 25 um
+for the island's own size and for the step to the nearest place where it
+fits (within 58 um, between taps and outside the channels of section
+11.3). The grid cannot serve the edge channels under and over the macros,
+the gaps between them and the corners beside them, so islands are added
+there, each at the place near the worst uncovered site that covers the
+most sites, until every standard-cell site lies within 200 um of a whole
+island. The distance from a site to an island is taken to the island's far
+corner, so that every cell of the island lies within it. Islands added in
+the edge channels may stand in the channel, since nothing outside it is
+near.
+
+The spare area counts in utilization, which stays 45% within the
+floorplan check's one point. The spare area must lie between 1.5% and 3%
+of the standard-cell area.
+
+16.3 ID version field
+~~~~~~~~~~~~~~~~~~~~~
+
+The version field of the ID register (bits [15:8]) comes from the wrapper
+pcr_version, placed in the register file beside its read mux. It holds
+eight tie cells u_pcr_regs.u_version.g_bit[i].u_tie, one for each bit, and
+connects bit i to the tie cell's HI output for a one and its LO output for
+a zero. Synthesis keeps each tie cell and the net from it. The value stays
+0x02, so the ID register reads 0x5043_0204 as in release 1.1. A metal-only
+release sets a new version by moving one connection for each bit that
+changes, from one output of that bit's tie cell to the other, for example
+bit 0 from LO to HI for version 0x03.
+
+16.4 Decap and fill
+~~~~~~~~~~~~~~~~~~~
+
+Decap and fill are physical cells with no function. Decap goes into the
+free sites at the end of the global route stage, after the stage's repairs,
+its antenna diodes and their legalization, so that those found sites beside
+their gates. Each free run of sites takes the widest decap that fits
+(decap_12, 8, 6, 4, then 3), except within 5 um of an island and in the
+channels of section 11.3, which stay open for a metal fix and for routing.
+Plain fill takes what is left at the finish. A repair on the routed layout
+takes out the decap within 10 um of each cell that it adds or resizes, and
+moves only those cells.
+
+Neither decap nor fill counts in utilization, in the standard-cell area of
+the hold-buffer share or in the hand-off netlist. The kit's merged LEF gives
+decap class CORE, not CORE SPACER, so the project's scripts know decap by
+its cell name.
+
+16.5 Scan
+~~~~~~~~~
+
+The spare flops are the one exception to section 13. They are in no scan
+chain, and the flow's constraint check, the scan stitching, the chain check
+and the scan simulation pass over exactly the flops named spare_i*, and no
+other. The chain check still fails on any other flop that is in no chain.
+
+16.6 Metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change starts from release 1.3's routed and filled database.
+The change is an RTL patch on release 1.3's sources. Synthesis first maps
+the patched RTL onto the islands' cells alone, with every other cell barred.
+The cones that differ from the layout's are compared by function, as for
+release 1.1's ECO, and each of their gates is assigned to the nearest free
+spare of its function, each new register to a spare flop. The spare's tie
+connections are removed on the pins that it uses, and the new connections
+are routed on met1 to met4. The stage moves, adds and removes no cell, fill
+and decap included, so hold, slew and antenna faults can only be repaired
+with spare buffers, delay cells and diodes, and by rerouting. Version bits
+are moved on their tie cells as section 16.3 gives. The sign-off
+configuration of such a release keeps base_layers, pins and outline frozen
+against release 1.3's final database. Release 1.3 proves the stage on a
+probe patch that is not released.

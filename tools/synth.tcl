@@ -53,6 +53,14 @@ set kit_cells [get_cells -quiet {u_*clk_mux.u_mux u_*clk_gate.u_gate u_scan_out_
 if {[llength $kit_cells] == 0} { error "synth.tcl: no wrapper kit cells found" }
 set_dont_touch $kit_cells
 
+# Where the ID version field comes from tie cells, each cell and the net
+# from it stay, so that metal alone can move the bit to the other output.
+set version_ties [get_cells -quiet {u_pcr_regs.u_version.*}]
+if {[llength $version_ties]} {
+    set_dont_touch $version_ties
+    set_dont_touch [get_nets u_pcr_regs.id_version*]
+}
+
 # ------------------------------------------------------------------------------
 #  Synthesis
 # ------------------------------------------------------------------------------

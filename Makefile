@@ -101,7 +101,7 @@ $(FLOW)/floorplan/inputs.sha: FORCE $(NETLIST)
 $(FLOW)/pdn/inputs.sha: FORCE $(FLOORPLAN_DB)
 	$(call stamp,$@,$(FLOORPLAN_DB) $(FLOW_COMMON) flow/pdn.tcl)
 $(FLOW)/scan/inputs.sha: FORCE $(PDN_DB)
-	$(call stamp,$@,$(PDN_DB) $(FLOW_COMMON) flow/scan.tcl)
+	$(call stamp,$@,$(PDN_DB) $(FLOW_COMMON) flow/scan.tcl flow/spares.tcl)
 $(FLOW)/place/inputs.sha: FORCE $(SCAN_DB)
 	$(call stamp,$@,$(SCAN_DB) $(FLOW_COMMON) flow/place.tcl $(SDC_FILES))
 $(FLOW)/picture/inputs.sha: FORCE $(PLACE_DB)
@@ -168,7 +168,8 @@ include mk/checks.mk
 include mk/timer.mk
 include eco/eco.mk
 include grade/grade.mk
+include spare/spare.mk
 
-all: layout eco-layout grade-layout
+all: layout eco-layout grade-layout spare-layout
 
 .PHONY: all

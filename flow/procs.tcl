@@ -32,6 +32,76 @@ proc scan_twin {name} {
 }
 
 # top edge on the SRAM grid rule; up moves it to the next step above y
+# spare cells by the name pattern of the settings; none where it is unset
+proc spare_cell {inst} {
+    spare_name [$inst getName]
+}
+proc spare_name {name} {
+    expr {[info exists ::spare_pattern] && [string match $::spare_pattern $name]}
+}
+
+# Fill and decap have no function: they stay out of utilization, the
+# standard-cell area and the hand-off netlist. The merged LEF gives decap
+# class CORE, so decap is known by its name. CHECK_DECAP_AS_LOGIC counts
+# decap as logic, for a check that must fail.
+proc physical_only {master} {
+    set name [$master getName]
+    if {[$master getType] eq "CORE_SPACER" || [string match *__fill_* $name]} { return 1 }
+    if {[info exists ::env(CHECK_DECAP_AS_LOGIC)]} { return 0 }
+    string match *__decap_* $name
+}
+
+# Where decap fills the free sites, a repair on the routed layout finds no
+# room for its buffers, and legalization would push thousands of cells
+# aside. Before legalization the decap around each new or resized cell is
+# taken out and every other cell is locked, so only repaired cells move;
+# unlock_cells puts the locked cells back to placed afterwards.
+proc cell_masters {block} {
+    set masters [dict create]
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    return $masters
+}
+
+proc make_room_for_repairs {block masters_before margin} {
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($margin * $dbu)}]
+    set repaired {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            lappend repaired $inst
+        }
+    }
+    set boxes [lmap inst $repaired {
+        set box [$inst getBBox]
+        list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    }]
+    set removed 0
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst in $repaired} continue
+        if {[string match *__decap_* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            set near 0
+            foreach area $boxes {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} { set near 1; break }
+            }
+            if {$near} { odb::dbInst_destroy $inst; incr removed; continue }
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "repair: [llength $repaired] new or resized cells, $removed decap cells taken out beside them"
+    return $locked
+}
+
+proc unlock_cells {cells} {
+    foreach inst $cells { $inst setPlacementStatus PLACED }
+}
+
 proc snap_top {y {way down}} {
     set steps [expr {($y - $::macro_top_offset) / $::macro_top_pitch}]
     set steps [expr {$way eq "up" ? ceil($steps) : floor($steps)}]
@@ -193,7 +263,7 @@ proc utilization {block} {
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] in {CORE_SPACER}} continue
+        if {[physical_only $master]} continue
         set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     expr {$used / $core_area}
@@ -395,9 +465,23 @@ proc stitch_chain {block number chain} {
 proc check_constraints {file} {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -no_output_delay \
         -loops -generated_clocks > $file
-    set found [read [set channel [open $file]]]
+    set report [read [set channel [open $file]]]
     close $channel
-    if {[string trim $found] ne ""} { error "constraints leave gaps:\n$found" }
+
+    # A spare flop's clock is tied low, so its pins are passed over by the
+    # spare name alone; a heading stays with any pin that is left.
+    set found {}
+    set passed 0
+    foreach section [regexp -all -inline {[^ \n][^\n]*(?:\n[ \t][^\n]*)*} $report] {
+        set lines [split $section \n]
+        set kept [lmap line [lrange $lines 1 end] {
+            if {[spare_name [lindex [split [string trim $line] /] 0]]} { incr passed; continue }
+            set line
+        }]
+        if {[llength $lines] == 1 || [llength $kept]} { lappend found [join [list [lindex $lines 0] {*}$kept] \n] }
+    }
+    if {[llength $found]} { error "constraints leave gaps:\n[join $found \n]" }
+    if {$passed} { puts "constraints: $passed pins of spare flops passed over" }
     puts "constraints: no unconstrained endpoint, unclocked register or loop"
 }
 

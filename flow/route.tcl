@@ -78,6 +78,13 @@ if {$step eq "global"} {
     # routed like any cell, before the detailed route.
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     check_placement -verbose
+
+    # Decap, where the settings name it, goes in only now, so that the
+    # repairs and diodes above found free sites beside their gates.
+    if {[info exists decap_masters]} {
+        source flow/decap.tcl
+        check_placement -verbose
+    }
     global_connect
     check_supply_pins $block
 

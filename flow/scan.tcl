@@ -10,6 +10,10 @@ read_db build/flow/pdn/pcr.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# Spare islands, where the settings ask for them, are placed and fixed
+# before the first placement.
+if {[info exists spare_rows]} { source flow/spares.tcl }
+
 # ------------------------------------------------------------------------------
 #  Scan flops
 # ------------------------------------------------------------------------------
@@ -46,10 +50,10 @@ global_placement -density $place_density
 # ------------------------------------------------------------------------------
 
 # Each flop belongs to the domain whose clock mux its clock pin reaches back
-# through buffers, inverters and clock gates.
+# through buffers, inverters and clock gates. Spare flops join no chain.
 set members {}
 foreach inst [$block getInsts] {
-    if {![string match *sdf* [[$inst getMaster] getName]]} continue
+    if {![string match *sdf* [[$inst getMaster] getName]] || [spare_cell $inst]} continue
     set domain [clock_domain [$inst findITerm CLK]]
     if {$domain eq ""} { error "scan: [$inst getName] reaches no clock mux" }
     dict lappend members $domain $inst

@@ -183,9 +183,11 @@ switch $view {
             [llength [dict get $pins $power_net]] [llength [dict get $pins $ground_net]] [llength $blockages]]
     }
     netlist {
-        # fill and taps have no function and no Liberty view
+        # fill, decap and taps have no function and no Liberty view
         write_verilog -remove_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4
-                                     sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__tapvpwrvgnd_1} $handoff/pcr.v
+                                     sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__tapvpwrvgnd_1
+                                     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6
+                                     sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12} $handoff/pcr.v
     }
     sdc {
         # Port budgets count from the tree's mean arrival, so the register

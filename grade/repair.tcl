@@ -49,12 +49,18 @@ lassign [misses] setup hold limits
 set cells_before [llength [$block getInsts]]
 
 if {$setup < $setup_margin || $hold < $hold_margin || $limits > 0} {
+    set masters_before [cell_masters $block]
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin -skip_last_gasp }
     if {$hold < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
     repair_design -slew_margin 10 -cap_margin 10
+
+    # with decap in the free sites, only the repaired cells may move
+    set locked {}
+    if {[info exists decap_masters]} { set locked [make_room_for_repairs $block $masters_before 10.0] }
     detailed_placement
+    unlock_cells $locked
     global_route -end_incremental
     detailed_route -output_drc $repair_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
     check_antennas -report_file $repair_dir/antenna.rpt

@@ -36,7 +36,7 @@ $(CTS_DB): $(FLOW)/cts/inputs.sha
 GLOBAL_DB   := $(FLOW)/route/global.odb
 
 $(FLOW)/route/global.sha: FORCE $(CTS_DB)
-	$(call stamp,$@,$(CTS_DB) $(LATE_COMMON) flow/route.tcl $(SDC_FILES),THREADS=$(THREADS))
+	$(call stamp,$@,$(CTS_DB) $(LATE_COMMON) flow/route.tcl flow/decap.tcl $(SDC_FILES),THREADS=$(THREADS))
 
 $(GLOBAL_DB): $(FLOW)/route/global.sha
 	ROUTE_STEP=global $(call lay_out,flow/route.tcl,$(FLOW)/route/global.log)

@@ -177,13 +177,13 @@ foreach clock_name {core_clk evt_clk cfg_clk} {
 close $boundary
 
 # Hold repair names its buffers hold*; their share is of the standard-cell
-# area, without taps and fill.
+# area, without taps, fill and decap.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *__fill_* [$master getName]]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [physical_only $master]} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
     if {[string match hold* [$inst getName]]} {

@@ -65,14 +65,14 @@ if {abs($used - $wanted_utilization) > $utilization_slack} {
 verdict utilization $faults [format "%.2f %%" [expr {100 * $used}]]
 
 # Hold repair names its buffers hold*; on the final layout their share of
-# the standard-cell area, without taps and fill, is held to its budget.
+# the standard-cell area, without taps, fill and decap, is held to its budget.
 if {[info exists ::env(CHECK_FINAL)]} {
     set cell_area 0.0
     set hold_area 0.0
     set hold_count 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *__fill_* [$master getName]]} continue
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [physical_only $master]} continue
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         set cell_area [expr {$cell_area + $area}]
         if {[string match hold* [$inst getName]]} {
@@ -256,13 +256,16 @@ if {[info exists ::env(CHECK_FINAL)]} {
         if {$last ne "" && [sync_first_stage $last]} { lappend faults "chain $number ends on [plain_name $last]" }
         lappend lengths $length
     }
+    # spare flops, by their names alone, are in no chain
     set flops 0
+    set spares 0
     foreach inst [$block getInsts] {
         if {![regexp {__sdf} [[$inst getMaster] getName]]} continue
+        if {[spare_cell $inst]} { incr spares; continue }
         incr flops
         if {![dict exists $seen [$inst getId]]} { lappend faults "[plain_name $inst] is in no chain" }
     }
-    verdict scan_chains $faults "lengths $lengths, $flops scan flops, each chain in one domain"
+    verdict scan_chains $faults "lengths $lengths, $flops scan flops, each chain in one domain, $spares spare flops passed over"
 }
 
 if {$failures} { error "check_floorplan: $failures checks failed" }

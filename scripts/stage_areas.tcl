@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 
-# AREAS_DB names the database and AREAS_LABEL its stage. Fill, taps and
+# AREAS_DB names the database and AREAS_LABEL its stage. Fill, decap, taps and
 # macros are left out; scripts/check_floorplan.tcl counts hold buffers on
 # the final layout.
 read_db $::env(AREAS_DB)
@@ -15,7 +15,7 @@ set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    if {[string match *tapvpwrvgnd* [$master getName]] || [string match *__fill_* [$master getName]]} continue
+    if {[string match *tapvpwrvgnd* [$master getName]] || [string match *__fill_* [$master getName]] || [string match *__decap_* [$master getName]]} continue
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     incr cells
 }

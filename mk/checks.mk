@@ -68,12 +68,16 @@ equiv-bad: equiv-inputs
 # step, and together they must hold every scan flop of the netlist.
 SCAN_SIM := $(CHECKS)/scan
 
+# Spare flops, by their instance names alone, are in no chain.
+SPARE_FLOPS := sky130_fd_sc_hd__sdf[a-z0-9_]* spare_i[0-9][0-9]_dff[0-9] 
+
 chain_lengths = awk 'NR > 1 { printf "+length%d=%d\n", $$1, $$3 + $(2) * ($$1 == 0) }' $(CHAINS) >> $(1)
 
 scan-sim: $(PLACE_DB)
-	@flops=$$(grep -c '^ *sky130_fd_sc_hd__sdf' $(PLACED_NETLIST)); \
+	@flops=$$(grep '^ *sky130_fd_sc_hd__sdf' $(PLACED_NETLIST) | grep -vc '$(SPARE_FLOPS)'); \
+	spares=$$(grep '^ *sky130_fd_sc_hd__sdf' $(PLACED_NETLIST) | grep -c '$(SPARE_FLOPS)'); \
 	chained=$$(awk 'NR > 1 { total += $$3 } END { print total }' $(CHAINS)); \
-	echo "scan-sim: $$flops scan flops, $$chained in chains"; test "$$flops" -eq "$$chained"
+	echo "scan-sim: $$flops scan flops, $$chained in chains, $$spares spare flops passed over"; test "$$flops" -eq "$$chained"
 	@$(call file_list,$(SCAN_SIM)/files.f,$(CELL_MODELS) $(PLACED_NETLIST) scripts/scan_shift_tb.sv)
 	@$(call chain_lengths,$(SCAN_SIM)/files.f,0)
 	$(call simulate,$(SCAN_SIM)/files.f,scan_shift_tb,1,$(SCAN_SIM)/sim.log) \
@@ -178,7 +182,10 @@ ci-early: $(FLOW)/place/pcr.def
 # kept in $(CHECKS)/ci-summary.txt.
 CI_STEPS := place equiv equiv-bad ci-early check-floorplan check-floorplan-bad \
             scan-sim scan-sim-bad xsim xsim-bad \
-            grade-place grade-equiv grade-ci-early grade-check-floorplan grade-bench-bad
+            grade-place grade-equiv grade-ci-early grade-check-floorplan grade-bench-bad \
+            spare-place spare-equiv spare-equiv-release spare-equiv-release-bad spare-ci-early \
+            spare-check-floorplan spare-scan-sim spare-check-islands-placed spare-check-islands-bad \
+            spare-check-chains-bad spare-check-decap-bad
 
 ci:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/ci-summary.txt
@@ -231,9 +238,10 @@ check-final-bad: $(FINISH_DB)
 # From a clean checkout: every stage to GDS and the hand-off views of
 # release 1.0, the whole sign-off, then the project's own checks; then the
 # same for the ECO of release 1.1 on 1.0's routed database. The 90 MHz
-# grade starts from synthesis, so its chain runs beside that one, into a log
-# of its own; its outline check compares its abstract with 1.1's and runs
-# once both chains have ended. Each step runs even after a failure. The
+# grade and release 1.3 start from synthesis, so their chain runs beside
+# that one, one after the other, into a log of their own; their outline
+# checks compare their abstracts with 1.1's and run once both chains have
+# ended. Each step runs even after a failure. The
 # lanes3 run judges LANES = 3, which the block does not support: it runs and
 # reports, as a listed miss, but does not decide the sign-off.
 SIGNOFF_STEPS := signoff-run check-clocks check-final read-views scan-sim-final xsim \
@@ -265,12 +273,12 @@ signoff_steps = failed=0; \
 
 signoff:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff-summary.txt $(CHECKS)/grade-summary.txt
-	@( $(call signoff_steps,$(GRADE_SIGNOFF_STEPS),$(CHECKS)/grade-summary.txt) ) > $(CHECKS)/grade-signoff.log 2>&1 & grade=$$!; \
+	@( $(call signoff_steps,$(GRADE_SIGNOFF_STEPS) $(SPARE_SIGNOFF_STEPS),$(CHECKS)/grade-summary.txt) ) > $(CHECKS)/grade-signoff.log 2>&1 & grade=$$!; \
 	( $(call signoff_steps,$(SIGNOFF_STEPS),$(CHECKS)/signoff-summary.txt) ); failed=$$?; \
 	wait $$grade || failed=1; \
-	echo "==== grade chain (log $(CHECKS)/grade-signoff.log)"; cat $(CHECKS)/grade-signoff.log; \
+	echo "==== grade and release 1.3 chain (log $(CHECKS)/grade-signoff.log)"; cat $(CHECKS)/grade-signoff.log; \
 	cat $(CHECKS)/grade-summary.txt >> $(CHECKS)/signoff-summary.txt; \
-	( $(call signoff_steps,$(GRADE_AFTER_STEPS),$(CHECKS)/signoff-summary.txt) ) || failed=1; \
+	( $(call signoff_steps,$(GRADE_AFTER_STEPS) $(SPARE_AFTER_STEPS),$(CHECKS)/signoff-summary.txt) ) || failed=1; \
 	for step in $(LISTED_MISSES); do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then verdict="PASS"; else verdict="MISS"; fi; \

@@ -2,7 +2,7 @@
 #  synth.tcl : flat gatesyn synthesis of pcr
 # ==============================================================================
 
-# settings come as key and value words from tools.mk, all required
+# settings come as key and value words from tools.mk, all required but cells
 set options [dict create {*}$argv]
 foreach key {top lanes rtl models libs lefs sdc sdc_dir threads netlist reports} {
     if {![dict exists $options $key]} { error "synth.tcl: missing $key" }
@@ -29,6 +29,18 @@ set_dont_use -quiet {
 
 # Every flop must be a dfrtp, dfstp or dfxtp so that the scan step finds its
 # twin; latches other than the instantiated clock gates are barred too.
+
+# A change made in metal alone is mapped onto the spare cells' masters: with
+# cells given, every other kit cell is barred as well. Instantiated kit cells
+# and the SRAMs stay, as they are not chosen by synthesis.
+if {[dict exists $options cells]} {
+    set allowed [dict get $options cells]
+    set barred [lmap cell [get_lib_cells sky130_fd_sc_hd__*] {
+        if {[get_name $cell] in $allowed} continue
+        get_name $cell
+    }]
+    set_dont_use [lsort -unique $barred]
+}
 
 # ------------------------------------------------------------------------------
 #  Design

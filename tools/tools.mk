@@ -20,7 +20,8 @@ EQCHECK ?= eqcheck
 synthesis_unmatched = \[SDC-002\].*(nothing is named|names nothing)
 layout_unmatched    = \[WARNING STA-[0-9]+\] .*( not found\.|does nothing)
 
-# $(call synthesize,NETLIST,REPORT_DIR,LOG)
+# $(call synthesize,NETLIST,REPORT_DIR,LOG[,CELLS]): with CELLS, synthesis
+# may use those kit cells alone
 synthesize = $(GATESYN) --run-record $(2)/run.json tools/synth.tcl \
 	top pcr \
 	lanes $(LANES) \
@@ -32,7 +33,7 @@ synthesize = $(GATESYN) --run-record $(2)/run.json tools/synth.tcl \
 	sdc_dir /opt/signoff \
 	threads $(THREADS) \
 	netlist $(1) \
-	reports $(2) > $(3) 2>&1 \
+	reports $(2) $(if $(4),cells "$(4)") > $(3) 2>&1 \
 	&& { ! grep -E '$(synthesis_unmatched)' $(3) || { echo "constraints name nothing: $(3)"; false; }; }
 
 # ------------------------------------------------------------------------------

@@ -46,7 +46,12 @@ proc report_misses {label} {
 report_timer_slacks
 report_misses before
 lassign [misses] setup hold limits
-set cells_before [llength [$block getInsts]]
+# cells with a function, so that decap taken out beside a repair is not
+# counted
+proc logic_cells {block} {
+    llength [lmap inst [$block getInsts] { if {[string match *__decap_* [[$inst getMaster] getName]]} continue; set inst }]
+}
+set cells_before [logic_cells $block]
 
 if {$setup < $setup_margin || $hold < $hold_margin || $limits > 0} {
     set masters_before [cell_masters $block]
@@ -73,7 +78,7 @@ if {$setup < $setup_margin || $hold < $hold_margin || $limits > 0} {
 } else {
     puts "eco: nothing to repair; the routed layout is passed on unchanged"
 }
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+puts "eco: [expr {[logic_cells $block] - $cells_before}] cells added"
 
 # ------------------------------------------------------------------------------
 #  Reports

@@ -197,12 +197,12 @@ ci:
 	    echo "==== $$step"; start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; passed=$$((passed + 1)); \
 	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	    printf '%-5s %-20s %5d s\n' $$verdict $$step $$(($$(date +%s) - start)) >> $(CHECKS)/ci-summary.txt; \
+	    printf '%-5s %-28s %5d s\n' $$verdict $$step $$(($$(date +%s) - start)) >> $(CHECKS)/ci-summary.txt; \
 	done; \
 	echo "==== ci-function (log $(CHECKS)/ci-function.log)"; \
 	if wait $$function; then verdict=PASS; passed=$$((passed + 1)); else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	cat $(CHECKS)/ci-function.log; \
-	printf '%-5s %-20s %5d s\n' $$verdict ci-function $$(($$(date +%s) - begin)) >> $(CHECKS)/ci-summary.txt; \
+	printf '%-5s %-28s %5d s\n' $$verdict ci-function $$(($$(date +%s) - begin)) >> $(CHECKS)/ci-summary.txt; \
 	echo "all steps in $$(($$(date +%s) - begin)) s" >> $(CHECKS)/ci-summary.txt; \
 	echo "$$passed passed, $$failed failed" >> $(CHECKS)/ci-summary.txt; \
 	echo "==== summary"; cat $(CHECKS)/ci-summary.txt; \

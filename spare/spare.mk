@@ -198,6 +198,7 @@ spare-signoff-run: spare-layout
 SPARE_SIGNOFF_STEPS := spare-signoff-run spare-check-clocks spare-check-final spare-read-views \
                        spare-scan-sim-final spare-xsim spare-check-islands spare-check-islands-bad \
                        spare-check-chains-bad spare-check-decap-bad spare-equiv-release spare-equiv-release-bad \
+                       spare-table-check spare-table-check-bad \
                        probe-signoff probe-frozen-bad probe-version probe-version-bad
 SPARE_AFTER_STEPS   := spare-check-outline
 
@@ -212,3 +213,37 @@ spare-ci-early: spare-place
 	signoff run signoff/pcr_spare.toml -j $(THREADS) --early $(SPARE_FLOW)/place/pcr.def --out build/signoff/spare-ci-early
 
 .PHONY: spare-ci-early
+
+# ------------------------------------------------------------------------------
+#  Spare table in the hand-off
+# ------------------------------------------------------------------------------
+
+# The table is issued with the views from the final database and read back
+# against the committed table, row by row.
+SPARE_TABLE := $(SPARE_FLOW)/handoff/spare_table.tsv
+
+# $(call table_rows,FILE): the rows of a table without its comment lines
+table_rows = grep -v '^\#' $(1)
+
+$(SPARE_TABLE): $(SPARE_FLOW)/finish/pcr.odb scripts/spare_table.tcl
+	@mkdir -p $(@D)
+	cd $(SPARE_ROOT) && TABLE_FILE=$(CURDIR)/$@ $(call lay_out,scripts/spare_table.tcl,build/flow/handoff/spare_table.log)
+
+spare-table-check: spare-finish $(SPARE_TABLE)
+	@$(call table_rows,$(SPARE_TABLE)) | diff -q - <($(call table_rows,spare/spare_table.tsv)) > /dev/null \
+	    || { echo "spare-table-check: the final layout's spares differ from spare/spare_table.tsv"; false; }
+	@echo "spare-table-check: $$($(call table_rows,$(SPARE_TABLE)) | tail -n +2 | wc -l) spares as in spare/spare_table.tsv"
+
+# A copy of the committed table with one spare moved a site east must fail.
+spare-table-check-bad: spare-finish $(SPARE_TABLE)
+	@mkdir -p $(SPARE)/table-bad
+	@awk 'BEGIN { FS = OFS = "\t" } $$2 == "spare_i10_nand0" { $$5 = sprintf("%.3f", $$5 + 0.46) } { print }' \
+	    spare/spare_table.tsv > $(SPARE)/table-bad/spare_table.tsv
+	@! cmp -s spare/spare_table.tsv $(SPARE)/table-bad/spare_table.tsv || { echo "spare-table-check-bad: spare_i10_nand0 was not found"; false; }
+	@if $(call table_rows,$(SPARE_TABLE)) | diff -q - <($(call table_rows,$(SPARE)/table-bad/spare_table.tsv)) > /dev/null; then \
+	    echo "spare-table-check-bad: a moved spare passed"; false; \
+	else \
+	    echo "spare-table-check-bad: failed as it must"; \
+	fi
+
+.PHONY: spare-table-check spare-table-check-bad

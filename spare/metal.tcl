@@ -4,7 +4,8 @@
 
 # Run in release 1.3's work folder. METAL_CONES names the change's cones,
 # METAL_DIR the folder of the stage's reports and METAL_FINAL that of the
-# final database, netlist and GDS.
+# final database, netlist and GDS; METAL_HOLD_MARGIN, if set, the hold
+# margin of the repair.
 
 source flow/settings.tcl
 source flow/procs.tcl
@@ -763,6 +764,156 @@ for {set round 1} {[dict size $misses] > 0 && $round <= 3} {incr round} {
     puts "metal: [dict size $misses] nets miss a slew or load limit after buffer round $round"
 }
 
+# ------------------------------------------------------------------------------
+#  Hold
+# ------------------------------------------------------------------------------
+
+# An endpoint of the change under the hold margin at the fast corner, in
+# either mode, takes the nearest free spare delay cell in front of its D
+# pin: the delay cell's input leaves its tie for the D pin's net, and the D
+# pin moves to a new net from the delay cell's output. Only D pins on nets
+# that the change touched, or at the end of a path through its spares, are
+# repaired, since the release's own paths keep their wiring. The margin is
+# that of the flow's repair stages; METAL_HOLD_MARGIN overrides it.
+set hold_margin 0.03
+if {[info exists ::env(METAL_HOLD_MARGIN)]} { set hold_margin $::env(METAL_HOLD_MARGIN) }
+if {![string is double -strict $hold_margin]} { error "metal: METAL_HOLD_MARGIN is not a number: $hold_margin" }
+set hold_corner ff_n40C_1v95
+if {![dict exists $timer_corners $hold_corner]} { error "metal: the timer has no corner $hold_corner" }
+set hold_scenes  [lmap mode $timer_modes { string cat ${mode}_$hold_corner }]
+set hold_rounds  3
+set delay_master [function_master dly0]
+set delay_count  0
+
+# output pins of the spares in use
+proc spare_outputs {} {
+    set pins {}
+    foreach entry $::used {
+        set inst [$::block findInst [lindex $entry 2]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend pins [lindex $entry 2]/[[$iterm getMTerm] getName] }
+        }
+    }
+    return $pins
+}
+
+# D pins on touched nets, free spares left out
+proc touched_data_pins {} {
+    set pins {}
+    dict for {name net} $::touched {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] ne "D" || ![is_load $iterm]} continue
+            set inst [$iterm getInst]
+            if {[spare_cell $inst] && ![dict exists $::taken [$inst getName]]} continue
+            lappend pins [$inst getName]/D
+        }
+    }
+    lsort -unique $pins
+}
+
+# a path's endpoint by the layout's instance name
+proc endpoint_name {path} {
+    set full [get_full_name [get_property $path endpoint]]
+    set cut [string last / $full]
+    if {$cut < 0} { return $full }
+    set inst [find_inst [string range $full 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} { return $full }
+    return [$inst getName]/[string range $full [expr {$cut + 1}] end]
+}
+
+# worst slack at a pin over the scenes
+proc pin_slack {name delay scenes} {
+    set slack inf
+    foreach scene $scenes {
+        foreach path [find_timing_paths -path_delay $delay -scenes $scene -to [get_pins $name]] {
+            set slack [expr {min($slack, [get_property $path slack])}]
+        }
+    }
+    return $slack
+}
+
+# endpoints of the change under the hold margin, with their worst hold
+# slack over the fast scenes
+proc hold_misses {} {
+    set misses [dict create]
+    set outputs [spare_outputs]
+    set data    [touched_data_pins]
+    foreach scene $::hold_scenes {
+        set paths {}
+        if {[llength $outputs]} {
+            lappend paths {*}[find_timing_paths -path_delay min -scenes $scene -through [get_pins $outputs] \
+                -group_path_count 10000 -endpoint_path_count 1 -slack_max $::hold_margin]
+        }
+        if {[llength $data]} {
+            lappend paths {*}[find_timing_paths -path_delay min -scenes $scene -to [get_pins $data] \
+                -group_path_count 10000 -endpoint_path_count 1 -slack_max $::hold_margin]
+        }
+        foreach path $paths {
+            set slack [get_property $path slack]
+            if {$slack >= $::hold_margin} continue
+            set name [endpoint_name $path]
+            if {![dict exists $misses $name] || $slack < [dict get $misses $name]} { dict set misses $name $slack }
+        }
+    }
+    return $misses
+}
+
+proc delay_endpoint {name} {
+    set inst  [$::block findInst [string range $name 0 end-2]]
+    set iterm [$inst findITerm D]
+    set net   [$iterm getNet]
+    if {$net eq "NULL"} { error "metal: $name is on no net" }
+    lassign [centre_of $inst] x y
+    set delay [nearest_spare $::delay_master $x $y]
+    set distance [microns [expr {abs([lindex [centre_of $delay] 0] - $x) + abs([lindex [centre_of $delay] 1] - $y)}]]
+    if {$distance > $::spare_reach} {
+        error [format "metal: the nearest free spare delay cell to %s is %.1f um away" $name $distance]
+    }
+    dict set ::taken [$delay getName] $name
+    set branch [odb::dbNet_create $::block metal_hold_[incr ::delay_count]]
+    set input  [$delay findITerm A]
+    set output [$delay findITerm X]
+    detach $input
+    attach $input $net
+    detach $iterm
+    attach $iterm $branch
+    attach $output $branch
+    lappend ::used [list dly0 [island_of $delay] [$delay getName] "hold of $name" $distance]
+    puts [format "metal: %s delays %s, %.1f um away" [$delay getName] $name $distance]
+}
+
+# Only D pins take a delay cell; any other endpoint under the margin stays
+# a miss. Setup at each repaired endpoint is kept from before its first
+# delay cell, for the report.
+proc data_pin {name} {
+    expr {[string match */D $name] && [$::block findInst [string range $name 0 end-2]] ne "NULL"}
+}
+
+set repaired [dict create]
+set short [hold_misses]
+puts [format "metal: hold margin %.3f ns at %s, %d endpoints of the change under it" $hold_margin $hold_corner [dict size $short]]
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+    set own [dict filter $short script {name slack} { data_pin $name }]
+    if {![dict size $own]} break
+    global_route -start_incremental
+    dict for {name slack} $own {
+        if {![dict exists $repaired $name]} {
+            dict set repaired $name [list $slack [pin_slack $name max [timer_scenes]]]
+        }
+        delay_endpoint $name
+    }
+    reroute
+    repair_antennas_with_spares
+    retime
+    set short [hold_misses]
+    puts "metal: [dict size $short] endpoints of the change under the hold margin after delay round $round"
+    puts "metal: [dict size [limit_misses]] nets miss a slew or load limit after delay round $round"
+}
+dict for {name slack} $short {
+    puts [format "metal: %s stays under the hold margin at %+.3f ns%s" $name $slack \
+        [expr {[data_pin $name] ? "" : ", and takes no delay cell"}]]
+}
+
 set length_after 0
 dict for {name net} $touched { set length_after [expr {$length_after + [wire_length $net]}] }
 puts [format "metal: %d nets touched, wire length %.1f um before, %.1f um after, %+.1f um added" \
@@ -805,13 +956,7 @@ report_corner_slacks after
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "metal: after  $limits slew or load misses"
 
-set patch_pins {}
-foreach entry $used {
-    set inst [$block findInst [lindex $entry 2]]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend patch_pins [lindex $entry 2]/[[$iterm getMTerm] getName] }
-    }
-}
+set patch_pins [spare_outputs]
 foreach scene [timer_scenes] {
     set setup [sta::worst_slack -max -scene $scene]
     report_checks -path_delay max -scenes $scene -through [get_pins $patch_pins] -group_path_count 3 \
@@ -836,9 +981,21 @@ foreach {corner rules} $timer_corners {
     puts [format "metal: change %-13s setup %+.3f ns  hold %+.3f ns through its spares" $corner $setup $hold]
 }
 
-# Setup and hold misses have no repair here: a hold miss would take spare
-# delay cells, which the stage does not place yet. The database is written
-# all the same, for a look at the paths, and the stage then fails.
+# each repaired endpoint's hold and setup before and after its delay cells
+set setup_short 0
+dict for {name figures} $repaired {
+    lassign $figures hold_before setup_before
+    set hold_after  [pin_slack $name min $hold_scenes]
+    set setup_after [pin_slack $name max [timer_scenes]]
+    puts [format "metal: repaired %s hold %+.3f -> %+.3f ns, setup %+.3f -> %+.3f ns" \
+        $name $hold_before $hold_after $setup_before $setup_after]
+    if {$setup_after < 0} { incr setup_short }
+}
+puts "metal: $delay_count spare delay cells used for hold"
+
+# Setup misses and hold under zero have no repair here, and neither has a
+# hold miss that the delay rounds leave. The database is written all the
+# same, for a look at the paths, and the stage then fails.
 set misses 0
 foreach {corner setup hold} [corner_slacks] {
     if {$setup < 0 || $hold < 0} {
@@ -866,4 +1023,9 @@ puts [exec klayout -zz -r flow/merge_gds.py \
     -rd top=pcr \
     -rd out=$final_dir/pcr.gds 2>@ stderr]
 
+if {[dict size $short]} {
+    error [format "metal: %d endpoints of the change stay under the hold margin of %.3f ns after %d rounds of spare delay cells: %s" \
+        [dict size $short] $hold_margin $hold_rounds [join [dict keys $short] {, }]]
+}
+if {$setup_short} { error "metal: spare delay cells leave setup under zero at $setup_short endpoints; see $metal_dir" }
 if {$misses} { error "metal: the changed layout misses timing or slew and load limits; see $metal_dir" }

@@ -113,6 +113,46 @@ probe-metal: $(PROBE_DB)
 .PHONY: probe-metal
 
 # ------------------------------------------------------------------------------
+#  Hold drill
+# ------------------------------------------------------------------------------
+
+# The stage again on the probe, with a hold margin that the change's own
+# endpoints miss at the fast corner, into folders of its own. Its log must
+# show a spare delay cell used, hold at the margin or above on each
+# repaired endpoint, setup at zero or above there and at each corner, and
+# no cell added, moved or removed.
+PROBE_DRILL        := $(PROBE)/hold-drill
+PROBE_DRILL_MARGIN := 0.5
+PROBE_DRILL_LOG    := $(PROBE_DRILL)/metal/metal.log
+
+probe-hold-drill: $(PROBE_CONES) spare-finish
+	@rm -rf $(PROBE_DRILL)
+	@mkdir -p $(PROBE_DRILL)/metal $(PROBE_DRILL)/final
+	cd $(SPARE_ROOT) && METAL_HOLD_MARGIN=$(PROBE_DRILL_MARGIN) METAL_CONES=$(CURDIR)/$(PROBE_CONES) \
+	    METAL_DIR=$(CURDIR)/$(PROBE_DRILL)/metal METAL_FINAL=$(CURDIR)/$(PROBE_DRILL)/final \
+	    $(call lay_out,spare/metal.tcl,$(CURDIR)/$(PROBE_DRILL_LOG))
+	@grep -E "^metal: (hold|repaired|spare dly0|spare_i[0-9]+_dly0|after|change|.* stays under|[0-9]+ (endpoints|spare delay|cells|nets miss))" $(PROBE_DRILL_LOG)
+	@awk -v margin=$(PROBE_DRILL_MARGIN) ' \
+	    /^metal: hold margin / { if ($$4 + 0 != margin + 0) fault = fault " margin " $$4 } \
+	    /^metal: [0-9]+ spare delay cells used for hold/ { delays = $$2 } \
+	    /^metal: spare dly0 / { listed++ } \
+	    /^metal: repaired / { repaired++; \
+	        if ($$7 + 0 < margin + 0) fault = fault " hold " $$3; \
+	        if ($$12 + 0 < 0) fault = fault " setup " $$3 } \
+	    /^metal: after .* setup / { if ($$5 + 0 < 0) fault = fault " setup " $$3 } \
+	    /^metal: [0-9]+ cells, none added, moved, resized or removed/ { frozen = 1 } \
+	    END { \
+	        if (delays < 1) fault = fault " no delay cell"; \
+	        if (listed != delays) fault = fault " " listed " delay cells listed of " delays; \
+	        if (repaired < 1) fault = fault " no repaired endpoint"; \
+	        if (!frozen) fault = fault " no base-layer check"; \
+	        if (fault != "") { print "probe-hold-drill:" fault; exit 1 } \
+	        print "probe-hold-drill: " delays " spare delay cells, " repaired " endpoints at hold " margin " ns or above, setup at zero or above" }' \
+	    $(PROBE_DRILL_LOG)
+
+.PHONY: probe-hold-drill
+
+# ------------------------------------------------------------------------------
 #  Sign-off
 # ------------------------------------------------------------------------------
 

@@ -199,7 +199,7 @@ SPARE_SIGNOFF_STEPS := spare-signoff-run spare-check-clocks spare-check-final sp
                        spare-scan-sim-final spare-xsim spare-check-islands spare-check-islands-bad \
                        spare-check-chains-bad spare-check-decap-bad spare-equiv-release spare-equiv-release-bad \
                        spare-table-check spare-table-check-bad \
-                       probe-signoff probe-frozen-bad probe-version probe-version-bad
+                       probe-signoff probe-frozen-bad probe-version probe-version-bad probe-hold-drill
 SPARE_AFTER_STEPS   := spare-check-outline
 
 .PHONY: spare-signoff-run

@@ -60,3 +60,23 @@ pcr_eco,setup_slack_ns,0.973667
 pcr_eco,synth_cells,27002
 pcr_eco,timed_endpoints,30125
 pcr_eco,wire_length_um,1.84819e+06
+pcr_spare,bench_cycles,5515
+pcr_spare,bench_ingest_events_per_cycle,4
+pcr_spare,bench_report_cycles_max,334
+pcr_spare,bench_update_lanes,4
+pcr_spare,bench_workload_end_ns,89428
+pcr_spare,bench_workload_start_ns,15883
+pcr_spare,cell_area_um2,359988
+pcr_spare,core_area_um2,4.3735e+06
+pcr_spare,die_area_um2,4.46423e+06
+pcr_spare,excepted_endpoints,306
+pcr_spare,exceptions,24
+pcr_spare,hold_slack_ns,0.095097
+pcr_spare,ingest_per_lane,1
+pcr_spare,max_delays_ns,18
+pcr_spare,period_ns,13.333
+pcr_spare,power_mw,84.3679
+pcr_spare,setup_slack_ns,0.883952
+pcr_spare,synth_cells,26320
+pcr_spare,timed_endpoints,30125
+pcr_spare,wire_length_um,1.84318e+06

@@ -166,6 +166,30 @@ No.  Failing case                                    Severity  Fix              
      sign-off's seed 2 among them). The bench's                take each reset's words as a run of its own.  grade-bench-bad
      model took both resets' words as one run and              All 300 starts pass and judge the 74          (run D3), gatesim
      could not judge the beats, so gatesim failed.             two-reset symbols. No design fault.           (run S10)
+30   The merged LEF gives decap class CORE, so the   serious   Decap is physical like fill in every script   check-final and
+     floorplan check would count about 1.85 M um2              that measures these, known by its cell name,  read-views on V4,
+     of decap as cells (87.60% against 45%), dilute            and the hand-off netlist leaves it out.       make
+     the hold-buffer share and put decap into the                                                            spare-check-decap-bad
+     hand-off netlist.
+31   A spare scan flop with its clock tied low       serious   Spare flops, by the name spare_i* alone,      CI's flow to
+     fails the flow's constraint check, stops the              join no chain, and those four steps pass      placement,
+     scan stitching and fails the chain check and              over exactly them.                            spare-scan-sim,
+     the scan simulation's flop count.                                                                       make
+                                                                                                             spare-check-chains-bad
+32   The ID value was an RTL constant folded into    serious   The version field comes from eight tie        make
+     the read mux, so no driver of a version bit               cells, one per bit, kept with their nets      spare-equiv-release
+     existed for metal to move.                                through synthesis and repair.                 and its bad input,
+                                                                                                             spare-check-islands,
+                                                                                                             probe-version
+33   A change synthesized onto the whole kit (1.1's  serious   The stage synthesizes the patched RTL onto    the probe, a
+     ECO was 188 cells) has gates of functions that            the islands' cells alone, then assigns        synthesized RTL
+     no island holds, so mapping one gate to one               spares.                                       patch (runs M1 on)
+     spare stops.
+34   Decap put in after the clock tree leaves no     moderate  Decap goes in at the end of the global route  sign-off's antenna
+     free sites for the global route's repair                  step, after its repairs and diodes. A repair  check (S11),
+     buffers and diodes, which are then legalized              after routing takes out the decap beside      repair log of V2
+     far from their gates.                                     each repaired cell (V1 moved 24,382 cells     and V4
+                                                               without it).
 ===  ==============================================  ========  ============================================  ==================
 
 The lesser findings were measured too. The core reset's release from its
@@ -173,3 +197,12 @@ synchronizer meets with +3.080 ns on the grade's layout (+0.205 ns on
 release 1.1's layout). No offset is built, so none costs hold at ff. The
 half-period reads keep +3.768 ns (history) and +3.631 ns (map), estimates
 on the SRAMs' typical-only Liberty.
+
+The review of the spare-cell plan also asked for the spare area to lie
+between 1.5% and 3% of the standard-cell area, for a diode in each island,
+for the metal-only stage to start from the filled database and for tie
+cells to keep their placement padding. Release 1.3 has 91 islands and
+9,701 um2 of spares, 2.69% (run V4). The review estimated 45 to 75 islands
+for the 200 um reach, counted to an island's centre. Counted to its far
+corner, and with the edge channels under and over the macros, 91 are
+needed (runs/spare_islands.rst).

@@ -551,3 +551,85 @@ takes 827 scan_clk cycles, and every core chain holds 826 or 827 flops.
 The frame timeline of the specification, section 12.4, is counted in core
 cycles and holds, so the new centre reaches the weight lanes 3.71 us after
 the frame boundary at 90 MHz.
+
+-------------------------------------------
+12 Release 1.3, spare cells for metal fixes
+-------------------------------------------
+
+Release 1.3 is release 1.1's function, register map and ID value 0x02 at
+75 MHz, laid out afresh with spare cells, tie cells for the ID version and
+decap, so that a functional fix after tape-out can be made in metal alone
+(Vryheid-PCR specification, section 16). Its ports, pin positions and
+outline are release 1.1's: ``make spare-check-outline`` compares its
+abstract with 1.1's shape by shape (293 pins equal). The chip places it in
+the slot of release 1.1 and reads the same ID register, 0x5043_0204. Its
+sign-off configuration is ``pcr_spare`` (signoff/pcr_spare.toml), with the
+limits of ``pcr``.
+
+``make spare-views`` writes its views into
+``build/spare/root/build/flow/handoff`` with the names of section 8.1, and
+``make spare-read-views`` reads them back as section 8.2 describes. The
+netlist holds the spare cells and leaves out fill, decap and taps. The
+hand-off adds spare_table.tsv, the island, cell, function, master and place
+of every spare, which ``make spare-table-check`` reads back against the
+committed spare/spare_table.tsv.
+
+A metal-only release of this block keeps every cell of release 1.3 where it
+is, fill and decap included, and changes only the wiring and vias on met1
+to met4 (and the connections to the tie cells in the base layers' wiring).
+Its abstract and pins stay those of release 1.3. It sets the ID version by
+moving, for each changed bit, one connection from one output of that bit's
+tie cell to the other, so the chip can tell it apart by the ID register.
+``make probe-metal`` makes such a change from an RTL patch, and the probe
+of release 1.3 (not released) shows it with version 0x03
+(runs/probe_metal_only.rst).
+
+Every section above holds for release 1.3 except the figures listed below
+(run V4 for the layout and the make targets named, run S11 for sign-off).
+
+==========================================  ==========================================
+Figure                                      Release 1.3
+==========================================  ==========================================
+ID register                                 0x5043_0204
+Spare islands                               91, 8 of them with a second flop
+Spare cells                                 1,191 (91 of each of 13 functions, 8 more
+                                            flops)
+Spare area                                  9,701 um2, 2.69% of the cell area
+Worst site to its nearest whole island      199.69 um (limit 200 um)
+Decap                                       154,981 cells, 1,851,470 um2, outside
+                                            utilization
+Utilization                                 45.27%
+core_clk sinks                              4,977
+Scheduled offsets                           none
+Hold buffers                                118 cells, 0.14% of cell area
+Setup inside the block, func, ss            +0.884 ns
+Recovery inside the block, shift, ss        +13.351 ns
+Hold inside the block, ff                   +0.095 ns
+Power on the workload (estimate)            84.4 mW
+Static IR drop per rail (estimate)          0.26%
+==========================================  ==========================================
+
+Insertion at the boundary, counted as in section 4.2 (make
+spare-check-clocks, run V4), is listed below.
+
+========  ============  ==============  ============  ===========
+Clock     Corner        Earliest (ns)   Latest (ns)   Mean (ns)
+========  ============  ==============  ============  ===========
+core_clk  ss_100C_1v60  2.248           2.935         2.602
+core_clk  tt_025C_1v80  1.237           1.602         1.421
+core_clk  ff_n40C_1v95  0.819           1.060         0.943
+evt_clk   ss_100C_1v60  1.460           1.767         1.608
+evt_clk   tt_025C_1v80  0.792           0.958         0.873
+evt_clk   ff_n40C_1v95  0.527           0.641         0.583
+cfg_clk   ss_100C_1v60  1.134           1.287         1.210
+cfg_clk   tt_025C_1v80  0.602           0.682         0.643
+cfg_clk   ff_n40C_1v95  0.394           0.445         0.420
+========  ============  ==============  ============  ===========
+
+The SRAM clock pins arrive at 2.546 to 2.821 ns at ss_100C_1v60, and the
+skew among the core_clk sinks is 0.450 ns there. No group of the schedule
+needs an offset (spare/clock_schedule.tsv).
+
+The items listed with release 1.2 stay listed with release 1.3, but for
+the grade's routing, and release 1.3 adds those of the Vryheid-PCR
+specification, section 16.7.

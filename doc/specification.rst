@@ -1259,3 +1259,50 @@ are moved on their tie cells as section 16.3 gives. The sign-off
 configuration of such a release keeps base_layers, pins and outline frozen
 against release 1.3's final database. Release 1.3 proves the stage on a
 probe patch that is not released.
+
+16.7 Figures and listed items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.3 are listed below (run V4 for the layout, run S11
+for sign-off, run M6 for the probe).
+
+===============================================  ======================
+Figure                                           Release 1.3
+===============================================  ======================
+Cells after synthesis                            26,320
+Spare islands                                    91, 8 with a second flop
+Spare cells                                      1,191
+Spare area                                       9,701 um2, 2.69%
+Worst site to its nearest whole island           199.69 um
+Decap                                            154,981 cells, 1,851,470 um2
+Standard-cell area, without fill, decap, taps    359,988 um2
+Utilization                                      45.27%
+core_clk insertion at ss_100C_1v60               2.248 to 2.935 ns
+core_clk skew outside the schedule at ss         0.450 ns
+Scheduled offsets                                none
+Hold buffers                                     118 cells, 0.14% of cell area
+Setup slack, func, ss_100C_1v60                  +0.884 ns
+Hold slack, ff_n40C_1v95                         +0.095 ns
+Probe: spares used                               17 (2 flops, 11 gates, 4 buffers)
+Probe: setup and hold after the change           +0.720 ns, +0.094 ns
+===============================================  ======================
+
+The items below are listed with release 1.3, each with its record in runs/.
+
+- The plan expected 45 to 75 islands. The reach is counted to an island's
+  far corner and the edge channels under and over the macros need islands
+  of their own, so 91 are placed (runs/spare_islands.rst).
+- Each island holds one cell of each function, so a change that needs two
+  gates of one function in one place takes the second from a farther
+  island. The probe took one spare 213 um from the pins that it joins.
+- The probe repaired slew with spare buffers. No hold or antenna fault
+  arose at the real margins. Hold repair with spare delay cells was
+  exercised by a drill at a 0.5 ns margin (three delay cells, run M7), and
+  antenna repair with spare diodes has not run (runs/probe_metal_only.rst).
+- The timer set-up that follows sign-off does not refresh its parasitics
+  when the same session extracts a second time. The metal-only stage reads
+  each new extraction under a name of its own, and the repair stages' line
+  after a repair may show the timing before it.
+- The probe runs sign-off's frozen, equivalence and timing checks and its
+  own ID read-back. The testbench expects version 0x02 and is not run on
+  the probe.

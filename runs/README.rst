@@ -22,8 +22,14 @@ edges that still have free tracks. Runs S9 and S10 are release runs of all
 three, whose lines give releases 1.0, 1.1 and 1.2; S10 is the one that
 signed off 1.2. Runs D2 and D3 are bench runs of the grade's patched model
 on its RTL and synthesized netlist, and build no layout. Run L1 is CI's
-landing checks from a clean clone, timed on a quiet machine. Each run's
-record is named in the last column.
+landing checks from a clean clone, timed on a quiet machine, and L2 the
+same beside other runs. Runs V1 to V4 are of release 1.3 (``pcr_spare``);
+V1 to V3 ran on a work tree over the commit named, and V3 reached the scan
+stage alone, to count islands. Runs S11 and S12 are sign-off of V4's layout,
+whole and with --record. Runs M1 to M7 are of the metal-only stage on its
+probe, M7 at a forced hold margin of 0.5 ns; M1 to M5 ran on work trees,
+and their timing stands in their record.
+Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 Run    Stage            Commit   WNS (ns)  TNS    Hold      Overflow    DRC    Area (um2)  Record
@@ -77,6 +83,16 @@ S10    make signoff     96ffef5  +0.984    0      +0.083    0           0      3
        (1.0, 1.1, 1.2)           +0.974    0      +0.082    0           0      349,079     eco_window_total.rst
                                  +0.776    0      +0.098    2 tracks    0      363,889     grade_reset_groups.rst
 L1     landing checks   76885e6  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
+V1     finish, 1.3      c0a7695  +0.428    0      +0.105    0           0      n/a         spare_islands.rst
+V2     finish, 1.3      c0a7695  +0.958    0      +0.105    0           0      n/a         spare_islands.rst
+V3     scan, 1.3        c0a7695  n/a       n/a    n/a       n/a         n/a    n/a         spare_islands.rst
+V4     finish, 1.3      558c4cc  +0.880    0      +0.096    0           0      359,988     spare_islands.rst
+L2     landing checks   fb20f49  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
+S11    sign-off, whole  558c4cc  +0.884    0      +0.095    n/a         0      359,988     spare_islands.rst
+M1-M5  metal-only       558c4cc  n/a       n/a    n/a       n/a         0      n/a         probe_metal_only.rst
+M6     metal-only       65b1f51  +0.720    0      +0.094    n/a         0      n/a         probe_metal_only.rst
+M7     hold drill       76037c0  +0.695    0      +0.096    n/a         0      n/a         probe_metal_only.rst
+S12    1.3, record      60f400c  +0.884    0      +0.095    n/a         n/a    359,988     spare_islands.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

@@ -42,3 +42,33 @@ the run's time. The grade's mutants take the longest (1,719 s, release
 
 The steps that CI leaves out (layout, whole sign-off, gate-level runs) ran
 in the release run S10.
+
+Release 1.3 in the landing checks (L2)
+--------------------------------------
+
+Run L2 is ``bash .ci/run`` on a clean clone of commit fb20f49, with an
+empty HOME, beside sign-off run S11 and a run of the metal-only stage. It
+adds release 1.3's flow through placement, the equivalence of its placed
+netlist with its RTL and of its synthesized netlist with release 1.1's RTL
+(with its bad input), its early sign-off and floorplan check, its scan
+shift, the spare check on the placed layout and the bad inputs of the
+spare, chain and decap checks. Every step passed, in 1,759 s (29.3 min),
+under the 45 minutes allowed. The new steps took 177 s of it; the function
+checks in the background set the time. The summary's new lines:
+
+::
+
+    PASS  spare-place             30 s
+    PASS  spare-equiv              8 s
+    PASS  spare-equiv-release      8 s
+    PASS  spare-equiv-release-bad    64 s
+    PASS  spare-ci-early          59 s
+    PASS  spare-check-floorplan     1 s
+    PASS  spare-scan-sim           1 s
+    PASS  spare-check-islands-placed     0 s
+    PASS  spare-check-islands-bad     3 s
+    PASS  spare-check-chains-bad     1 s
+    PASS  spare-check-decap-bad     3 s
+    PASS  ci-function           1759 s
+    all steps in 1759 s
+    27 passed, 0 failed

@@ -12,9 +12,12 @@ about 27,000 cells and eight SRAM macros, signed off in modes `func` and
 `shift`. Release 1.1 adds the read-only register WINDOW_TOTAL, as an ECO on
 the routed database of release 1.0. Release 1.2 is the 90 MHz grade: 1.1's
 function with core_clk at 11.111 ns, synthesized and laid out afresh in
-1.1's outline, with 1.1's pins.
+1.1's outline, with 1.1's pins. Release 1.3 is the 75 MHz block for the
+chip's next mask set: 1.1's function, outline and pins, laid out afresh
+with 91 islands of spare cells, ID version bits on tie cells and decap, and
+a scripted stage that makes a functional fix in metal alone.
 
-![Routed layout of pcr, release 1.2, the 90 MHz grade (run N5)](doc/pcr90_layout.png)
+![Routed layout of pcr, release 1.3, with its 91 spare islands in green (run V4)](doc/pcr_spare_layout.png)
 
 ## Targets and results
 
@@ -37,32 +40,36 @@ S8 and S9 with the same figures. Each figure below names its run, and
 runs/README.rst has the run table. Figures on SRAM paths rest on the
 macros' typical-only Liberty and are estimates.
 
-| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) |
-|---|---|---|---|---|
-| core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns |
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) |
-| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns |
-| evt_clk, cfg_clk, scan_clk setup and hold, port budgets (slot_ready 6.0, slot out 5.3, ptg 6.7 ns) | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 | met; slot_ready +0.919 ns at the model (doc/integration.rst, section 11) |
-| crossing and reset bounds | 12.0 ns; 11.0 ns for 1.2, Gray pointers 6.0 ns | met | met | met |
-| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss | 2.967 ns at ss |
-| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | 0.525 ns at ss | 0.463 ns at ss |
-| scheduled offsets realized | within 150 ps | no offset needed (flow/clock_schedule.tsv) | no offset needed (eco/clock_schedule.tsv) | no offset needed (grade/clock_schedule.tsv, runs/grade_schedule.rst) |
-| hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) | 0.12% (109 cells) |
-| utilization, aspect, die area | 45% (+-1 point), 3:2, <= 4.48e6 um2 | 45.00%, 4.464e6 um2 | 45.03%, 4.464e6 um2 | 45.36%, 4.464e6 um2 |
-| outline and pins of 1.1 | equal | n/a | n/a | equal (make grade-check-outline) |
-| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% | 0.26% | 0.29% |
-| global route overflow | none | 0 | 0 | 2 tracks over the adjusted capacity on 2 edges with free tracks; detailed routing clean |
-| ingest per update lane; events per second | >= 1.0; 360 M for 1.2 | 1.00 (LANES = 4) | 1.00 | 1.00; 360 M events/s |
-| frame boundary to new centre | <= 512 cycles | 334 cycles | 334 cycles | 334 cycles |
-| size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells | 28,320 cells |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean |
-| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) | 93.5 mW at 90 MHz (estimate) |
-| bench, coverage, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.38% |
-| gate-level runs | pass | pass | pass | pass, 24 of 24, with the grade's bench patch (runs/grade_reset_groups.rst) |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
-| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) | pass (8 chains, 827 to 67 flops) |
-| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a |
+| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11) |
+|---|---|---|---|---|---|
+| core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns | 13.333 ns |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) |
+| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns | +0.095 ns |
+| evt_clk, cfg_clk, scan_clk setup and hold, port budgets (slot_ready 6.0, slot out 5.3, ptg 6.7 ns) | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 | met; slot_ready +0.919 ns at the model (doc/integration.rst, section 11) | met; models read back (make spare-read-views) |
+| crossing and reset bounds | 12.0 ns; 11.0 ns for 1.2, Gray pointers 6.0 ns | met | met | met | met |
+| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss | 2.967 ns at ss | 2.935 ns at ss |
+| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | 0.525 ns at ss | 0.463 ns at ss | 0.450 ns at ss |
+| scheduled offsets realized | within 150 ps | no offset needed (flow/clock_schedule.tsv) | no offset needed (eco/clock_schedule.tsv) | no offset needed (grade/clock_schedule.tsv, runs/grade_schedule.rst) | no offset needed (spare/clock_schedule.tsv) |
+| hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) | 0.12% (109 cells) | 0.14% (118 cells) |
+| utilization, aspect, die area | 45% (+-1 point), 3:2, <= 4.48e6 um2 | 45.00%, 4.464e6 um2 | 45.03%, 4.464e6 um2 | 45.36%, 4.464e6 um2 | 45.27%, 4.464e6 um2 |
+| outline and pins of 1.1 | equal | n/a | n/a | equal (make grade-check-outline) | equal (make spare-check-outline) |
+| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% | 0.26% | 0.29% | 0.26% |
+| global route overflow | none | 0 | 0 | 2 tracks over the adjusted capacity on 2 edges with free tracks; detailed routing clean | 0 |
+| ingest per update lane; events per second | >= 1.0; 360 M for 1.2 | 1.00 (LANES = 4) | 1.00 | 1.00; 360 M events/s | 1.00 |
+| frame boundary to new centre | <= 512 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles |
+| size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells | 28,320 cells | 26,320 cells |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean |
+| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) | 93.5 mW at 90 MHz (estimate) | 84.4 mW (estimate) |
+| bench, coverage, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.39%; RTL equal to 1.1's (make spare-equiv-release) |
+| gate-level runs | pass | pass | pass | pass, 24 of 24, with the grade's bench patch (runs/grade_reset_groups.rst) | pass, 24 of 24 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) | pass (8 chains, 827 to 67 flops) | pass (8 chains, 827 to 67 flops; the 99 spare flops in none) |
+| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a | n/a |
+| spare islands, cells | every site within 200 um of a whole island | n/a | n/a | n/a | 91 islands, 1,191 cells; worst site 199.69 um (make spare-check-islands) |
+| spare area | 1.5% to 3% of cell area | n/a | n/a | n/a | 9,701 um2, 2.69% |
+| decap | out of utilization, hold share and netlist | n/a | n/a | n/a | 154,981 cells, 1.85e6 um2 |
+| metal-only stage on the probe | base layers, pins, outline frozen; one new cell fails | n/a | n/a | n/a | frozen, equivalence and timing pass (+0.720 ns, +0.094 ns), 17 spares; one new cell fails frozen (run M6) |
 
 ## Status
 
@@ -110,11 +117,29 @@ listed items, recorded in runs/:
   extraction (runs/timer_correlation.rst); those of the ECO and the grade
   use the set-up that follows sign-off.
 - Figures on SRAM paths rest on typical-only Liberty and are estimates.
+- 1.3: 91 spare islands cover every site within 200 um, against the plan's
+  estimate of 45 to 75, because the reach is counted to an island's far
+  corner and the edge channels under and over the macros need islands of
+  their own (runs/spare_islands.rst). Each island holds one cell of each
+  function, so the probe took one spare 213 um from its pins.
+- 1.3: the metal-only stage repaired slew with spare buffers on the probe.
+  No hold or antenna fault arose at the real margins. Its hold repair with
+  spare delay cells ran in a drill at a 0.5 ns margin (make
+  probe-hold-drill, run M7); its antenna repair with spare diodes has not
+  run, and its own guard that no cell was added or moved has not been seen
+  to fail (sign-off's frozen check has, on the probe with one cell more). The probe ran sign-off's frozen, equivalence
+  and timing checks and its own ID read-back only (runs/probe_metal_only.rst).
+- The timer set-up that follows sign-off does not refresh its parasitics
+  when one session extracts twice. The metal-only stage reads each
+  extraction under a name of its own; a repair stage's line after a repair
+  may show the timing before it. No release's layout was repaired after
+  routing by that set-up, so no figure rests on such a line.
 
 RTL freeze: the RTL of commit 2744de8 is frozen and unchanged since, and it
 is the locked RTL of release 1.0. Release 1.1 changes it only by the
-patches in eco/, applied to a copy under build/, and release 1.2 uses
-1.1's copy as it is. The design is flat, so the sign-off command's flat
+patches in eco/, applied to a copy under build/, release 1.2 uses 1.1's
+copy as it is, and release 1.3 adds one patch of its own to that copy
+(spare/version_rtl.patch), proved equal to 1.1's RTL. The design is flat, so the sign-off command's flat
 timing is the block's timing; there is no hierarchy to time apart.
 
 ## Tools
@@ -139,10 +164,14 @@ placement, equivalence of the placed scan netlist with the RTL and its
 failing case, the early sign-off on the placed DEF, the floorplan and scan
 check with its failing case, the scan shift simulation and the four-state
 reset simulation, each with a failing case, the grade's placement,
-equivalence, early sign-off and floorplan check, and the grade's bench on a
-FIFO blind to evt_rst_n, which must fail. A clean clone of 76885e6 with an
-empty HOME passed all 16 steps in 1,720 s (28.7 min) on a quiet machine
-(run L1, runs/ci_landing.rst); most of it is the grade's mutants.
+equivalence, early sign-off and floorplan check, the grade's bench on a
+FIFO blind to evt_rst_n, which must fail, and release 1.3's placement,
+equivalence with its RTL and with 1.1's RTL (and a moved version bit, which
+must fail), early sign-off, floorplan check, scan shift and spare check,
+with the bad inputs of the spare, chain and decap checks. A clean clone of
+fb20f49 with an empty HOME passed all 27 steps in 1,759 s (29.3 min) beside
+other runs (run L2, runs/ci_landing.rst); most of it is the grade's
+mutants.
 
 Other targets:
 
@@ -169,7 +198,14 @@ Other targets:
 | `make grade-pin-table` | grade/pins.tcl from 1.1's abstract |
 | `make grade-bench` | the twelve bench runs on the grade's RTL, with the grade's bench patch (grade/reset_groups_bench.patch) |
 | `make grade-bench-bad` | run reset_evt from random start 31 on a copy of the event FIFO whose read side never sees evt_rst_n, which must fail |
-| `make signoff` | everything from a clean checkout to GDS for 1.0, then the ECO of 1.1, and beside them the grade, the whole sign-off of each (SIGNOFF_ARGS passes options such as --record) and the project's own checks on each layout (clock check, final utilization, outline and hold buffers, read-back of the hand-off views, scan shift on the final netlist, four-state reset simulation, the grade's outline against 1.1's, the grade's bench on a FIFO blind to evt_rst_n), then the LANES = 3 run as a listed miss |
+| `make spare-layout` | release 1.3 in build/spare/root: release 1.1's sources with the version patch, the release's flow with 1.1's core and pins, spare islands before placement, decap after the global route's repairs, GDS, views, clock check |
+| `make spare-check-islands`, `make spare-check-islands-bad` | the spare rules on the final layout (islands, reach, ties, open outputs, no spare on a clock or chain, spare area, version ties, decap), and four bad copies, which must fail |
+| `make spare-check-chains-bad`, `make spare-check-decap-bad` | the chain check on a flop left out of its chain, and the floorplan check with decap counted as logic, which must fail |
+| `make spare-equiv-release`, `make spare-equiv-release-bad` | 1.3's netlist proved equal to 1.1's RTL, and the same with version bit 0 moved, which must fail |
+| `make spare-table`, `make spare-table-check`, `make spare-table-check-bad` | spare/spare_table.tsv from the final layout, the hand-off table read back against it, and a copy with one spare moved, which must fail |
+| `make spare-check-outline`, `make spare-picture` | 1.3's abstract against 1.1's outline and pins, and the README's picture |
+| `make probe-metal`, `make probe-signoff`, `make probe-frozen-bad`, `make probe-version`, `make probe-version-bad` | the metal-only stage on the probe patch (spare/probe_rtl.patch, not released), its frozen, equivalence and timing sign-off, the probe with one new cell, which must fail frozen, and the ID read-back on the probe and on 1.3, which must fail |
+| `make signoff` | everything from a clean checkout to GDS for 1.0, then the ECO of 1.1, and beside them the grade and then release 1.3 with its probe, the whole sign-off of each (SIGNOFF_ARGS passes options such as --record) and the project's own checks on each layout (clock check, final utilization, outline and hold buffers, read-back of the hand-off views, scan shift on the final netlist, four-state reset simulation, the grade's and 1.3's outlines against 1.1's, the grade's bench on a FIFO blind to evt_rst_n, 1.3's spare, table, version and decap checks with their bad inputs, its equivalence with 1.1's RTL, and the metal-only probe with its bad inputs), then the LANES = 3 run as a listed miss |
 
 Make build/ a link to a folder outside the checkout before building.
 
@@ -184,3 +220,6 @@ Make build/ a link to a folder outside the checkout before building.
   eco-src writes the patched copies to build/eco/src/doc
 - The 90 MHz grade is section 15 of the specification, section 11 of the
   integration datasheet and cases 23 to 28 of the review
+- Release 1.3, spare cells and metal-only changes, is section 16 of the
+  specification, section 12 of the integration datasheet and cases 30 to 34
+  of the review

@@ -186,7 +186,7 @@ No.  Failing case                                    Severity  Fix              
      no island holds, so mapping one gate to one               spares.                                       patch (runs M1 on)
      spare stops.
 34   Decap put in after the clock tree leaves no     moderate  Decap goes in at the end of the global route  sign-off's antenna
-     free sites for the global route's repair                  step, after its repairs and diodes. A repair  check (S11),
+     free sites for the global route's repair                  step, after its repairs and diodes. A repair  check (S11, S13),
      buffers and diodes, which are then legalized              after routing takes out the decap beside      repair log of V2
      far from their gates.                                     each repaired cell (V1 moved 24,382 cells     and V4
                                                                without it).

@@ -564,7 +564,10 @@ outline are release 1.1's: ``make spare-check-outline`` compares its
 abstract with 1.1's shape by shape (293 pins equal). The chip places it in
 the slot of release 1.1 and reads the same ID register, 0x5043_0204. Its
 sign-off configuration is ``pcr_spare`` (signoff/pcr_spare.toml), with the
-limits of ``pcr``.
+limits of ``pcr``. Release 1.3 is signed off: run S13, make signoff with
+--release from a clean checkout of commit 83ece2d, gave SIGNOFF PASS for
+pcr_spare in modes func and shift at every corner, with every own check
+passing on its layout.
 
 ``make spare-views`` writes its views into
 ``build/spare/root/build/flow/handoff`` with the names of section 8.1, and
@@ -585,7 +588,8 @@ of release 1.3 (not released) shows it with version 0x03
 (runs/probe_metal_only.rst).
 
 Every section above holds for release 1.3 except the figures listed below
-(run V4 for the layout and the make targets named, run S11 for sign-off).
+(run V4 for the layout and the make targets named, runs S11 and S13 for
+sign-off).
 
 ==========================================  ==========================================
 Figure                                      Release 1.3

@@ -1287,6 +1287,11 @@ Probe: spares used                               17 (2 flops, 11 gates, 4 buffer
 Probe: setup and hold after the change           +0.720 ns, +0.094 ns
 ===============================================  ======================
 
+Release 1.3 is signed off. Run S13, make signoff with --release from a
+clean checkout of commit 83ece2d, gave SIGNOFF PASS for ``pcr_spare`` in
+modes func and shift at every corner, with every own check of this section
+passing on its layout and on the probe (runs/signoff_release.rst).
+
 The items below are listed with release 1.3, each with its record in runs/.
 
 - The plan expected 45 to 75 islands. The reach is counted to an island's

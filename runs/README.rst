@@ -26,7 +26,8 @@ landing checks from a clean clone, timed on a quiet machine, and L2 the
 same beside other runs. Runs V1 to V4 are of release 1.3 (``pcr_spare``);
 V1 to V3 ran on a work tree over the commit named, and V3 reached the scan
 stage alone, to count islands. Runs S11 and S12 are sign-off of V4's layout,
-whole and with --record. Runs M1 to M7 are of the metal-only stage on its
+whole and with --record, and S13 is the release run of all four, whose
+lines give releases 1.0 to 1.3; it signed off 1.3. Runs M1 to M7 are of the metal-only stage on its
 probe, M7 at a forced hold margin of 0.5 ns; M1 to M5 ran on work trees,
 and their timing stands in their record.
 Each run's record is named in the last column.
@@ -93,6 +94,10 @@ M1-M5  metal-only       558c4cc  n/a       n/a    n/a       n/a         0      n
 M6     metal-only       65b1f51  +0.720    0      +0.094    n/a         0      n/a         probe_metal_only.rst
 M7     hold drill       76037c0  +0.695    0      +0.096    n/a         0      n/a         probe_metal_only.rst
 S12    1.3, record      60f400c  +0.884    0      +0.095    n/a         n/a    359,988     spare_islands.rst
+S13    make signoff     83ece2d  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
+       (1.0 to 1.3)              +0.974    0      +0.082    0           0      349,079     eco_window_total.rst
+                                 +0.776    0      +0.098    2 tracks    0      363,889     grade_reset_groups.rst
+                                 +0.884    0      +0.095    0           0      359,988     spare_islands.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

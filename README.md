@@ -21,7 +21,7 @@ a scripted stage that makes a functional fix in metal alone.
 
 ## Targets and results
 
-Three releases stand. Release 1.0 is commit 025b5c6, frozen: its RTL,
+Four releases stand. Release 1.0 is commit 025b5c6, frozen: its RTL,
 testbench and scripts are unchanged since, and `make` still builds its
 database as released. Release 1.1 is commit b33d1f3: the register
 WINDOW_TOTAL and the ID version 0x02, as an ECO on the routed database of
@@ -29,18 +29,23 @@ WINDOW_TOTAL and the ID version 0x02, as an ECO on the routed database of
 90 MHz grade `pcr90` (signoff/pcr90.toml, grade/): release 1.1's RTL
 unchanged, synthesized at 11.111 ns and laid out in 1.1's outline with
 1.1's pins (runs/grade_trial.rst), with one patch to the bench's model that
-judges two event resets in one symbol (runs/grade_reset_groups.rst). The
-release run S10, `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout of 96ffef5 (runs/signoff_release.rst), rebuilt every layout and
-gave **SIGNOFF PASS** for all three, `pcr` (signoff/pcr.toml), `pcr_eco`
-(signoff/pcr_eco.toml) and `pcr90`, in modes func and shift at
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with every own check passing
-on all three layouts. Releases 1.0 and 1.1 were signed off before in runs
-S8 and S9 with the same figures. Each figure below names its run, and
-runs/README.rst has the run table. Figures on SRAM paths rest on the
-macros' typical-only Liberty and are estimates.
+judges two event resets in one symbol (runs/grade_reset_groups.rst).
+Release 1.3 is commit 83ece2d, `pcr_spare` (signoff/pcr_spare.toml,
+spare/): release 1.1's RTL with the version field on tie cells, laid out
+afresh in 1.1's outline with 1.1's pins, 91 spare islands and decap
+(runs/spare_islands.rst), and a metal-only stage proven on a probe patch
+(runs/probe_metal_only.rst). The release run S13, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of 83ece2d
+(runs/signoff_release.rst), rebuilt every layout and gave **SIGNOFF PASS**
+for all four, `pcr` (signoff/pcr.toml), `pcr_eco` (signoff/pcr_eco.toml),
+`pcr90` and `pcr_spare`, in modes func and shift at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, with every own check passing on all four
+layouts and on the probe. Releases 1.0 to 1.2 gave the figures of S10 to
+the last digit, and were signed off before in runs S8 to S10. Each figure
+below names its run, and runs/README.rst has the run table. Figures on SRAM
+paths rest on the macros' typical-only Liberty and are estimates.
 
-| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11) |
+| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) |
 |---|---|---|---|---|---|
 | core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns | 13.333 ns |
 | core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) |
@@ -73,8 +78,9 @@ macros' typical-only Liberty and are estimates.
 
 ## Status
 
-All three releases are **signed off** (run S10, SIGNOFF PASS for `pcr`,
-`pcr_eco` and `pcr90`; 1.0 and 1.1 also S8 and S9). The layouts of 1.0 and
+All four releases are **signed off** (run S13, SIGNOFF PASS for `pcr`,
+`pcr_eco`, `pcr90` and `pcr_spare`; 1.0 to 1.2 also S10, 1.0 and 1.1 S8
+and S9). The layouts of 1.0 and
 1.1 are unchanged; their hand-off views were issued again from commit
 c7a266c (run H3), with the SPEF from sign-off's own extraction and the
 block's derate in every model arc (runs/handoff_derates.rst). Open and

@@ -22,8 +22,8 @@ edges that still have free tracks. Runs S9 and S10 are release runs of all
 three, whose lines give releases 1.0, 1.1 and 1.2; S10 is the one that
 signed off 1.2. Runs D2 and D3 are bench runs of the grade's patched model
 on its RTL and synthesized netlist, and build no layout. Run L1 is CI's
-landing checks from a clean clone, timed on a quiet machine, and L2 the
-same beside other runs. Runs V1 to V4 are of release 1.3 (``pcr_spare``);
+landing checks from a clean clone, timed on a quiet machine, L2 the same
+beside other runs and L3 on a quiet machine with release 1.3's steps. Runs V1 to V4 are of release 1.3 (``pcr_spare``);
 V1 to V3 ran on a work tree over the commit named, and V3 reached the scan
 stage alone, to count islands. Runs S11 and S12 are sign-off of V4's layout,
 whole and with --record, and S13 is the release run of all four, whose
@@ -98,6 +98,7 @@ S13    make signoff     83ece2d  +0.984    0      +0.083    0           0      3
        (1.0 to 1.3)              +0.974    0      +0.082    0           0      349,079     eco_window_total.rst
                                  +0.776    0      +0.098    2 tracks    0      363,889     grade_reset_groups.rst
                                  +0.884    0      +0.095    0           0      359,988     spare_islands.rst
+L3     landing checks   44a8f01  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

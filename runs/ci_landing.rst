@@ -72,3 +72,24 @@ checks in the background set the time. The summary's new lines:
     PASS  ci-function           1759 s
     all steps in 1759 s
     27 passed, 0 failed
+
+Run L3 is the same on a clean clone of commit 44a8f01, with an empty HOME,
+on a quiet machine after the release run S13. Every step passed, in
+1,794 s (29.9 min), under the 45 minutes allowed; release 1.3's eleven
+steps took 191 s of the steps run in turn, and the function checks in the
+background set the time::
+
+    PASS  spare-place                     34 s
+    PASS  spare-equiv                      9 s
+    PASS  spare-equiv-release              9 s
+    PASS  spare-equiv-release-bad         66 s
+    PASS  spare-ci-early                  60 s
+    PASS  spare-check-floorplan            1 s
+    PASS  spare-scan-sim                   1 s
+    PASS  spare-check-islands-placed       0 s
+    PASS  spare-check-islands-bad          3 s
+    PASS  spare-check-chains-bad           1 s
+    PASS  spare-check-decap-bad            3 s
+    PASS  ci-function                   1794 s
+    all steps in 1794 s
+    27 passed, 0 failed

@@ -175,8 +175,8 @@ FIFO blind to evt_rst_n, which must fail, and release 1.3's placement,
 equivalence with its RTL and with 1.1's RTL (and a moved version bit, which
 must fail), early sign-off, floorplan check, scan shift and spare check,
 with the bad inputs of the spare, chain and decap checks. A clean clone of
-fb20f49 with an empty HOME passed all 27 steps in 1,759 s (29.3 min) beside
-other runs (run L2, runs/ci_landing.rst); most of it is the grade's
+44a8f01 with an empty HOME passed all 27 steps in 1,794 s (29.9 min) on a
+quiet machine (run L3, runs/ci_landing.rst); most of it is the grade's
 mutants.
 
 Other targets:

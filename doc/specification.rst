@@ -1307,7 +1307,8 @@ The items below are listed with release 1.3, each with its record in runs/.
 - The timer set-up that follows sign-off does not refresh its parasitics
   when the same session extracts a second time. The metal-only stage reads
   each new extraction under a name of its own, and the repair stages' line
-  after a repair may show the timing before it.
+  after a repair may show the timing before it. Sign-off times every layout
+  afresh, so no signed-off figure rests on such a line.
 - The probe runs sign-off's frozen, equivalence and timing checks and its
   own ID read-back. The testbench expects version 0x02 and is not run on
   the probe.

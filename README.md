@@ -138,8 +138,10 @@ listed items, recorded in runs/:
 - The timer set-up that follows sign-off does not refresh its parasitics
   when one session extracts twice. The metal-only stage reads each
   extraction under a name of its own; a repair stage's line after a repair
-  may show the timing before it. No release's layout was repaired after
-  routing by that set-up, so no figure rests on such a line.
+  may show the timing before it. Of the releases, only 1.1's ECO repaired
+  after routing with that set-up, and sign-off, which times each layout
+  afresh, read the same figures on it (S8), so no signed-off figure rests
+  on such a line.
 
 RTL freeze: the RTL of commit 2744de8 is frozen and unchanged since, and it
 is the locked RTL of release 1.0. Release 1.1 changes it only by the

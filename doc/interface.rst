@@ -410,3 +410,109 @@ cfg_rst_n   register  cfg_ack is low in reset. A request raised in the first cfg
                       restarts at busy, reads low (two more edges). It is then served as
                       in section 6.2.
 ==========  ========  ==================================================================
+
+--------------------------
+10 Registers of release 1.4
+--------------------------
+
+Release 1.4 is a metal-only change of release 1.3 (Vryheid-PCR
+specification, section 17). It adds two functions for bring-up of the chip:
+a switch that takes a front-end lane out of service and a status register of
+the last fit. Everything above holds for release 1.4 except what this
+section gives. Releases 1.0 and 1.1 to 1.3 have the register maps of section
+7 and of their own datasheet sections (Vryheid-PCR integration notes).
+
+10.1 Register map
+~~~~~~~~~~~~~~~~~
+
+The register map of release 1.4 is listed below, with the release from
+which each register or field exists and its reset value at LANES = 4.
+
+=======  ===================  ======  =========================================  ====  ===========
+Address  Name                 Access  Fields                                     From  Reset
+=======  ===================  ======  =========================================  ====  ===========
+0x00     ID                   RO      [31:16] 0x5043, [15:8] version 0x03,       1.0   0x5043_0304
+                                      [7:0] LANES
+0x01     CONTROL              RW      [3:0] hist_shift                           1.0   0x0000_0000
+                                      [7:4] lane_off                             1.4
+0x02     FILTER_GAIN          RW      [4:0] gain                                 1.0   0x0000_0008
+0x03     WINDOW_FLOOR         RW      [16:0] floor                               1.0   0x0000_0040
+0x04     CENTER               RO      [10:0] x, [26:16] y                        1.0   0x03E0_03E0
+0x05     WINDOW_TOTAL         RO      [16:0] total, [31] made                    1.1   0x0000_0000
+0x06     FIT_STATUS           RO      [0] made, [1] x_gauss, [2] y_gauss         1.4   0x0000_0000
+0x08     FIFO_DROPS           RC      [31:0] words dropped at the full FIFO      1.0   0x0000_0000
+0x09     UPDATE_DISCARDS      RC      [31:0] map events discarded at the full    1.0   0x0000_0000
+                                      update queue
+0x0A     FRAME_OVERRUNS       RC      [31:0] frame strobes that reached the      1.0   0x0000_0000
+                                      queue head before the previous fit ended
+0x0B     SYMBOL_DISCARDS      RC      [31:0] symbols discarded while their bank  1.0   0x0000_0000
+                                      waited
+0x0C     FRAMES               RC      [31:0] frames rolled                       1.0   0x0000_0000
+0x10+i   WEIGHT_THRESHOLD[i]  RW      [15:0] threshold i, for i = 0 to 14        1.0   16*(i+1)^2
+=======  ===================  ======  =========================================  ====  ===========
+
+The version field reads 0x01 in release 1.0, 0x02 in releases 1.1 to 1.3
+and 0x03 in release 1.4. The rules of section 7.1 hold: every register is
+reset by core_rst_n alone, RO registers ignore writes, addresses not listed
+(0x07 among them) read 0 and ignore writes, and unused bits read 0.
+
+Software written for an earlier release may write ones to CONTROL[7:4],
+which those releases ignore. In release 1.4 such a write switches lanes
+off, so CONTROL must be written with bits [7:4] at 0 unless a lane is to be
+taken out of service.
+
+10.2 Fields
+~~~~~~~~~~~
+
+The new fields have the following meaning.
+
+========  ===========================================================================
+Field     Meaning
+========  ===========================================================================
+lane_off  Bit i set takes front-end lane i (evt_valid[i] and bits [16i+15:16i] of
+          evt_data) out of service. Its events are dropped in the core domain as
+          the word leaves the FIFO, as if evt_valid[i] had been low, so the map,
+          the update lanes, the weight lanes, the slot metrics, the guard count
+          and the symbol parity rule all see the lane as empty. A dropped event
+          is counted nowhere (not in UPDATE_DISCARDS or FIFO_DROPS). Words and
+          their strobes pass as before, so a word whose valid lanes are all off
+          is a word with no valid lane (section 9.1, case 7). The parity of a
+          symbol is taken from the lowest valid lane that is on. Reset 0, every
+          lane on. lane_off is written together with hist_shift by each write of
+          CONTROL and reads back in the same bits.
+made      1 when the last fit that ended was made, with its window total at or
+          above WINDOW_FLOOR. 0 when that total was below the floor, and after
+          reset.
+x_gauss   1 when the last fit that ended was made and its x position used the
+          Gaussian fit (Vryheid-PCR specification, section 6.5). 0 when the
+          centroid stood on x, and whenever made is 0.
+y_gauss   The same for the y position.
+========  ===========================================================================
+
+The three bits of FIT_STATUS are loaded together at the core_clk edge at
+which a fit ends, made or not, which is the edge that loads WINDOW_TOTAL.
+They are loaded once for each frame whose fit ends, and they keep their
+value until the next fit ends.
+
+10.3 Requests that meet
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcomes of the new requests that meet are given below, in addition to
+those of section 9.1.
+
+===  ==============================  ==========================================================
+No.  Case                            Outcome
+===  ==============================  ==========================================================
+24   A write of CONTROL[7:4] while   The new value applies from one word on. Each word is
+     events arrive, in mid-frame or  taken whole, with the old or the new value for all of its
+     in mid-symbol.                  lanes and for every consumer. Words that left the FIFO
+                                     before cfg_req rose use the old value and words that leave
+                                     it after cfg_ack rises use the new one. Which word between
+                                     them is the first is free.
+25   A lane switched off while it    Events of that lane from the first word with the new value
+     holds events in the update      on are dropped. Events already in the update queue, the
+     queue or the weight lanes.      update pipelines or the weight lanes are counted.
+26   A read of FIT_STATUS served at  The read returns the previous three bits, and a read served
+     the core_clk edge at which a    one cycle later returns the new ones. All three bits
+     fit ends.                       always come from the same fit.
+===  ==============================  ==========================================================

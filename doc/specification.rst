@@ -1167,13 +1167,13 @@ aoi0        sky130_fd_sc_hd__a21oi_1        tied low
 oai0        sky130_fd_sc_hd__o21ai_1        tied low
 mux0        sky130_fd_sc_hd__mux2_1         tied low
 xor0        sky130_fd_sc_hd__xor2_1         tied low
-buf0        sky130_fd_sc_hd__buf_8          tied low
+buf0        sky130_fd_sc_hd__buf_6          tied low
 dly0        sky130_fd_sc_hd__dlygate4sd3_1  tied low
 diode0      sky130_fd_sc_hd__diode_2        DIODE tied low
-tie0-tie2   sky130_fd_sc_hd__conb_1         none; LO feeds the island's inputs
+tie0, tie1  sky130_fd_sc_hd__conb_1         none; LO feeds the island's inputs
 ==========  ==============================  =============================================
 
-Every spare input is tied through one of the island's own three tie
+Every spare input is tied through one of the island's own two tie
 cells, never straight to a rail, and each tie cell keeps a free site on
 both sides as in the rest of the layout. Outputs are left open. The spare
 flop's clock is tied low and its reset held asserted, so it is no clock
@@ -1312,3 +1312,157 @@ The items below are listed with release 1.3, each with its record in runs/.
 - The probe runs sign-off's frozen, equivalence and timing checks and its
   own ID read-back. The testbench expects version 0x02 and is not run on
   the probe.
+
+-------------------------------------------
+17 Release 1.4, a metal-only functional change
+-------------------------------------------
+
+17.1 The change
+~~~~~~~~~~~~~~~
+
+Release 1.4 is release 1.3 with two functions requested for bring-up of the
+chip, made in metal alone for a metal spin of the chip's mask set. Lane
+switch-off (CONTROL[7:4], lane_off) takes a front-end lane out of service,
+so that a lane stuck valid can no longer flood the map or the slot metrics,
+and FIT_STATUS (address 0x06) tells whether the last fit was made and which
+axes used the Gaussian fit. The ID version becomes 0x03. What software sees
+is specified in Vryheid-PCR interface, section 10. Releases 1.0 to 1.3 stay
+buildable and signed off as released.
+
+The RTL change is eco/bringup_rtl.patch on release 1.3's sources (release
+1.1's RTL with the window total patches and spare/version_rtl.patch,
+applied to a copy by make). In the register file, lane_off stands beside
+hist_shift on the register file's gated clock and is written by every
+write of CONTROL, and FIT_STATUS is loaded at the fit's end with
+WINDOW_TOTAL. The released read data is kept as it is, and the new fields
+are ORed onto it. In the event FIFO the output register takes each lane's
+event valid ANDed with the inverse of its lane_off bit, so every consumer
+sees a switched-off lane as empty. The tracker gives out its two existing
+registered choices of the Gaussian fit. The version comes from the tie
+cells of section 16.3, with bit 0 moved from LO to HI. The bench change is
+eco/bringup_bench.patch on release 1.3's bench.
+
+The change is made on release 1.3's routed, filled and decapped database by
+the metal-only stage of section 16.6, under the rules of section 17.3. Its
+sign-off configuration is ``pcr_metal``, with the limits of ``pcr``, modes
+func and shift, the same corners, and a [frozen] table that keeps
+base_layers, pins and outline against release 1.3's final layout.
+
+17.2 Base layers and masks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base of a metal spin is the taped-out layout, not whatever the flow
+builds today. A digest of release 1.3's layout as release run S13 made it,
+metal/base_digest.txt, holds the die area, the number of components, a hash
+of every row's cells (name, master, placement status, place and
+orientation) and a hash of each GDS layer, computed over the cell hierarchy.
+It is written by metal/base_digest.py and committed. Before the stage runs,
+the rebuilt layout of release 1.3 is compared with it (``make
+metal-base-check``), and the stage stops on any difference in the cells or
+in a base layer.
+
+The layers are classed as listed below. After the stage the layout of
+release 1.4 is compared with the same digest (``make metal-masks``): its
+cells must equal release 1.3's and no base layer may differ, and the layers
+that differ are the masks of the metal spin.
+
+=============  ==========================================================  ========
+Class          GDS layers                                                  May change
+=============  ==========================================================  ========
+Base           wells, diffusion and taps, implants, poly, licon, area and  no
+               boundary layers, via4, met5
+Metal          li1, mcon, met1, via, met2, via2, met3, via3, met4          yes
+=============  ==========================================================  ========
+
+li1 and mcon may change because the kit's cell pins are on li1 and the
+router's pin access vias stand on mcon.
+
+17.3 Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized onto the logic masters of the islands alone,
+as for the probe of section 16.6. Its registers and the inputs of the
+layout's registers are compared with release 1.3's final netlist by
+function. A changed input is first mended where the change meets it: at
+the register's pin, or at a pin of a gate whose output reaches only that
+register, the net is replaced by one of g, n | g, n & g, n & ~g, n | ~g,
+n | (a & b), n & ~(a & b) or g ? a : n, where n is the pin's net, a is the
+output of a new register and g and b are nets of the layout or of the
+change's synthesis. The form that needs the fewest new gates is taken. Only
+where none fits is the changed cone copied whole. Without this, synthesis
+folds each new read-data field into the read multiplexer, and the copy of
+the seven changed read-data bits and the four lanes took 284 gates. With it
+the change takes 33 gates and 7 flops: one mux for each changed read-data
+bit, an inverter and an AND-OR-invert gate for each lane, the muxes of
+lane_off's writes and the loads of FIT_STATUS.
+
+Before the stage runs, the change's cells are counted by function and by
+region against the free spares of spare/spare_table.tsv within 200 um of
+where each is needed. The place of a cell is the mean of the existing pins
+that it joins and of the other cells of the change on its new nets, as the
+stage places it. Its region is the module of the nearest named cell. The
+count is metal/spare_budget.tsv, written by metal/budget.py and committed
+(``make metal-budget``; ``make metal-budget-check`` compares a fresh count
+with it).
+
+New registers are spare flops. Each takes its clock from the nearest leaf
+of its own clock tree (the register file's gated clock for lane_off, the
+core clock for FIT_STATUS), its reset from the nearest leaf of the core
+reset tree and never from the tree's root, which is the output of the reset
+synchronizer's scan bypass mux, and its scan enable from the nearest leaf
+of the scan enable tree. It joins the nearest chain of its own clock domain
+by breaking that chain between two neighbouring flops that are not the
+first stage of a synchronizer. The stage writes the new chain table, which
+every scan check of release 1.4 reads, and the list of the spares that it
+used. The flops of that list count as scan flops in every check, and the
+exception of section 16.5 shrinks to the spare flops that stay free.
+
+A net that misses the slew or load limit after routing is driven through
+a free spare buffer within 140 um of its driver, the nearest pairs of net
+and buffer first; the loads that move behind it are every load of a spare
+driver, or the change's loads of a driver that the layout already had.
+Where no buffer is free so near, two free spare inverters repeat the net,
+one near the driver and one near the loads, and failing that the buffer
+nearest to the point half way to the loads. The router cures antennas with
+metal bridges alone, since its own cure may put a diode over fill. Hold at the fast
+corner, at the change's data, scan data and new reset pins, is repaired
+with spare delay cells, and antenna faults with spare diodes. No cell is
+added, moved, resized or removed.
+
+17.4 Targets of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of the requirements holds for release 1.4 as for release 1.3.
+The change's own targets, set from the synthesized change before the stage
+ran, are listed below. The budget of spares is the count of
+metal/spare_budget.tsv for the change's cells, and for repairs one buffer
+and one diode for each new net, or existing net that the change loads,
+longer than 300 um at the cells' estimated places, plus two, twice as
+many inverters for pairs that stand in for a buffer, and two delay cells
+for each new register plus two. The budget of rerouted nets counts
+the change's new nets, the existing nets that it loads, the changed pins'
+old nets, one tie net for each of its cells, two nets for each moved version
+bit and four for each new register (clock, reset and scan enable leaves and
+the chain link), plus three for each repair spare of the budget.
+
+=====================================================  ===================
+Target                                                 Value
+=====================================================  ===================
+Cells added, moved, resized or removed                 0
+ID version                                             0x03, by bit 0's tie
+Spare flops (dff)                                      7
+Spare muxes (mux)                                      11
+Spare NAND gates (nand)                                10
+Spare inverters (inv)                                  6
+Spare AND-OR-invert gates (aoi)                        4
+Spare NOR gates (nor)                                  2
+Spare buffers for slew and load (buf)                  at most 17
+Spare inverters in pairs for slew and load (inv)       at most 34
+Spare delay cells for hold (dly)                       at most 16
+Spare diodes for antennas (diode)                      at most 17
+Nets rerouted                                          at most 404
+Base layers against the digest of release 1.3          unchanged
+=====================================================  ===================
+
+``make metal-budget-used`` compares the spares that the stage used, by
+function, and the nets that it rerouted with these budgets.

@@ -169,6 +169,7 @@ include mk/timer.mk
 include eco/eco.mk
 include grade/grade.mk
 include spare/spare.mk
+include metal/metal.mk
 
 all: layout eco-layout grade-layout spare-layout
 

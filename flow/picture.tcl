@@ -40,6 +40,15 @@ if {[info exists ::env(PICTURE_MARKERS)]} {
 if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
     foreach pattern $::env(PICTURE_HIGHLIGHT) { select -type Inst -name $pattern -highlight 0 }
 }
+# nets listed one a line in the file that PICTURE_NETS names, such as a
+# metal-only change's new routes, in colour
+if {[info exists ::env(PICTURE_NETS)]} {
+    set channel [open $::env(PICTURE_NETS)]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    foreach name $names { select -type Net -name $name -highlight 1 }
+    puts "picture: [llength $names] nets from $::env(PICTURE_NETS)"
+}
 set width 1800
 if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
 

@@ -185,7 +185,8 @@ CI_STEPS := place equiv equiv-bad ci-early check-floorplan check-floorplan-bad \
             grade-place grade-equiv grade-ci-early grade-check-floorplan grade-bench-bad \
             spare-place spare-equiv spare-equiv-release spare-equiv-release-bad spare-ci-early \
             spare-check-floorplan spare-scan-sim spare-check-islands-placed spare-check-islands-bad \
-            spare-check-chains-bad spare-check-decap-bad
+            spare-check-chains-bad spare-check-decap-bad \
+            metal-bench metal-synth metal-equiv-synth metal-count metal-bench-broken-ci
 
 ci:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/ci-summary.txt
@@ -237,11 +238,12 @@ check-final-bad: $(FINISH_DB)
 
 # From a clean checkout: every stage to GDS and the hand-off views of
 # release 1.0, the whole sign-off, then the project's own checks; then the
-# same for the ECO of release 1.1 on 1.0's routed database. The 90 MHz
-# grade and release 1.3 start from synthesis, so their chain runs beside
-# that one, one after the other, into a log of their own; their outline
-# checks compare their abstracts with 1.1's and run once both chains have
-# ended. Each step runs even after a failure. The
+# same for the ECO of release 1.1 on 1.0's routed database, and for the 90
+# MHz grade. Release 1.3 starts from synthesis and release 1.4 from 1.3's
+# final database, so their chain runs beside that one, one after the
+# other, into a log of their own. The outline checks compare the grade's
+# and 1.3's abstracts with 1.1's and run once both chains have ended. Each
+# step runs even after a failure. The
 # lanes3 run judges LANES = 3, which the block does not support: it runs and
 # reports, as a listed miss, but does not decide the sign-off.
 SIGNOFF_STEPS := signoff-run check-clocks check-final read-views scan-sim-final xsim \
@@ -272,12 +274,12 @@ signoff_steps = failed=0; \
 	test $$failed -eq 0
 
 signoff:
-	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff-summary.txt $(CHECKS)/grade-summary.txt
-	@( $(call signoff_steps,$(GRADE_SIGNOFF_STEPS) $(SPARE_SIGNOFF_STEPS),$(CHECKS)/grade-summary.txt) ) > $(CHECKS)/grade-signoff.log 2>&1 & grade=$$!; \
-	( $(call signoff_steps,$(SIGNOFF_STEPS),$(CHECKS)/signoff-summary.txt) ); failed=$$?; \
-	wait $$grade || failed=1; \
-	echo "==== grade and release 1.3 chain (log $(CHECKS)/grade-signoff.log)"; cat $(CHECKS)/grade-signoff.log; \
-	cat $(CHECKS)/grade-summary.txt >> $(CHECKS)/signoff-summary.txt; \
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff-summary.txt $(CHECKS)/spare-summary.txt
+	@( $(call signoff_steps,$(SPARE_SIGNOFF_STEPS) $(METAL_SIGNOFF_STEPS),$(CHECKS)/spare-summary.txt) ) > $(CHECKS)/spare-signoff.log 2>&1 & chain=$$!; \
+	( $(call signoff_steps,$(SIGNOFF_STEPS) $(GRADE_SIGNOFF_STEPS),$(CHECKS)/signoff-summary.txt) ); failed=$$?; \
+	wait $$chain || failed=1; \
+	echo "==== release 1.3 and 1.4 chain (log $(CHECKS)/spare-signoff.log)"; cat $(CHECKS)/spare-signoff.log; \
+	cat $(CHECKS)/spare-summary.txt >> $(CHECKS)/signoff-summary.txt; \
 	( $(call signoff_steps,$(GRADE_AFTER_STEPS) $(SPARE_AFTER_STEPS),$(CHECKS)/signoff-summary.txt) ) || failed=1; \
 	for step in $(LISTED_MISSES); do \
 	    echo "==== $$step"; \

@@ -218,8 +218,9 @@ proc net_sinks {net} {
 }
 
 # On the final layout repair has rebuilt cells on the chains, so the chains
-# are shifted there by simulation (make scan-sim-final) and not traced here.
-if {[info exists ::env(CHECK_FINAL)]} {
+# are shifted there by simulation (make scan-sim-final) and not traced here,
+# unless CHECK_TRACE asks for the trace, as a metal-only release does.
+if {[info exists ::env(CHECK_FINAL)] && ![info exists ::env(CHECK_TRACE)]} {
     puts "check scan_chains: NOT RUN on the final layout; make scan-sim-final shifts every chain"
 } else {
     set domain_of_chain {}
@@ -256,16 +257,29 @@ if {[info exists ::env(CHECK_FINAL)]} {
         if {$last ne "" && [sync_first_stage $last]} { lappend faults "chain $number ends on [plain_name $last]" }
         lappend lengths $length
     }
-    # spare flops, by their names alone, are in no chain
+    # Spare flops, by their names alone, are in no chain, except those that
+    # a metal-only change put to use (CHECK_SPARES_USED, the stage's list),
+    # which count as every other flop.
+    set in_use {}
+    if {[info exists ::env(CHECK_SPARES_USED)]} {
+        set channel [open $::env(CHECK_SPARES_USED)]
+        foreach line [split [read $channel] \n] {
+            set fields [split $line \t]
+            if {$line eq "" || [string match #* $line] || [lindex $fields 0] eq "function"} continue
+            if {[llength $fields] != 5} { error "check_floorplan: unreadable line in $::env(CHECK_SPARES_USED): $line" }
+            lappend in_use [lindex $fields 2]
+        }
+        close $channel
+    }
     set flops 0
     set spares 0
     foreach inst [$block getInsts] {
         if {![regexp {__sdf} [[$inst getMaster] getName]]} continue
-        if {[spare_cell $inst]} { incr spares; continue }
+        if {[spare_cell $inst] && [plain_name $inst] ni $in_use} { incr spares; continue }
         incr flops
         if {![dict exists $seen [$inst getId]]} { lappend faults "[plain_name $inst] is in no chain" }
     }
-    verdict scan_chains $faults "lengths $lengths, $flops scan flops, each chain in one domain, $spares spare flops passed over"
+    verdict scan_chains $faults "lengths $lengths, $flops scan flops, each chain in one domain, $spares free spare flops passed over"
 }
 
 if {$failures} { error "check_floorplan: $failures checks failed" }

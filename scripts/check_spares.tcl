@@ -17,6 +17,23 @@ set wanted_version 0x02
 if {[info exists ::env(CHECK_VERSION)]} { set wanted_version $::env(CHECK_VERSION) }
 set wanted_version [expr {int($wanted_version)}]
 
+# Spares that a metal-only change put to use, from the stage's list named
+# by CHECK_SPARES_USED. They are judged as logic: no input left on a tie and
+# every output loaded. Every other spare keeps the rules of a free spare.
+set in_use [dict create]
+if {[info exists ::env(CHECK_SPARES_USED)]} {
+    set channel [open $::env(CHECK_SPARES_USED)]
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string match #* $line] || [string match function\t* $line]} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 5} { error "check_spares: unreadable line in $::env(CHECK_SPARES_USED): $line" }
+        dict set in_use [lindex $fields 2] [lindex $fields 3]
+    }
+    close $channel
+    if {![dict size $in_use]} { error "check_spares: no spare in use in $::env(CHECK_SPARES_USED)" }
+}
+proc in_use {inst} { dict exists $::in_use [plain_name $inst] }
+
 # spare share of the standard-cell area
 set spare_share_min 0.015
 set spare_share_max 0.03
@@ -282,11 +299,11 @@ dict for {island cells} $islands {
         }
     }
 }
-# every spare input on its tie's low output
+# every free spare input on its tie's low output
 set tied 0
 dict for {island cells} $islands {
     dict for {function inst} $cells {
-        if {[is_tie $function]} continue
+        if {[is_tie $function] || [in_use $inst]} continue
         set tie ${island}_[lindex [dict get $functions $function] 1]
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
@@ -306,11 +323,12 @@ verdict ties $faults "$tied spare inputs on $tie_nets tie nets, each low output 
 #  Outputs
 # ------------------------------------------------------------------------------
 
-# spare outputs and unused tie outputs open
+# free spare outputs and unused tie outputs open
 set faults {}
 set open 0
 dict for {island cells} $islands {
     dict for {function inst} $cells {
+        if {[in_use $inst]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
             if {[is_tie $function] && [[$iterm getMTerm] getName] eq "LO"} continue
@@ -341,6 +359,7 @@ set faults {}
 set flops 0
 dict for {island cells} $islands {
     dict for {function inst} $cells {
+        if {[in_use $inst]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
@@ -384,7 +403,29 @@ dict for {island cells} $islands {
         }
     }
 }
-verdict scan_clocks $faults "no spare pin on a clock or scan net; $flops spare flops clocked by their tie and in no chain"
+verdict scan_clocks $faults "no free spare pin on a clock or scan net; $flops free spare flops clocked by their tie and in no chain"
+
+# ------------------------------------------------------------------------------
+#  Spares in use
+# ------------------------------------------------------------------------------
+
+if {[dict size $in_use]} {
+    set faults {}
+    dict for {name use} $in_use {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![spare_cell $inst]} { lappend faults "$name ($use) is not a spare of the layout"; continue }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} { lappend faults "[pin_name $iterm] is open"; continue }
+            if {[$iterm isInputSignal] && [string match spare_i*_tie* [$net getName]]} { lappend faults "[pin_name $iterm] is still tied" }
+            if {[$iterm isOutputSignal] && ![llength [other_pins $net $iterm]] && ![llength [$net getBTerms]]} {
+                lappend faults "[pin_name $iterm] drives nothing"
+            }
+        }
+    }
+    verdict in_use $faults "[dict size $in_use] spares in use, each without a tied input or an open output"
+}
 
 # ------------------------------------------------------------------------------
 #  Area

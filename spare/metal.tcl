@@ -5,13 +5,21 @@
 # Run in release 1.3's work folder. METAL_CONES names the change's cones,
 # METAL_DIR the folder of the stage's reports and METAL_FINAL that of the
 # final database, netlist and GDS; METAL_HOLD_MARGIN, if set, the hold
-# margin of the repair.
+# margin of the repair. METAL_RULES names the rules: probe, those of release
+# 1.3's probe (run M6), under which a new register's scan pins stay tied;
+# or release, those added for release 1.4, under which a new register takes
+# its reset and scan enable from the nearest leaves of their trees and joins
+# the nearest chain of its domain, and a slow net is buffered half way to
+# its loads.
 
 source flow/settings.tcl
 source flow/procs.tcl
 
 set metal_dir   $::env(METAL_DIR)
 set final_dir   $::env(METAL_FINAL)
+set metal_rules probe
+if {[info exists ::env(METAL_RULES)]} { set metal_rules $::env(METAL_RULES) }
+if {$metal_rules ni {probe release}} { error "metal: METAL_RULES is $metal_rules, not probe or release" }
 file mkdir $metal_dir $final_dir
 source $::env(METAL_CONES)
 
@@ -58,7 +66,9 @@ proc corner_slacks {} {
 # nets that it had timed, even after read_spef gives that name a new file,
 # so a net that the change rewired would be timed on its old wires. Each
 # extraction after the change is read under a name of its own and the
-# scenes are pointed at it.
+# scenes are pointed at it. A scene defined again under its old name is
+# added, and the old one stays timed with its old wires, so every check of
+# limits names the scenes; a name reaches the latest scene.
 set extraction 0
 proc retime {} {
     extract_timer_corners
@@ -81,6 +91,31 @@ proc report_corner_slacks {label} {
 }
 report_corner_slacks before
 puts "metal: before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew or load misses"
+
+# Worst setup and hold over the scenes at each changed pin, before: paths
+# to a register's pin, or through a gate's pin where the change was mended
+# inside a cone.
+proc endpoint_slacks {} {
+    set slacks [dict create]
+    foreach entry $::eco_changed {
+        lassign $entry name pin
+        set inst [find_inst $name]
+        if {$inst eq "NULL"} { error "metal: endpoint $name is not in the layout" }
+        set way [expr {[$inst findITerm CLK] eq "NULL" ? "-through" : "-to"}]
+        set setup inf
+        set hold  inf
+        foreach scene [timer_scenes] {
+            foreach path [find_timing_paths -path_delay max -scenes $scene $way [get_pins [$inst getName]/$pin]] {
+                set setup [expr {min($setup, [get_property $path slack])}]
+            }
+            foreach path [find_timing_paths -path_delay min -scenes $scene $way [get_pins [$inst getName]/$pin]] {
+                set hold [expr {min($hold, [get_property $path slack])}]
+            }
+        }
+        dict set slacks [$inst getName]/$pin [list $setup $hold]
+    }
+    return $slacks
+}
 
 # the release's global-route cuts, so that the new routes see the capacity
 # that the release's saw
@@ -236,6 +271,8 @@ proc net_distance {net x y} {
     return $best
 }
 
+set endpoints_before [endpoint_slacks]
+
 # ------------------------------------------------------------------------------
 #  Version ties
 # ------------------------------------------------------------------------------
@@ -381,14 +418,61 @@ for {set round 0} {$round < 40} {incr round} {
     set places $next
 }
 
+# the pins of the leaves of a register's clock tree
+proc clock_leaves {ref} {
+    set points {}
+    foreach copy [buffered_copies [tree_root [driver_net $ref]]] {
+        if {[loads_on $copy CLK] == 0} continue
+        foreach iterm [$copy getITerms] { lappend points [centre_of [$iterm getInst]] }
+    }
+    return $points
+}
+
+# Under the release rules a new register may take only a spare flop within
+# clock_reach of a leaf of its own clock tree: a leaf that reaches farther
+# for one more sink misses the clock slew limit of 150 ps at the typical
+# corner.
+set clock_reach [expr {round(120.0 * $dbu)}]
+set confined [dict create]
+if {$metal_rules eq "release"} {
+    foreach entry $eco_registers {
+        lassign $entry name master pins
+        set leaves [clock_leaves [dict get $pins CLK]]
+        set allowed [dict create]
+        foreach inst [dict get $spares [spare_master $master]] {
+            lassign [centre_of $inst] sx sy
+            foreach point $leaves {
+                if {abs([lindex $point 0] - $sx) + abs([lindex $point 1] - $sy) <= $clock_reach} {
+                    dict set allowed [$inst getName] 1
+                    break
+                }
+            }
+        }
+        if {![dict size $allowed]} { error "metal: no spare flop within [microns $clock_reach] um of a clock leaf of $name" }
+        dict set confined $name $allowed
+        puts "metal: $name may take [dict size $allowed] spare flops near its clock leaves"
+    }
+}
+# and no two new registers in one island, whose single buffer a long
+# output of each would need
+proc allowed_for {name inst} {
+    if {![dict exists $::confined $name]} { return 1 }
+    if {![dict exists [dict get $::confined $name] [$inst getName]]} { return 0 }
+    set island [island_of $inst]
+    dict for {other allowed} $::confined {
+        if {$other ne $name && [dict exists $::chosen $other] && [island_of [dict get $::chosen $other]] eq $island} { return 0 }
+    }
+    return 1
+}
+
 # Each cell takes the nearest free spare of its master to its place, the
 # cells with most pull first; a second pass places each again from its
 # anchors and the spares that its neighbours took.
-proc nearest_spare {master x y} {
+proc nearest_spare {master x y {name ""}} {
     set best ""
     set best_distance inf
     foreach inst [dict get $::spares $master] {
-        if {[dict exists $::taken [$inst getName]]} continue
+        if {[dict exists $::taken [$inst getName]] || ![allowed_for $name $inst]} continue
         lassign [centre_of $inst] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$distance < $best_distance} { set best $inst; set best_distance $distance }
@@ -401,6 +485,12 @@ set order [lsort -command {apply {{a b} {
     expr {[llength [dict get $::anchors $b]] - [llength [dict get $::anchors $a]]}
 }}} [dict keys $cells]]
 
+# registers with the fewest spare flops allowed go first
+proc allowed_count {name} {
+    expr {[dict exists $::confined $name] ? [dict size [dict get $::confined $name]] : 1000000}
+}
+set order [lsort -command {apply {{a b} { expr {[allowed_count $a] - [allowed_count $b]} }}} $order]
+
 set taken  [dict create]
 set chosen [dict create]
 foreach pass {1 2} {
@@ -412,7 +502,7 @@ foreach pass {1 2} {
             lappend points [expr {[dict exists $chosen $member] ? [centre_of [dict get $chosen $member]] : [dict get $places $member]}]
         }
         lassign [expr {[llength $points] ? [mean $points] : [dict get $places $name]}] x y
-        set inst [nearest_spare [spare_master $master] $x $y]
+        set inst [nearest_spare [spare_master $master] $x $y $name]
         dict set chosen $name $inst
         dict set taken [$inst getName] $name
         dict set places $name [list $x $y]
@@ -436,13 +526,29 @@ proc weight_of {iterm {least 1}} {
 
 proc source_weight {iterm} {
     set master [[[$iterm getInst] getMaster] getName]
-    weight_of $iterm [expr {[regexp {_([12])$} $master] ? 4 : 1}]
+    weight_of $iterm [drive_weight $master]
 }
 
+# Under the release rules the weight follows the driver's strength more
+# steeply: a weak existing gate that the change loads misses the slew limit
+# at ss within about 200 um, while a spare buffer drives a millimetre.
+proc drive_weight {master} {
+    if {$::metal_rules eq "probe"} { return [expr {[regexp {_([12])$} $master] ? 4 : 1}] }
+    if {[regexp {_([01])$} $master]} { return 16 }
+    if {[regexp {_2$} $master]} { return 8 }
+    return 1
+}
+
+# Under the release rules a new register is also pulled to the leaves of
+# its own clock tree, at four times the weight of a weak driver.
 set sources [dict create]
 dict for {name cell} $cells {
     lassign $cell master pins
     foreach {pin ref} $pins {
+        if {$pin eq "CLK" && $metal_rules eq "release"} {
+            dict lappend sources $name [list 64 [clock_leaves $ref]]
+            continue
+        }
         if {[lindex $ref 0] eq "new" || $pin in {CLK RESET_B}} continue
         set net [driver_net $ref]
         set weight [expr {[$net getFirstOutput] eq "NULL" ? 1 : [source_weight [$net getFirstOutput]]}]
@@ -455,7 +561,27 @@ dict for {name cell} $cells {
     }
 }
 set new_nets [dict create]
-dict for {net names} $members { dict set new_nets $net [list $names {} 2] }
+set new_drivers [dict create]
+set net_sources [dict create]
+dict for {name cell} $cells {
+    lassign $cell master pins
+    foreach {pin ref} $pins {
+        if {[lindex $ref 0] eq "new" && $pin in {X Y Q}} {
+            dict set new_drivers [lindex $ref 1] [spare_master $master]
+            dict set net_sources [lindex $ref 1] $name
+        }
+    }
+}
+# A new register's output is left at a light weight: its island's buffer
+# drives a long net, and the register belongs near its clock leaves.
+dict for {net names} $members {
+    set weight 2
+    if {$metal_rules eq "release" && [dict exists $new_drivers $net]} {
+        set master [dict get $new_drivers $net]
+        set weight [expr {[regexp {__sdf} $master] ? 4 : [drive_weight $master]}]
+    }
+    dict set new_nets $net [list $names {} $weight]
+}
 foreach entry $eco_changed {
     lassign $entry name pin ref
     if {[lindex $ref 0] ne "new"} continue
@@ -471,13 +597,38 @@ proc spread_of {points} {
     expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
+# Under the release rules a weak driver's wire beyond weak_reach also costs
+# fifty times its excess, since it would miss the slew limit at ss and the
+# islands near a crowded region have few buffers to spare.
+set weak_reach [expr {round(120.0 * $dbu)}]
+proc overreach {weight length} {
+    if {$::metal_rules eq "probe" || $weight < 8 || $length <= $::weak_reach} { return 0 }
+    expr {50 * ($length - $::weak_reach)}
+}
+
+# Each island has one buffer, so under the release rules a second long
+# net driven from one island's cells costs as much as a net far beyond
+# reach: it would be left without a buffer near its driver.
+set long_net [expr {round(300.0 * $dbu)}]
 proc estimated_length {} {
     set total 0
+    set long [dict create]
     dict for {net entry} $::new_nets {
         lassign $entry names fixed weight
         set points $fixed
         foreach name $names { lappend points [centre_of [dict get $::chosen $name]] }
-        if {[llength $points] > 1} { set total [expr {$total + $weight * [spread_of $points]}] }
+        if {[llength $points] > 1} {
+            set spread [spread_of $points]
+            set total [expr {$total + $weight * $spread + [overreach $weight $spread]}]
+            if {$spread > $::long_net && [dict exists $::net_sources $net]} {
+                dict incr long [island_of [dict get $::chosen [dict get $::net_sources $net]]]
+            }
+        }
+    }
+    if {$::metal_rules eq "release"} {
+        dict for {island count} $long {
+            if {$count > 1} { set total [expr {$total + 50 * ($count - 1) * $::long_net}] }
+        }
     }
     dict for {name lists} $::sources {
         lassign [centre_of [dict get $::chosen $name]] x y
@@ -487,7 +638,7 @@ proc estimated_length {} {
             foreach point $points {
                 set best [expr {min($best, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
             }
-            set total [expr {$total + $weight * $best}]
+            set total [expr {$total + $weight * $best + [overreach $weight $best]}]
         }
     }
     return $total
@@ -503,10 +654,11 @@ for {set round 0} {$round < 10} {incr round} {
         set here [dict get $chosen $name]
         lassign [centre_of $here] hx hy
         foreach inst [dict get $spares [spare_master $master]] {
-            if {$inst eq $here} continue
+            if {$inst eq $here || ![allowed_for $name $inst]} continue
             lassign [centre_of $inst] sx sy
             if {abs($sx - $hx) + abs($sy - $hy) > $reach} continue
             set other [expr {[dict exists $taken [$inst getName]] ? [dict get $taken [$inst getName]] : ""}]
+            if {$other ne "" && ([dict exists $confined $other] || ![allowed_for $other $here])} continue
             dict set chosen $name $inst
             if {$other ne ""} { dict set chosen $other $here }
             set trial [estimated_length]
@@ -540,14 +692,20 @@ dict for {name cell} $cells {
 # ------------------------------------------------------------------------------
 
 # Each pin of a spare leaves its tie for the change's net. A register's
-# clock comes from the nearest leaf of the core clock tree, and its reset
-# from the nearest net of the reset tree that resets registers of the same
-# module; its SCD and SCE stay tied low, so it is in no scan chain.
-proc tree_leaf {ref pin x y prefix} {
-    set copies [buffered_copies [tree_root [driver_net $ref]]]
+# clock comes from the nearest leaf of its own clock tree. For the probe its
+# reset comes from the nearest net of the reset tree that resets registers
+# of the same module, and its SCD and SCE stay tied low, so it is in no scan
+# chain. Under the release rules the reset comes from the nearest leaf of
+# the reset tree, never from the tree's root net, which is the output of the
+# reset synchronizer's scan bypass mux and whose shift-mode recovery is the
+# shortest, and the register is stitched into a chain below.
+proc tree_leaf {ref pin x y prefix {skip_root 0}} {
+    set root [tree_root [driver_net $ref]]
+    set copies [buffered_copies $root]
     set best ""
     set best_distance inf
     foreach copy $copies {
+        if {$skip_root && $copy eq $root} continue
         if {[loads_on $copy $pin $prefix] == 0} continue
         set distance [net_distance $copy $x $y]
         if {$distance < $best_distance} { set best $copy; set best_distance $distance }
@@ -567,6 +725,8 @@ foreach name $order {
         if {$iterm eq "NULL"} { error "metal: [$inst getName] has no pin $pin" }
         if {$pin eq "CLK"} {
             set net [tree_leaf $ref CLK $x $y ""]
+        } elseif {$pin eq "RESET_B" && $::metal_rules eq "release"} {
+            set net [tree_leaf $ref RESET_B $x $y "" 1]
         } elseif {$pin eq "RESET_B"} {
             set net [tree_leaf $ref RESET_B $x $y $module]
         } else {
@@ -601,12 +761,131 @@ foreach entry $eco_changed {
 }
 puts "metal: $orphans nets of the old cones are left without loads"
 
+# ------------------------------------------------------------------------------
+#  Scan chains
+# ------------------------------------------------------------------------------
+
+# Under the release rules each new register takes its scan enable from
+# the nearest leaf of the scan enable tree and joins the nearest chain of
+# its own clock domain: the link from one flop's Q to its neighbour's SCD
+# is broken and the register put between them. A link that leaves the
+# first stage of a synchronizer is never broken. The chain table of release
+# 1.3 is written again with the new lengths, for every scan check.
+
+# the next SCD pin or scan-out gate after a net, through the buffers and
+# inverter pairs that repair may have put on a chain
+proc next_link {net} {
+    set queue [list [list $net 0]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net inverted
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![is_load $iterm]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {!$inverted && ($pin eq "SCD" || [string match u_scan_out_gate* [$inst getName]])} { return $iterm }
+            if {[regexp {__(clk)?(buf|dlygate|dlymetal)[a-z0-9]*_} $master]} {
+                lappend queue [list [[$inst findITerm X] getNet] $inverted]
+            } elseif {[regexp {__(clk)?inv_} $master]} {
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+            }
+        }
+    }
+    return ""
+}
+
+# a flop's chain, from the scan-out gate at the chain's end
+proc chain_of {inst} {
+    for {set steps 0} {$steps < 5000} {incr steps} {
+        if {[string match u_scan_out_gate* [$inst getName]]} break
+        set iterm [next_link [[$inst findITerm Q] getNet]]
+        if {$iterm eq ""} { error "metal: the chain after [$inst getName] reaches no scan output" }
+        set inst [$iterm getInst]
+    }
+    if {![regexp {u_scan_out_gate\\?\[(\d+)\\?\]} [$inst getName] -> chain]} { error "metal: no chain number in [$inst getName]" }
+    return $chain
+}
+
+set flop_rows {}
+if {$::metal_rules eq "release"} {
+    set links {}
+    foreach inst [$block getInsts] {
+        if {![regexp {__sdf} [[$inst getMaster] getName]] || [spare_cell $inst] || [sync_first_stage $inst]} continue
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] ne "SCD" || ![is_load $iterm]} continue
+            lappend links [list $inst $iterm [clock_domain [$inst findITerm CLK]]]
+        }
+    }
+    puts "metal: [llength $links] direct links between chain neighbours"
+
+    set chain_growth [dict create]
+    foreach entry $eco_registers {
+        set name [lindex $entry 0]
+        set inst [dict get $chosen $name]
+        lassign [centre_of $inst] x y
+        set enable [tree_leaf {port scan_en} SCE $x $y ""]
+        set sce [$inst findITerm SCE]
+        detach $sce
+        attach $sce $enable
+
+        set domain [clock_domain [$inst findITerm CLK]]
+        if {$domain eq ""} { error "metal: $name has no clock domain at [[[$inst findITerm CLK] getNet] getName]" }
+        set best ""
+        set best_distance inf
+        foreach link $links {
+            lassign $link previous next link_domain
+            if {$link_domain ne $domain} continue
+            lassign [centre_of $previous] px py
+            lassign [centre_of [$next getInst]] nx ny
+            set distance [expr {abs($px - $x) + abs($py - $y) + abs($nx - $x) + abs($ny - $y)}]
+            if {$distance < $best_distance} { set best $link; set best_distance $distance }
+        }
+        if {$best eq ""} { error "metal: no chain link of domain $domain for $name" }
+        lassign $best previous next
+        set links [lsearch -all -inline -not -exact $links $best]
+        set scd [$inst findITerm SCD]
+        detach $scd
+        attach $scd [[$previous findITerm Q] getNet]
+        detach $next
+        attach $next [[$inst findITerm Q] getNet]
+        lappend links [list $previous $scd $domain] [list $inst $next $domain]
+
+        set chain [chain_of $inst]
+        dict incr chain_growth $chain
+        lappend flop_rows [list $name [$inst getName] $domain $chain [plain_name $previous] [plain_name [$next getInst]] \
+            [[[$inst findITerm CLK] getNet] getName] [[[$inst findITerm RESET_B] getNet] getName] [$enable getName]]
+        puts [format "metal: %s on %s joins chain %d (%s) between %s and %s, %.1f um of links" $name [$inst getName] \
+            $chain $domain [plain_name $previous] [plain_name [$next getInst]] [microns $best_distance]]
+    }
+
+    set channel [open build/flow/scan/chains.txt]
+    set table [split [string trimright [read $channel]] \n]
+    close $channel
+    set out [open $final_dir/chains.txt w]
+    foreach line $table {
+        set number [lindex $line 0]
+        if {[string is integer -strict $number] && [dict exists $chain_growth $number]} {
+            set line [format "%-5d %-6s %6d  %-50s %s" $number [lindex $line 1] \
+                [expr {[lindex $line 2] + [dict get $chain_growth $number]}] [lindex $line 3] [lindex $line 4]]
+        }
+        puts $out $line
+    }
+    close $out
+    dict for {number growth} $chain_growth { puts "metal: chain $number grows by $growth flops" }
+}
+
 # a spare whose pin is on a tie now would be half connected
 foreach entry $used {
     set inst [$block findInst [lindex $entry 2]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [[$iterm getMTerm] getName] in {SCD SCE}} continue
+        if {$net eq "NULL" || ($::metal_rules eq "probe" && [[$iterm getMTerm] getName] in {SCD SCE})} continue
         if {[string match spare_i*_tie* [$net getName]]} { error "metal: [$inst getName]/[[$iterm getMTerm] getName] is still tied" }
     }
 }
@@ -627,7 +906,13 @@ proc reroute {} {
     puts "metal: [dict size $::pending] nets to route, $rerouted of them had wires"
     set ::pending [dict create]
     global_route -end_incremental -congestion_report_file $::metal_dir/congestion.rpt
-    detailed_route -output_drc $::metal_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    if {$::metal_rules eq "release"} {
+        # the router's own antenna cure may put diodes over fill: bridges alone
+        detailed_route -output_drc $::metal_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
+            -bridge_antennas
+    } else {
+        detailed_route -output_drc $::metal_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    }
 }
 
 proc antenna_faults {} {
@@ -684,7 +969,7 @@ repair_antennas_with_spares
 # Pins that miss a slew or load limit, from the timer's report, on nets
 # that the change touched.
 proc limit_misses {} {
-    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    with_output_to_variable text { report_check_types -scenes [timer_scenes] -max_slew -max_capacitance -violators }
     set nets [dict create]
     foreach line [split $text \n] {
         if {![regexp {^\s*(\S+)/(\w+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin]} continue
@@ -745,9 +1030,124 @@ proc buffer_net {net} {
     puts "metal: [$buffer getName] buffers [$net getName] from [$source getName]"
 }
 
+# Under the release rules the loads that move behind the buffer are every
+# load of a spare driver, or the change's loads of an existing driver. The
+# buffer is the free spare buffer nearest to the driver, within the
+# islands' reach of it, so that the long wire hangs on the buffer's strong
+# output; where none is free so near, the one nearest to the point half way
+# to the loads. A buffered net that still misses takes another buffer in
+# the next round.
+proc buffer_net_release {net {buffer ""} {distance 0} {where ""}} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "metal: [$net getName] has no driver to buffer" }
+    set source [$driver getInst]
+    set spare_driver [dict exists $::taken [$source getName]]
+    set moved [lmap iterm [$net getITerms] {
+        if {![is_load $iterm] || (!$spare_driver && ![dict exists $::taken [[$iterm getInst] getName]])} continue
+        set iterm
+    }]
+    if {![llength $moved]} { error "metal: [$net getName] misses a limit without a load of the change" }
+    lassign [centre_of $source] sx sy
+    lassign [mean [lmap iterm $moved { centre_of [$iterm getInst] }]] lx ly
+    foreach {x y place} [list $sx $sy "the driver" [expr {($sx + $lx) / 2}] [expr {($sy + $ly) / 2}] "the middle"] {
+        if {$buffer ne ""} break
+        set candidate [nearest_spare $::buffer_master $x $y]
+        set distance [microns [expr {abs([lindex [centre_of $candidate] 0] - $x) + abs([lindex [centre_of $candidate] 1] - $y)}]]
+        if {$distance <= $::spare_reach} { set buffer $candidate; set where $place }
+    }
+    if {$buffer eq ""} {
+        puts [format "metal: no free spare buffer within %.0f um of the driver of %s (%s, %d loads) or of its middle" \
+            $::spare_reach [$net getName] [$source getName] [llength $moved]]
+        return 0
+    }
+    dict set ::taken [$buffer getName] [$net getName]
+    set branch [odb::dbNet_create $::block metal_buffer_[incr ::buffer_count]]
+    set input  [$buffer findITerm A]
+    set output [$buffer findITerm X]
+    detach $input
+    attach $input $net
+    attach $output $branch
+    foreach iterm $moved { detach $iterm; attach $iterm $branch }
+    lappend ::used [list buf0 [island_of $buffer] [$buffer getName] "slew of [$net getName]" $distance]
+    puts [format "metal: %s buffers %s from %s, %d loads, %.1f um from %s" \
+        [$buffer getName] [$net getName] [$source getName] [llength $moved] $distance $where]
+    return 1
+}
+
+# The round's buffers are handed out nearest first over every net that
+# misses: a net's offers are the free spare buffers within drive_reach of
+# its driver, and the closest pair of net and buffer is served first, so
+# that no buffer goes to a net that a farther one could not serve. A net
+# with no offer tries the point half way to its loads, as above.
+set drive_reach 140.0
+proc buffer_nets_release {nets} {
+    set offers {}
+    dict for {name net} $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { error "metal: [$net getName] has no driver to buffer" }
+        lassign [centre_of [$driver getInst]] sx sy
+        foreach inst [dict get $::spares $::buffer_master] {
+            if {[dict exists $::taken [$inst getName]]} continue
+            lassign [centre_of $inst] bx by
+            set distance [microns [expr {abs($bx - $sx) + abs($by - $sy)}]]
+            if {$distance <= $::drive_reach} { lappend offers [list $distance $name $inst] }
+        }
+    }
+    set served [dict create]
+    foreach offer [lsort -real -index 0 $offers] {
+        lassign $offer distance name inst
+        if {[dict exists $served $name] || [dict exists $::taken [$inst getName]]} continue
+        dict set served $name 1
+        buffer_net_release [dict get $nets $name] $inst $distance "the driver"
+    }
+    dict for {name net} $nets {
+        if {[dict exists $served $name]} continue
+        if {![invert_twice_release $net]} { buffer_net_release $net }
+    }
+}
+
+# Where no buffer is free near a driver, two free spare inverters repeat
+# the net: one within drive_reach of the driver, which takes the long wire,
+# and one nearest to the loads that move behind them.
+set inverter_master [function_master inv0]
+proc invert_twice_release {net} {
+    set driver [$net getFirstOutput]
+    set source [$driver getInst]
+    set spare_driver [dict exists $::taken [$source getName]]
+    set moved [lmap iterm [$net getITerms] {
+        if {![is_load $iterm] || (!$spare_driver && ![dict exists $::taken [[$iterm getInst] getName]])} continue
+        set iterm
+    }]
+    if {![llength $moved]} { return 0 }
+    lassign [centre_of $source] sx sy
+    set first [nearest_spare $::inverter_master $sx $sy]
+    set near [microns [expr {abs([lindex [centre_of $first] 0] - $sx) + abs([lindex [centre_of $first] 1] - $sy)}]]
+    if {$near > $::drive_reach} { return 0 }
+    dict set ::taken [$first getName] [$net getName]
+    lassign [mean [lmap iterm $moved { centre_of [$iterm getInst] }]] lx ly
+    set second [nearest_spare $::inverter_master $lx $ly]
+    set far [microns [expr {abs([lindex [centre_of $second] 0] - $lx) + abs([lindex [centre_of $second] 1] - $ly)}]]
+    if {$far > $::spare_reach} { dict unset ::taken [$first getName]; return 0 }
+    dict set ::taken [$second getName] [$net getName]
+    set middle [odb::dbNet_create $::block metal_repeat_[incr ::buffer_count]]
+    set branch [odb::dbNet_create $::block metal_buffer_[incr ::buffer_count]]
+    foreach {inverter input output} [list $first $net $middle $second $middle $branch] {
+        detach [$inverter findITerm A]
+        attach [$inverter findITerm A] $input
+        attach [$inverter findITerm Y] $output
+    }
+    foreach iterm $moved { detach $iterm; attach $iterm $branch }
+    lappend ::used [list inv0 [island_of $first] [$first getName] "slew of [$net getName]" $near]
+    lappend ::used [list inv0 [island_of $second] [$second getName] "slew of [$net getName]" $far]
+    puts [format "metal: %s and %s repeat %s from %s, %d loads, %.1f um from the driver" \
+        [$first getName] [$second getName] [$net getName] [$source getName] [llength $moved] $near]
+    return 1
+}
+
 set timer_dir $metal_dir/timer_final
 file mkdir $timer_dir
 retime
+report_check_types -scenes [timer_scenes] -max_slew -max_capacitance -violators > $metal_dir/electrical_first.rpt
 set misses [limit_misses]
 puts "metal: [dict size $misses] nets miss a slew or load limit after the first route"
 for {set round 1} {[dict size $misses] > 0 && $round <= 3} {incr round} {
@@ -756,13 +1156,18 @@ for {set round 1} {[dict size $misses] > 0 && $round <= 3} {incr round} {
         error "metal: [expr {[dict size $misses] - [dict size $own]}] nets that the change did not touch miss a slew or load limit"
     }
     global_route -start_incremental
-    dict for {name net} $own { buffer_net $net }
+    if {$::metal_rules eq "release"} {
+        buffer_nets_release $own
+    } else {
+        dict for {name net} $own { buffer_net $net }
+    }
     reroute
     repair_antennas_with_spares
     retime
     set misses [limit_misses]
     puts "metal: [dict size $misses] nets miss a slew or load limit after buffer round $round"
 }
+
 
 # ------------------------------------------------------------------------------
 #  Hold
@@ -797,15 +1202,18 @@ proc spare_outputs {} {
     return $pins
 }
 
-# D pins on touched nets, free spares left out
+# data, scan data and, of spares in use, reset pins on touched nets; free
+# spares left out
 proc touched_data_pins {} {
     set pins {}
     dict for {name net} $::touched {
         foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] ne "D" || ![is_load $iterm]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$pin ni {D SCD RESET_B} || ![is_load $iterm]} continue
             set inst [$iterm getInst]
             if {[spare_cell $inst] && ![dict exists $::taken [$inst getName]]} continue
-            lappend pins [$inst getName]/D
+            if {$pin eq "RESET_B" && ![spare_cell $inst]} continue
+            lappend pins [$inst getName]/$pin
         }
     }
     lsort -unique $pins
@@ -859,8 +1267,9 @@ proc hold_misses {} {
 }
 
 proc delay_endpoint {name} {
-    set inst  [$::block findInst [string range $name 0 end-2]]
-    set iterm [$inst findITerm D]
+    set cut   [string last / $name]
+    set inst  [$::block findInst [string range $name 0 [expr {$cut - 1}]]]
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
     set net   [$iterm getNet]
     if {$net eq "NULL"} { error "metal: $name is on no net" }
     lassign [centre_of $inst] x y
@@ -882,11 +1291,17 @@ proc delay_endpoint {name} {
     puts [format "metal: %s delays %s, %.1f um away" [$delay getName] $name $distance]
 }
 
-# Only D pins take a delay cell; any other endpoint under the margin stays
-# a miss. Setup at each repaired endpoint is kept from before its first
-# delay cell, for the report.
+# Only data and scan data pins, and the reset pins of spares in use, take a
+# delay cell; any other endpoint under the margin stays a miss. Setup at
+# each repaired endpoint is kept from before its first delay cell, for the
+# report.
 proc data_pin {name} {
-    expr {[string match */D $name] && [$::block findInst [string range $name 0 end-2]] ne "NULL"}
+    set cut [string last / $name]
+    if {$cut < 0} { return 0 }
+    set inst [$::block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} { return 0 }
+    set pin [string range $name [expr {$cut + 1}] end]
+    expr {$pin in {D SCD} || ($pin eq "RESET_B" && [spare_cell $inst])}
 }
 
 set repaired [dict create]
@@ -953,8 +1368,8 @@ check_supply_pins $block
 
 report_timer_slacks
 report_corner_slacks after
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "metal: after  $limits slew or load misses"
+set limits [dict size [limit_misses]]
+puts "metal: after  $limits nets miss a slew or load limit"
 
 set patch_pins [spare_outputs]
 foreach scene [timer_scenes] {
@@ -964,7 +1379,7 @@ foreach scene [timer_scenes] {
     report_checks -path_delay min -scenes $scene -through [get_pins $patch_pins] -group_path_count 3 \
         -format full_clock_expanded -digits 3 > $metal_dir/hold_$scene.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $metal_dir/electrical.rpt
+report_check_types -scenes [timer_scenes] -max_slew -max_capacitance -max_fanout -violators > $metal_dir/electrical.rpt
 
 # the worst paths through the change's spares, at each corner
 foreach {corner rules} $timer_corners {
@@ -993,6 +1408,68 @@ dict for {name figures} $repaired {
 }
 puts "metal: $delay_count spare delay cells used for hold"
 
+# each changed endpoint's worst setup and hold over the scenes, before and
+# after the change
+dict for {pin after} [endpoint_slacks] {
+    lassign [dict get $endpoints_before $pin] setup_before hold_before
+    lassign $after setup_after hold_after
+    puts [format "metal: endpoint %s setup %+.3f -> %+.3f ns, hold %+.3f -> %+.3f ns" \
+        $pin $setup_before $setup_after $hold_before $hold_after]
+}
+
+# Each new register's reset pin is judged for recovery and removal, and its
+# data and scan data pins for hold, in every scene; the table goes to the
+# run record. A reset pin without a recovery check would be untimed.
+proc worst_to {pin delay scene} {
+    set slack inf
+    foreach path [find_timing_paths -path_delay $delay -scenes $scene -to [get_pins $pin]] {
+        set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    return $slack
+}
+
+set untimed 0
+set channel [open $metal_dir/new_registers.txt w]
+puts $channel [format "%-22s %-16s %-8s %-6s %9s %9s %9s %9s" register spare mode corner recovery removal hold_d hold_scd]
+foreach entry $eco_registers {
+    set name [lindex $entry 0]
+    set inst [[dict get $chosen $name] getName]
+    foreach mode $timer_modes {
+        foreach {corner rules} $timer_corners {
+            set scene ${mode}_$corner
+            set recovery [worst_to $inst/RESET_B max $scene]
+            set removal  [worst_to $inst/RESET_B min $scene]
+            set hold_d   [worst_to $inst/D min $scene]
+            set hold_scd [expr {$::metal_rules eq "release" ? [worst_to $inst/SCD min $scene] : "tied"}]
+            if {$recovery == inf || $removal == inf} { incr untimed }
+            if {$hold_scd ne "tied"} { set hold_scd [format %+.3f $hold_scd] }
+            set line [format "%-22s %-16s %-8s %-6s %9s %9s %9s %9s" $name $inst $mode [lindex [split $corner _] 0] \
+                [format %+.3f $recovery] [format %+.3f $removal] [format %+.3f $hold_d] $hold_scd]
+            puts $channel $line
+            puts "metal: register $line"
+        }
+    }
+}
+close $channel
+if {$untimed} { puts "metal: $untimed register scenes have no recovery or removal check on RESET_B" }
+
+set channel [open $metal_dir/new_flops.txt w]
+puts $channel [format "%-22s %-16s %-6s %5s  %-40s %-40s %-28s %-28s %s" register spare domain chain after before clock reset scan_enable]
+foreach row $flop_rows {
+    puts $channel [format "%-22s %-16s %-6s %5s  %-40s %-40s %-28s %-28s %s" {*}$row]
+}
+close $channel
+
+# spares in use, for the spare check and the table of free spares
+set channel [open $final_dir/spares_used.tsv w]
+puts $channel "# spares in use after the metal-only stage, written by spare/metal.tcl"
+puts $channel [join {function island instance use distance_um} \t]
+foreach entry [lsort -index 2 $used] {
+    lassign $entry function island inst name distance
+    puts $channel [join [list $function $island $inst $name [format %.1f $distance]] \t]
+}
+close $channel
+
 # Setup misses and hold under zero have no repair here, and neither has a
 # hold miss that the delay rounds leave. The database is written all the
 # same, for a look at the paths, and the stage then fails.
@@ -1004,6 +1481,7 @@ foreach {corner setup hold} [corner_slacks] {
     }
 }
 if {$limits > 0} { incr misses }
+if {$untimed} { incr misses }
 
 # ------------------------------------------------------------------------------
 #  Final database
@@ -1023,9 +1501,22 @@ puts [exec klayout -zz -r flow/merge_gds.py \
     -rd top=pcr \
     -rd out=$final_dir/pcr.gds 2>@ stderr]
 
+# Under the probe's rules a miss stops the stage. Under the release rules
+# the database stands, for sign-off and a look at the paths, and the
+# verdict goes to a file of its own that make metal-stage-check reads; a
+# change of the base layers has stopped the stage above in either case.
+set faults {}
 if {[dict size $short]} {
-    error [format "metal: %d endpoints of the change stay under the hold margin of %.3f ns after %d rounds of spare delay cells: %s" \
+    lappend faults [format "%d endpoints of the change stay under the hold margin of %.3f ns after %d rounds of spare delay cells: %s" \
         [dict size $short] $hold_margin $hold_rounds [join [dict keys $short] {, }]]
 }
-if {$setup_short} { error "metal: spare delay cells leave setup under zero at $setup_short endpoints; see $metal_dir" }
-if {$misses} { error "metal: the changed layout misses timing or slew and load limits; see $metal_dir" }
+if {$setup_short} { lappend faults "spare delay cells leave setup under zero at $setup_short endpoints" }
+if {$misses} { lappend faults "the changed layout misses timing or slew and load limits ($limits nets over a slew or load limit)" }
+if {$metal_rules eq "release"} {
+    set channel [open $metal_dir/verdict.txt w]
+    puts $channel [expr {[llength $faults] ? "FAIL [join $faults {; }]" : "PASS"}]
+    close $channel
+    puts "metal: verdict [expr {[llength $faults] ? "FAIL [join $faults {; }]" : "PASS"}]"
+} elseif {[llength $faults]} {
+    error "metal: [join $faults {; }]; see $metal_dir"
+}

@@ -5,9 +5,22 @@
 source flow/settings.tcl
 source flow/procs.tcl
 
-read_db build/flow/place/pcr.odb
+# the placed layout, or another named by CASE_SOURCE; spares in use after a
+# metal-only change (CASE_USED, the stage's list) are never chosen
+set source build/flow/place/pcr.odb
+if {[info exists ::env(CASE_SOURCE)]} { set source $::env(CASE_SOURCE) }
+read_db $source
 set block [ord::get_db_block]
 set fault $::env(CASE_FAULT)
+set in_use {}
+if {[info exists ::env(CASE_USED)]} {
+    set channel [open $::env(CASE_USED)]
+    foreach line [split [read $channel] \n] {
+        set fields [split $line \t]
+        if {[llength $fields] == 5 && ![string match #* $line] && [lindex $fields 0] ne "function"} { lappend in_use [lindex $fields 2] }
+    }
+    close $channel
+}
 
 proc island_cells {block island} {
     lmap inst [$block getInsts] { if {![string match ${island}_* [$inst getName]]} continue; set inst }
@@ -58,13 +71,16 @@ switch $fault {
         puts "make_case: island $island taken out"
     }
     tie {
-        # first input of the lowest island's first gate
+        # first input of the first gate of the lowest island whose gate is free
         set function ""
         foreach {name master tie} [lindex $spare_rows 0] {
             if {$tie ne "-" && ![string match *sdf* $master]} { set function $name; break }
         }
-        set spare [$block findInst [lindex $islands 0]_$function]
-        if {$function eq "" || $spare eq "NULL"} { error "make_case: no spare gate in [lindex $islands 0]" }
+        set spare NULL
+        foreach island $islands {
+            if {"${island}_$function" ni $in_use} { set spare [$block findInst ${island}_$function]; break }
+        }
+        if {$function eq "" || $spare eq "NULL"} { error "make_case: no free spare gate $function" }
         set input [lindex [lmap iterm [$spare getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0]
         lassign [centre_of $spare] x y
 

@@ -1227,12 +1227,16 @@ diff -ruN a/tb/pcr_tb_runs.svh b/tb/pcr_tb_runs.svh
    //  shift: scan ports in both modes, then all resets from the shifted state
    // ===========================================================================
  
-@@ -1841,6 +2181,8 @@
+@@ -1839,7 +2179,11 @@
+       "reset_evt":  run_reset_evt();
+       "reset_cfg":  run_reset_cfg();
        "reset_all":  run_reset_all();
-       "registers":  run_registers();
+-      "registers":  run_registers();
++      "registers":  begin
++        run_registers();
++        run_lane_off();
++        run_fit_status();
++      end
        "shift":      run_shift();
-+      "lane_off":   run_lane_off();
-+      "fit_status": run_fit_status();
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
-     finish_run();

@@ -7,26 +7,22 @@
 # ------------------------------------------------------------------------------
 
 # Release 1.4 is release 1.3's sources with the bring-up patches of eco/,
-# applied to a copy. The copy's design description names the copy and adds
-# the bench runs of the new functions.
+# applied to a copy. The copy's design description names the copy. The
+# bench keeps twelve runs: the run registers also takes the new functions.
 METAL         := build/metal
 METAL_SRC     := $(METAL)/src
 METAL_PATCHES := eco/bringup_rtl.patch $(wildcard eco/bringup_bench.patch)
 METAL_DESIGN  := $(METAL_SRC)/design.json
 METAL_RTL     := $(PROBE_RTL:$(PROBE_SRC)/%=$(METAL_SRC)/%)
-METAL_RUNS    := +test=lane_off +test=fit_status
 
 $(METAL_SRC)/inputs.sha: FORCE $(SPARE_DESIGN)
-	$(call stamp,$@,$(METAL_PATCHES) $(SPARE_SRC)/inputs.sha,RUNS=$(METAL_RUNS))
+	$(call stamp,$@,$(METAL_PATCHES) $(SPARE_SRC)/inputs.sha)
 
 $(METAL_DESIGN): $(METAL_SRC)/inputs.sha
 	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/doc
 	cp -r $(SPARE_SRC)/rtl $(SPARE_SRC)/tb $(SPARE_SRC)/doc $(METAL_SRC)/
 	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
-	sed 's#"$(SPARE_SRC)/#"$(METAL_SRC)/#' $(SPARE_DESIGN) \
-	    | awk -v runs='$(METAL_RUNS)' '{ print } /"plusargs": \[/ { n = split(runs, run, " "); \
-	        for (i = 1; i <= n; i++) printf "      \"%s\",\n", run[i]; added = 1 } END { if (!added) exit 1 }' > $@.new \
-	    || { echo "metal-src: no plusargs list in $(SPARE_DESIGN)"; false; }
+	sed 's#"$(SPARE_SRC)/#"$(METAL_SRC)/#' $(SPARE_DESIGN) > $@.new
 	@! grep -q '"$(SPARE_SRC)/' $@.new || { echo "metal-src: design.json still names $(SPARE_SRC)"; false; }
 	mv $@.new $@
 

@@ -90,7 +90,7 @@ $(METAL_CONES): $(METAL)/cones/inputs.sha
 	@test "$(words $(METAL_MENDERS))" = 4 || { echo "metal-cones: no nand0, nor0, aoi0 and mux0 in spare/settings.tcl"; false; }
 	python3 spare/cones.py $(SLOW_LIB) $(SPARE_NETLIST) $(METAL_NETLIST) $@ $(PROBE_INVERTER) --rectify $(METAL_MENDERS) \
 	    > $(METAL)/cones/cones.log
-	@grep -E "^cones: ([0-9]+ (registers|spare)|version|changed)" $(METAL)/cones/cones.log
+	@grep -E "^cones: ([0-9]+ (registers|spare)|version|changed|every)" $(METAL)/cones/cones.log
 
 metal-cones: $(METAL_CONES)
 

@@ -444,6 +444,17 @@ def main(liberty, old_path, new_path, out_path, inverter, gate_masters=None):
     endpoints = sorted({name for name, pin, item in changed})
     print(f"cones: {len(registers)} registers added, {len(gates)} gates copied ({inverted} inverting an existing net), "
           f"{len(changed)} pins of {len(endpoints)} existing cells reconnected")
+
+    # every copied cone ends at a net of the layout or at one of the change
+    new_nets = {item[1] for name, master, pins in registers + gates for pin, item in pins.items() if item[0] == "new"}
+    existing = set()
+    for name, master, pins in registers + gates:
+        for pin, item in pins.items():
+            if item[0] in ("drive", "port"):
+                existing.add(tuple(item))
+            elif item[0] != "new" or item[1] not in new_nets:
+                sys.exit(f"cones: {name}/{pin} ends at {item}, which neither the layout nor the change carries")
+    print(f"cones: every copied cone ends at the change's nets or at {len(existing)} nets that the layout already carries")
     for name, pin, item in changed:
         print(f"cones: changed {name}/{pin} <- {' '.join(item)}")
     for name, master, pins in registers:

@@ -1202,14 +1202,14 @@ proc spare_outputs {} {
     return $pins
 }
 
-# data, scan data and, of spares in use, reset pins on touched nets; free
-# spares left out
+# data pins on touched nets, and under the release rules scan data pins
+# and the reset pins of spares in use; free spares left out
 proc touched_data_pins {} {
     set pins {}
     dict for {name net} $::touched {
         foreach iterm [$net getITerms] {
             set pin [[$iterm getMTerm] getName]
-            if {$pin ni {D SCD RESET_B} || ![is_load $iterm]} continue
+            if {$pin ni [repaired_pins] || ![is_load $iterm]} continue
             set inst [$iterm getInst]
             if {[spare_cell $inst] && ![dict exists $::taken [$inst getName]]} continue
             if {$pin eq "RESET_B" && ![spare_cell $inst]} continue
@@ -1291,8 +1291,9 @@ proc delay_endpoint {name} {
     puts [format "metal: %s delays %s, %.1f um away" [$delay getName] $name $distance]
 }
 
-# Only data and scan data pins, and the reset pins of spares in use, take a
-# delay cell; any other endpoint under the margin stays a miss. Setup at
+# Only data pins, and under the release rules scan data pins and the reset
+# pins of spares in use, take a delay cell; any other endpoint under the
+# margin stays a miss. Setup at
 # each repaired endpoint is kept from before its first delay cell, for the
 # report.
 proc data_pin {name} {
@@ -1301,7 +1302,12 @@ proc data_pin {name} {
     set inst [$::block findInst [string range $name 0 [expr {$cut - 1}]]]
     if {$inst eq "NULL"} { return 0 }
     set pin [string range $name [expr {$cut + 1}] end]
-    expr {$pin in {D SCD} || ($pin eq "RESET_B" && [spare_cell $inst])}
+    expr {$pin in [repaired_pins] && ($pin ne "RESET_B" || [spare_cell $inst])}
+}
+
+# the probe's rules repair data pins alone
+proc repaired_pins {} {
+    expr {$::metal_rules eq "release" ? {D SCD RESET_B} : {D}}
 }
 
 set repaired [dict create]

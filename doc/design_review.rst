@@ -206,3 +206,41 @@ cells to keep their placement padding. Release 1.3 has 91 islands and
 for the 200 um reach, counted to an island's centre. Counted to its far
 corner, and with the edge channels under and over the macros, 91 are
 needed (runs/spare_islands.rst).
+
+The plan of release 1.4's metal-only change was reviewed in the same way,
+against the requirements, the plan and release 1.3's layout. Its cases are
+listed below, with the one that the stage's runs then found (case 40).
+
+===  ==============================================  ========  ============================================  ==================
+No.  Failing case                                    Severity  Fix                                           Covered by
+===  ==============================================  ========  ============================================  ==================
+35   lane_off as written first stops an update       serious   lane_off[i] is front-end lane i, gated into   runs lane_off on
+     lane, a map-bank slot of the distributor, so              the word's event valid at the FIFO's output   RTL and on the
+     it drops a quarter of the pixels while a stuck            register, so every consumer sees the lane as  metal netlist
+     front-end lane still floods the slot metrics.             empty (four changed cones).                   (gatesim)
+36   Seven changed read-data bits, copied whole as   serious   The patch ORs the new fields after the        metal/spare_budget.tsv,
+     release 1.1's ECO was, need about 60 gates;               released read data, and the stage mends each  the cone report
+     the register region has eight islands with one            changed pin where the change meets it: one    (make metal-cones),
+     gate of each function.                                    mux a read-data bit, 33 gates in all against  make metal-count
+                                                               284 for the whole copy. The count by function
+                                                               and region is committed before the stage.
+37   The stage, the frozen start and the mask        serious   A committed digest of release 1.3's cells     make
+     comparison take whatever make has just                    and base layers, written from release run     metal-base-check,
+     rebuilt, so a changed script or tool would                S13's layout, is compared with the rebuild    metal-base-bad,
+     give masks that no longer fit the silicon.                before the stage runs, and the masks of 1.4   metal-masks,
+                                                               are compared with it.                         metal-masks-bad
+38   The nearest chain beside the register bridge    moderate  Each new flop joins the nearest chain of its  metal-scan-sim-final,
+     or the FIFO is a cfg_clk or evt_clk chain,                own domain, the stage writes the new chain    metal-check-final
+     and the chain checks read release 1.3's chain             table, and the trace and the scan shift run   (trace),
+     table.                                                    on the metal layout.                          metal-trace-bad
+39   New resets hung on the bypass mux's output      moderate  Resets come from the nearest leaf of the core  the stage's table
+     cost shift recovery, and the stage repaired               reset tree, never its root; recovery and      of new sinks,
+     hold at D pins alone.                                     removal of each new reset pin are judged in   sign-off timing
+                                                               both modes at ss and ff, and the stage's
+                                                               hold repair takes D, SCD and new reset pins.
+40   The read-data registers of the register bridge  serious   Buffers are handed out nearest first and      listed: see
+     have three islands within 200 um, with one                pairs of spare inverters repeat a net where   section 17.5 of
+     buffer, one mux and one inverter each, and the            no buffer is near; what remains is listed.    the specification
+     weak gates of the read multiplexer miss the
+     1.5 ns slew limit at ss beyond about 150 um.
+===  ==============================================  ========  ============================================  ==================

@@ -637,3 +637,63 @@ needs an offset (spare/clock_schedule.tsv).
 The items listed with release 1.2 stay listed with release 1.3, but for
 the grade's routing, and release 1.3 adds those of the Vryheid-PCR
 specification, section 16.7.
+
+-------------------------------------------
+13 Release 1.4, a metal-only functional change
+-------------------------------------------
+
+Release 1.4 is release 1.3 with lane switch-off (CONTROL[7:4]) and the
+register FIT_STATUS (address 0x06), made in metal alone for a metal spin of
+release 1.3's mask set (Vryheid-PCR specification, section 17). The chip
+tells it apart by the ID register, 0x5043_0304. Its register map is given
+in Vryheid-PCR interface, section 10. Every cell of release 1.3 stays where
+it is, fill and decap included, so the outline, the pins and the abstract
+are release 1.3's, and sign-off's frozen check keeps base layers, pins and
+outline against release 1.3's final layout. Its sign-off configuration is
+``pcr_metal`` (signoff/pcr_metal.toml), with the limits of ``pcr``.
+
+Software written for an earlier release must write CONTROL[7:4] as 0, since
+ones there now take front-end lanes out of service. A lane out of service
+drops its events for every consumer, so the map and the slot metrics then
+count the other lanes alone.
+
+The masks of the metal spin are listed below (``make metal-masks``, which
+compares release 1.4's GDS layer by layer with the digest of release 1.3's
+release run S13). Wells, diffusion, implants, poly, licon, via4 and met5
+are unchanged.
+
+=================  ================================================
+Masks              Layers
+=================  ================================================
+Changed            li1 (pins and labels), mcon, met1, via, met2,
+                   via2, met3, via3, met4
+Unchanged          every other layer of the GDS
+=================  ================================================
+
+``make metal-views`` writes release 1.4's views into ``build/metal/handoff``
+with the names of section 8.1, adds spare_table.tsv, the spares that stay
+free for a later change (metal/spare_table.tsv), and masks.txt, the list
+above, and ``make metal-read-views`` reads them back. The netlist holds
+every spare, used or not, and leaves out fill, decap and taps.
+
+The new flops join the core chains, so the chains have the lengths listed
+below in release 1.4 (``make metal-scan-sim-final`` shifts each).
+
+=====  =======  =====================
+Chain  Domain   Flops in release 1.4
+=====  =======  =====================
+0      core     827
+1      core     828
+2      core     830
+3      core     830
+4      core     827
+5      core     826
+6      evt      692
+7      cfg      67
+=====  =======  =====================
+
+Release 1.4 is not signed off. Seven nets that the change loads stay over
+the slew or load limit at ss_100C_1v60 (worst 2.29 ns against 1.5 ns), so
+sign-off's electrical check fails (runs/metal_release14.rst). Every other
+figure is listed with its run in the README and in Vryheid-PCR
+specification, section 17.

@@ -1340,7 +1340,15 @@ event valid ANDed with the inverse of its lane_off bit, so every consumer
 sees a switched-off lane as empty. The tracker gives out its two existing
 registered choices of the Gaussian fit. The version comes from the tie
 cells of section 16.3, with bit 0 moved from LO to HI. The bench change is
-eco/bringup_bench.patch on release 1.3's bench.
+eco/bringup_bench.patch on release 1.3's bench. It gives the model both
+functions and keeps the bench's twelve runs: the run registers goes on to
+lane switch-off (each lane off alone, all lanes off, a stuck-valid lane,
+writes in mid-frame and mid-symbol, parity from the lowest lane that is on,
+no count of dropped events) and to FIT_STATUS (a fitted frame, a frame
+below the floor, the centroid forced on one axis and on both, reads of
+0x07 and the ID). Sixteen broken copies of the new logic,
+eco/bringup_broken.tsv, must each fail that run (``make
+metal-bench-broken``).
 
 The change is made on release 1.3's routed, filled and decapped database by
 the metal-only stage of section 16.6, under the rules of section 17.3. Its
@@ -1466,3 +1474,49 @@ Base layers against the digest of release 1.3          unchanged
 
 ``make metal-budget-used`` compares the spares that the stage used, by
 function, and the nets that it rerouted with these budgets.
+
+17.5 Figures and listed items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.4 are listed below, from run X23 (the stage's
+layout), run S15 (sign-off of it) and the make targets named.
+
+===============================================  =========================
+Figure                                           Release 1.4
+===============================================  =========================
+Cells added, moved, resized, removed             none (S15, frozen)
+Base layers against release 1.3's digest         equal (make metal-masks)
+Masks that change                                li1, mcon, met1 to met4
+                                                 and the vias between them
+Spares used                                      58: 7 flops, 11 muxes, 10
+                                                 NAND, 10 inverters (4 as
+                                                 repeaters), 4 AND-OR-
+                                                 invert, 2 NOR, 14 buffers
+Spares left free                                 951, with the 182 tie cells
+Setup slack, func, ss_100C_1v60                  +0.865 ns (X23)
+Hold slack, ff_n40C_1v95                         +0.095 ns (X23)
+core_clk insertion at ss_100C_1v60               2.248 to 2.947 ns
+core_clk skew outside the schedule at ss         0.462 ns
+Clock pin slew at tt_025C_1v80                   0.142 ns at most
+Nets over the slew or load limit at ss           7, worst 2.29 ns
+===============================================  =========================
+
+Release 1.4 is not signed off. The items below are listed with it, each
+with its record in runs/.
+
+- Seven nets that the change loads stay over the slew or load limit at
+  ss_100C_1v60, so sign-off's electrical check fails. Each is a weak gate
+  of the layout (the register bridge's read multiplexer and write-data
+  registers, the FIFO's output, the fit's end) that the change loads from a
+  spare more than about 150 um away, where no spare buffer or pair of spare
+  inverters was left near it. The register bridge's read-data registers
+  have three islands within 200 um and the FIFO's output one within
+  150 um, each with one buffer, one mux and one inverter
+  (runs/metal_release14.rst, design review case 40).
+- The count before layout (metal/spare_budget.tsv) shows four groups short
+  of free spares within 200 um: the read-data muxes, the lane_off flops and
+  the NAND gates of FIT_STATUS's loads.
+- The stage's base check was seen to fail, on a diode that the router's own
+  antenna cure put over fill (runs X10 and X11); the router now cures
+  antennas with metal bridges alone.
+

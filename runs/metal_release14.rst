@@ -1,0 +1,214 @@
+==================================================
+Release 1.4, the metal-only change, X1 to X23
+==================================================
+
+Release 1.4 makes lane switch-off and FIT_STATUS in metal alone on release
+1.3's routed, filled and decapped database (Vryheid-PCR specification,
+section 17). Every run below ran ``spare/metal.tcl`` in release 1.3's work
+folder, at six threads, on the database that make had rebuilt and that
+``make metal-base-check`` had found equal to the digest of release run
+S13's layout (``base-check: PASS 281676 components in 632 rows and 35 base
+layers``). X1 to X12, X14 and X23 ran through ``make metal-stage``; X13
+and X15 to X22 ran the same script by hand into folders of their own, with
+the clock check of ``make metal-check-clocks`` on each at tt and ss, while
+sign-off read the layout that make had built. No run was committed at the
+time.
+
+1 Cones
+=======
+
+Synthesis of release 1.4's RTL onto the islands' masters gave 44,051 cells
+(``make metal-synth``). Release 1.3's cone comparison then copied 284 gates
+for 7 registers: the patch ORs the new fields after the released read data,
+but synthesis folds each new field into the read multiplexer, so no net of
+the new netlist carries the released word and every changed read-data bit
+and lane took its whole cone back to the registers (18 to 51 gates each).
+``spare/cones.py`` now mends a changed pin where the change meets it
+(section 17.3 of the specification). With the forms n | g, n & ~(a & b),
+n | (a & b) and their kin, 40 gates remained (X1 to X6); with g ? a : n
+added, 33 gates (X7 on): one mux for each of the seven read-data bits, an
+inverter and an AND-OR-invert gate for each lane, four muxes for lane_off's
+writes, ten NAND and two NOR gates and two inverters for FIT_STATUS's loads
+and its address.
+
+2 Runs
+======
+
+The runs are listed below. "Misses" counts the nets over a slew or load
+limit after the stage's last buffer round, as its own timer read them.
+
+=====  =========================================================================
+Run    What was run, and what it showed
+=====  =========================================================================
+X1     release 1.3's probe rules, a buffer in the driver's island: 21 nets
+       missed after the first route, and the stage stopped: the nearest free
+       buffer to ``_28806_`` (the CONTROL address decode, inv_1) was 349 um
+       away
+X2     stopped at once: the rules' variable was overwritten by a loop of the
+       timer set-up, so the new flops kept their scan pins tied; renamed
+X3     buffer half way to the loads: stopped, no free buffer within 200 um of
+       the middle of lane_off[0]
+X4     buffer nearest the driver first: stopped on ``_07198_``, the decode's
+       net, with no free buffer within 200 um
+X5     nets without a buffer reported, not stopped on: 15 misses after three
+       rounds. A fresh session on X5's DEF read 47 pins over the limit, and
+       not those of the buffered lane_off nets, which the stage still showed:
+       a scene defined again under its name is added, and the old one stays
+       timed on its old wires
+X6     limits read on the named scenes alone: 9 misses
+X7     one mux for each read-data bit; weights by the driver's strength
+       (16 for drive 0 and 1, 8 for drive 2): 9 misses, the lane_off flops
+       moved west and their muxes took long wires from the bridge's
+       write-data registers
+X8     a weak driver's wire past 120 um costs fifty times its excess in the
+       spare choice: 7 misses, worst 1.88 ns
+X9     buffers handed out nearest first over all missing nets: 8 misses
+X10    the nets still missing routed again at three times the spacing: no net
+       fewer, and the router's own antenna cure put a diode in over fill
+       (``GRT-0015 Inserted 1 diodes``); the stage's base check stopped it
+       (``metal: FILLER_322_2715 was removed``, ``antload3 was added``). The
+       spacing round was taken out
+X11    as X9 with the stage writing its database and a verdict of its own:
+       the router again put a diode in over fill, and the base check stopped
+       the stage
+X12    the detailed route under the release rules with ``-bridge_antennas``,
+       which cures antennas with metal alone: no cell added, 8 misses
+X13    where no buffer is free near a driver, two free spare inverters repeat
+       the net (one within 140 um of the driver, one at the loads): 5 misses
+X14    X13 through make. Sign-off's layout and timing checks on it (run S14)
+       failed ``clocks`` besides ``electrical``: lane_off[0]'s flop stood
+       384 um from the nearest leaf of the register file's gated clock, and
+       the leaf's pins reached 163.65 ps of slew at tt against 150 ps
+X15    new registers pulled to their clock leaves at the weight of a weak
+       driver: 7 misses, clock slew 153 ps at tt (``make``'s clock check on
+       the layout); X16 the same at four times that weight, stopped
+X17    X16 without the cost of a long output on the new flops: clock slew
+       142 ps, but the read muxes went west and setup fell to -0.857 ns
+X18    twice the weight, with that cost: as X15
+X19    four times, the flops' outputs at a light weight: clock slew 142 ps,
+       setup +0.862 ns, 9 misses; two lane_off flops shared an island and
+       its one buffer
+X20    a second long net driven from one island costs as one far beyond
+       reach: 6 misses, but lane_off[1] went 320 um from its leaves (153 ps)
+X21    each new register confined to spare flops within 120 um of a leaf of
+       its own clock tree: clock slew 142 ps, 11 misses
+X22    X21 with at most one new register in each island, the most confined
+       first: clock slew 142 ps, skew 0.462 ns, insertion 2.947 ns, setup
+       +0.865 ns, hold +0.095 ns, 7 misses, worst 2.29 ns
+X23    X22 through make: release 1.4's layout
+=====  =========================================================================
+
+3 What stays over the limit
+===========================
+
+Seven nets stay over the slew or load limit on X22's layout, each an
+existing weak gate that the change loads from a spare more than about
+150 um away, where no buffer and no pair of inverters was left near the
+driver. The worst is FIFO lane 1's net at 2.29 ns against 1.5 ns. X13
+left five, but put a new flop out of its clock leaves' reach, which the
+clock slew limit does not allow.
+
+======================  ===============  ===================================
+Driver                  Cell             Load of the change
+======================  ===============  ===================================
+_31662_ (FIFO lane 1)   nand4_1          inverter of the lane's mend
+reg_wdata[4]            sdfxtp_1         lane_off[0]'s write mux
+reg_wdata[7]            sdfxtp_1         lane_off[3]'s write mux
+_41853_ (fit's end)     and2_1           FIT_STATUS load gates
+_24089_ (fit's end)     nor3_1           FIT_STATUS load gates
+_28805_ (CONTROL, inv)  inv_1            lane_off's write muxes
+_32544_ (read bit 6)    nand4_1          read-data mux
+======================  ===============  ===================================
+
+The cause is the island mix near two places where the change lands
+together. The read-data registers of the register bridge (around 1,150 to
+1,260 um by 1,100 to 1,150 um) have three islands within 200 um, and the
+event FIFO's output register at the west edge one within 150 um. Each
+island has one buffer, one mux and one inverter, while the change needs
+seven read-data muxes and four lane mends there, and the read multiplexer's
+gates (nor3_1, nand4_1 and the like) miss the 1.5 ns limit at ss beyond
+about 150 um of wire. Three well-founded kinds of attempt within metal
+alone (the choice of spares by drive strength and reach, X7 and X8; buffers
+and inverter pairs handed out nearest first, X9 and X13; wider spacing, X10)
+brought the count from 21 to 5, and the clock slew limit then took it back
+to 7 (X15 to X22). The misses stay listed (design review case 40); no cell
+was added or moved to close them.
+
+Timing after X22, from the stage's own timer: setup +0.865 ns (func, ss),
+hold +0.095 ns (ff). No endpoint of the change needed a spare delay cell.
+
+4 Release 1.4's layout, X23
+===========================
+
+The new registers and their connections are listed below (the stage's
+``new_flops.txt``). Each joined a chain of the core domain between two
+neighbours.
+
+==================  ==============  =====  ==========================================
+Register            Spare           Chain  Clock leaf
+==================  ==============  =====  ==========================================
+fit_status[0]       spare_i35_dff0  3      core clock
+fit_status[1]       spare_i85_dff0  3      core clock
+fit_status[2]       spare_i25_dff0  1      core clock
+lane_off[0]         spare_i34_dff0  2      register file's gated clock
+lane_off[1]         spare_i76_dff1  2      register file's gated clock
+lane_off[2]         spare_i42_dff1  3      register file's gated clock
+lane_off[3]         spare_i26_dff0  2      register file's gated clock
+==================  ==============  =====  ==========================================
+
+Recovery and removal of every new reset pin, and hold at its data and
+scan data pins, in both modes at ss and ff, are listed below (the
+stage's ``new_registers.txt``; worst over the seven registers). Every reset
+comes from a leaf of the core reset tree and none from the bypass mux's
+output net.
+
+======  ======  ============  ===========  ============  ===============
+Mode    Corner  Recovery      Removal      Hold at D     Hold at SCD
+======  ======  ============  ===========  ============  ===============
+func    ss      +5.430 ns     +4.039 ns    +1.780 ns     +0.577 ns
+func    ff      +10.313 ns    +1.370 ns    +0.496 ns     +0.103 ns
+shift   ss      +14.750 ns    +5.090 ns    +1.780 ns     +0.577 ns
+shift   ff      +20.460 ns    +1.779 ns    +0.496 ns     +0.103 ns
+======  ======  ============  ===========  ============  ===============
+
+The lane gating's paths, to the four event-valid registers at the FIFO's
+output, lost setup to the new gates and the long lane_off nets and gained
+hold (worst over the scenes, before and after the stage):
+
+==========================  =====================  =====================
+Endpoint                    Setup                  Hold
+==========================  =====================  =====================
+word_event_valid[0]/D       +7.137 -> +4.941 ns    +0.235 -> +0.603 ns
+word_event_valid[1]/D       +7.282 -> +4.565 ns    +0.213 -> +0.601 ns
+word_event_valid[2]/D       +6.573 -> +5.100 ns    +0.222 -> +0.561 ns
+word_event_valid[3]/D       +5.645 -> +4.099 ns    +0.224 -> +0.476 ns
+==========================  =====================  =====================
+
+The worst read-data pin went from +5.936 to +1.922 ns of setup. The
+spares used by function against the budget set before the stage
+(``make metal-budget-used``):
+
+========  ====  ======
+Function  Used  Budget
+========  ====  ======
+dff       7     7
+mux       11    11
+nand      10    10
+inv       10    40
+aoi       4     4
+nor       2     2
+buf       14    17
+dly       0     16
+diode     0     17
+nets      145   404
+========  ====  ======
+
+With one spare fewer of the first function used, the same judge fails
+(``make metal-budget-used-bad``: ``budget: FAIL buf 14 used of 0``, the
+first row of the list being a buffer). The masks that differ from the
+digest are li1, mcon, met1, via, met2, via2, met3, via3 and met4
+(``make metal-masks``); a copy of the GDS with one poly shape more fails
+on poly (``make metal-masks-bad``). The chain trace on the final layout
+passes, and a copy with spare_i25_dff0 moved into the cfg_clk chain fails
+it (``check scan_chains: FAIL 1: chain 7 (cfg) holds spare_i25_dff0 of
+domain 'core'``).

@@ -297,7 +297,7 @@ METAL_TABLE := metal/spare_table.tsv
 
 $(METAL)/handoff/spare_table.tsv: $(METAL_DB) scripts/spare_table.tcl
 	@mkdir -p $(@D)
-	cd $(SPARE_ROOT) && TABLE_DB=$(CURDIR)/$(METAL_DB) TABLE_USED=$(CURDIR)/$(METAL_USED) TABLE_RELEASE=1.4 \
+	cd $(SPARE_ROOT) && TABLE_DB=../../metal/final/pcr.odb TABLE_USED=$(CURDIR)/$(METAL_USED) TABLE_RELEASE=1.4 \
 	    TABLE_FILE=$(CURDIR)/$@ $(call lay_out,scripts/spare_table.tcl,$(CURDIR)/$(METAL)/handoff/spare_table.log)
 
 metal-table: $(METAL)/handoff/spare_table.tsv

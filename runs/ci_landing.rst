@@ -93,3 +93,25 @@ background set the time::
     PASS  ci-function                   1794 s
     all steps in 1794 s
     27 passed, 0 failed
+
+Run L4 is the same on a clean clone of commit d5011ac, with an empty HOME,
+with release 1.4's five steps: its bench on its RTL, its synthesis onto
+the spare cells, the proof of that synthesis against its RTL, the count of
+its cells against the committed budget on release 1.3's placed netlist, and
+six of the sixteen broken copies of its new logic, each of which must fail
+the bench. It ran beside run S15, whose bench builds kept two cores busy.
+Every step passed, in 1,909 s (31.8 min), under the 45 minutes allowed;
+release 1.4's steps took 533 s of the steps run in turn, and the function
+checks in the background set the time::
+
+    PASS  metal-bench                    236 s
+    PASS  metal-synth                      7 s
+    PASS  metal-equiv-synth                9 s
+    PASS  metal-count                     27 s
+    PASS  metal-bench-broken-ci          254 s
+    PASS  ci-function                   1909 s
+    all steps in 1909 s
+    32 passed, 0 failed
+
+The later commits of the landing change documents, run records and the
+header of metal/spare_table.tsv, which no CI step reads.

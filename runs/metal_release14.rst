@@ -212,3 +212,22 @@ on poly (``make metal-masks-bad``). The chain trace on the final layout
 passes, and a copy with spare_i25_dff0 moved into the cfg_clk chain fails
 it (``check scan_chains: FAIL 1: chain 7 (cfg) holds spare_i25_dff0 of
 domain 'core'``).
+
+5 Sign-off
+==========
+
+Run S14 ran sign-off's layout, timing and logic checks on X14's layout
+(``--only`` with every group but the function checks): 21 passed, and
+``clocks`` and ``electrical`` failed::
+
+    FAIL  electrical   15 of 19 items passed
+            fail slew/func/ss_100C_1v60: 25 pins over; worst _31674_/Y 2.599 ns (at most 1.488)
+            fail capacitance/func/ss_100C_1v60: 5 pins over; worst _41853_/X 157.1 fF (at most 98.89)
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/tt_025C_1v80: 163.65 ps (at most 150), spare_i33_dff0/CLK; 17 of 5727 pins over
+    PASS  frozen       3 of 3 items passed
+
+Its figures: cells added, removed, resized and moved 0, 184 nets rerouted,
+utilization 45.27%, setup +0.865 ns (func, ss), hold +0.070 ns (ff),
+IR drop 0.26%, 84.4 mW (estimate), DRC, LVS and antennas clean. The
+clock failure led to runs X15 to X22.

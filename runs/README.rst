@@ -23,13 +23,18 @@ three, whose lines give releases 1.0, 1.1 and 1.2; S10 is the one that
 signed off 1.2. Runs D2 and D3 are bench runs of the grade's patched model
 on its RTL and synthesized netlist, and build no layout. Run L1 is CI's
 landing checks from a clean clone, timed on a quiet machine, L2 the same
-beside other runs and L3 on a quiet machine with release 1.3's steps. Runs V1 to V4 are of release 1.3 (``pcr_spare``);
+beside other runs and L3 on a quiet machine with release 1.3's steps, and L4
+with release 1.4's steps beside run S15. Runs V1 to V4 are of release 1.3 (``pcr_spare``);
 V1 to V3 ran on a work tree over the commit named, and V3 reached the scan
 stage alone, to count islands. Runs S11 and S12 are sign-off of V4's layout,
 whole and with --record, and S13 is the release run of all four, whose
 lines give releases 1.0 to 1.3; it signed off 1.3. Runs M1 to M7 are of the metal-only stage on its
 probe, M7 at a forced hold margin of 0.5 ns; M1 to M5 ran on work trees,
-and their timing stands in their record.
+and their timing stands in their record. Runs X1 to X23 are of release
+1.4's metal-only stage (``pcr_metal``), timed by the stage's own timer;
+X12 is the first that wrote its database, X14 and X23 ran through make, and
+the others are in their record. Run S14 is sign-off's layout, timing and
+logic checks on X14's layout, and S15 the whole sign-off of X23's.
 Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
@@ -99,6 +104,12 @@ S13    make signoff     83ece2d  +0.984    0      +0.083    0           0      3
                                  +0.776    0      +0.098    2 tracks    0      363,889     grade_reset_groups.rst
                                  +0.884    0      +0.095    0           0      359,988     spare_islands.rst
 L3     landing checks   44a8f01  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
+X12    metal-only, 1.4  work     +0.858    0      +0.070    n/a         0      n/a         metal_release14.rst
+X14    metal-only, 1.4  work     +0.861    0      +0.070    n/a         0      n/a         metal_release14.rst
+S14    1.4, layout      work     +0.865    0      +0.070    n/a         0      359,988     metal_release14.rst
+X23    metal-only, 1.4  038de7d  +0.865    0      +0.095    n/a         0      n/a         metal_release14.rst
+S15    1.4, whole       6d1c119  +0.868    0      +0.095    n/a         0      359,988     metal_release14.rst
+L4     landing checks   d5011ac  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

@@ -231,3 +231,26 @@ Its figures: cells added, removed, resized and moved 0, 184 nets rerouted,
 utilization 45.27%, setup +0.865 ns (func, ss), hold +0.070 ns (ff),
 IR drop 0.26%, 84.4 mW (estimate), DRC, LVS and antennas clean. The
 clock failure led to runs X15 to X22.
+
+Run S15 is the whole sign-off of X23's layout, from commit 6d1c119's work
+tree (about 2 h 40 min, beside the landing run L4; each of its bench builds took
+about 45 minutes at -O1, since the bench's runs now make one initial block
+of about 300,000 lines of C++). It ended::
+
+    OPEN  electrical   15 of 19 items passed
+            fail slew/func/ss_100C_1v60: 37 pins over; worst _31662_/Y 2.288 ns (at most 1.488)
+            fail capacitance/func/ss_100C_1v60: 7 pins over; worst u_cfg_bridge.reg_wdata[4]$_DFFE_PP0P_/Q 157.2 fF (at most 115.4)
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for pcr_metal: run once with --record, and commit it
+    SIGNOFF FAIL pcr_metal (not signed off): 29 passed; failed: record; open: electrical
+
+Every other check passed: frozen (cells added, removed, resized and moved
+0; 149 nets rerouted), equivalence with the synthesis onto spares and with
+release 1.4's RTL, bench (twelve runs), coverage (lines 99.59%, branches
+98.42%), gate-level runs (24 of 24), mutants (26 of 30 and 19 of 20; the
+survivors change u_slot_accum.close_final, u_cfg_bridge.hold_rdata[29],
+u_window_sum.add_row, u_roll_ctrl.roll_write_addr and
+u_slot_accum.bank_oldest, none in the new logic), slack (setup +0.868 ns func
+and +13.347 ns shift at ss, hold +0.095 ns at ff), clocks (clock latency
+3.014 ns, skew 0.476 ns, clock pin slew 119.7 ps), DRC, LVS, antennas,
+IR drop (0.26%) and power (84.4 mW, an estimate).

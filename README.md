@@ -15,13 +15,15 @@ function with core_clk at 11.111 ns, synthesized and laid out afresh in
 1.1's outline, with 1.1's pins. Release 1.3 is the 75 MHz block for the
 chip's next mask set: 1.1's function, outline and pins, laid out afresh
 with 91 islands of spare cells, ID version bits on tie cells and decap, and
-a scripted stage that makes a functional fix in metal alone.
+a scripted stage that makes a functional fix in metal alone. Release 1.4 is
+the first such fix: lane switch-off and the register FIT_STATUS, made on
+1.3's routed database with 58 spare cells and new wiring alone.
 
-![Routed layout of pcr, release 1.3, with its 91 spare islands in green (run V4)](doc/pcr_spare_layout.png)
+![Routed layout of pcr, release 1.4: the nets that the metal-only change routes on release 1.3's layout, in yellow (run X23)](doc/pcr_metal_layout.png)
 
 ## Targets and results
 
-Four releases stand. Release 1.0 is commit 025b5c6, frozen: its RTL,
+Five releases stand; four are signed off. Release 1.0 is commit 025b5c6, frozen: its RTL,
 testbench and scripts are unchanged since, and `make` still builds its
 database as released. Release 1.1 is commit b33d1f3: the register
 WINDOW_TOTAL and the ID version 0x02, as an ECO on the routed database of
@@ -41,46 +43,58 @@ for all four, `pcr` (signoff/pcr.toml), `pcr_eco` (signoff/pcr_eco.toml),
 `pcr90` and `pcr_spare`, in modes func and shift at ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95, with every own check passing on all four
 layouts and on the probe. Releases 1.0 to 1.2 gave the figures of S10 to
-the last digit, and were signed off before in runs S8 to S10. Each figure
-below names its run, and runs/README.rst has the run table. Figures on SRAM
+the last digit, and were signed off before in runs S8 to S10. Release 1.4,
+`pcr_metal` (signoff/pcr_metal.toml, metal/, eco/bringup_*.patch), is the
+metal-only change of 1.3 (runs/metal_release14.rst): every cell of 1.3
+stays, fill and decap included, and the masks li1, mcon and met1 to met4
+with their vias change. It is not signed off: run S15, the whole sign-off of
+its layout, passed 29 checks, left electrical open on seven nets that the
+change loads over the slew or load limit at ss, and failed record, since
+runs/signoff.csv holds no row of `pcr_metal` yet. Each figure below
+names its run, and runs/README.rst has the run table. Figures on SRAM
 paths rest on the macros' typical-only Liberty and are estimates.
 
-| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) |
-|---|---|---|---|---|---|
-| core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns | 13.333 ns |
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) |
-| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns | +0.095 ns |
-| evt_clk, cfg_clk, scan_clk setup and hold, port budgets (slot_ready 6.0, slot out 5.3, ptg 6.7 ns) | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 | met; slot_ready +0.919 ns at the model (doc/integration.rst, section 11) | met; models read back (make spare-read-views) |
-| crossing and reset bounds | 12.0 ns; 11.0 ns for 1.2, Gray pointers 6.0 ns | met | met | met | met |
-| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss | 2.967 ns at ss | 2.935 ns at ss |
-| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | 0.525 ns at ss | 0.463 ns at ss | 0.450 ns at ss |
-| scheduled offsets realized | within 150 ps | no offset needed (flow/clock_schedule.tsv) | no offset needed (eco/clock_schedule.tsv) | no offset needed (grade/clock_schedule.tsv, runs/grade_schedule.rst) | no offset needed (spare/clock_schedule.tsv) |
-| hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) | 0.12% (109 cells) | 0.14% (118 cells) |
-| utilization, aspect, die area | 45% (+-1 point), 3:2, <= 4.48e6 um2 | 45.00%, 4.464e6 um2 | 45.03%, 4.464e6 um2 | 45.36%, 4.464e6 um2 | 45.27%, 4.464e6 um2 |
-| outline and pins of 1.1 | equal | n/a | n/a | equal (make grade-check-outline) | equal (make spare-check-outline) |
-| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% | 0.26% | 0.29% | 0.26% |
-| global route overflow | none | 0 | 0 | 2 tracks over the adjusted capacity on 2 edges with free tracks; detailed routing clean | 0 |
-| ingest per update lane; events per second | >= 1.0; 360 M for 1.2 | 1.00 (LANES = 4) | 1.00 | 1.00; 360 M events/s | 1.00 |
-| frame boundary to new centre | <= 512 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles |
-| size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells | 28,320 cells | 26,320 cells |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean |
-| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) | 93.5 mW at 90 MHz (estimate) | 84.4 mW (estimate) |
-| bench, coverage, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.39%; RTL equal to 1.1's (make spare-equiv-release) |
-| gate-level runs | pass | pass | pass | pass, 24 of 24, with the grade's bench patch (runs/grade_reset_groups.rst) | pass, 24 of 24 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
-| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) | pass (8 chains, 827 to 67 flops) | pass (8 chains, 827 to 67 flops; the 99 spare flops in none) |
-| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a | n/a |
-| spare islands, cells | every site within 200 um of a whole island | n/a | n/a | n/a | 91 islands, 1,191 cells; worst site 199.69 um (make spare-check-islands) |
-| spare area | 1.5% to 3% of cell area | n/a | n/a | n/a | 9,701 um2, 2.69% |
-| decap | out of utilization, hold share and netlist | n/a | n/a | n/a | 154,981 cells, 1.85e6 um2 |
-| metal-only stage on the probe | base layers, pins, outline frozen; one new cell fails | n/a | n/a | n/a | frozen, equivalence and timing pass (+0.720 ns, +0.094 ns), 17 spares; one new cell fails frozen (run M6) |
+| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) | 1.4, metal-only (X23, S15) |
+|---|---|---|---|---|---|---|
+| core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns | 13.333 ns | 13.333 ns |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) | +0.868 ns (func), +13.347 ns (shift, the same recovery) |
+| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns | +0.095 ns | +0.095 ns |
+| evt_clk, cfg_clk, scan_clk setup and hold, port budgets (slot_ready 6.0, slot out 5.3, ptg 6.7 ns) | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 | met; slot_ready +0.919 ns at the model (doc/integration.rst, section 11) | met; models read back (make spare-read-views) | met; models read back (make metal-read-views) |
+| crossing and reset bounds | 12.0 ns; 11.0 ns for 1.2, Gray pointers 6.0 ns | met | met | met | met | met |
+| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss | 2.967 ns at ss | 2.935 ns at ss | 2.947 ns at ss, new sinks included |
+| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | 0.525 ns at ss | 0.463 ns at ss | 0.450 ns at ss | 0.462 ns at ss |
+| scheduled offsets realized | within 150 ps | no offset needed (flow/clock_schedule.tsv) | no offset needed (eco/clock_schedule.tsv) | no offset needed (grade/clock_schedule.tsv, runs/grade_schedule.rst) | no offset needed (spare/clock_schedule.tsv) | no offset needed (spare/clock_schedule.tsv) |
+| hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) | 0.12% (109 cells) | 0.14% (118 cells) | 0.14% (118 cells); no spare delay cell needed |
+| utilization, aspect, die area | 45% (+-1 point), 3:2, <= 4.48e6 um2 | 45.00%, 4.464e6 um2 | 45.03%, 4.464e6 um2 | 45.36%, 4.464e6 um2 | 45.27%, 4.464e6 um2 | 45.27%, 4.464e6 um2 |
+| outline and pins of 1.1 | equal | n/a | n/a | equal (make grade-check-outline) | equal (make spare-check-outline) | equal (frozen against 1.3) |
+| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% | 0.26% | 0.29% | 0.26% | 0.26% |
+| global route overflow | none | 0 | 0 | 2 tracks over the adjusted capacity on 2 edges with free tracks; detailed routing clean | 0 | n/a; no router violation |
+| ingest per update lane; events per second | >= 1.0; 360 M for 1.2 | 1.00 (LANES = 4) | 1.00 | 1.00; 360 M events/s | 1.00 | 1.00 |
+| frame boundary to new centre | <= 512 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles |
+| size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells | 28,320 cells | 26,320 cells | 1.3's cells; 58 spares put to use |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean |
+| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) | 93.5 mW at 90 MHz (estimate) | 84.4 mW (estimate) | 84.4 mW (estimate) |
+| bench, coverage, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.39%; RTL equal to 1.1's (make spare-equiv-release) | pass, twelve runs with the new functions in registers; lines 99.59%, branches 98.42%; synthesis onto spares equal to 1.4's RTL (make metal-equiv-synth) |
+| gate-level runs | pass | pass | pass | pass, 24 of 24, with the grade's bench patch (runs/grade_reset_groups.rst) | pass, 24 of 24 | pass, 24 of 24 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20; 16 broken copies of the new logic all caught |
+| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) | pass (8 chains, 827 to 67 flops) | pass (8 chains, 827 to 67 flops; the 99 spare flops in none) | pass (8 chains, 826 to 830 core flops; the 7 new flops in chains 1 to 3) |
+| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a | n/a | 0, 0; 149 (at most 404) |
+| spare islands, cells | every site within 200 um of a whole island | n/a | n/a | n/a | 91 islands, 1,191 cells; worst site 199.69 um (make spare-check-islands) | 58 spares used; 951 left free, with 182 ties (metal/spare_table.tsv) |
+| spare area | 1.5% to 3% of cell area | n/a | n/a | n/a | 9,701 um2, 2.69% | as 1.3 |
+| decap | out of utilization, hold share and netlist | n/a | n/a | n/a | 154,981 cells, 1.85e6 um2 | as 1.3 |
+| metal-only stage on the probe | base layers, pins, outline frozen; one new cell fails | n/a | n/a | n/a | frozen, equivalence and timing pass (+0.720 ns, +0.094 ns), 17 spares; one new cell fails frozen (run M6) | the stage on the release: frozen and equivalence pass; 7 nets over the slew or load limit (listed) |
 
 ## Status
 
-All four releases are **signed off** (run S13, SIGNOFF PASS for `pcr`,
+Releases 1.0 to 1.3 are **signed off** (run S13, SIGNOFF PASS for `pcr`,
 `pcr_eco`, `pcr90` and `pcr_spare`; 1.0 to 1.2 also S10, 1.0 and 1.1 S8
-and S9). The layouts of 1.0 and
+and S9). Release 1.4 (`pcr_metal`) is **not signed off**: in run S15
+sign-off's electrical check stays open on seven nets, listed in tb/pending
+with the metal-only stage's own verdict, and its record check fails until a
+run with --record writes `pcr_metal`'s rows into runs/signoff.csv. Its
+release run, make signoff with --release from a clean checkout, has not
+been run. The layouts of 1.0 and
 1.1 are unchanged; their hand-off views were issued again from commit
 c7a266c (run H3), with the SPEF from sign-off's own extraction and the
 block's derate in every model arc (runs/handoff_derates.rst). Open and
@@ -135,6 +149,20 @@ listed items, recorded in runs/:
   run, and its own guard that no cell was added or moved has not been seen
   to fail (sign-off's frozen check has, on the probe with one cell more). The probe ran sign-off's frozen, equivalence
   and timing checks and its own ID read-back only (runs/probe_metal_only.rst).
+- 1.4: seven nets that the metal-only change loads stay over the slew or
+  load limit at ss (worst 2.29 ns against 1.5 ns). Each is a weak gate of
+  the layout, at the register bridge's read data, the FIFO's output or the
+  fit's end, that the change loads from a spare more than about 150 um
+  away, with no spare buffer or pair of spare inverters left near it: the
+  bridge's read-data registers have three islands within 200 um and the
+  FIFO's output one within 150 um. Twenty-three stage runs brought the
+  count from 21 to 5, and the clock slew limit at the new flops then set
+  it at 7 (runs/metal_release14.rst, design review case 40).
+- 1.4: the count of the change before layout (metal/spare_budget.tsv)
+  shows four groups short of free spares within 200 um of where they are
+  needed. The metal-only stage's guard that no cell was added or moved
+  failed twice, on a diode that the router's own antenna cure put over
+  fill (runs X10, X11); the router now cures antennas with metal alone.
 - The timer set-up that follows sign-off does not refresh its parasitics
   when one session extracts twice. The metal-only stage reads each
   extraction under a name of its own; a repair stage's line after a repair
@@ -147,7 +175,9 @@ RTL freeze: the RTL of commit 2744de8 is frozen and unchanged since, and it
 is the locked RTL of release 1.0. Release 1.1 changes it only by the
 patches in eco/, applied to a copy under build/, release 1.2 uses 1.1's
 copy as it is, and release 1.3 adds one patch of its own to that copy
-(spare/version_rtl.patch), proved equal to 1.1's RTL. The design is flat, so the sign-off command's flat
+(spare/version_rtl.patch), proved equal to 1.1's RTL. Release 1.4 adds
+eco/bringup_rtl.patch to 1.3's copy, and its synthesis onto the spare
+cells is proved equal to that RTL (make metal-equiv-synth). The design is flat, so the sign-off command's flat
 timing is the block's timing; there is no hierarchy to time apart.
 
 ## Tools
@@ -176,10 +206,13 @@ equivalence, early sign-off and floorplan check, the grade's bench on a
 FIFO blind to evt_rst_n, which must fail, and release 1.3's placement,
 equivalence with its RTL and with 1.1's RTL (and a moved version bit, which
 must fail), early sign-off, floorplan check, scan shift and spare check,
-with the bad inputs of the spare, chain and decap checks. A clean clone of
-44a8f01 with an empty HOME passed all 27 steps in 1,794 s (29.9 min) on a
-quiet machine (run L3, runs/ci_landing.rst); most of it is the grade's
-mutants.
+with the bad inputs of the spare, chain and decap checks, and release 1.4's
+bench, synthesis onto the spare cells with its proof and its count against
+the committed budget, and six broken copies of its new logic, which must
+each fail the bench. A clean clone of d5011ac with an empty HOME passed all
+32 steps in 1,909 s (31.8 min), beside a sign-off run (run L4,
+runs/ci_landing.rst); most of it is the grade's mutants. On a quiet machine
+release 1.3's landing took 1,794 s (run L3).
 
 Other targets:
 
@@ -198,6 +231,10 @@ Other targets:
 | `make eco-bench-bad` | the fit run on a copy of the 1.1 register file that loads WINDOW_TOTAL only after a made fit, which must fail |
 | `make eco-bench`, `make eco-read-views`, `make eco-check-final`, `make eco-scan-sim-final`, `make eco-xsim` | the release's checks on the ECO's sources and layout |
 | `make eco-frozen-table` | the frozen check's exceptions (signoff/pcr_eco_frozen.toml) from a run of the ECO |
+| `make metal-stage` | release 1.4: the base-layer check against metal/base_digest.txt, then the metal-only stage on release 1.3's final database, into build/metal/final |
+| `make metal-bench`, `make metal-bench-broken` | release 1.4's bench on its RTL, and the sixteen broken copies of its new logic, each of which must fail |
+| `make metal-cones`, `make metal-budget`, `make metal-budget-check`, `make metal-count` | the change's cones on 1.3's final netlist, its count of spares by function and region (metal/spare_budget.tsv), and the count against the placed netlist |
+| `make metal-check-clocks`, `make metal-check-final`, `make metal-check-spares`, `make metal-scan-sim-final`, `make metal-xsim`, `make metal-read-views`, `make metal-masks`, `make metal-budget-used`, `make metal-table-check`, `make metal-stage-check` | release 1.4's own checks, with the bad inputs `metal-trace-bad`, `metal-check-spares-bad`, `metal-base-bad`, `metal-masks-bad`, `metal-budget-used-bad` and `metal-table-check-bad` |
 | `make timer-compare` | the flow's timer set-up that follows sign-off, against a sign-off report |
 | `make grade-layout` | the 90 MHz grade in build/grade/root: release 1.1's sources, synthesis at 11.111 ns, the release's flow with 1.1's core and pins, repair on the sign-off-matched timer, GDS, views, clock check |
 | `make grade-paths`, `make grade-paths-placed`, `make grade-paths-release` | the worst path of each group of the grade's plan on the grade's routed and placed layouts and on 1.1's layout at 11.111 ns |

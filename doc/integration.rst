@@ -694,6 +694,8 @@ Chain  Domain   Flops in release 1.4
 
 Release 1.4 is not signed off. Seven nets that the change loads stay over
 the slew or load limit at ss_100C_1v60 (worst 2.29 ns against 1.5 ns), so
-sign-off's electrical check fails (runs/metal_release14.rst). Every other
+sign-off's electrical check stays open (run S15, runs/metal_release14.rst).
+Setup is +0.868 ns and hold +0.095 ns inside the block, as in release 1.3
+within 20 ps, and every port budget holds (make metal-read-views). Every other
 figure is listed with its run in the README and in Vryheid-PCR
 specification, section 17.

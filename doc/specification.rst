@@ -1493,8 +1493,8 @@ Spares used                                      58: 7 flops, 11 muxes, 10
                                                  repeaters), 4 AND-OR-
                                                  invert, 2 NOR, 14 buffers
 Spares left free                                 951, with the 182 tie cells
-Setup slack, func, ss_100C_1v60                  +0.865 ns (X23)
-Hold slack, ff_n40C_1v95                         +0.095 ns (X23)
+Setup slack, func, ss_100C_1v60                  +0.868 ns (S15)
+Hold slack, ff_n40C_1v95                         +0.095 ns (S15)
 core_clk insertion at ss_100C_1v60               2.248 to 2.947 ns
 core_clk skew outside the schedule at ss         0.462 ns
 Clock pin slew at tt_025C_1v80                   0.142 ns at most
@@ -1519,4 +1519,7 @@ with its record in runs/.
 - The stage's base check was seen to fail, on a diode that the router's own
   antenna cure put over fill (runs X10 and X11); the router now cures
   antennas with metal bridges alone.
+- Sign-off's record check fails until a run with --record writes the rows
+  of ``pcr_metal`` into runs/signoff.csv, and the release run of release
+  1.4 has not been run. Run S15 passed every other check.
 

@@ -207,8 +207,8 @@ metal-check-clocks: $(METAL_DB)
 # own domain, the spares in use counted as flops.
 metal-check-final: $(METAL_DB)
 	@mkdir -p $(METAL_CHECKS)/final
-	@$(metal_in_root) CHECK_FINAL=1 CHECK_TRACE=1 CHECK_SPARES_USED=$(CURDIR)/$(METAL_USED) \
-	    $(call lay_out,scripts/check_floorplan.tcl,$(CURDIR)/$(METAL_CHECKS)/final/check_floorplan.log) \
+	@( $(metal_in_root) CHECK_FINAL=1 CHECK_TRACE=1 CHECK_SPARES_USED=$(CURDIR)/$(METAL_USED) \
+	    $(call lay_out,scripts/check_floorplan.tcl,$(CURDIR)/$(METAL_CHECKS)/final/check_floorplan.log) ) \
 	    || { grep "^check" $(METAL_CHECKS)/final/check_floorplan.log; false; }
 	@grep "^check" $(METAL_CHECKS)/final/check_floorplan.log
 
@@ -267,8 +267,8 @@ metal-xsim: $(METAL_DESIGN)
 # use taken from the stage's list; every other spare must still be free.
 metal-check-spares: $(METAL_DB)
 	@mkdir -p $(METAL_CHECKS)/spares
-	@$(metal_in_root) CHECK_FINAL=1 CHECK_VERSION=0x03 CHECK_SPARES_USED=$(CURDIR)/$(METAL_USED) \
-	    $(call lay_out,scripts/check_spares.tcl,$(CURDIR)/$(METAL_CHECKS)/spares/final.log) > /dev/null; \
+	@( $(metal_in_root) CHECK_FINAL=1 CHECK_VERSION=0x03 CHECK_SPARES_USED=$(CURDIR)/$(METAL_USED) \
+	    $(call lay_out,scripts/check_spares.tcl,$(CURDIR)/$(METAL_CHECKS)/spares/final.log) > /dev/null ); \
 	status=$$?; grep -E '^(check|figure|Error)' $(METAL_CHECKS)/spares/final.log; test $$status = 0
 
 # A copy with one input of a free spare moved off its tie onto a logic net

@@ -1102,8 +1102,74 @@ proc buffer_nets_release {nets} {
     }
     dict for {name net} $nets {
         if {[dict exists $served $name]} continue
-        if {![invert_twice_release $net]} { buffer_net_release $net }
+        if {[invert_twice_release $net]} continue
+        if {[load_reach $net] > 2 * $::drive_reach} {
+            # a repeater next to the driver would only move the long wire
+            # onto its own output: split the wire at its middle first
+            if {![delay_net_release $net middle] && ![buffer_net_release $net]} { delay_net_release $net }
+        } elseif {![delay_net_release $net] && ![buffer_net_release $net]} {
+            delay_net_release $net middle
+        }
     }
+}
+
+# Where neither a buffer nor a pair of inverters is free near a driver, a
+# free spare delay cell repeats the change's loads: its input is a short
+# load on the weak driver, and its output (0.1 pF at most at ss, twice a
+# nand4_1's) drives the wire on. It is the one nearest to the driver,
+# within drive_reach, or, where the farthest load lies more than twice
+# drive_reach away, the one nearest to the middle of the wire, within the
+# islands' reach, since next to the driver it would only carry the long
+# wire itself. Every island has one delay cell; hold repair takes its
+# cells after this. Run X24 of release 1.4 left 2 of X23's 7 misses.
+set delay_master [function_master dly0]
+
+# the farthest load of the change on a net, in um from its driver
+proc load_reach {net} {
+    set source [[$net getFirstOutput] getInst]
+    set spare_driver [dict exists $::taken [$source getName]]
+    lassign [centre_of $source] sx sy
+    set far 0.0
+    foreach iterm [$net getITerms] {
+        if {![is_load $iterm] || (!$spare_driver && ![dict exists $::taken [[$iterm getInst] getName]])} continue
+        lassign [centre_of [$iterm getInst]] x y
+        set far [expr {max($far, [microns [expr {abs($x - $sx) + abs($y - $sy)}]])}]
+    }
+    return $far
+}
+
+proc delay_net_release {net {at driver}} {
+    set driver [$net getFirstOutput]
+    set source [$driver getInst]
+    set spare_driver [dict exists $::taken [$source getName]]
+    set moved [lmap iterm [$net getITerms] {
+        if {![is_load $iterm] || (!$spare_driver && ![dict exists $::taken [[$iterm getInst] getName]])} continue
+        set iterm
+    }]
+    if {![llength $moved]} { return 0 }
+    lassign [centre_of $source] sx sy
+    set reach $::drive_reach
+    if {$at eq "middle"} {
+        lassign [mean [lmap iterm $moved { centre_of [$iterm getInst] }]] lx ly
+        set sx [expr {($sx + $lx) / 2}]
+        set sy [expr {($sy + $ly) / 2}]
+        set reach $::spare_reach
+    }
+    set delay [nearest_spare $::delay_master $sx $sy]
+    set distance [microns [expr {abs([lindex [centre_of $delay] 0] - $sx) + abs([lindex [centre_of $delay] 1] - $sy)}]]
+    if {$distance > $reach} { return 0 }
+    dict set ::taken [$delay getName] [$net getName]
+    set branch [odb::dbNet_create $::block metal_buffer_[incr ::buffer_count]]
+    set input  [$delay findITerm A]
+    set output [$delay findITerm X]
+    detach $input
+    attach $input $net
+    attach $output $branch
+    foreach iterm $moved { detach $iterm; attach $iterm $branch }
+    lappend ::used [list dly0 [island_of $delay] [$delay getName] "slew of [$net getName]" $distance]
+    puts [format "metal: %s buffers %s from %s as a delay cell, %d loads, %.1f um from the %s" \
+        [$delay getName] [$net getName] [$source getName] [llength $moved] $distance $at]
+    return 1
 }
 
 # Where no buffer is free near a driver, two free spare inverters repeat

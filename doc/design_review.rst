@@ -238,9 +238,9 @@ No.  Failing case                                    Severity  Fix              
      hold at D pins alone.                                     removal of each new reset pin are judged in   sign-off timing
                                                                both modes at ss and ff, and the stage's
                                                                hold repair takes D, SCD and new reset pins.
-40   The read-data registers of the register bridge  serious   Buffers are handed out nearest first and      listed: see
-     have three islands within 200 um, with one                pairs of spare inverters repeat a net where   section 17.5 of
-     buffer, one mux and one inverter each, and the            no buffer is near; what remains is listed.    the specification
-     weak gates of the read multiplexer miss the
-     1.5 ns slew limit at ss beyond about 150 um.
+40   The read-data registers of the register bridge  serious   Buffers are handed out nearest first, pairs   listed: see
+     have three islands within 200 um, with one                of spare inverters repeat a net where no      section 17.5 of
+     buffer, one mux and one inverter each, and the            buffer is near, and spare delay cells where   the specification
+     weak gates of the read multiplexer miss the               neither is (7 misses to 2); what remains is
+     1.5 ns slew limit at ss beyond about 150 um.              listed.
 ===  ==============================================  ========  ============================================  ==================

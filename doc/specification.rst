@@ -1430,12 +1430,16 @@ a free spare buffer within 140 um of its driver, the nearest pairs of net
 and buffer first; the loads that move behind it are every load of a spare
 driver, or the change's loads of a driver that the layout already had.
 Where no buffer is free so near, two free spare inverters repeat the net,
-one near the driver and one near the loads, and failing that the buffer
-nearest to the point half way to the loads. The router cures antennas with
-metal bridges alone, since its own cure may put a diode over fill. Hold at the fast
-corner, at the change's data, scan data and new reset pins, is repaired
-with spare delay cells, and antenna faults with spare diodes. No cell is
-added, moved, resized or removed.
+one near the driver and one near the loads. Failing that, a free spare
+delay cell takes the loads: the one nearest to the driver, within 140 um,
+or, where the farthest load lies more than 280 um from the driver, the one
+nearest to the middle of the wire, within 200 um, since next to the driver
+it would only carry the long wire itself. Where neither is free, the
+buffer nearest to the point half way to the loads takes them. The router
+cures antennas with metal bridges alone, since its own cure may put a diode
+over fill. Hold at the fast corner, at the change's data, scan data and
+new reset pins, is repaired with spare delay cells, and antenna faults with
+spare diodes. No cell is added, moved, resized or removed.
 
 17.4 Targets of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

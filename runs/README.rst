@@ -30,11 +30,13 @@ stage alone, to count islands. Runs S11 and S12 are sign-off of V4's layout,
 whole and with --record, and S13 is the release run of all four, whose
 lines give releases 1.0 to 1.3; it signed off 1.3. Runs M1 to M7 are of the metal-only stage on its
 probe, M7 at a forced hold margin of 0.5 ns; M1 to M5 ran on work trees,
-and their timing stands in their record. Runs X1 to X23 are of release
+and their timing stands in their record. Runs X1 to X24 are of release
 1.4's metal-only stage (``pcr_metal``), timed by the stage's own timer;
-X12 is the first that wrote its database, X14 and X23 ran through make, and
-the others are in their record. Run S14 is sign-off's layout, timing and
-logic checks on X14's layout, and S15 the whole sign-off of X23's.
+X12 is the first that wrote its database, X14, X23 and X24 ran through
+make, and the others are in their record. Run S14 is sign-off's layout,
+timing and logic checks on X14's layout, S15 the whole sign-off of X23's,
+and S16 sign-off with --record on X24's layout, which wrote the rows of
+``pcr_metal``.
 Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
@@ -110,6 +112,7 @@ S14    1.4, layout      work     +0.865    0      +0.070    n/a         0      3
 X23    metal-only, 1.4  038de7d  +0.865    0      +0.095    n/a         0      n/a         metal_release14.rst
 S15    1.4, whole       6d1c119  +0.868    0      +0.095    n/a         0      359,988     metal_release14.rst
 L4     landing checks   d5011ac  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
+X24    metal-only, 1.4  2a6ba0f  +0.866    0      +0.093    n/a         0      n/a         metal_release14.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

@@ -1,5 +1,5 @@
 ==================================================
-Release 1.4, the metal-only change, X1 to X23
+Release 1.4, the metal-only change, X1 to X24
 ==================================================
 
 Release 1.4 makes lane switch-off and FIT_STATUS in metal alone on release
@@ -8,11 +8,11 @@ section 17). Every run below ran ``spare/metal.tcl`` in release 1.3's work
 folder, at six threads, on the database that make had rebuilt and that
 ``make metal-base-check`` had found equal to the digest of release run
 S13's layout (``base-check: PASS 281676 components in 632 rows and 35 base
-layers``). X1 to X12, X14 and X23 ran through ``make metal-stage``; X13
-and X15 to X22 ran the same script by hand into folders of their own, with
-the clock check of ``make metal-check-clocks`` on each at tt and ss, while
-sign-off read the layout that make had built. No run was committed at the
-time.
+layers``). X1 to X12, X14, X23 and X24 ran through ``make metal-stage``;
+X13 and X15 to X22 ran the same script by hand into folders of their own,
+with the clock check of ``make metal-check-clocks`` on each at tt and ss,
+while sign-off read the layout that make had built. No run was committed at
+the time; X24's script is commit 2a6ba0f.
 
 1 Cones
 =======
@@ -95,28 +95,62 @@ X21    each new register confined to spare flops within 120 um of a leaf of
 X22    X21 with at most one new register in each island, the most confined
        first: clock slew 142 ps, skew 0.462 ns, insertion 2.947 ns, setup
        +0.865 ns, hold +0.095 ns, 7 misses, worst 2.29 ns
-X23    X22 through make: release 1.4's layout
+X23    X22 through make: release 1.4's layout until X24
+X24    where no buffer or inverter pair is free near a driver, a free spare
+       delay cell repeats the change's loads: the one nearest to the driver
+       within 140 um, or, where the farthest load is over 280 um away, the
+       one nearest to the middle of the wire within 200 um. Two trials by
+       hand came first: delay cells next to the driver alone left 5 misses
+       (two of them delay cells carrying 500 to 600 um), and with the middle
+       as the last resort 3 (worst 1.88 ns). A third trial, handing out the
+       delay cells nearest first over all nets as the buffers are, left 3
+       misses and took setup to +0.147 ns, since a delay cell went onto the
+       seven-load net of the CONTROL decode, and was not kept. X24 through
+       make: 2 misses, worst 2.02 ns, setup +0.866 ns, hold +0.093 ns (the
+       stage's timer), 150 nets rerouted, 63 spares. Release 1.4's layout
 =====  =========================================================================
 
 3 What stays over the limit
 ===========================
 
-Seven nets stay over the slew or load limit on X22's layout, each an
-existing weak gate that the change loads from a spare more than about
-150 um away, where no buffer and no pair of inverters was left near the
-driver. The worst is FIFO lane 1's net at 2.29 ns against 1.5 ns. X13
+Seven nets stayed over the slew or load limit on X22's and X23's layout,
+each an existing weak gate that the change loads from a spare more than
+about 150 um away, where no buffer and no pair of inverters was left near
+the driver. The worst was FIFO lane 1's net at 2.29 ns against 1.5 ns. X13
 left five, but put a new flop out of its clock leaves' reach, which the
-clock slew limit does not allow.
+clock slew limit does not allow. X24 repeats five of the seven with spare
+delay cells, which every island has and which hold repair had not needed,
+and two stay over the limit:
+
+======================  ===============  =========  ===================================
+Driver                  Cell             Slew (ss)  Load of the change
+======================  ===============  =========  ===================================
+spare_i85_dly0          dlygate4sd3_1    2.02 ns    lane_off[3]'s write mux, spare_i25
+                        (repeats         (0.14 pF,  at (891, 887), about 600 um away
+                        reg_wdata[7])    0.10 max)
+_28805_ (CONTROL)       nand2_1          1.68 ns    the same mux's select
+======================  ===============  =========  ===================================
+
+lane_off[3]'s flop stands in island 26 at (1239, 884), within reach of its
+clock leaf, but its write mux went to island 25, 350 um west, since the
+seven read-data muxes had taken the free muxes around the register bridge
+(metal/spare_budget.tsv counts 2 free muxes within 200 um where lane 2's
+region needs 6). Both nets then cross about 600 um from the bridge, and no
+buffer, delay cell or inverter is free within 200 um of the bridge's
+write-data registers or of the middle of the wire. The X23 table of the
+seven drivers, for the record (three cells corrected from the final DEF:
+the write-data registers are sdfrtp_1, ``_24089_`` is a nor2_1 and
+``_28805_`` the CONTROL decode's nand2_1):
 
 ======================  ===============  ===================================
 Driver                  Cell             Load of the change
 ======================  ===============  ===================================
 _31662_ (FIFO lane 1)   nand4_1          inverter of the lane's mend
-reg_wdata[4]            sdfxtp_1         lane_off[0]'s write mux
-reg_wdata[7]            sdfxtp_1         lane_off[3]'s write mux
+reg_wdata[4]            sdfrtp_1         lane_off[0]'s write mux
+reg_wdata[7]            sdfrtp_1         lane_off[3]'s write mux
 _41853_ (fit's end)     and2_1           FIT_STATUS load gates
-_24089_ (fit's end)     nor3_1           FIT_STATUS load gates
-_28805_ (CONTROL, inv)  inv_1            lane_off's write muxes
+_24089_ (fit's end)     nor2_1           FIT_STATUS load gates
+_28805_ (CONTROL)       nand2_1          lane_off's write muxes
 _32544_ (read bit 6)    nand4_1          read-data mux
 ======================  ===============  ===================================
 
@@ -131,13 +165,15 @@ about 150 um of wire. Three well-founded kinds of attempt within metal
 alone (the choice of spares by drive strength and reach, X7 and X8; buffers
 and inverter pairs handed out nearest first, X9 and X13; wider spacing, X10)
 brought the count from 21 to 5, and the clock slew limit then took it back
-to 7 (X15 to X22). The misses stay listed (design review case 40); no cell
-was added or moved to close them.
+to 7 (X15 to X22). A fourth, spare delay cells as repeaters (X24), took it
+to 2. The two misses stay listed (design review case 40); no cell was added
+or moved to close them.
 
-Timing after X22, from the stage's own timer: setup +0.865 ns (func, ss),
-hold +0.095 ns (ff). No endpoint of the change needed a spare delay cell.
+Timing after X24, from the stage's own timer: setup +0.866 ns (func, ss),
+hold +0.093 ns (ff); through the change's spares +1.922 ns and +0.373 ns.
+No endpoint of the change needed a spare delay cell for hold.
 
-4 Release 1.4's layout, X23
+4 Release 1.4's layout, X24
 ===========================
 
 The new registers and their connections are listed below (the stage's
@@ -165,10 +201,10 @@ output net.
 ======  ======  ============  ===========  ============  ===============
 Mode    Corner  Recovery      Removal      Hold at D     Hold at SCD
 ======  ======  ============  ===========  ============  ===============
-func    ss      +5.430 ns     +4.039 ns    +1.780 ns     +0.577 ns
-func    ff      +10.313 ns    +1.370 ns    +0.496 ns     +0.103 ns
-shift   ss      +14.750 ns    +5.090 ns    +1.780 ns     +0.577 ns
-shift   ff      +20.460 ns    +1.779 ns    +0.496 ns     +0.103 ns
+func    ss      +5.425 ns     +4.044 ns    +1.783 ns     +0.577 ns
+func    ff      +10.311 ns    +1.372 ns    +0.497 ns     +0.103 ns
+shift   ss      +14.750 ns    +5.090 ns    +1.783 ns     +0.577 ns
+shift   ff      +20.460 ns    +1.779 ns    +0.497 ns     +0.103 ns
 ======  ======  ============  ===========  ============  ===============
 
 The lane gating's paths, to the four event-valid registers at the FIFO's
@@ -178,13 +214,14 @@ hold (worst over the scenes, before and after the stage):
 ==========================  =====================  =====================
 Endpoint                    Setup                  Hold
 ==========================  =====================  =====================
-word_event_valid[0]/D       +7.137 -> +4.941 ns    +0.235 -> +0.603 ns
-word_event_valid[1]/D       +7.282 -> +4.565 ns    +0.213 -> +0.601 ns
-word_event_valid[2]/D       +6.573 -> +5.100 ns    +0.222 -> +0.561 ns
+word_event_valid[0]/D       +7.137 -> +4.956 ns    +0.235 -> +0.597 ns
+word_event_valid[1]/D       +7.282 -> +3.769 ns    +0.213 -> +0.604 ns
+word_event_valid[2]/D       +6.573 -> +5.090 ns    +0.222 -> +0.561 ns
 word_event_valid[3]/D       +5.645 -> +4.099 ns    +0.224 -> +0.476 ns
 ==========================  =====================  =====================
 
-The worst read-data pin went from +5.936 to +1.922 ns of setup. The
+Lane 1's path carries the delay cell that repeats its mend (+4.565 ns on
+X23). The worst read-data pin went from +5.936 to +1.922 ns of setup. The
 spares used by function against the budget set before the stage
 (``make metal-budget-used``):
 
@@ -197,14 +234,18 @@ nand      10    10
 inv       10    40
 aoi       4     4
 nor       2     2
-buf       14    17
-dly       0     16
+buf       12    17
+dly       7     16
 diode     0     17
-nets      145   404
+nets      150   404
 ========  ====  ======
 
+The budget of delay cells was set for hold, and X24 uses its seven delay
+cells to repeat nets for slew: counted with the buffers, 19 spares repeat
+nets against the 17 buffers budgeted for that, which ``make
+metal-budget-used`` does not see, since it judges each function alone.
 With one spare fewer of the first function used, the same judge fails
-(``make metal-budget-used-bad``: ``budget: FAIL buf 14 used of 0``, the
+(``make metal-budget-used-bad``: ``budget: FAIL buf 12 used of 0``, the
 first row of the list being a buffer). The masks that differ from the
 digest are li1, mcon, met1, via, met2, via2, met3, via3 and met4
 (``make metal-masks``); a copy of the GDS with one poly shape more fails

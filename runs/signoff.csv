@@ -60,6 +60,26 @@ pcr_eco,setup_slack_ns,0.973667
 pcr_eco,synth_cells,27002
 pcr_eco,timed_endpoints,30125
 pcr_eco,wire_length_um,1.84819e+06
+pcr_metal,bench_cycles,5515
+pcr_metal,bench_ingest_events_per_cycle,4
+pcr_metal,bench_report_cycles_max,334
+pcr_metal,bench_update_lanes,4
+pcr_metal,bench_workload_end_ns,89428
+pcr_metal,bench_workload_start_ns,15883
+pcr_metal,cell_area_um2,359988
+pcr_metal,core_area_um2,4.3735e+06
+pcr_metal,die_area_um2,4.46423e+06
+pcr_metal,excepted_endpoints,306
+pcr_metal,exceptions,24
+pcr_metal,hold_slack_ns,0.093041
+pcr_metal,ingest_per_lane,1
+pcr_metal,max_delays_ns,18
+pcr_metal,period_ns,13.333
+pcr_metal,power_mw,84.4192
+pcr_metal,setup_slack_ns,0.869218
+pcr_metal,synth_cells,44043
+pcr_metal,timed_endpoints,30167
+pcr_metal,wire_length_um,1.86839e+06
 pcr_spare,bench_cycles,5515
 pcr_spare,bench_ingest_events_per_cycle,4
 pcr_spare,bench_report_cycles_max,334

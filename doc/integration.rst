@@ -692,10 +692,11 @@ Chain  Domain   Flops in release 1.4
 7      cfg      67
 =====  =======  =====================
 
-Release 1.4 is not signed off. Seven nets that the change loads stay over
-the slew or load limit at ss_100C_1v60 (worst 2.29 ns against 1.5 ns), so
-sign-off's electrical check stays open (run S15, runs/metal_release14.rst).
-Setup is +0.868 ns and hold +0.095 ns inside the block, as in release 1.3
-within 20 ps, and every port budget holds (make metal-read-views). Every other
-figure is listed with its run in the README and in Vryheid-PCR
-specification, section 17.
+Release 1.4 is not signed off. Two nets that the change loads stay over
+the slew or load limit at ss_100C_1v60 (worst 2.02 ns against 1.5 ns, run
+X24), both inside the block on the path of a CONTROL write to lane_off[3],
+so sign-off's electrical check stays open (runs/metal_release14.rst).
+Setup is +0.869 ns and hold +0.093 ns inside the block (run S16), as in
+release 1.3 within 20 ps, and every port budget holds (make
+metal-read-views). Every other figure is listed with its run in the README
+and in Vryheid-PCR specification, section 17.

@@ -241,9 +241,10 @@ nets      150   404
 ========  ====  ======
 
 The budget of delay cells was set for hold, and X24 uses its seven delay
-cells to repeat nets for slew: counted with the buffers, 19 spares repeat
-nets against the 17 buffers budgeted for that, which ``make
-metal-budget-used`` does not see, since it judges each function alone.
+cells to repeat nets for slew: with the 12 buffers and the 2 pairs of
+inverters, 21 repeaters stand against the 17 buffers (or pairs) budgeted
+for slew and load, over that budget, which ``make metal-budget-used`` does
+not see, since it judges each function alone.
 With one spare fewer of the first function used, the same judge fails
 (``make metal-budget-used-bad``: ``budget: FAIL buf 12 used of 0``, the
 first row of the list being a buffer). The masks that differ from the

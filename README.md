@@ -17,9 +17,9 @@ chip's next mask set: 1.1's function, outline and pins, laid out afresh
 with 91 islands of spare cells, ID version bits on tie cells and decap, and
 a scripted stage that makes a functional fix in metal alone. Release 1.4 is
 the first such fix: lane switch-off and the register FIT_STATUS, made on
-1.3's routed database with 58 spare cells and new wiring alone.
+1.3's routed database with 63 spare cells and new wiring alone.
 
-![Routed layout of pcr, release 1.4: the nets that the metal-only change routes on release 1.3's layout, in yellow (run X23)](doc/pcr_metal_layout.png)
+![Routed layout of pcr, release 1.4: the nets that the metal-only change routes on release 1.3's layout, in yellow (run X24)](doc/pcr_metal_layout.png)
 
 ## Targets and results
 
@@ -48,23 +48,24 @@ the last digit, and were signed off before in runs S8 to S10. Release 1.4,
 metal-only change of 1.3 (runs/metal_release14.rst): every cell of 1.3
 stays, fill and decap included, and the masks li1, mcon and met1 to met4
 with their vias change. It is not signed off: run S15, the whole sign-off of
-its layout, passed 29 checks, left electrical open on seven nets that the
-change loads over the slew or load limit at ss, and failed record, since
-runs/signoff.csv holds no row of `pcr_metal` yet. Each figure below
+run X23's layout, passed 29 checks and left electrical open on seven nets
+that the change loads over the slew or load limit at ss; run X24 repeats
+five of them with spare delay cells, and two stay over the limit. Run S16
+wrote `pcr_metal`'s rows into runs/signoff.csv. Each figure below
 names its run, and runs/README.rst has the run table. Figures on SRAM
 paths rest on the macros' typical-only Liberty and are estimates.
 
-| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) | 1.4, metal-only (X23, S15) |
+| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) | 1.4, metal-only (X24, S16; S15 on X23) |
 |---|---|---|---|---|---|---|
 | core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns | 13.333 ns | 13.333 ns |
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) | +0.868 ns (func), +13.347 ns (shift, the same recovery) |
-| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns | +0.095 ns | +0.095 ns |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) | +0.869 ns (func, S16), +13.347 ns (shift, the same recovery, S15) |
+| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns | +0.095 ns | +0.093 ns (S16) |
 | evt_clk, cfg_clk, scan_clk setup and hold, port budgets (slot_ready 6.0, slot out 5.3, ptg 6.7 ns) | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 | met; slot_ready +0.919 ns at the model (doc/integration.rst, section 11) | met; models read back (make spare-read-views) | met; models read back (make metal-read-views) |
 | crossing and reset bounds | 12.0 ns; 11.0 ns for 1.2, Gray pointers 6.0 ns | met | met | met | met | met |
 | core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss | 2.967 ns at ss | 2.935 ns at ss | 2.947 ns at ss, new sinks included |
 | core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | 0.525 ns at ss | 0.463 ns at ss | 0.450 ns at ss | 0.462 ns at ss |
 | scheduled offsets realized | within 150 ps | no offset needed (flow/clock_schedule.tsv) | no offset needed (eco/clock_schedule.tsv) | no offset needed (grade/clock_schedule.tsv, runs/grade_schedule.rst) | no offset needed (spare/clock_schedule.tsv) | no offset needed (spare/clock_schedule.tsv) |
-| hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) | 0.12% (109 cells) | 0.14% (118 cells) | 0.14% (118 cells); no spare delay cell needed |
+| hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) | 0.12% (109 cells) | 0.14% (118 cells) | 0.14% (118 cells); no spare delay cell needed for hold, 7 repeat nets for slew |
 | utilization, aspect, die area | 45% (+-1 point), 3:2, <= 4.48e6 um2 | 45.00%, 4.464e6 um2 | 45.03%, 4.464e6 um2 | 45.36%, 4.464e6 um2 | 45.27%, 4.464e6 um2 | 45.27%, 4.464e6 um2 |
 | outline and pins of 1.1 | equal | n/a | n/a | equal (make grade-check-outline) | equal (make spare-check-outline) | equal (frozen against 1.3) |
 | signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 |
@@ -72,29 +73,29 @@ paths rest on the macros' typical-only Liberty and are estimates.
 | global route overflow | none | 0 | 0 | 2 tracks over the adjusted capacity on 2 edges with free tracks; detailed routing clean | 0 | n/a; no router violation |
 | ingest per update lane; events per second | >= 1.0; 360 M for 1.2 | 1.00 (LANES = 4) | 1.00 | 1.00; 360 M events/s | 1.00 | 1.00 |
 | frame boundary to new centre | <= 512 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles |
-| size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells | 28,320 cells | 26,320 cells | 1.3's cells; 58 spares put to use |
+| size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells | 28,320 cells | 26,320 cells | 1.3's cells; 63 spares put to use |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean |
-| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) | 93.5 mW at 90 MHz (estimate) | 84.4 mW (estimate) | 84.4 mW (estimate) |
+| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) | 93.5 mW at 90 MHz (estimate) | 84.4 mW (estimate) | 84.4 mW (estimate, S16) |
 | bench, coverage, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.39%; RTL equal to 1.1's (make spare-equiv-release) | pass, twelve runs with the new functions in registers; lines 99.59%, branches 98.42%; synthesis onto spares equal to 1.4's RTL (make metal-equiv-synth) |
 | gate-level runs | pass | pass | pass | pass, 24 of 24, with the grade's bench patch (runs/grade_reset_groups.rst) | pass, 24 of 24 | pass, 24 of 24 |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20; 16 broken copies of the new logic all caught |
 | scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) | pass (8 chains, 827 to 67 flops) | pass (8 chains, 827 to 67 flops; the 99 spare flops in none) | pass (8 chains, 826 to 830 core flops; the 7 new flops in chains 1 to 3) |
-| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a | n/a | 0, 0; 149 (at most 404) |
-| spare islands, cells | every site within 200 um of a whole island | n/a | n/a | n/a | 91 islands, 1,191 cells; worst site 199.69 um (make spare-check-islands) | 58 spares used; 951 left free, with 182 ties (metal/spare_table.tsv) |
+| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a | n/a | 0, 0; 150 (X24's stage; at most 404) |
+| spare islands, cells | every site within 200 um of a whole island | n/a | n/a | n/a | 91 islands, 1,191 cells; worst site 199.69 um (make spare-check-islands) | 63 spares used; 946 left free, with 182 ties (metal/spare_table.tsv) |
 | spare area | 1.5% to 3% of cell area | n/a | n/a | n/a | 9,701 um2, 2.69% | as 1.3 |
 | decap | out of utilization, hold share and netlist | n/a | n/a | n/a | 154,981 cells, 1.85e6 um2 | as 1.3 |
-| metal-only stage on the probe | base layers, pins, outline frozen; one new cell fails | n/a | n/a | n/a | frozen, equivalence and timing pass (+0.720 ns, +0.094 ns), 17 spares; one new cell fails frozen (run M6) | the stage on the release: frozen and equivalence pass; 7 nets over the slew or load limit (listed) |
+| metal-only stage on the probe | base layers, pins, outline frozen; one new cell fails | n/a | n/a | n/a | frozen, equivalence and timing pass (+0.720 ns, +0.094 ns), 17 spares; one new cell fails frozen (run M6) | the stage on the release: frozen and equivalence pass; 2 nets over the slew or load limit (listed) |
 
 ## Status
 
 Releases 1.0 to 1.3 are **signed off** (run S13, SIGNOFF PASS for `pcr`,
 `pcr_eco`, `pcr90` and `pcr_spare`; 1.0 to 1.2 also S10, 1.0 and 1.1 S8
-and S9). Release 1.4 (`pcr_metal`) is **not signed off**: in run S15
-sign-off's electrical check stays open on seven nets, listed in tb/pending
-with the metal-only stage's own verdict, and its record check fails until a
-run with --record writes `pcr_metal`'s rows into runs/signoff.csv. Its
-release run, make signoff with --release from a clean checkout, has not
-been run. The layouts of 1.0 and
+and S9). Release 1.4 (`pcr_metal`) is **not signed off**: sign-off's
+electrical check stays open on two nets of run X24's layout (seven on X23's
+in run S15), listed in tb/pending with the metal-only stage's own verdict.
+Run S16 wrote `pcr_metal`'s rows into runs/signoff.csv. Its release run,
+make signoff with --release from a clean checkout of commit c21b80f, was
+started as run S17 (runs/signoff_release.rst). The layouts of 1.0 and
 1.1 are unchanged; their hand-off views were issued again from commit
 c7a266c (run H3), with the SPEF from sign-off's own extraction and the
 block's derate in every model arc (runs/handoff_derates.rst). Open and
@@ -149,15 +150,17 @@ listed items, recorded in runs/:
   run, and its own guard that no cell was added or moved has not been seen
   to fail (sign-off's frozen check has, on the probe with one cell more). The probe ran sign-off's frozen, equivalence
   and timing checks and its own ID read-back only (runs/probe_metal_only.rst).
-- 1.4: seven nets that the metal-only change loads stay over the slew or
-  load limit at ss (worst 2.29 ns against 1.5 ns). Each is a weak gate of
-  the layout, at the register bridge's read data, the FIFO's output or the
-  fit's end, that the change loads from a spare more than about 150 um
-  away, with no spare buffer or pair of spare inverters left near it: the
-  bridge's read-data registers have three islands within 200 um and the
-  FIFO's output one within 150 um. Twenty-three stage runs brought the
-  count from 21 to 5, and the clock slew limit at the new flops then set
-  it at 7 (runs/metal_release14.rst, design review case 40).
+- 1.4: two nets that the metal-only change loads stay over the slew or
+  load limit at ss (worst 2.02 ns against 1.5 ns, run X24): write-data bit
+  7 of the register bridge, repeated by a spare delay cell that carries
+  about 600 um to lane_off[3]'s write mux, and that mux's select from the
+  CONTROL decode. The mux stands 350 um from its flop, since the read-data
+  muxes took the free muxes near the bridge, and no spare buffer, delay
+  cell or inverter is left within 200 um of it. Twenty-three stage runs
+  brought the count from 21 to 5 and the clock slew limit at the new flops
+  set it at 7; spare delay cells as repeaters took it to 2 (X24;
+  runs/metal_release14.rst, design review case 40). With them 21
+  repeaters stand against the 17 budgeted for slew and load.
 - 1.4: the count of the change before layout (metal/spare_budget.tsv)
   shows four groups short of free spares within 200 um of where they are
   needed. The metal-only stage's guard that no cell was added or moved

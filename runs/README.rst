@@ -113,6 +113,7 @@ X23    metal-only, 1.4  038de7d  +0.865    0      +0.095    n/a         0      n
 S15    1.4, whole       6d1c119  +0.868    0      +0.095    n/a         0      359,988     metal_release14.rst
 L4     landing checks   d5011ac  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 X24    metal-only, 1.4  2a6ba0f  +0.866    0      +0.093    n/a         0      n/a         metal_release14.rst
+S16    1.4, record      4138e01  +0.869    0      +0.093    n/a         n/a    359,988     metal_release14.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

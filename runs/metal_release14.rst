@@ -296,3 +296,19 @@ u_slot_accum.bank_oldest, none in the new logic), slack (setup +0.868 ns func
 and +13.347 ns shift at ss, hold +0.095 ns at ff), clocks (clock latency
 3.014 ns, skew 0.476 ns, clock pin slew 119.7 ps), DRC, LVS, antennas,
 IR drop (0.26%) and power (84.4 mW, an estimate).
+
+Run S16 is sign-off with --record on X24's layout (``signoff run
+signoff/pcr_metal.toml -j 6 --only
+bench,size,placement,routing,slack,exceptions,constrained,power,goals
+--record``, from the work tree of commit 2a6ba0f, 47 minutes; the rows were
+committed in 4138e01). Its nine groups passed and it wrote 20 figures of
+``pcr_metal`` into runs/signoff.csv::
+
+    figures: bench_cycles=5515 ... synth_cells=44043 ... cell_area_um2=3.5999e+05
+    wire_length_um=1.8684e+06 power_mw=84.419 period_ns=13.333 setup_slack_ns=0.86922
+    hold_slack_ns=0.093041 timed_endpoints=30167 ...
+    SIGNOFF PARTIAL pcr_metal (not signed off): 9 passed; not applicable: record; ...
+
+A first start of the same command on X23's layout was stopped after its
+slack group, once X24 had left fewer misses, so that the rows come from the
+layout that is released.

@@ -23,8 +23,8 @@ three, whose lines give releases 1.0, 1.1 and 1.2; S10 is the one that
 signed off 1.2. Runs D2 and D3 are bench runs of the grade's patched model
 on its RTL and synthesized netlist, and build no layout. Run L1 is CI's
 landing checks from a clean clone, timed on a quiet machine, L2 the same
-beside other runs and L3 on a quiet machine with release 1.3's steps, and L4
-with release 1.4's steps beside run S15. Runs V1 to V4 are of release 1.3 (``pcr_spare``);
+beside other runs and L3 on a quiet machine with release 1.3's steps, L4
+with release 1.4's steps beside run S15, and L5 the same beside run S17. Runs V1 to V4 are of release 1.3 (``pcr_spare``);
 V1 to V3 ran on a work tree over the commit named, and V3 reached the scan
 stage alone, to count islands. Runs S11 and S12 are sign-off of V4's layout,
 whole and with --record, and S13 is the release run of all four, whose
@@ -114,6 +114,7 @@ S15    1.4, whole       6d1c119  +0.868    0      +0.095    n/a         0      3
 L4     landing checks   d5011ac  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 X24    metal-only, 1.4  2a6ba0f  +0.866    0      +0.093    n/a         0      n/a         metal_release14.rst
 S16    1.4, record      4138e01  +0.869    0      +0.093    n/a         n/a    359,988     metal_release14.rst
+L5     landing checks   88b3401  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

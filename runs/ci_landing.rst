@@ -115,3 +115,20 @@ checks in the background set the time::
 
 The later commits of the landing change documents, run records and the
 header of metal/spare_table.tsv, which no CI step reads.
+
+Run L5 is the same on a clean clone of commit 88b3401, with an empty HOME,
+beside the release run S17, whose layout stages and sign-off runs kept
+four to ten cores busy. Between d5011ac and 88b3401 the metal-only stage's
+script, its make file's recipes, the table of free spares, the pending
+list, runs/signoff.csv, documents and run records changed; no CI step runs
+the stage. Every step passed, in 1,824 s (30.4 min), under the 45 minutes
+allowed; release 1.4's steps took 577 s of the steps run in turn::
+
+    PASS  metal-bench                    263 s
+    PASS  metal-synth                      8 s
+    PASS  metal-equiv-synth                9 s
+    PASS  metal-count                     26 s
+    PASS  metal-bench-broken-ci          271 s
+    PASS  ci-function                   1823 s
+    all steps in 1823 s
+    32 passed, 0 failed

@@ -277,7 +277,13 @@ clock failure led to runs X15 to X22.
 Run S15 is the whole sign-off of X23's layout, from commit 6d1c119's work
 tree (about 2 h 40 min, beside the landing run L4; each of its bench builds took
 about 45 minutes at -O1, since the bench's runs now make one initial block
-of about 300,000 lines of C++). It ended::
+of about 300,000 lines of C++: sign-off's build of 1.4's bench writes
+one C++ file of 18.7 MB, in which the register port's task cfg_access is
+inlined 11,342 times). A trial build with the simulator's no-inline
+directive on cfg_access, cfg_read, cfg_write and expect_register was
+refused (``%Error-IMPURE ... External variable referenced by non-inlined
+function/task``), since the tasks drive the bench's port signals; the
+bench was left as it is. It ended::
 
     OPEN  electrical   15 of 19 items passed
             fail slew/func/ss_100C_1v60: 37 pins over; worst _31662_/Y 2.288 ns (at most 1.488)

@@ -1535,6 +1535,8 @@ with its record in runs/.
 - The stage's base check was seen to fail, on a diode that the router's own
   antenna cure put over fill (runs X10 and X11); the router now cures
   antennas with metal bridges alone.
-- The rows of ``pcr_metal`` in runs/signoff.csv are run S16's. The release
-  run of release 1.4 is recorded in runs/signoff_release.rst.
+- The rows of ``pcr_metal`` in runs/signoff.csv are run S16's. Release 1.4's
+  release run S17 (runs/signoff_release.rst) passed every check of
+  ``pcr_metal`` but electrical (30 passed, record among them), every own
+  check but the stage's verdict, and every bad input failed as it must.
 

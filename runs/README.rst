@@ -35,8 +35,9 @@ and their timing stands in their record. Runs X1 to X24 are of release
 X12 is the first that wrote its database, X14, X23 and X24 ran through
 make, and the others are in their record. Run S14 is sign-off's layout,
 timing and logic checks on X14's layout, S15 the whole sign-off of X23's,
-and S16 sign-off with --record on X24's layout, which wrote the rows of
-``pcr_metal``.
+S16 sign-off with --record on X24's layout, which wrote the rows of
+``pcr_metal``, and S17 the release run of all five, which signed off 1.0 to
+1.3 again and failed 1.4 on electrical alone.
 Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
@@ -115,6 +116,11 @@ L4     landing checks   d5011ac  n/a       n/a    n/a       n/a         n/a    n
 X24    metal-only, 1.4  2a6ba0f  +0.866    0      +0.093    n/a         0      n/a         metal_release14.rst
 S16    1.4, record      4138e01  +0.869    0      +0.093    n/a         n/a    359,988     metal_release14.rst
 L5     landing checks   88b3401  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
+S17    make signoff     c21b80f  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
+       (1.0 to 1.4)              +0.974    0      +0.082    0           0      349,079     eco_window_total.rst
+                                 +0.776    0      +0.098    2 tracks    0      363,889     grade_reset_groups.rst
+                                 +0.884    0      +0.095    0           0      359,988     spare_islands.rst
+                                 +0.869    0      +0.093    n/a         0      359,988     metal_release14.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

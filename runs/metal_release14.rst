@@ -318,3 +318,10 @@ committed in 4138e01). Its nine groups passed and it wrote 20 figures of
 A first start of the same command on X23's layout was stopped after its
 slack group, once X24 had left fewer misses, so that the rows come from the
 layout that is released.
+
+Run S17, the release run of commit c21b80f (runs/signoff_release.rst),
+rebuilt X24's layout byte for byte and ended ``SIGNOFF FAIL pcr_metal (not
+signed off): 30 passed; failed: electrical``: the same two nets (worst
+2.005 ns at spare_i25_mux0/A0, 136 fF at spare_i85_dly0/X), 154 nets
+rerouted, setup +0.869 ns, hold +0.093 ns, record passed against S16's
+rows, and every own check of release 1.4 but the stage's verdict passed.

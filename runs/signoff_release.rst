@@ -245,3 +245,73 @@ The summary of make signoff:
 
 The frozen check's bad input and probe-version-bad are bad inputs: their
 PASS means that the check failed on them as it must.
+
+Release run of release 1.4, run S17
+===================================
+
+Run S17 (commit c21b80f, ``make signoff THREADS=6 SIGNOFF_ARGS=--release``
+from a clean clone into an empty build folder, 15,141 s or 252 min, beside
+CI's run L5 for half an hour) is the release run of release 1.4. It
+rebuilt all five layouts, release 1.3's and then release 1.4's metal-only
+stage in the background chain, and ran every own check. Releases 1.0 to
+1.3 passed with no open item, and ``pcr_metal`` failed on electrical alone:
+
+::
+
+    SIGNOFF PASS pcr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pcr_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pcr90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pcr_spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL pcr_metal (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
+
+    FAIL  electrical   15 of 19 items passed
+            fail slew/func/ss_100C_1v60: 11 pins over; worst spare_i25_mux0/A0 2.005 ns (at most 1.5), spare_i85_dly0/X 2.003 ns (at most 1.499)
+            fail capacitance/func/ss_100C_1v60: 2 pins over; worst spare_i85_dly0/X 136 fF (at most 100.7), _28805_/Y 107.2 fF (at most 93.39)
+            (the same two in shift mode)
+    PASS  record       22 of 22 items passed
+
+With --release the pending row of electrical does not turn the verdict to
+OPEN; the two nets are those of run X24 (runs/metal_release14.rst). Releases
+1.0 to 1.3 ended as in S13, to the last digit (setup +0.98354, +0.97367,
++0.77628 and +0.88395 ns, hold +0.083439, +0.081847, +0.097683 and
++0.095097 ns), and release 1.3's final DEF is byte for byte that of S13.
+Release 1.4's final DEF is byte for byte that of X24 in the work tree.
+Its figures: cells added, removed, resized and moved 0, 154 nets rerouted
+(frozen); setup +0.869 ns (func) and +13.348 ns (shift) at ss, hold
++0.093 ns at ff; clock latency 3.014 ns, skew 0.477 ns, clock pin slew
+119.7 ps; lines 99.59%, branches 98.42%; gate-level runs 24 of 24;
+mutants 26 of 30 and 19 of 20; IR drop 0.26%; 84.4 mW (an estimate);
+DRC, LVS and antennas clean; its record check passed against S16's rows.
+
+The summary of make signoff, which ended with status 2:
+
+::
+
+    PASS signoff-run, check-clocks, check-final, read-views, scan-sim-final, xsim
+    PASS eco-signoff-run, eco-check-clocks, eco-check-final, eco-read-views, eco-scan-sim-final, eco-xsim
+    PASS grade-signoff-run, grade-check-clocks, grade-check-final, grade-read-views, grade-scan-sim-final, grade-xsim
+    PASS grade-bench-bad
+    PASS spare-signoff-run, spare-check-clocks, spare-check-final, spare-read-views, spare-scan-sim-final, spare-xsim
+    PASS spare-check-islands, spare-check-islands-bad, spare-check-chains-bad, spare-check-decap-bad
+    PASS spare-equiv-release, spare-equiv-release-bad, spare-table-check, spare-table-check-bad
+    PASS probe-signoff, probe-frozen-bad, probe-version, probe-version-bad, probe-hold-drill
+    FAIL metal-signoff-run
+    FAIL metal-stage-check
+    PASS metal-check-clocks, metal-check-final, metal-read-views, metal-scan-sim-final, metal-xsim
+    PASS metal-base-check, metal-base-bad, metal-masks, metal-masks-bad
+    PASS metal-budget-check, metal-budget-used, metal-budget-used-bad
+    PASS metal-check-spares, metal-check-spares-bad, metal-trace-bad
+    PASS metal-table-check, metal-table-check-bad, metal-equiv-synth, metal-bench-broken
+    PASS grade-check-outline, spare-check-outline
+    MISS lanes3 (listed miss, not part of the sign-off)
+
+Every bad input failed as it must: metal-base-bad (``base-check: FAIL
+differs from the digest of release 1.3, run S13 in 1 row, cell total``),
+metal-masks-bad (poly), metal-budget-used-bad (``budget: FAIL buf 12 used
+of 0``), metal-check-spares-bad (``check ties: FAIL 1: spare_i00_inv0/A is
+on net2000``), metal-trace-bad (``chain 7 (cfg) holds spare_i25_dff0 of
+domain 'core'``), metal-table-check-bad, and the sixteen broken copies of
+the new logic (``metal-bench-broken: all 16 broken copies fail their
+runs``), besides those of releases 1.1 to 1.3. The two failures are the
+listed misses of tb/pending: sign-off's electrical check and the stage's
+own verdict on the same two nets.

@@ -55,14 +55,14 @@ wrote `pcr_metal`'s rows into runs/signoff.csv. Each figure below
 names its run, and runs/README.rst has the run table. Figures on SRAM
 paths rest on the macros' typical-only Liberty and are estimates.
 
-| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) | 1.4, metal-only (X24, S16; S15 on X23) |
+| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) | 1.4, metal-only (X24, S16, S17) |
 |---|---|---|---|---|---|---|
 | core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns | 13.333 ns | 13.333 ns |
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) | +0.869 ns (func, S16), +13.347 ns (shift, the same recovery, S15) |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) | +0.869 ns (func), +13.348 ns (shift, the same recovery) |
 | hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns | +0.095 ns | +0.093 ns (S16) |
 | evt_clk, cfg_clk, scan_clk setup and hold, port budgets (slot_ready 6.0, slot out 5.3, ptg 6.7 ns) | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 | met; slot_ready +0.919 ns at the model (doc/integration.rst, section 11) | met; models read back (make spare-read-views) | met; models read back (make metal-read-views) |
 | crossing and reset bounds | 12.0 ns; 11.0 ns for 1.2, Gray pointers 6.0 ns | met | met | met | met | met |
-| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss | 2.967 ns at ss | 2.935 ns at ss | 2.947 ns at ss, new sinks included |
+| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss | 2.967 ns at ss | 2.935 ns at ss | 2.947 ns at ss, new sinks included (make metal-check-clocks) |
 | core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | 0.525 ns at ss | 0.463 ns at ss | 0.450 ns at ss | 0.462 ns at ss |
 | scheduled offsets realized | within 150 ps | no offset needed (flow/clock_schedule.tsv) | no offset needed (eco/clock_schedule.tsv) | no offset needed (grade/clock_schedule.tsv, runs/grade_schedule.rst) | no offset needed (spare/clock_schedule.tsv) | no offset needed (spare/clock_schedule.tsv) |
 | hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) | 0.12% (109 cells) | 0.14% (118 cells) | 0.14% (118 cells); no spare delay cell needed for hold, 7 repeat nets for slew |
@@ -80,7 +80,7 @@ paths rest on the macros' typical-only Liberty and are estimates.
 | gate-level runs | pass | pass | pass | pass, 24 of 24, with the grade's bench patch (runs/grade_reset_groups.rst) | pass, 24 of 24 | pass, 24 of 24 |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20; 16 broken copies of the new logic all caught |
 | scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) | pass (8 chains, 827 to 67 flops) | pass (8 chains, 827 to 67 flops; the 99 spare flops in none) | pass (8 chains, 826 to 830 core flops; the 7 new flops in chains 1 to 3) |
-| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a | n/a | 0, 0; 150 (X24's stage; at most 404) |
+| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a | n/a | 0, 0; 154 (S17; at most 404) |
 | spare islands, cells | every site within 200 um of a whole island | n/a | n/a | n/a | 91 islands, 1,191 cells; worst site 199.69 um (make spare-check-islands) | 63 spares used; 946 left free, with 182 ties (metal/spare_table.tsv) |
 | spare area | 1.5% to 3% of cell area | n/a | n/a | n/a | 9,701 um2, 2.69% | as 1.3 |
 | decap | out of utilization, hold share and netlist | n/a | n/a | n/a | 154,981 cells, 1.85e6 um2 | as 1.3 |
@@ -93,9 +93,14 @@ Releases 1.0 to 1.3 are **signed off** (run S13, SIGNOFF PASS for `pcr`,
 and S9). Release 1.4 (`pcr_metal`) is **not signed off**: sign-off's
 electrical check stays open on two nets of run X24's layout (seven on X23's
 in run S15), listed in tb/pending with the metal-only stage's own verdict.
-Run S16 wrote `pcr_metal`'s rows into runs/signoff.csv. Its release run,
-make signoff with --release from a clean checkout of commit c21b80f, was
-started as run S17 (runs/signoff_release.rst). The layouts of 1.0 and
+Run S16 wrote `pcr_metal`'s rows into runs/signoff.csv. Its release run
+S17, make signoff with --release from a clean checkout of commit c21b80f
+(runs/signoff_release.rst), rebuilt all five layouts in 252 minutes and
+gave SIGNOFF PASS again for `pcr`, `pcr_eco`, `pcr90` and `pcr_spare`, to
+the last digit of S13, and SIGNOFF FAIL for `pcr_metal` on electrical
+alone (30 checks passed, record among them); of make signoff's steps only
+metal-signoff-run and metal-stage-check failed, the two listed misses, and
+every bad input failed as it must. The layouts of 1.0 and
 1.1 are unchanged; their hand-off views were issued again from commit
 c7a266c (run H3), with the SPEF from sign-off's own extraction and the
 block's derate in every model arc (runs/handoff_derates.rst). Open and

@@ -88,7 +88,7 @@ paths rest on the macros' typical-only Liberty and are estimates.
 
 ## Status
 
-Releases 1.0 to 1.3 are **signed off** (run S13, SIGNOFF PASS for `pcr`,
+Releases 1.0 to 1.3 are **signed off** (runs S13 and S17, SIGNOFF PASS for `pcr`,
 `pcr_eco`, `pcr90` and `pcr_spare`; 1.0 to 1.2 also S10, 1.0 and 1.1 S8
 and S9). Release 1.4 (`pcr_metal`) is **not signed off**: sign-off's
 electrical check stays open on two nets of run X24's layout (seven on X23's

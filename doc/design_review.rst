@@ -222,8 +222,9 @@ No.  Failing case                                    Severity  Fix              
      release 1.1's ECO was, need about 60 gates;               released read data, and the stage mends each  the cone report
      the register region has eight islands with one            changed pin where the change meets it: one    (make metal-cones),
      gate of each function.                                    mux a read-data bit, 33 gates in all against  make metal-count
-                                                               284 for the whole copy. The count by function
-                                                               and region is committed before the stage.
+                                                               284 for the whole copy. The count by
+                                                               function and region is committed before the
+                                                               stage.
 37   The stage, the frozen start and the mask        serious   A committed digest of release 1.3's cells     make
      comparison take whatever make has just                    and base layers, written from release run     metal-base-check,
      rebuilt, so a changed script or tool would                S13's layout, is compared with the rebuild    metal-base-bad,
@@ -233,14 +234,15 @@ No.  Failing case                                    Severity  Fix              
      or the FIFO is a cfg_clk or evt_clk chain,                own domain, the stage writes the new chain    metal-check-final
      and the chain checks read release 1.3's chain             table, and the trace and the scan shift run   (trace),
      table.                                                    on the metal layout.                          metal-trace-bad
-39   New resets hung on the bypass mux's output      moderate  Resets come from the nearest leaf of the core  the stage's table
-     cost shift recovery, and the stage repaired               reset tree, never its root; recovery and      of new sinks,
-     hold at D pins alone.                                     removal of each new reset pin are judged in   sign-off timing
-                                                               both modes at ss and ff, and the stage's
+39   New resets hung on the bypass mux's output      moderate  Resets come from the nearest leaf of the      the stage's table
+     cost shift recovery, and the stage repaired               core reset tree, never its root; recovery     of new sinks,
+     hold at D pins alone.                                     and removal of each new reset pin are judged  sign-off timing
+                                                               in both modes at ss and ff, and the stage's
                                                                hold repair takes D, SCD and new reset pins.
 40   The read-data registers of the register bridge  serious   Buffers are handed out nearest first, pairs   listed: see
      have three islands within 200 um, with one                of spare inverters repeat a net where no      section 17.5 of
      buffer, one mux and one inverter each, and the            buffer is near, and spare delay cells where   the specification
-     weak gates of the read multiplexer miss the               neither is (7 misses to 2); what remains is
-     1.5 ns slew limit at ss beyond about 150 um.              listed.
+     weak gates of the read multiplexer miss the               neither is (7 misses to 2). A NAND form of
+     1.5 ns slew limit at ss beyond about 150 um.              lane_off[3]'s write mux left 5 (X25, not
+                                                               kept); what remains is listed.
 ===  ==============================================  ========  ============================================  ==================

@@ -1313,9 +1313,9 @@ The items below are listed with release 1.3, each with its record in runs/.
   own ID read-back. The testbench expects version 0x02 and is not run on
   the probe.
 
--------------------------------------------
+----------------------------------------------
 17 Release 1.4, a metal-only functional change
--------------------------------------------
+----------------------------------------------
 
 17.1 The change
 ~~~~~~~~~~~~~~~
@@ -1524,7 +1524,10 @@ with its record in runs/.
   took the free muxes around the register bridge, and no spare buffer,
   delay cell or inverter is left within 200 um of the bridge. Run X23 left
   seven such nets (worst 2.29 ns); spare delay cells as repeaters took five
-  of them in X24 (runs/metal_release14.rst, design review case 40).
+  of them in X24 (runs/metal_release14.rst, design review case 40). The
+  write mux as three NAND functions on spare OR-AND-invert cells cleared
+  the two but moved the choice of the other spares, and left five and six
+  others (hand runs X25 and X26, not kept).
 - Seven delay cells repeat nets for slew, within the 16 budgeted for hold.
   With the 12 buffers and the 2 pairs of inverters, 21 repeaters stand
   against the 17 buffers (or pairs) budgeted for slew and load: over that

@@ -638,9 +638,9 @@ The items listed with release 1.2 stay listed with release 1.3, but for
 the grade's routing, and release 1.3 adds those of the Vryheid-PCR
 specification, section 16.7.
 
--------------------------------------------
+----------------------------------------------
 13 Release 1.4, a metal-only functional change
--------------------------------------------
+----------------------------------------------
 
 Release 1.4 is release 1.3 with lane switch-off (CONTROL[7:4]) and the
 register FIT_STATUS (address 0x06), made in metal alone for a metal spin of

@@ -411,9 +411,9 @@ cfg_rst_n   register  cfg_ack is low in reset. A request raised in the first cfg
                       in section 6.2.
 ==========  ========  ==================================================================
 
---------------------------
+---------------------------
 10 Registers of release 1.4
---------------------------
+---------------------------
 
 Release 1.4 is a metal-only change of release 1.3 (Vryheid-PCR
 specification, section 17). It adds two functions for bring-up of the chip:

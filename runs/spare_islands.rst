@@ -90,14 +90,14 @@ The final layout passed every rule of the spare check
 The figures of the four runs are listed below. Setup and hold are the
 repair stage's, on the timer that follows sign-off.
 
-===  =======  =====================  ==========  =============  =========  ==========
+===  =======  =====================  ==========  =============  ==========  ==========
 Run  Islands  Spare area             Decap       Setup at ss    Hold at ff  Reach
-===  =======  =====================  ==========  =============  =========  ==========
-V1   84       9,542 um2              154,846     +0.428 ns      +0.105 ns  not judged
-V2   84       9,542 um2 (2.65%)      154,846     +0.958 ns      +0.105 ns  209.41 um
-V3   97       11,021 um2 (3.04%)     not built   not built      not built  200 um
-V4   91       9,701 um2 (2.69%)      154,981     +0.880 ns      +0.096 ns  199.69 um
-===  =======  =====================  ==========  =============  =========  ==========
+===  =======  =====================  ==========  =============  ==========  ==========
+V1   84       9,542 um2              154,846     +0.428 ns      +0.105 ns   not judged
+V2   84       9,542 um2 (2.65%)      154,846     +0.958 ns      +0.105 ns   209.41 um
+V3   97       11,021 um2 (3.04%)     not built   not built      not built   200 um
+V4   91       9,701 um2 (2.69%)      154,981     +0.880 ns      +0.096 ns   199.69 um
+===  =======  =====================  ==========  =============  ==========  ==========
 
 V4's utilization is 45.27% (make spare-check-final). Its clock check
 (make spare-check-clocks) gives 2.935 ns of insertion and

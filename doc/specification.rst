@@ -1526,8 +1526,8 @@ with its record in runs/.
   seven such nets (worst 2.29 ns); spare delay cells as repeaters took five
   of them in X24 (runs/metal_release14.rst, design review case 40). The
   write mux as three NAND functions on spare OR-AND-invert cells cleared
-  the two but moved the choice of the other spares, and left five and six
-  others (hand runs X25 and X26, not kept).
+  the two but added two long nets that took repeaters from the same short
+  supply, and left five or six others (hand runs X25 to X27, not kept).
 - Seven delay cells repeat nets for slew, within the 16 budgeted for hold.
   With the 12 buffers and the 2 pairs of inverters, 21 repeaters stand
   against the 17 buffers (or pairs) budgeted for slew and load: over that

@@ -1,5 +1,5 @@
 ==================================================
-Release 1.4, the metal-only change, X1 to X26
+Release 1.4, the metal-only change, X1 to X27
 ==================================================
 
 Release 1.4 makes lane switch-off and FIT_STATUS in metal alone on release
@@ -12,8 +12,9 @@ layers``). X1 to X12, X14, X23 and X24 ran through ``make metal-stage``;
 X13 and X15 to X22 ran the same script by hand into folders of their own,
 with the clock check of ``make metal-check-clocks`` on each at tt and ss,
 while sign-off read the layout that make had built. No run was committed at
-the time; X24's script is commit 2a6ba0f. X25 and X26 ran X24's script by
-hand on edited cone files (section 3), without the clock check.
+the time; X24's script is commit 2a6ba0f. X25 to X27 ran X24's script (X27
+a copy of it) by hand on edited cone files (section 3), without the clock
+check.
 
 1 Cones
 =======
@@ -168,12 +169,12 @@ and inverter pairs handed out nearest first, X9 and X13; wider spacing, X10)
 brought the count from 21 to 5, and the clock slew limit then took it back
 to 7 (X15 to X22). A fourth, spare delay cells as repeaters (X24), took it
 to 2. A fifth, lane_off[3]'s write mux as three NAND functions on spare
-OR-AND-invert cells (X25, X26, below), cleared the two but left 5 and 6
+OR-AND-invert cells (X25 to X27, below), cleared the two but left 5 or 6
 others. The two misses of X24 stay listed (design review case 40); no cell
 was added or moved to close them.
 
 A fifth kind of attempt, the write mux of lane_off[3] in another form,
-ran twice by hand on the script of commit 2a6ba0f (runs X25 and X26, each
+ran by hand on the script of commit 2a6ba0f (runs X25 to X27, each
 into a folder of its own under build/, not through make). The cone file
 that make had generated was copied and its line for ``_59237_`` (mux2_1,
 A0 write-data bit 7, A1 lane_off[3], select ``_28805_``) replaced by three
@@ -186,8 +187,8 @@ the select's other polarity::
     {{_59237_v_} sky130_fd_sc_hd__o21ai_1 {A1 {{new} {u_pcr_regs.lane_off[3]}} A2 {{new} {u_pcr_regs.lane_off[3]}} B1 {{drive} {_28805_} {Y}} Y {{new} {_20943_v}}}}
     {{_59237_} sky130_fd_sc_hd__o21ai_1 {A1 {{new} {_20943_u}} A2 {{new} {_20943_u}} B1 {{new} {_20943_v}} Y {{new} {_20943_}}}}
 
-X26 did the same to lane_off[0]'s write mux ``_59234_`` as well. Both were
-judged by the stage's own verdict and timer only; sign-off did not run on
+X26 did the same to lane_off[0]'s write mux ``_59234_`` as well. X25 to X27
+were judged by the stage's own verdict and timer only; sign-off did not run on
 them, and no equivalence was run on the edited cone files.
 
 =====  ==========================  ======  ==========  ========  =======
@@ -196,6 +197,7 @@ Run    Write muxes as NAND forms   Misses  Worst slew  Setup ss  Hold ff
 X24    none (released layout)      2       2.02 ns     +0.866    +0.093
 X25    lane_off[3]                 5       2.85 ns     +0.877    +0.095
 X26    lane_off[3], lane_off[0]    6       3.06 ns     +0.043    +0.094
+X27    lane_off[3], X24's choices  5       2.96 ns     +0.872    +0.095
 =====  ==========================  ======  ==========  ========  =======
 
 The three cells of X25 went to islands 76, 34 and 26 (the last next to the
@@ -206,7 +208,23 @@ it at island 34 went to 0.31 pF against 0.21 pF (2.17 ns at eleven pins);
 write-data bit 4's delay cell at island 76 reached 2.85 ns; and the new
 NAND at island 34 carried about 350 um to the one at the flop (2.38 ns).
 X26 added a third net of the same kind and a path through the change at
-+0.043 ns. Neither was kept: X24 stays release 1.4's layout, with its two
++0.043 ns.
+
+X27 asked whether the other choices alone had moved. It ran X25's cone file
+on a copy of the script with a block after the moves and swaps that kept
+each choice of X24's ``spares_used.tsv`` whose spare has the cell's master
+(39 cells) and gave the three new cells the nearest free spare of their
+master (islands 76, 34 and 26, as in X25). Five nets still missed, worst
+2.96 ns: the two new nets, from the NAND by the bridge and the one at island
+34 to the one by the flop, took in the first repair round the spare buffer
+of island 76 and the delay cell of island 26, which X24 had given to
+lane_off[1]'s net and to another, and the repairs that followed moved in
+turn: write-data bit 4 to island 33's inverter, lane_off[1]'s net to island
+34's delay cell (2.96 ns, 0.20 pF against 0.10 pF) and the inverted select
+``_07198_`` to island 34's inverter (0.31 pF against 0.21 pF). The cause is the
+same short supply of repeaters within 200 um of the bridge: a form of the
+write mux in three cells adds two long nets that need repeaters from it.
+None of X25 to X27 was kept: X24 stays release 1.4's layout, with its two
 misses listed.
 
 Timing after X24, from the stage's own timer: setup +0.866 ns (func, ss),

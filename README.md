@@ -166,7 +166,8 @@ listed items, recorded in runs/:
   set it at 7; spare delay cells as repeaters took it to 2 (X24;
   runs/metal_release14.rst, design review case 40). Lane_off[3]'s write
   mux as three NAND functions on spare OR-AND-invert cells cleared the two
-  but left five other nets over the limit (hand run X25, not kept). With
+  but its two new long nets took repeaters that others needed, and five
+  nets stayed over the limit (hand runs X25 to X27, not kept). With
   X24's repeaters, 21 stand against the 17 budgeted for slew and load.
 - 1.4: the count of the change before layout (metal/spare_budget.tsv)
   shows four groups short of free spares within 200 um of where they are

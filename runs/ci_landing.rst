@@ -132,3 +132,19 @@ allowed; release 1.4's steps took 577 s of the steps run in turn::
     PASS  ci-function                   1823 s
     all steps in 1823 s
     32 passed, 0 failed
+
+Run L6 is the same on a clean clone of commit 97f6710, with an empty HOME
+(``env -i PATH=$PATH HOME=<empty folder> .ci/run``), beside the metal-only
+stage's hand run X27 at six threads for part of its time. Between 88b3401
+and 97f6710 only documents and run records changed. Every step passed, in
+1,769 s (29.5 min), under the 45 minutes allowed; release 1.4's steps took
+474 s::
+
+    PASS  metal-bench                    193 s
+    PASS  metal-synth                      7 s
+    PASS  metal-equiv-synth                9 s
+    PASS  metal-count                     25 s
+    PASS  metal-bench-broken-ci          240 s
+    PASS  ci-function                   1769 s
+    all steps in 1769 s
+    32 passed, 0 failed

@@ -220,10 +220,11 @@ must fail), early sign-off, floorplan check, scan shift and spare check,
 with the bad inputs of the spare, chain and decap checks, and release 1.4's
 bench, synthesis onto the spare cells with its proof and its count against
 the committed budget, and six broken copies of its new logic, which must
-each fail the bench. A clean clone of d5011ac with an empty HOME passed all
-32 steps in 1,909 s (31.8 min), beside a sign-off run (run L4,
-runs/ci_landing.rst); most of it is the grade's mutants. On a quiet machine
-release 1.3's landing took 1,794 s (run L3).
+each fail the bench. A clean clone of 97f6710 with an empty HOME passed all
+32 steps in 1,769 s (29.5 min), beside a stage run (run L6,
+runs/ci_landing.rst); most of it is the grade's mutants. Beside a sign-off
+run, d5011ac's took 1,909 s (run L4); on a quiet machine release 1.3's
+landing took 1,794 s (run L3).
 
 Other targets:
 

@@ -243,6 +243,6 @@ No.  Failing case                                    Severity  Fix              
      have three islands within 200 um, with one                of spare inverters repeat a net where no      section 17.5 of
      buffer, one mux and one inverter each, and the            buffer is near, and spare delay cells where   the specification
      weak gates of the read multiplexer miss the               neither is (7 misses to 2). A NAND form of
-     1.5 ns slew limit at ss beyond about 150 um.              lane_off[3]'s write mux left 5 (X25 to
-                                                               X27, not kept); what remains is listed.
+     1.5 ns slew limit at ss beyond about 150 um.              a write or read-data mux left 5 or 6 (X25
+                                                               to X28, not kept); what remains is listed.
 ===  ==============================================  ========  ============================================  ==================

@@ -1525,9 +1525,11 @@ with its record in runs/.
   delay cell or inverter is left within 200 um of the bridge. Run X23 left
   seven such nets (worst 2.29 ns); spare delay cells as repeaters took five
   of them in X24 (runs/metal_release14.rst, design review case 40). The
-  write mux as three NAND functions on spare OR-AND-invert cells cleared
-  the two but added two long nets that took repeaters from the same short
-  supply, and left five or six others (hand runs X25 to X27, not kept).
+  write mux, or a read-data mux so as to free a mux by the bridge for it,
+  as three NAND functions on spare OR-AND-invert cells cleared the two but
+  added nets that took repeaters from the same short supply, and left five
+  or six others (hand runs X25 to X28, not kept): every spare buffer, delay
+  cell and inverter of the four islands nearest to the bridge is in use.
 - Seven delay cells repeat nets for slew, within the 16 budgeted for hold.
   With the 12 buffers and the 2 pairs of inverters, 21 repeaters stand
   against the 17 buffers (or pairs) budgeted for slew and load: over that

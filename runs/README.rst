@@ -30,10 +30,10 @@ stage alone, to count islands. Runs S11 and S12 are sign-off of V4's layout,
 whole and with --record, and S13 is the release run of all four, whose
 lines give releases 1.0 to 1.3; it signed off 1.3. Runs M1 to M7 are of the metal-only stage on its
 probe, M7 at a forced hold margin of 0.5 ns; M1 to M5 ran on work trees,
-and their timing stands in their record. Runs X1 to X27 are of release
+and their timing stands in their record. Runs X1 to X28 are of release
 1.4's metal-only stage (``pcr_metal``), timed by the stage's own timer;
 X12 is the first that wrote its database, X14, X23 and X24 ran through
-make, X25 to X27 ran X24's script by hand on edited cone files and were
+make, X25 to X28 ran X24's script by hand on edited cone files and were
 not kept, and the others are in their record. Run S14 is sign-off's layout,
 timing and logic checks on X14's layout, S15 the whole sign-off of X23's,
 S16 sign-off with --record on X24's layout, which wrote the rows of
@@ -125,6 +125,7 @@ S17    make signoff     c21b80f  +0.984    0      +0.083    0           0      3
 X25    metal-only, 1.4  work     +0.877    0      +0.095    n/a         0      n/a         metal_release14.rst
 X26    metal-only, 1.4  work     +0.043    0      +0.094    n/a         0      n/a         metal_release14.rst
 X27    metal-only, 1.4  work     +0.872    0      +0.095    n/a         0      n/a         metal_release14.rst
+X28    metal-only, 1.4  work     +0.872    0      +0.093    n/a         0      n/a         metal_release14.rst
 L6     landing checks   97f6710  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 

@@ -1,5 +1,5 @@
 ==================================================
-Release 1.4, the metal-only change, X1 to X27
+Release 1.4, the metal-only change, X1 to X28
 ==================================================
 
 Release 1.4 makes lane switch-off and FIT_STATUS in metal alone on release
@@ -12,9 +12,9 @@ layers``). X1 to X12, X14, X23 and X24 ran through ``make metal-stage``;
 X13 and X15 to X22 ran the same script by hand into folders of their own,
 with the clock check of ``make metal-check-clocks`` on each at tt and ss,
 while sign-off read the layout that make had built. No run was committed at
-the time; X24's script is commit 2a6ba0f. X25 to X27 ran X24's script (X27
-a copy of it) by hand on edited cone files (section 3), without the clock
-check.
+the time; X24's script is commit 2a6ba0f. X25 to X28 ran X24's script
+(X27 and X28 a copy of it) by hand on edited cone files (section 3),
+without the clock check.
 
 1 Cones
 =======
@@ -169,12 +169,13 @@ and inverter pairs handed out nearest first, X9 and X13; wider spacing, X10)
 brought the count from 21 to 5, and the clock slew limit then took it back
 to 7 (X15 to X22). A fourth, spare delay cells as repeaters (X24), took it
 to 2. A fifth, lane_off[3]'s write mux as three NAND functions on spare
-OR-AND-invert cells (X25 to X27, below), cleared the two but left 5 or 6
-others. The two misses of X24 stay listed (design review case 40); no cell
-was added or moved to close them.
+OR-AND-invert cells, or a read-data mux so as to free a mux by the bridge
+for it (X25 to X28, below), cleared the two but left 5 or 6 others. The two
+misses of X24 stay listed (design review case 40); no cell was added or
+moved to close them.
 
 A fifth kind of attempt, the write mux of lane_off[3] in another form,
-ran by hand on the script of commit 2a6ba0f (runs X25 to X27, each
+ran by hand on the script of commit 2a6ba0f (runs X25 to X28, each
 into a folder of its own under build/, not through make). The cone file
 that make had generated was copied and its line for ``_59237_`` (mux2_1,
 A0 write-data bit 7, A1 lane_off[3], select ``_28805_``) replaced by three
@@ -187,7 +188,7 @@ the select's other polarity::
     {{_59237_v_} sky130_fd_sc_hd__o21ai_1 {A1 {{new} {u_pcr_regs.lane_off[3]}} A2 {{new} {u_pcr_regs.lane_off[3]}} B1 {{drive} {_28805_} {Y}} Y {{new} {_20943_v}}}}
     {{_59237_} sky130_fd_sc_hd__o21ai_1 {A1 {{new} {_20943_u}} A2 {{new} {_20943_u}} B1 {{new} {_20943_v}} Y {{new} {_20943_}}}}
 
-X26 did the same to lane_off[0]'s write mux ``_59234_`` as well. X25 to X27
+X26 did the same to lane_off[0]'s write mux ``_59234_`` as well. X25 to X28
 were judged by the stage's own verdict and timer only; sign-off did not run on
 them, and no equivalence was run on the edited cone files.
 
@@ -198,6 +199,7 @@ X24    none (released layout)      2       2.02 ns     +0.866    +0.093
 X25    lane_off[3]                 5       2.85 ns     +0.877    +0.095
 X26    lane_off[3], lane_off[0]    6       3.06 ns     +0.043    +0.094
 X27    lane_off[3], X24's choices  5       2.96 ns     +0.872    +0.095
+X28    read bit 5, X24's choices   5       2.31 ns     +0.872    +0.093
 =====  ==========================  ======  ==========  ========  =======
 
 The three cells of X25 went to islands 76, 34 and 26 (the last next to the
@@ -224,8 +226,24 @@ turn: write-data bit 4 to island 33's inverter, lane_off[1]'s net to island
 ``_07198_`` to island 34's inverter (0.31 pF against 0.21 pF). The cause is the
 same short supply of repeaters within 200 um of the bridge: a form of the
 write mux in three cells adds two long nets that need repeaters from it.
-None of X25 to X27 was kept: X24 stays release 1.4's layout, with its two
-misses listed.
+
+X28 turned it round: lane_off[1]'s read-data mux ``_rectify5_`` (select
+``_28806_``, at island 42 in X24) took the NAND form, on the OR-AND-invert
+cells of islands 76, 85 and 42, and lane_off[3]'s write mux took island 42's
+mux, about 110 um from write-data bit 7 and 330 um from its flop, with X24's
+other 38 choices kept (the same copy of the script; the four choices were
+given in its table by hand). The two nets of X24 left the list, as in X25,
+and five others missed, worst 2.31 ns: the new net from island 76 to island
+42 took island 76's spare buffer in the first repair round, lane_off[1]'s
+net then went to island 34's delay cell (2.31 ns, 0.16 pF against 0.10 pF),
+and the inverted select ``_07198_`` to island 34's inverter again (0.30 pF).
+Setup stayed at +0.872 ns and hold at +0.093 ns.
+
+None of X25 to X28 was kept: X24 stays release 1.4's layout, with its two
+misses listed. Each of them cleared the two nets and left five or six
+others, because every spare buffer, delay cell and inverter of islands 76,
+85, 42 and 34, the islands nearest to the bridge, is in use in X24, and a
+new form adds at least one net there that needs one.
 
 Timing after X24, from the stage's own timer: setup +0.866 ns (func, ss),
 hold +0.093 ns (ff); through the change's spares +1.922 ns and +0.373 ns.

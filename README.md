@@ -165,9 +165,10 @@ listed items, recorded in runs/:
   brought the count from 21 to 5 and the clock slew limit at the new flops
   set it at 7; spare delay cells as repeaters took it to 2 (X24;
   runs/metal_release14.rst, design review case 40). Lane_off[3]'s write
-  mux as three NAND functions on spare OR-AND-invert cells cleared the two
-  but its two new long nets took repeaters that others needed, and five
-  nets stayed over the limit (hand runs X25 to X27, not kept). With
+  mux, or a read-data mux to free a mux by the bridge for it, as three
+  NAND functions on spare OR-AND-invert cells cleared the two, but the new
+  nets took repeaters that others needed, and five or six nets stayed over
+  the limit (hand runs X25 to X28, not kept). With
   X24's repeaters, 21 stand against the 17 budgeted for slew and load.
 - 1.4: the count of the change before layout (metal/spare_budget.tsv)
   shows four groups short of free spares within 200 um of where they are

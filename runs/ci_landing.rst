@@ -148,3 +148,13 @@ and 97f6710 only documents and run records changed. Every step passed, in
     PASS  ci-function                   1769 s
     all steps in 1769 s
     32 passed, 0 failed
+
+Run L7 is the same on a clean clone of commit 20ebc85, on a quiet machine.
+Between 97f6710 and 20ebc85 only documents and run records changed. Every
+step passed, in 1,844 s (30.7 min), under the 45 minutes allowed::
+
+    PASS  metal-count                     23 s
+    PASS  metal-bench-broken-ci          243 s
+    PASS  ci-function                   1844 s
+    all steps in 1844 s
+    32 passed, 0 failed

@@ -1327,7 +1327,8 @@ so that a lane stuck valid can no longer flood the map or the slot metrics,
 and FIT_STATUS (address 0x06) tells whether the last fit was made and which
 axes used the Gaussian fit. The ID version becomes 0x03. What software sees
 is specified in Vryheid-PCR interface, section 10. Releases 1.0 to 1.3 stay
-buildable and signed off as released.
+buildable and signed off as released. Release 1.5 (sections 17.6 and 17.7) is
+the same change with its layout closed by repeaters on free logic spares.
 
 The RTL change is eco/bringup_rtl.patch on release 1.3's sources (release
 1.1's RTL with the window total patches and spare/version_rtl.patch,
@@ -1545,3 +1546,126 @@ with its record in runs/.
   ``pcr_metal`` but electrical (30 passed, record among them), every own
   check but the stage's verdict, and every bad input failed as it must.
 
+17.6 Release 1.5, repeaters on free logic spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is release 1.4's function, RTL and bench on the same metal spin
+of release 1.3, with the change's layout closed so that ``pcr_metal`` signs
+off in full. The ID version stays 0x03. Release 1.4's repair knew three
+kinds of repeater and handed them out net by net after the first route, so
+the buffers, delay cells and inverters near the register bridge went to
+nets that farther spares could have served, and two nets stayed over the
+limit. Release 1.5 plans the repeaters of the whole change at once, before
+the first route, and also uses the free logic gates of the islands.
+
+A free inverting gate is an inverter when its side inputs sit at their
+non-controlling value on its own island's tie cells, and an exclusive-or
+with one input low is a buffer. The forms are listed below. Side pins at
+LO stay on the tie net that they had as free spares. Side pins at HI go to
+a net on the HI output of the tie cell that feeds the spare's row, named
+spare_iNN_tie0_high or spare_iNN_tie1_high. Inputs are never joined, since
+that doubles the load on the driven net.
+
+=========  ===============  ===========  =================  ===========
+Function   Master           Driven pin   Side pins          Polarity
+=========  ===============  ===========  =================  ===========
+buf0       buf_6            A            none               buffer
+inv0       inv_2            A            none               inverter
+dly0       dlygate4sd3_1    A            none               buffer
+nand0      nand2_1          A            B at HI            inverter
+nor0       nor2_1           B            A at LO            inverter
+xor0       xor2_1           A            B at LO            buffer
+aoi0       a21oi_1          B1           A1, A2 at LO       inverter
+oai0       o21ai_1          B1           A1, A2 at HI       inverter
+=========  ===============  ===========  =================  ===========
+
+The kinds are ranked by the maximum capacitance of their output in the
+slow corner's Liberty, which sets how far each can drive. Kinds within 15%
+of each other form one class, in which the forms that need only a tie's
+low output come first. The ranking that results is given below.
+
+=====  ============================  ===================  ============
+Rank   Kinds                         Maximum load (ss)    Reach
+=====  ============================  ===================  ============
+1      buf_6                         495 fF               about 2.2 mm
+2      inv_2                         210 fF               about 900 um
+3      dlygate4sd3_1, nand2_1        101 fF, 93 fF        about 400 um
+4      nor2_1, xor2_1, a21oi_1,      50, 46, 45, 48 fF    about 200 um
+       o21ai_1
+=====  ============================  ===================  ============
+
+The reach is the wire that fills 85% of the maximum load at 0.19 fF/um,
+the figure that release 1.4's routed nets gave at ss. The planner,
+metal/repeaters.py, takes the change after the stage has assigned its
+cells to spares and connected them, and estimates the load of every net of
+the change at ss: the box around its pins for a net that the change drives,
+or the net's routed wire before the change plus the distance from each new
+load to the nearest pin already on it for a net that the layout already
+had. A net over 85% of its driver's maximum load gets a chain of free
+spares. The change's loads within 40 um of the driver stay on it, and so
+do the existing loads, so that only far loads sit behind repeaters (on the
+CONTROL decode, the far write-mux selects). Each stage drives only the next
+one, within the reach of its own master, and the last stage drives the far
+loads. Chains with the fewest stages are taken first, then those of the
+highest rank, then the shortest wire. The chain must not invert, and the
+equivalence of sign-off proves the polarity of every net. The nets are
+planned with the farthest loads first, and a spare is used once. A chain
+that holds a logic gate never carries a scan data pin, so that the chain
+traces still pass through buffers, inverters and delay cells alone.
+
+The plan is the count of repeaters: it runs inside the stage, on the
+stage's own assignment, and a net that no chain of free spares serves
+stops the stage before anything is routed. The plan and its setup are
+committed as metal/repeater_count.tsv and metal/repeater_setup.json
+(``make metal-count-table``). ``make metal-count-check`` compares the
+stage's count with them, ``make metal-count-replan`` plans the committed
+setup again, and ``make metal-count-bad`` plans it with the logic-gate kinds
+barred, which must come out short in the register bridge's region.
+
+After the first route every chain is timed at ss. A chain through which the
+worst setup slack falls under +0.2 ns on the stage's timer is taken out
+again, its spares are barred, and its net is planned again. A net that
+still misses a slew or load limit is planned again from its present driver,
+with the margin cut by a fifth in each of three rounds. Hold and antenna
+repairs are those of release 1.4.
+
+A repeater gate keeps exactly the side pins that its form names on its own
+island's tie at the value named, and every other input is off the ties. An
+unused spare keeps every input on a tie and its output open. The stage
+checks this before it routes, and ``make metal-check-spares`` on the final
+layout, with the form of each spare in use from the stage's list. Its bad
+inputs are an unused spare with an input off its tie (``make
+metal-check-spares-bad``) and a repeater gate with its driven input on a tie
+(``make metal-check-spares-repeater-bad``).
+
+17.7 Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of release 1.4 holds for release 1.5, and sign-off's
+electrical check must pass at every corner in both modes. The change's
+cells keep their budget from section 17.4. The repeaters' budget is the
+count, by function, with no allowance: a repair round that needs a spare
+beyond it fails ``make metal-budget-used``. Hold and antennas keep their
+allowances. The rerouted nets are counted as in section 17.4, with three
+nets for each spare of the count and of the allowances. The budget is
+metal/spare_budget.tsv, written from the cones and the count by
+metal/budget.py (``make metal-budget``) before the stage's layout is judged.
+
+=====================================================  ===================
+Target                                                 Value
+=====================================================  ===================
+Cells added, moved, resized or removed                 0
+ID version                                             0x03, by bit 0's tie
+Spares of the change's logic                           as in section 17.4
+Repeater buffers (buf)                                 14
+Repeater inverters (inv)                               3
+Repeater delay cells (dly)                             6
+Repeater NOR gates (nor)                               1
+Other repeater kinds                                   0
+Spare delay cells for hold (dly)                       at most 16
+Spare diodes for antennas (diode)                      at most 17
+Nets rerouted                                          at most 323
+Worst setup slack through a repeater at ss             +0.2 ns at least
+Nets over the slew, load or fanout limit               0
+Base layers against the digest of release 1.3          unchanged
+=====================================================  ===================

@@ -102,11 +102,13 @@ METAL_BUDGET := metal/spare_budget.tsv
 
 metal-budget: $(METAL_CONES)
 	@mkdir -p $(METAL)/budget
-	python3 metal/budget.py count $(METAL)/cones/patch.json $(SPARE_FLOW)/finish/pcr.def spare/spare_table.tsv $(METAL_BUDGET)
+	python3 metal/budget.py count $(METAL)/cones/patch.json $(SPARE_FLOW)/finish/pcr.def spare/spare_table.tsv \
+	    $(METAL_COUNT_TABLE) $(METAL_BUDGET)
 
 metal-budget-check: $(METAL_CONES)
 	@mkdir -p $(METAL)/budget
-	python3 metal/budget.py count $(METAL)/cones/patch.json $(SPARE_FLOW)/finish/pcr.def spare/spare_table.tsv $(METAL)/budget/spare_budget.tsv
+	python3 metal/budget.py count $(METAL)/cones/patch.json $(SPARE_FLOW)/finish/pcr.def spare/spare_table.tsv \
+	    $(METAL_COUNT_TABLE) $(METAL)/budget/spare_budget.tsv
 	@diff <(grep -v '^#' $(METAL_BUDGET)) <(grep -v '^#' $(METAL)/budget/spare_budget.tsv) \
 	    || { echo "metal-budget-check: the change's count differs from $(METAL_BUDGET)"; false; }
 	@echo "metal-budget-check: the change's count equals $(METAL_BUDGET)"
@@ -157,7 +159,7 @@ METAL_USED  := $(METAL_FINAL)/spares_used.tsv
 METAL_CHAINS := $(METAL_FINAL)/chains.txt
 
 $(METAL_STAGE)/inputs.sha: FORCE $(METAL_CONES) spare-finish
-	$(call stamp,$@,$(METAL_CONES) $(SPARE_FINAL) $(SPARE_FLOW)/scan/chains.txt spare/metal.tcl $(FLOW_COMMON) flow/signoff_timing.tcl flow/extract_rc.tcl flow/merge_gds.py $(SDC_FILES) metal/base_digest.py metal/base_digest.txt,THREADS=$(THREADS))
+	$(call stamp,$@,$(METAL_CONES) $(SPARE_FINAL) $(SPARE_FLOW)/scan/chains.txt spare/metal.tcl metal/repeaters.py $(FLOW_COMMON) flow/signoff_timing.tcl flow/extract_rc.tcl flow/merge_gds.py $(SDC_FILES) metal/base_digest.py metal/base_digest.txt,THREADS=$(THREADS))
 
 $(METAL_DB): $(METAL_STAGE)/inputs.sha
 	$(MAKE) --no-print-directory metal-base-check
@@ -183,6 +185,50 @@ metal-stage-check: $(METAL_DB)
 .PHONY: metal-stage metal-stage-check
 
 include metal/digest.mk
+
+# The stage's count of repeaters: before its first route, on its own
+# assignment of the change, each net that would overload its driver at ss
+# is given a chain of free spares (metal/repeaters.py), and a net without
+# one stops the stage. The table and the setup it was planned from are
+# committed, so that the planner's bad input runs without a layout:
+# release 1.4's assignment with the logic-gate repeaters barred must come
+# out short in the register bridge's region.
+METAL_COUNT_TABLE := metal/repeater_count.tsv
+METAL_COUNT_SETUP := metal/repeater_setup.json
+METAL_BRIDGE      := spare_i34 spare_i42 spare_i76 spare_i85
+
+metal-count-table: $(METAL_DB)
+	cp $(METAL_STAGE)/repeater_count.tsv $(METAL_COUNT_TABLE)
+	cp $(METAL_STAGE)/count_setup.json $(METAL_COUNT_SETUP)
+
+metal-count-check: $(METAL_DB)
+	@diff -q $(METAL_STAGE)/count_setup.json $(METAL_COUNT_SETUP) > /dev/null \
+	    || { echo "metal-count-check: the stage's count setup differs from $(METAL_COUNT_SETUP)"; false; }
+	@diff $(METAL_STAGE)/repeater_count.tsv $(METAL_COUNT_TABLE) \
+	    || { echo "metal-count-check: the stage's count differs from $(METAL_COUNT_TABLE)"; false; }
+	@echo "metal-count-check: the stage's count equals $(METAL_COUNT_TABLE), $$(awk -F'\t' 'NR > 2' $(METAL_COUNT_TABLE) | wc -l) nets"
+
+# the committed setup planned again gives the committed table
+metal-count-replan:
+	@mkdir -p $(METAL)/count-replan
+	python3 metal/repeaters.py $(METAL_COUNT_SETUP) $(SLOW_LIB) $(METAL)/count-replan/plan.tcl \
+	    --table $(METAL)/count-replan/repeater_count.tsv > $(METAL)/count-replan/plan.log
+	@grep 'served' $(METAL)/count-replan/plan.log
+	@diff $(METAL)/count-replan/repeater_count.tsv $(METAL_COUNT_TABLE) \
+	    || { echo "metal-count-replan: the plan of $(METAL_COUNT_SETUP) differs from $(METAL_COUNT_TABLE)"; false; }
+
+metal-count-bad:
+	@mkdir -p $(METAL)/count-bad
+	@if python3 metal/repeaters.py $(METAL_COUNT_SETUP) $(SLOW_LIB) $(METAL)/count-bad/plan.tcl --kinds old \
+	        > $(METAL)/count-bad/plan.log; then \
+	    echo "metal-count-bad: the count without logic-gate repeaters was not short"; exit 1; \
+	fi
+	@grep 'served\|SHORT' $(METAL)/count-bad/plan.log
+	@grep 'SHORT in region' $(METAL)/count-bad/plan.log | grep -qE ' ($(subst $(space),|,$(METAL_BRIDGE))):' \
+	    || { echo "metal-count-bad: the count was not short in the register bridge's region"; false; }
+	@echo "metal-count-bad: short in the register bridge's region, as it must be"
+
+.PHONY: metal-count-table metal-count-check metal-count-replan metal-count-bad
 
 # ------------------------------------------------------------------------------
 #  Own checks on release 1.4
@@ -291,13 +337,33 @@ metal-check-spares-bad: $(METAL_DB)
 	    || { echo "metal-check-spares-bad: ties did not fail on $$pin"; exit 1; }; \
 	echo "metal-check-spares-bad: failed as it must"
 
+# A copy with the driven input of the first gate repeater moved onto its
+# island's low tie net must fail on spares in use, naming that pin.
+metal-check-spares-repeater-bad: $(METAL_DB)
+	@mkdir -p $(METAL_CHECKS)/spares-bad
+	@$(metal_in_root) CASE_FAULT=repeater CASE_SOURCE=$(CURDIR)/$(METAL_DB) CASE_USED=$(CURDIR)/$(METAL_USED) \
+	    CASE_DB=$(CURDIR)/$(METAL_CHECKS)/spares-bad/repeater.odb \
+	    $(call lay_out,tests/cases/spare_bad/make_case.tcl,$(CURDIR)/$(METAL_CHECKS)/spares-bad/make_repeater.log)
+	@grep '^make_case' $(METAL_CHECKS)/spares-bad/make_repeater.log
+	@pin=$$(sed -n 's/^make_case: \([^ ]*\) moved onto net.*/\1/p' $(METAL_CHECKS)/spares-bad/make_repeater.log); \
+	test -n "$$pin" || { echo "metal-check-spares-repeater-bad: no moved input in the case's log"; exit 1; }; \
+	if ( cd $(SPARE_ROOT) && CHECK_DB=$(CURDIR)/$(METAL_CHECKS)/spares-bad/repeater.odb CHECK_FINAL=1 CHECK_VERSION=0x03 \
+	        CHECK_SPARES_USED=$(CURDIR)/$(METAL_USED) \
+	        $(call lay_out,scripts/check_spares.tcl,$(CURDIR)/$(METAL_CHECKS)/spares-bad/repeater.log) > /dev/null ); then \
+	    echo "metal-check-spares-repeater-bad: a gate repeater with its driven input on a tie passed"; exit 1; \
+	fi; \
+	grep '^check in_use' $(METAL_CHECKS)/spares-bad/repeater.log; \
+	grep '^check in_use: FAIL' $(METAL_CHECKS)/spares-bad/repeater.log | grep -qF "$$pin is on tie net" \
+	    || { echo "metal-check-spares-repeater-bad: spares in use did not fail on $$pin"; exit 1; }; \
+	echo "metal-check-spares-repeater-bad: failed as it must"
+
 # The spares that stay free, with their places, for a later change;
 # generated and committed, issued with the views and read back.
 METAL_TABLE := metal/spare_table.tsv
 
 $(METAL)/handoff/spare_table.tsv: $(METAL_DB) scripts/spare_table.tcl
 	@mkdir -p $(@D)
-	cd $(SPARE_ROOT) && TABLE_DB=../../metal/final/pcr.odb TABLE_USED=$(CURDIR)/$(METAL_USED) TABLE_RELEASE=1.4 \
+	cd $(SPARE_ROOT) && TABLE_DB=../../metal/final/pcr.odb TABLE_USED=$(CURDIR)/$(METAL_USED) TABLE_RELEASE=1.5 \
 	    TABLE_FILE=$(CURDIR)/$@ $(call lay_out,scripts/spare_table.tcl,$(CURDIR)/$(METAL)/handoff/spare_table.log)
 
 metal-table: $(METAL)/handoff/spare_table.tsv
@@ -321,7 +387,7 @@ metal-table-check-bad: $(METAL)/handoff/spare_table.tsv
 	    echo "metal-table-check-bad: $$(cut -f2 $(METAL)/table-bad/used.txt) listed as free fails, as it must"; \
 	fi
 
-.PHONY: metal-check-spares metal-check-spares-bad metal-table metal-table-check metal-table-check-bad
+.PHONY: metal-check-spares metal-check-spares-bad metal-check-spares-repeater-bad metal-table metal-table-check metal-table-check-bad
 
 # ------------------------------------------------------------------------------
 #  Hand-off views of release 1.4
@@ -381,10 +447,39 @@ metal-signoff-run: metal-layout
 
 METAL_SIGNOFF_STEPS := metal-signoff-run metal-stage-check metal-check-clocks metal-check-final metal-read-views metal-scan-sim-final \
                        metal-xsim metal-base-check metal-base-bad metal-masks metal-masks-bad metal-budget-check \
-                       metal-budget-used metal-budget-used-bad \
-                       metal-check-spares metal-check-spares-bad metal-trace-bad metal-table-check metal-table-check-bad \
+                       metal-budget-used metal-budget-used-bad metal-count-check metal-count-replan metal-count-bad \
+                       metal-check-spares metal-check-spares-bad metal-check-spares-repeater-bad metal-trace-bad \
+                       metal-table-check metal-table-check-bad \
                        metal-equiv-synth metal-bench-broken
 
 .PHONY: metal-layout metal-signoff-run
 
 include metal/broken.mk
+
+# ------------------------------------------------------------------------------
+#  Table of repeaters
+# ------------------------------------------------------------------------------
+
+# The record's table of repeaters: each stage with its wire, its load and
+# the slews at ss, and the slew at the same load pins on release 1.4's
+# layout, which a build of commit c21b80f gives (METAL_14_DB names its
+# final database). Generated and committed.
+METAL_REPEATER_TABLE := runs/metal_release15_repeaters.tsv
+METAL_14_DB ?=
+
+metal-repeater-table: $(METAL_DB)
+	@test -s "$(METAL_14_DB)" || { echo "metal-repeater-table: METAL_14_DB names no database of release 1.4"; false; }
+	@mkdir -p $(METAL)/repeaters
+	cd $(SPARE_ROOT) && TABLE_DB=$(CURDIR)/$(METAL_DB) TABLE_USED=$(CURDIR)/$(METAL_USED) TABLE_FILE=$(CURDIR)/$(METAL)/repeaters/after.tsv \
+	    $(call lay_out,scripts/repeater_table.tcl,$(CURDIR)/$(METAL)/repeaters/after.log)
+	awk -F'\t' 'NR > 1 && $$9 != "-" { print $$9 }' $(METAL)/repeaters/after.tsv > $(METAL)/repeaters/pins.txt
+	cd $(SPARE_ROOT) && TABLE_DB=$(abspath $(METAL_14_DB)) TABLE_PINS=$(CURDIR)/$(METAL)/repeaters/pins.txt \
+	    TABLE_FILE=$(CURDIR)/$(METAL)/repeaters/before.tsv \
+	    $(call lay_out,scripts/repeater_table.tcl,$(CURDIR)/$(METAL)/repeaters/before.log)
+	{ echo "# generated by make metal-repeater-table (scripts/repeater_table.tcl) from release 1.5's layout and, for slew_load_14_ns, release 1.4's"; \
+	  awk -F'\t' -v OFS='\t' 'FNR == NR { before[$$1] = $$2; next } FNR == 1 { print $$0, "slew_load_14_ns"; next } \
+	      { print $$0, ($$9 in before ? before[$$9] : "-") }' $(METAL)/repeaters/before.tsv $(METAL)/repeaters/after.tsv; } \
+	    > $(METAL_REPEATER_TABLE)
+	@column -t -s '	' $(METAL_REPEATER_TABLE) | cut -c1-200
+
+.PHONY: metal-repeater-table

@@ -266,7 +266,7 @@ if {[info exists ::env(CHECK_FINAL)] && ![info exists ::env(CHECK_TRACE)]} {
         foreach line [split [read $channel] \n] {
             set fields [split $line \t]
             if {$line eq "" || [string match #* $line] || [lindex $fields 0] eq "function"} continue
-            if {[llength $fields] != 5} { error "check_floorplan: unreadable line in $::env(CHECK_SPARES_USED): $line" }
+            if {[llength $fields] != 6} { error "check_floorplan: unreadable line in $::env(CHECK_SPARES_USED): $line" }
             lappend in_use [lindex $fields 2]
         }
         close $channel

@@ -18,19 +18,33 @@ if {[info exists ::env(CHECK_VERSION)]} { set wanted_version $::env(CHECK_VERSIO
 set wanted_version [expr {int($wanted_version)}]
 
 # Spares that a metal-only change put to use, from the stage's list named
-# by CHECK_SPARES_USED. They are judged as logic: no input left on a tie and
-# every output loaded. Every other spare keeps the rules of a free spare.
+# by CHECK_SPARES_USED. Its last column names the side pins that a gate
+# used as a repeater keeps on its island's ties ("-" for none). Every other
+# spare keeps the rules of a free spare.
 set in_use [dict create]
+set side_pins [dict create]
+set listed [dict create]
 if {[info exists ::env(CHECK_SPARES_USED)]} {
-    set channel [open $::env(CHECK_SPARES_USED)]
+    set used_file $::env(CHECK_SPARES_USED)
+    set channel [open $used_file]
     foreach line [split [read $channel] \n] {
         if {$line eq "" || [string match #* $line] || [string match function\t* $line]} continue
         set fields [split $line \t]
-        if {[llength $fields] != 5} { error "check_spares: unreadable line in $::env(CHECK_SPARES_USED): $line" }
-        dict set in_use [lindex $fields 2] [lindex $fields 3]
+        if {[llength $fields] != 6} { error "check_spares: unreadable line in $used_file: $line" }
+        lassign $fields function island name use distance tied
+        dict set in_use $name $use
+        dict set listed $name ${island}_$function
+        if {$tied eq "-"} continue
+        if {$tied eq ""} { error "check_spares: unreadable tied column in $used_file: $line" }
+        foreach entry [split $tied ,] {
+            if {![regexp {^(\w+)=(LO|HI)$} $entry -> pin level] || [dict exists $side_pins $name $pin]} {
+                error "check_spares: unreadable tied column in $used_file: $line"
+            }
+            dict set side_pins $name $pin $level
+        }
     }
     close $channel
-    if {![dict size $in_use]} { error "check_spares: no spare in use in $::env(CHECK_SPARES_USED)" }
+    if {![dict size $in_use]} { error "check_spares: no spare in use in $used_file" }
 }
 proc in_use {inst} { dict exists $::in_use [plain_name $inst] }
 
@@ -65,6 +79,24 @@ proc pin_name {iterm} {
     return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
 }
 
+# output pins that drive a net
+proc drivers_of {net} {
+    lmap pin [$net getITerms] { if {![$pin isOutputSignal]} continue; pin_name $pin }
+}
+
+# a net that an island's tie cell drives, or that bears a tie net's name
+proc on_tie {net} {
+    if {[string match spare_i*_tie* [$net getName]]} { return 1 }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [spare_cell [$pin getInst]] && [string match *conb* [[[$pin getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc tied_text {sides} {
+    join [lmap {pin level} $sides { string cat $pin = $level }] ,
+}
+
 # ------------------------------------------------------------------------------
 #  Functions of the settings
 # ------------------------------------------------------------------------------
@@ -81,6 +113,16 @@ if {![llength $required]} { error "check_spares: the settings name no spare func
 
 proc is_tie {function} {
     expr {[lindex [dict get $::functions $function] 1] eq "-"}
+}
+
+# side pins of each gate that can serve as a repeater, at the value that
+# lets the driven input through
+set repeater_forms {
+    nor0  {A LO}
+    aoi0  {A1 LO A2 LO}
+    xor0  {B LO}
+    oai0  {A1 HI A2 HI}
+    nand0 {B HI}
 }
 
 # ------------------------------------------------------------------------------
@@ -276,25 +318,41 @@ foreach fault $faults { puts "  beyond reach: $fault" }
 #  Ties
 # ------------------------------------------------------------------------------
 
-# each tie's low output net: only its island's inputs that the settings give it
+# Each tie's low output net reaches only its island's inputs that the
+# settings give it. A high output net may reach only side pins of its own
+# island's repeaters that the list holds high.
 set faults {}
 set tie_nets 0
+set high_nets 0
+set high_pins 0
 dict for {island cells} $islands {
     dict for {function inst} $cells {
         if {![is_tie $function]} continue
-        set low [$inst findITerm LO]
-        set net [$low getNet]
-        if {$net eq "NULL"} continue
-        incr tie_nets
-        if {![string match "[plain_name $inst]*" [$net getName]]} { lappend faults "[pin_name $low] drives net [$net getName]" }
-        if {![$net isDoNotTouch]} { lappend faults "tie net [$net getName] has no dont_touch" }
-        foreach bterm [$net getBTerms] { lappend faults "tie net [$net getName] reaches port [$bterm getName]" }
-        foreach pin [other_pins $net $low] {
-            set load [plain_name [$pin getInst]]
-            if {![regexp {^(spare_i\d\d)_(\w+)$} $load -> load_island load_function] || $load_island ne $island
-                    || ![dict exists $functions $load_function] || [lindex [dict get $functions $load_function] 1] ne $function
-                    || ![$pin isInputSignal]} {
-                lappend faults "tie net [$net getName] reaches [pin_name $pin]"
+        foreach output {LO HI} {
+            set driver [$inst findITerm $output]
+            set net [$driver getNet]
+            if {$net eq "NULL"} continue
+            if {$output eq "HI"} {
+                if {![llength [other_pins $net $driver]] && ![llength [$net getBTerms]]} continue
+                incr high_nets
+            } else {
+                incr tie_nets
+            }
+            if {![string match "[plain_name $inst]*" [$net getName]]} { lappend faults "[pin_name $driver] drives net [$net getName]" }
+            if {$output eq "LO" && ![$net isDoNotTouch]} { lappend faults "tie net [$net getName] has no dont_touch" }
+            foreach bterm [$net getBTerms] { lappend faults "tie net [$net getName] reaches port [$bterm getName]" }
+            foreach pin [other_pins $net $driver] {
+                set load [plain_name [$pin getInst]]
+                set terminal [[$pin getMTerm] getName]
+                set own [expr {[regexp {^(spare_i\d\d)_(\w+)$} $load -> load_island load_function] && $load_island eq $island
+                               && [dict exists $functions $load_function] && [$pin isInputSignal]}]
+                if {$output eq "LO"} {
+                    set fits [expr {$own && [lindex [dict get $functions $load_function] 1] eq $function}]
+                } else {
+                    set fits [expr {$own && [dict exists $side_pins $load $terminal] && [dict get $side_pins $load $terminal] eq "HI"}]
+                    if {$fits} { incr high_pins }
+                }
+                if {!$fits} { lappend faults "tie net [$net getName] reaches [pin_name $pin]" }
             }
         }
     }
@@ -317,7 +375,9 @@ dict for {island cells} $islands {
         }
     }
 }
-verdict ties $faults "$tied spare inputs on $tie_nets tie nets, each low output driving its own island alone"
+set ties_text "$tied spare inputs on $tie_nets tie nets, each low output driving its own island alone"
+if {$high_nets} { append ties_text "; $high_pins repeater side pins on $high_nets high tie nets of their own island" }
+verdict ties $faults $ties_text
 
 # ------------------------------------------------------------------------------
 #  Outputs
@@ -331,9 +391,12 @@ dict for {island cells} $islands {
         if {[in_use $inst]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
-            if {[is_tie $function] && [[$iterm getMTerm] getName] eq "LO"} continue
-            incr open
             set net [$iterm getNet]
+
+            # a tie output in use is judged with the ties
+            if {[is_tie $function] && [[$iterm getMTerm] getName] eq "LO"} continue
+            if {[is_tie $function] && $net ne "NULL" && ([llength [other_pins $net $iterm]] || [llength [$net getBTerms]])} continue
+            incr open
             if {$net eq "NULL"} continue
             set names [concat [lmap pin [other_pins $net $iterm] { pin_name $pin }] [lmap bterm [$net getBTerms] { $bterm getName }]]
             if {[llength $names]} {
@@ -409,22 +472,69 @@ verdict scan_clocks $faults "no free spare pin on a clock or scan net; $flops fr
 #  Spares in use
 # ------------------------------------------------------------------------------
 
+# A spare in use with no side pins is logic: no input on a tie. A gate
+# repeater keeps exactly its side pins on its own island's ties at the
+# listed value and every other input off them. No output is left open.
 if {[dict size $in_use]} {
     set faults {}
+    set repeaters 0
     dict for {name use} $in_use {
         set inst [$block findInst $name]
         if {$inst eq "NULL" || ![spare_cell $inst]} { lappend faults "$name ($use) is not a spare of the layout"; continue }
+        if {![regexp {^(spare_i\d\d)_(\w+)$} $name -> island function] || ![dict exists $islands $island $function]} {
+            lappend faults "$name ($use) is no island cell of the settings"
+            continue
+        }
+        if {[dict get $listed $name] ne $name} { lappend faults "$name is listed as [dict get $listed $name]" }
+        set sides {}
+        if {[dict exists $side_pins $name]} { set sides [dict get $side_pins $name] }
+
+        # side pins against the repeater form of the function
+        if {[dict size $sides]} {
+            incr repeaters
+            set form {}
+            if {[dict exists $repeater_forms $function]} { set form [dict get $repeater_forms $function] }
+            if {[lsort -stride 2 -index 0 $sides] ne [lsort -stride 2 -index 0 $form]} {
+                lappend faults "$name lists [tied_text $sides], not [expr {[llength $form] ? [tied_text $form] : {a repeater function}}]"
+            }
+            set inputs [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; [$iterm getMTerm] getName }]
+            foreach pin [dict keys $sides] {
+                if {$pin ni $inputs} { lappend faults "$name lists $pin, no input of [[$inst getMaster] getName]" }
+            }
+        }
+
+        # the ties of its own island: LO from the function's tie, HI from either
+        set ties [lmap {tie_function tie_inst} [dict get $islands $island] { if {![is_tie $tie_function]} continue; plain_name $tie_inst }]
+        set tie_pins [dict create LO [list ${island}_[lindex [dict get $functions $function] 1]/LO] HI [lmap tie $ties { string cat $tie /HI }]]
+
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
             if {$net eq "NULL"} { lappend faults "[pin_name $iterm] is open"; continue }
-            if {[$iterm isInputSignal] && [string match spare_i*_tie* [$net getName]]} { lappend faults "[pin_name $iterm] is still tied" }
+            if {[$iterm isInputSignal] && [dict exists $sides $pin]} {
+                set wanted [dict get $tie_pins [dict get $sides $pin]]
+                set drivers [drivers_of $net]
+                if {[llength $drivers] != 1 || [lindex $drivers 0] ni $wanted || [llength [$net getBTerms]]} {
+                    lappend faults "[pin_name $iterm] is on [$net getName], driven by [expr {[llength $drivers] ? [join $drivers {, }] : {nothing}}], not [join $wanted { or }]"
+                }
+            } elseif {[$iterm isInputSignal] && [on_tie $net]} {
+                if {[dict size $sides]} {
+                    lappend faults "[pin_name $iterm] is on tie net [$net getName] but not listed as tied"
+                } else {
+                    lappend faults "[pin_name $iterm] is still tied"
+                }
+            }
             if {[$iterm isOutputSignal] && ![llength [other_pins $net $iterm]] && ![llength [$net getBTerms]]} {
                 lappend faults "[pin_name $iterm] drives nothing"
             }
         }
     }
-    verdict in_use $faults "[dict size $in_use] spares in use, each without a tied input or an open output"
+    set in_use_text "[dict size $in_use] spares in use, each without a tied input or an open output"
+    if {$repeaters} {
+        set in_use_text "[dict size $in_use] spares in use, none with an open output; $repeaters gate repeaters with exactly their listed side pins on their own island's ties, the others without a tied input"
+    }
+    verdict in_use $faults $in_use_text
 }
 
 # ------------------------------------------------------------------------------

@@ -21,7 +21,7 @@ if {[info exists ::env(TABLE_USED)]} {
     foreach line [split [read $channel] \n] {
         set fields [split $line \t]
         if {$line eq "" || [string match #* $line] || [lindex $fields 0] eq "function"} continue
-        if {[llength $fields] != 5} { error "spare_table: unreadable line in $::env(TABLE_USED): $line" }
+        if {[llength $fields] != 6} { error "spare_table: unreadable line in $::env(TABLE_USED): $line" }
         lappend in_use [lindex $fields 2]
     }
     close $channel

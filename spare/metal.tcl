@@ -7,10 +7,11 @@
 # final database, netlist and GDS; METAL_HOLD_MARGIN, if set, the hold
 # margin of the repair. METAL_RULES names the rules: probe, those of release
 # 1.3's probe (run M6), under which a new register's scan pins stay tied;
-# or release, those added for release 1.4, under which a new register takes
-# its reset and scan enable from the nearest leaves of their trees and joins
-# the nearest chain of its domain, and a slow net is buffered half way to
-# its loads.
+# or release, those of releases 1.4 and 1.5, under which a new register
+# takes its reset and scan enable from the nearest leaves of their trees and
+# joins the nearest chain of its domain, and every net that would overload
+# its driver is repeated on a chain of free spares planned over the whole
+# change.
 
 source flow/settings.tcl
 source flow/procs.tcl
@@ -880,13 +881,324 @@ if {$::metal_rules eq "release"} {
     dict for {number growth} $chain_growth { puts "metal: chain $number grows by $growth flops" }
 }
 
-# a spare whose pin is on a tie now would be half connected
+# ------------------------------------------------------------------------------
+#  Repeaters
+# ------------------------------------------------------------------------------
+
+# Under the release rules every net of the change whose wire would overload
+# its driver at ss takes a chain of free spares, planned by
+# metal/repeaters.py over the whole change at once: buffers, inverters,
+# delay cells and logic gates held as inverters or buffers by their own
+# island's ties, each stage within the reach of the master that drives it.
+# The plan before the first route is the change's count of repeaters, and a
+# net that no chain of free spares serves stops the stage. Nets that still
+# miss after a route are planned again, with a tighter margin.
+set repeat_count  0
+set repeat_chains {}
+set refused       {}
+set base_ff       [dict create]
+set wire_ff_per_um 0.19
+set repeat_margin  0.85
+set near_um        40.0
+
+proc json_string {text} {
+    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+proc um_place {inst} {
+    lassign [centre_of $inst] x y
+    list [format %.2f [microns $x]] [format %.2f [microns $y]]
+}
+
+# nearest island to a point, as the region of a net
+set island_places {}
+foreach inst [$block getInsts] {
+    if {[spare_cell $inst] && [string match *_tie0 [$inst getName]]} {
+        lappend island_places [list [island_of $inst] {*}[centre_of $inst]]
+    }
+}
+proc region_of {inst} {
+    lassign [centre_of $inst] x y
+    set best ""
+    set best_distance inf
+    foreach entry $::island_places {
+        lassign $entry island ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance < $best_distance} { set best $island; set best_distance $distance }
+    }
+    return $best
+}
+
+# Loads that a chain may carry: every data load of a spare driver, and the
+# change's data loads of an existing driver. Clock, reset and scan enable
+# pins stay on their trees.
+proc movable_load {iterm spare_driver} {
+    if {![is_load $iterm]} { return 0 }
+    if {[[$iterm getMTerm] getName] in {CLK RESET_B SCE}} { return 0 }
+    expr {$spare_driver || [dict exists $::taken [[$iterm getInst] getName]]}
+}
+
+# Capacitance that stays on an existing driver: its routed wire before the
+# change and its own loads, kept from the first plan, before any net is
+# routed again.
+proc keep_base {net} {
+    if {[dict exists $::base_ff [$net getName]]} return
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $::taken [[$driver getInst] getName]]} return
+    dict set ::base_ff [$net getName] [expr {[microns [wire_length $net]] * $::wire_ff_per_um}]
+}
+
+proc net_entry {net} {
+    set driver [$net getFirstOutput]
+    set source [$driver getInst]
+    set spare_driver [dict exists $::taken [$source getName]]
+    set loads {}
+    set movable 0
+    foreach iterm [$net getITerms] {
+        if {![is_load $iterm]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set move [movable_load $iterm $spare_driver]
+        incr movable $move
+        lassign [um_place $inst] x y
+        lappend loads [format {{"inst": %s, "master": %s, "pin": %s, "x": %s, "y": %s, "movable": %s, "scan": %s}} \
+            [json_string [$inst getName]] [json_string [[$inst getMaster] getName]] [json_string $pin] $x $y \
+            [expr {$move ? "true" : "false"}] [expr {$pin eq "SCD" ? "true" : "false"}]]
+        lappend ::load_iterms([$net getName]) $iterm
+    }
+    if {!$movable} { return "" }
+    lassign [um_place $source] x y
+    set base ""
+    if {!$spare_driver && [dict exists $::base_ff [$net getName]]} {
+        set base [format {, "base_ff": %.2f} [dict get $::base_ff [$net getName]]]
+    }
+    format {{"name": %s, "region": %s, "driver": {"name": %s, "master": %s, "pin": %s, "x": %s, "y": %s, "spare": %s%s}, "loads": [%s]}} \
+        [json_string [$net getName]] [json_string [region_of $source]] [json_string [$source getName]] \
+        [json_string [[$source getMaster] getName]] [json_string [[$driver getMTerm] getName]] $x $y \
+        [expr {$spare_driver ? "true" : "false"}] $base [join $loads {, }]
+}
+
+# the free spares that may repeat a net, and the setup of the plan
+proc plan_setup {nets file margin} {
+    array unset ::load_iterms
+    set entries {}
+    foreach net $nets {
+        set entry [net_entry $net]
+        if {$entry ne ""} { lappend entries $entry }
+    }
+    set spares {}
+    foreach function {buf0 inv0 dly0 nand0 nor0 xor0 aoi0 oai0} {
+        set master [function_master $function]
+        if {![dict exists $::spares $master]} continue
+        foreach inst [dict get $::spares $master] {
+            if {[dict exists $::taken [$inst getName]]} continue
+            lassign [um_place $inst] x y
+            lappend spares [format {{"name": %s, "function": %s, "master": %s, "island": %s, "x": %s, "y": %s}} \
+                [json_string [$inst getName]] [json_string $function] [json_string $master] [json_string [island_of $inst]] $x $y]
+        }
+    }
+    set channel [open $file w]
+    puts $channel [format {{"wire_ff_per_um": %s, "margin": %s, "near_um": %s, "barred": [%s], "spares": [%s], "nets": [%s]}} \
+        $::wire_ff_per_um $margin $::near_um [join [lmap name $::refused { json_string $name }] {, }] \
+        [join $spares ",\n"] [join $entries ",\n"]]
+    close $channel
+    return [llength $entries]
+}
+
+proc run_planner {setup plan {table ""} {extra {}}} {
+    set command [list python3 metal/repeaters.py $setup $::cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib $plan {*}$extra]
+    if {$table ne ""} { lappend command --table $table }
+    set failed [catch { exec {*}$command 2>@1 } text]
+    foreach line [split $text \n] { puts "metal: $line" }
+    return [expr {!$failed}]
+}
+
+# the tie net of an island at a value: the LO output's net, or a net made
+# for the HI output of the tie that feeds the spare's row
+proc tie_net {inst value} {
+    set function [lindex [split [$inst getName] _] 2]
+    set tie_function ""
+    foreach {name master tie} [concat {*}$::spare_rows $::spare_register_extra] {
+        if {$name eq $function} { set tie_function $tie }
+    }
+    set tie [$::block findInst [island_of $inst]_$tie_function]
+    if {$tie eq "NULL"} { error "metal: no tie cell [island_of $inst]_$tie_function for [$inst getName]" }
+    if {$value eq "LO"} { return [[$tie findITerm LO] getNet] }
+    set output [$tie findITerm HI]
+    if {[$output getNet] ne "NULL"} { return [$output getNet] }
+    set net [odb::dbNet_create $::block [island_of $inst]_${tie_function}_high]
+    attach $output $net
+    return $net
+}
+
+# One chain of the plan: each stage's driven pin leaves its tie for the net
+# before it, HI side pins move to the tie's HI output, and the loads that
+# the plan moves hang on the last stage's output.
+proc apply_chain {chain} {
+    set name [dict get $chain net]
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { error "metal: planned net $name is not in the layout" }
+    set iterms $::load_iterms($name)
+    set source [[$net getFirstOutput] getInst]
+    set previous $net
+    set from [centre_of $source]
+    set stages {}
+    foreach stage [dict get $chain stages] {
+        set inst [$::block findInst [dict get $stage spare]]
+        if {$inst eq "NULL" || [dict exists $::taken [$inst getName]]} { error "metal: planned spare [dict get $stage spare] is not free" }
+        dict set ::taken [$inst getName] $name
+        set tied {}
+        dict for {pin value} [dict get $stage ties] {
+            if {$value eq "HI"} {
+                set iterm [$inst findITerm $pin]
+                detach $iterm
+                attach $iterm [tie_net $inst HI]
+            }
+            lappend tied $pin=$value
+        }
+        set input [$inst findITerm [dict get $stage input]]
+        set output [$inst findITerm [dict get $stage output]]
+        detach $input
+        attach $input $previous
+        set next [odb::dbNet_create $::block metal_repeat_[incr ::repeat_count]]
+        attach $output $next
+        lassign [centre_of $inst] x y
+        set distance [microns [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]]
+        set function [dict get $stage function]
+        lappend ::used [list $function [island_of $inst] [$inst getName] "repeater of $name" $distance \
+            [expr {[llength $tied] ? [join $tied ,] : "-"}]]
+        lappend stages [$inst getName]
+        set previous $next
+        set from [list $x $y]
+    }
+    foreach index [dict get $chain moved] {
+        set iterm [lindex $iterms $index]
+        detach $iterm
+        attach $iterm $previous
+    }
+    lappend ::repeat_chains [list $name $stages [lmap index [dict get $chain moved] { lindex $iterms $index }]]
+    puts [format "metal: %s repeated by %s, %d loads moved, %.0f um planned" $name [join $stages { -> }] \
+        [llength [dict get $chain moved]] [dict get $chain wire_um]]
+}
+
+proc apply_plan {file} {
+    set channel [open $file]
+    set chains [split [string trim [read $channel]] \n]
+    close $channel
+    foreach chain $chains { apply_chain $chain }
+    llength $chains
+}
+
+# A chain whose worst setup slack at ss through any stage falls under
+# repeat_setup is taken out again: its loads go back to the net, each
+# stage's pins back to their ties, and its spares are barred from the next
+# plan.
+set repeat_setup 0.2
+proc stage_setup {inst} {
+    set output [lindex [lmap iterm [[$::block findInst $inst] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set iterm
+    }] 0]
+    set slack inf
+    foreach scene [timer_scenes] {
+        if {![string match *ss_* $scene]} continue
+        foreach path [find_timing_paths -path_delay max -scenes $scene -through [get_pins $inst/[[$output getMTerm] getName]]] {
+            set slack [expr {min($slack, [get_property $path slack])}]
+        }
+    }
+    return $slack
+}
+
+proc drop_net {net} {
+    dict unset ::touched [$net getName]
+    dict unset ::pending [$net getName]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    odb::dbNet_destroy $net
+}
+
+proc undo_chain {entry} {
+    lassign $entry name stages moved
+    set net [$::block findNet $name]
+    foreach iterm $moved { detach $iterm; attach $iterm $net }
+    foreach inst_name $stages {
+        set inst [$::block findInst $inst_name]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set old [$iterm getNet]
+            detach $iterm
+            if {[is_load $iterm]} { attach $iterm [tie_net $inst LO] }
+            if {$old ne "NULL" && [string match metal_repeat_* [$old getName]] && [llength [$old getITerms]] == 0} {
+                drop_net $old
+            }
+        }
+        dict unset ::taken $inst_name
+        set ::used [lsearch -all -inline -not -index 2 $::used $inst_name]
+        foreach tie [list [island_of $inst]_tie0 [island_of $inst]_tie1] {
+            set output [[$::block findInst $tie] findITerm HI]
+            set high [$output getNet]
+            if {$high ne "NULL" && [llength [$high getITerms]] == 1} {
+                detach $output
+                drop_net $high
+            }
+        }
+        lappend ::refused $inst_name
+    }
+}
+
+proc slow_chains {} {
+    set slow {}
+    foreach entry $::repeat_chains {
+        lassign $entry name stages moved
+        set worst inf
+        foreach inst $stages { set worst [expr {min($worst, [stage_setup $inst])}] }
+        if {$worst < $::repeat_setup} {
+            puts [format "metal: %s refused on %s: setup %+.3f ns at ss through it, under %+.3f ns" \
+                [join $stages { -> }] $name $worst $::repeat_setup]
+            lappend slow $entry
+        }
+    }
+    return $slow
+}
+
+if {$metal_rules eq "release"} {
+    set planned {}
+    dict for {name net} $touched {
+        if {[$net getFirstOutput] eq "NULL" || [string match spare_i*_tie* $name]} continue
+        keep_base $net
+        lappend planned $net
+    }
+    set count [plan_setup $planned $metal_dir/count_setup.json $repeat_margin]
+    puts "metal: $count nets of the change counted for repeaters"
+    if {![run_planner $metal_dir/count_setup.json $metal_dir/count_plan.tcl $metal_dir/repeater_count.tsv]} {
+        error "metal: the count of repeaters is short: a net of the change has no chain of free spares; see $metal_dir/repeater_count.tsv"
+    }
+    if {[info exists ::env(METAL_COUNT_ONLY)]} {
+        puts "metal: count written to $metal_dir/repeater_count.tsv; the stage stops here"
+        exit 0
+    }
+    puts "metal: [apply_plan $metal_dir/count_plan.tcl] nets repeated before the first route"
+}
+
+# A spare in use is half connected if a pin is still on a tie, except the
+# side pins that a repeater gate names, which must sit on its own island's
+# tie at the value named.
 foreach entry $used {
     set inst [$block findInst [lindex $entry 2]]
+    set tied [dict create]
+    if {[llength $entry] > 5 && [lindex $entry 5] ne "-"} {
+        foreach side [split [lindex $entry 5] ,] { dict set tied {*}[split $side =] }
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ($::metal_rules eq "probe" && [[$iterm getMTerm] getName] in {SCD SCE})} continue
-        if {[string match spare_i*_tie* [$net getName]]} { error "metal: [$inst getName]/[[$iterm getMTerm] getName] is still tied" }
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $tied $pin]} {
+            if {$net ne [tie_net $inst [dict get $tied $pin]]} {
+                error "metal: [$inst getName]/$pin is not on its island's [dict get $tied $pin] tie"
+            }
+            continue
+        }
+        if {$net eq "NULL" || ($::metal_rules eq "probe" && $pin in {SCD SCE})} continue
+        if {[string match spare_i*_tie* [$net getName]]} { error "metal: [$inst getName]/$pin is still tied" }
     }
 }
 
@@ -1030,190 +1342,26 @@ proc buffer_net {net} {
     puts "metal: [$buffer getName] buffers [$net getName] from [$source getName]"
 }
 
-# Under the release rules the loads that move behind the buffer are every
-# load of a spare driver, or the change's loads of an existing driver. The
-# buffer is the free spare buffer nearest to the driver, within the
-# islands' reach of it, so that the long wire hangs on the buffer's strong
-# output; where none is free so near, the one nearest to the point half way
-# to the loads. A buffered net that still misses takes another buffer in
-# the next round.
-proc buffer_net_release {net {buffer ""} {distance 0} {where ""}} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { error "metal: [$net getName] has no driver to buffer" }
-    set source [$driver getInst]
-    set spare_driver [dict exists $::taken [$source getName]]
-    set moved [lmap iterm [$net getITerms] {
-        if {![is_load $iterm] || (!$spare_driver && ![dict exists $::taken [[$iterm getInst] getName]])} continue
-        set iterm
-    }]
-    if {![llength $moved]} { error "metal: [$net getName] misses a limit without a load of the change" }
-    lassign [centre_of $source] sx sy
-    lassign [mean [lmap iterm $moved { centre_of [$iterm getInst] }]] lx ly
-    foreach {x y place} [list $sx $sy "the driver" [expr {($sx + $lx) / 2}] [expr {($sy + $ly) / 2}] "the middle"] {
-        if {$buffer ne ""} break
-        set candidate [nearest_spare $::buffer_master $x $y]
-        set distance [microns [expr {abs([lindex [centre_of $candidate] 0] - $x) + abs([lindex [centre_of $candidate] 1] - $y)}]]
-        if {$distance <= $::spare_reach} { set buffer $candidate; set where $place }
-    }
-    if {$buffer eq ""} {
-        puts [format "metal: no free spare buffer within %.0f um of the driver of %s (%s, %d loads) or of its middle" \
-            $::spare_reach [$net getName] [$source getName] [llength $moved]]
-        return 0
-    }
-    dict set ::taken [$buffer getName] [$net getName]
-    set branch [odb::dbNet_create $::block metal_buffer_[incr ::buffer_count]]
-    set input  [$buffer findITerm A]
-    set output [$buffer findITerm X]
-    detach $input
-    attach $input $net
-    attach $output $branch
-    foreach iterm $moved { detach $iterm; attach $iterm $branch }
-    lappend ::used [list buf0 [island_of $buffer] [$buffer getName] "slew of [$net getName]" $distance]
-    puts [format "metal: %s buffers %s from %s, %d loads, %.1f um from %s" \
-        [$buffer getName] [$net getName] [$source getName] [llength $moved] $distance $where]
-    return 1
-}
-
-# The round's buffers are handed out nearest first over every net that
-# misses: a net's offers are the free spare buffers within drive_reach of
-# its driver, and the closest pair of net and buffer is served first, so
-# that no buffer goes to a net that a farther one could not serve. A net
-# with no offer tries the point half way to its loads, as above.
-set drive_reach 140.0
-proc buffer_nets_release {nets} {
-    set offers {}
-    dict for {name net} $nets {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { error "metal: [$net getName] has no driver to buffer" }
-        lassign [centre_of [$driver getInst]] sx sy
-        foreach inst [dict get $::spares $::buffer_master] {
-            if {[dict exists $::taken [$inst getName]]} continue
-            lassign [centre_of $inst] bx by
-            set distance [microns [expr {abs($bx - $sx) + abs($by - $sy)}]]
-            if {$distance <= $::drive_reach} { lappend offers [list $distance $name $inst] }
-        }
-    }
-    set served [dict create]
-    foreach offer [lsort -real -index 0 $offers] {
-        lassign $offer distance name inst
-        if {[dict exists $served $name] || [dict exists $::taken [$inst getName]]} continue
-        dict set served $name 1
-        buffer_net_release [dict get $nets $name] $inst $distance "the driver"
-    }
-    dict for {name net} $nets {
-        if {[dict exists $served $name]} continue
-        if {[invert_twice_release $net]} continue
-        if {[load_reach $net] > 2 * $::drive_reach} {
-            # a repeater next to the driver would only move the long wire
-            # onto its own output: split the wire at its middle first
-            if {![delay_net_release $net middle] && ![buffer_net_release $net]} { delay_net_release $net }
-        } elseif {![delay_net_release $net] && ![buffer_net_release $net]} {
-            delay_net_release $net middle
-        }
-    }
-}
-
-# Where neither a buffer nor a pair of inverters is free near a driver, a
-# free spare delay cell repeats the change's loads: its input is a short
-# load on the weak driver, and its output (0.1 pF at most at ss, twice a
-# nand4_1's) drives the wire on. It is the one nearest to the driver,
-# within drive_reach, or, where the farthest load lies more than twice
-# drive_reach away, the one nearest to the middle of the wire, within the
-# islands' reach, since next to the driver it would only carry the long
-# wire itself. Every island has one delay cell; hold repair takes its
-# cells after this. Run X24 of release 1.4 left 2 of X23's 7 misses.
-set delay_master [function_master dly0]
-
-# the farthest load of the change on a net, in um from its driver
-proc load_reach {net} {
-    set source [[$net getFirstOutput] getInst]
-    set spare_driver [dict exists $::taken [$source getName]]
-    lassign [centre_of $source] sx sy
-    set far 0.0
-    foreach iterm [$net getITerms] {
-        if {![is_load $iterm] || (!$spare_driver && ![dict exists $::taken [[$iterm getInst] getName]])} continue
-        lassign [centre_of [$iterm getInst]] x y
-        set far [expr {max($far, [microns [expr {abs($x - $sx) + abs($y - $sy)}]])}]
-    }
-    return $far
-}
-
-proc delay_net_release {net {at driver}} {
-    set driver [$net getFirstOutput]
-    set source [$driver getInst]
-    set spare_driver [dict exists $::taken [$source getName]]
-    set moved [lmap iterm [$net getITerms] {
-        if {![is_load $iterm] || (!$spare_driver && ![dict exists $::taken [[$iterm getInst] getName]])} continue
-        set iterm
-    }]
-    if {![llength $moved]} { return 0 }
-    lassign [centre_of $source] sx sy
-    set reach $::drive_reach
-    if {$at eq "middle"} {
-        lassign [mean [lmap iterm $moved { centre_of [$iterm getInst] }]] lx ly
-        set sx [expr {($sx + $lx) / 2}]
-        set sy [expr {($sy + $ly) / 2}]
-        set reach $::spare_reach
-    }
-    set delay [nearest_spare $::delay_master $sx $sy]
-    set distance [microns [expr {abs([lindex [centre_of $delay] 0] - $sx) + abs([lindex [centre_of $delay] 1] - $sy)}]]
-    if {$distance > $reach} { return 0 }
-    dict set ::taken [$delay getName] [$net getName]
-    set branch [odb::dbNet_create $::block metal_buffer_[incr ::buffer_count]]
-    set input  [$delay findITerm A]
-    set output [$delay findITerm X]
-    detach $input
-    attach $input $net
-    attach $output $branch
-    foreach iterm $moved { detach $iterm; attach $iterm $branch }
-    lappend ::used [list dly0 [island_of $delay] [$delay getName] "slew of [$net getName]" $distance]
-    puts [format "metal: %s buffers %s from %s as a delay cell, %d loads, %.1f um from the %s" \
-        [$delay getName] [$net getName] [$source getName] [llength $moved] $distance $at]
-    return 1
-}
-
-# Where no buffer is free near a driver, two free spare inverters repeat
-# the net: one within drive_reach of the driver, which takes the long wire,
-# and one nearest to the loads that move behind them.
-set inverter_master [function_master inv0]
-proc invert_twice_release {net} {
-    set driver [$net getFirstOutput]
-    set source [$driver getInst]
-    set spare_driver [dict exists $::taken [$source getName]]
-    set moved [lmap iterm [$net getITerms] {
-        if {![is_load $iterm] || (!$spare_driver && ![dict exists $::taken [[$iterm getInst] getName]])} continue
-        set iterm
-    }]
-    if {![llength $moved]} { return 0 }
-    lassign [centre_of $source] sx sy
-    set first [nearest_spare $::inverter_master $sx $sy]
-    set near [microns [expr {abs([lindex [centre_of $first] 0] - $sx) + abs([lindex [centre_of $first] 1] - $sy)}]]
-    if {$near > $::drive_reach} { return 0 }
-    dict set ::taken [$first getName] [$net getName]
-    lassign [mean [lmap iterm $moved { centre_of [$iterm getInst] }]] lx ly
-    set second [nearest_spare $::inverter_master $lx $ly]
-    set far [microns [expr {abs([lindex [centre_of $second] 0] - $lx) + abs([lindex [centre_of $second] 1] - $ly)}]]
-    if {$far > $::spare_reach} { dict unset ::taken [$first getName]; return 0 }
-    dict set ::taken [$second getName] [$net getName]
-    set middle [odb::dbNet_create $::block metal_repeat_[incr ::buffer_count]]
-    set branch [odb::dbNet_create $::block metal_buffer_[incr ::buffer_count]]
-    foreach {inverter input output} [list $first $net $middle $second $middle $branch] {
-        detach [$inverter findITerm A]
-        attach [$inverter findITerm A] $input
-        attach [$inverter findITerm Y] $output
-    }
-    foreach iterm $moved { detach $iterm; attach $iterm $branch }
-    lappend ::used [list inv0 [island_of $first] [$first getName] "slew of [$net getName]" $near]
-    lappend ::used [list inv0 [island_of $second] [$second getName] "slew of [$net getName]" $far]
-    puts [format "metal: %s and %s repeat %s from %s, %d loads, %.1f um from the driver" \
-        [$first getName] [$second getName] [$net getName] [$source getName] [llength $moved] $near]
-    return 1
-}
-
 set timer_dir $metal_dir/timer_final
 file mkdir $timer_dir
 retime
 report_check_types -scenes [timer_scenes] -max_slew -max_capacitance -violators > $metal_dir/electrical_first.rpt
+
+# chains refused for setup are taken out and their nets routed again
+proc refuse_and_reroute {} {
+    if {$::metal_rules ne "release"} return
+    set slow [slow_chains]
+    if {![llength $slow]} return
+    global_route -start_incremental
+    foreach entry $slow {
+        undo_chain $entry
+        set ::repeat_chains [lsearch -all -inline -not -exact $::repeat_chains $entry]
+    }
+    reroute
+    repair_antennas_with_spares
+    retime
+}
+refuse_and_reroute
 set misses [limit_misses]
 puts "metal: [dict size $misses] nets miss a slew or load limit after the first route"
 for {set round 1} {[dict size $misses] > 0 && $round <= 3} {incr round} {
@@ -1223,17 +1371,20 @@ for {set round 1} {[dict size $misses] > 0 && $round <= 3} {incr round} {
     }
     global_route -start_incremental
     if {$::metal_rules eq "release"} {
-        buffer_nets_release $own
+        set margin [expr {$repeat_margin * pow(0.8, $round)}]
+        plan_setup [dict values $own] $metal_dir/round${round}_setup.json $margin
+        run_planner $metal_dir/round${round}_setup.json $metal_dir/round${round}_plan.tcl "" --all-nets
+        apply_plan $metal_dir/round${round}_plan.tcl
     } else {
         dict for {name net} $own { buffer_net $net }
     }
     reroute
     repair_antennas_with_spares
     retime
+    refuse_and_reroute
     set misses [limit_misses]
-    puts "metal: [dict size $misses] nets miss a slew or load limit after buffer round $round"
+    puts "metal: [dict size $misses] nets miss a slew or load limit after repeater round $round"
 }
-
 
 # ------------------------------------------------------------------------------
 #  Hold
@@ -1535,10 +1686,11 @@ close $channel
 # spares in use, for the spare check and the table of free spares
 set channel [open $final_dir/spares_used.tsv w]
 puts $channel "# spares in use after the metal-only stage, written by spare/metal.tcl"
-puts $channel [join {function island instance use distance_um} \t]
+puts $channel [join {function island instance use distance_um tied} \t]
 foreach entry [lsort -index 2 $used] {
-    lassign $entry function island inst name distance
-    puts $channel [join [list $function $island $inst $name [format %.1f $distance]] \t]
+    lassign $entry function island inst name distance tied
+    if {$tied eq ""} { set tied - }
+    puts $channel [join [list $function $island $inst $name [format %.1f $distance] $tied] \t]
 }
 close $channel
 

@@ -5,19 +5,25 @@
 source flow/settings.tcl
 source flow/procs.tcl
 
-# the placed layout, or another named by CASE_SOURCE; spares in use after a
-# metal-only change (CASE_USED, the stage's list) are never chosen
+# The placed layout, or another named by CASE_SOURCE. Spares in use after
+# a metal-only change (CASE_USED, the stage's list) are never chosen as
+# free; gates that the list names as repeaters, with their tied side pins,
+# are those of the repeater fault.
 set source build/flow/place/pcr.odb
 if {[info exists ::env(CASE_SOURCE)]} { set source $::env(CASE_SOURCE) }
 read_db $source
 set block [ord::get_db_block]
 set fault $::env(CASE_FAULT)
 set in_use {}
+set repeaters {}
 if {[info exists ::env(CASE_USED)]} {
     set channel [open $::env(CASE_USED)]
     foreach line [split [read $channel] \n] {
         set fields [split $line \t]
-        if {[llength $fields] == 5 && ![string match #* $line] && [lindex $fields 0] ne "function"} { lappend in_use [lindex $fields 2] }
+        if {$line eq "" || [string match #* $line] || [lindex $fields 0] eq "function"} continue
+        if {[llength $fields] != 6} { error "make_case: unreadable line in $::env(CASE_USED): $line" }
+        lappend in_use [lindex $fields 2]
+        if {[lindex $fields 5] ne "-"} { lappend repeaters [lindex $fields 2] [lindex $fields 5] }
     }
     close $channel
 }
@@ -109,6 +115,36 @@ switch $fault {
         $spare setDoNotTouch 1
         $tie_net setDoNotTouch 1
         puts "make_case: [$spare getName]/[[$input getMTerm] getName] moved onto net [$net getName]"
+    }
+    repeater {
+        # the driven input of the first gate repeater, onto the low tie net
+        # of its island that its free inputs would take
+        if {![llength $repeaters]} { error "make_case: no gate repeater in the list of spares in use" }
+        lassign $repeaters name tied
+        set spare [$block findInst $name]
+        if {$spare eq "NULL"} { error "make_case: no $name in the layout" }
+        set sides [lmap entry [split $tied ,] { lindex [split $entry =] 0 }]
+        set input [lindex [lmap iterm [$spare getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $sides} continue
+            set iterm
+        }] 0]
+        if {$input eq ""} { error "make_case: $name has no input beside $tied" }
+        set tie ""
+        foreach {function master tie_function} [concat {*}$spare_rows] {
+            if {"[string range $name 0 8]_$function" eq $name} { set tie [string range $name 0 8]_$tie_function }
+        }
+        set tie_inst [$block findInst $tie]
+        if {$tie_inst eq "NULL" || [[$tie_inst findITerm LO] getNet] eq "NULL"} { error "make_case: no low tie net for $name" }
+        set tie_net [[$tie_inst findITerm LO] getNet]
+
+        # dont_touch lifted for the move and put back
+        set old_net [$input getNet]
+        set objects [lmap object [list $spare $tie_net $old_net] { if {$object eq "NULL" || ![$object isDoNotTouch]} continue; set object }]
+        foreach object $objects { $object setDoNotTouch 0 }
+        $input disconnect
+        $input connect $tie_net
+        foreach object $objects { $object setDoNotTouch 1 }
+        puts "make_case: $name/[[$input getMTerm] getName] moved onto net [$tie_net getName]"
     }
     decap {
         # decap a site east of the lowest island and in the first channel

@@ -186,7 +186,7 @@ CI_STEPS := place equiv equiv-bad ci-early check-floorplan check-floorplan-bad \
             spare-place spare-equiv spare-equiv-release spare-equiv-release-bad spare-ci-early \
             spare-check-floorplan spare-scan-sim spare-check-islands-placed spare-check-islands-bad \
             spare-check-chains-bad spare-check-decap-bad \
-            metal-bench metal-synth metal-equiv-synth metal-count metal-bench-broken-ci
+            metal-bench metal-synth metal-equiv-synth metal-count metal-count-replan metal-count-bad metal-bench-broken-ci
 
 ci:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/ci-summary.txt
@@ -236,16 +236,11 @@ check-final-bad: $(FINISH_DB)
 	    echo "check-final-bad: failed as it must"; \
 	fi
 
-# From a clean checkout: every stage to GDS and the hand-off views of
-# release 1.0, the whole sign-off, then the project's own checks; then the
-# same for the ECO of release 1.1 on 1.0's routed database, and for the 90
-# MHz grade. Release 1.3 starts from synthesis and release 1.4 from 1.3's
-# final database, so their chain runs beside that one, one after the
-# other, into a log of their own. The outline checks compare the grade's
-# and 1.3's abstracts with 1.1's and run once both chains have ended. Each
-# step runs even after a failure. The
-# lanes3 run judges LANES = 3, which the block does not support: it runs and
-# reports, as a listed miss, but does not decide the sign-off.
+# From a clean checkout: every stage to GDS and the hand-off views of each
+# configuration, its whole sign-off, then the project's own checks on it.
+# Each step runs even after a failure. The lanes3 run judges LANES = 3,
+# which the block does not support: it runs and reports, as a listed miss,
+# but does not decide the sign-off.
 SIGNOFF_STEPS := signoff-run check-clocks check-final read-views scan-sim-final xsim \
                  eco-signoff-run eco-check-clocks eco-check-final eco-read-views eco-scan-sim-final eco-xsim
 LISTED_MISSES := lanes3
@@ -263,24 +258,82 @@ eco-signoff-run: eco-layout
 	set -o pipefail; signoff run signoff/pcr_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(CHECKS)/eco-signoff-run.txt
 	@grep -q '^SIGNOFF PASS' $(CHECKS)/eco-signoff-run.txt || { echo "eco-signoff-run: no SIGNOFF PASS"; false; }
 
-# $(call signoff_steps,STEPS,SUMMARY): runs each step and appends its
-# verdict to SUMMARY; the status is the number of failed steps
-signoff_steps = failed=0; \
-	for step in $(1); do \
+# the metal-only release's sign-off, and its own checks
+METAL_RUN_STEPS   = $(filter %-signoff-run,$(METAL_SIGNOFF_STEPS))
+METAL_CHECK_STEPS = $(filter-out %-signoff-run,$(METAL_SIGNOFF_STEPS))
+
+# The step lists run in three chains side by side, each chain one step at
+# a time at THREADS. The metal-only release's sign-off is the longest step,
+# so it is a chain of its own, which starts as soon as its layout is built.
+# Releases 1.0 and 1.1 make the second chain and the grade, release 1.3 and
+# its probe the third. The metal-only release's own checks read only its
+# layout and sources, so they close the second chain, which is the shorter
+# one. The outline checks compare the grade's and 1.3's abstracts with
+# 1.1's and run after every chain has ended.
+RELEASE_CHAIN := SIGNOFF_STEPS METAL_CHECK_STEPS
+GRADE_CHAIN   := GRADE_SIGNOFF_STEPS SPARE_SIGNOFF_STEPS
+METAL_CHAIN   := METAL_RUN_STEPS
+SIGNOFF_LISTS := SIGNOFF_STEPS GRADE_SIGNOFF_STEPS SPARE_SIGNOFF_STEPS METAL_RUN_STEPS METAL_CHECK_STEPS
+SIGNOFF_LOGS  := $(CHECKS)/signoff
+
+# Stamps and set-up rules run on every make. Two makes that run the same one
+# at once can leave a stamp half written, and then rebuild a layout that the
+# other chain is reading. The targets that more than one chain reaches (the
+# SRAM views, 1.1's sources, 1.3's sources and layout, and the metal-only
+# layout) are therefore built first, in one make. Afterwards each chain
+# takes the ones that another chain evaluates as built (make -o), so that
+# every stamp is run by one chain alone, and nothing that a chain reads is
+# rebuilt or removed under it. A make inside a step does not inherit -o,
+# and the broken copies of the metal-only change reach 1.3's sources that
+# way, so those sources go with the metal-only checks. If the shared build
+# fails, the chains run one after another, so that each step still builds
+# what it needs and gets its own verdict. A step without a verdict line, as
+# from a chain that was killed, fails.
+SIGNOFF_SHARED := sram-views eco-src spare-finish metal-layout
+RELEASE_BUILT   = spare-finish
+GRADE_BUILT     = $(ECO_DESIGN) $(SPARE_DESIGN)
+METAL_BUILT     = metal-layout
+
+signoff-shared: $(SIGNOFF_SHARED)
+
+# $(call signoff_steps,STEPS,SUMMARY[,OPTIONS]): each step in turn, made
+# with OPTIONS, its verdict appended to SUMMARY and each failure counted in
+# the shell variable failed
+signoff_steps = for step in $(1); do \
 	    echo "==== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    if $(MAKE) --no-print-directory $(3) $$step; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	    echo "$$verdict $$step" >> $(2); \
-	done; \
-	test $$failed -eq 0
+	done
+
+# $(call signoff_chain,LISTS[,BUILT]): the step lists in turn, each into a
+# summary of its own, with the targets BUILT taken as built; the status
+# fails if a step failed
+signoff_chain = ( failed=0; \
+	$(foreach list,$(1),$(call signoff_steps,$($(list)),$(SIGNOFF_LOGS)/$(list).txt,$(addprefix -o ,$(2)));) \
+	test $$failed -eq 0 )
 
 signoff:
-	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff-summary.txt $(CHECKS)/spare-summary.txt
-	@( $(call signoff_steps,$(SPARE_SIGNOFF_STEPS) $(METAL_SIGNOFF_STEPS),$(CHECKS)/spare-summary.txt) ) > $(CHECKS)/spare-signoff.log 2>&1 & chain=$$!; \
-	( $(call signoff_steps,$(SIGNOFF_STEPS) $(GRADE_SIGNOFF_STEPS),$(CHECKS)/signoff-summary.txt) ); failed=$$?; \
-	wait $$chain || failed=1; \
-	echo "==== release 1.3 and 1.4 chain (log $(CHECKS)/spare-signoff.log)"; cat $(CHECKS)/spare-signoff.log; \
-	cat $(CHECKS)/spare-summary.txt >> $(CHECKS)/signoff-summary.txt; \
-	( $(call signoff_steps,$(GRADE_AFTER_STEPS) $(SPARE_AFTER_STEPS),$(CHECKS)/signoff-summary.txt) ) || failed=1; \
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && rm -f $(CHECKS)/signoff-summary.txt
+	@cd $(SIGNOFF_LOGS) && touch shared.txt $(SIGNOFF_LISTS:%=%.txt)
+	@failed=0; \
+	$(call signoff_steps,signoff-shared,$(SIGNOFF_LOGS)/shared.txt); \
+	if [ $$failed -eq 0 ]; then \
+	    $(call signoff_chain,$(GRADE_CHAIN),$(GRADE_BUILT)) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
+	    $(call signoff_chain,$(METAL_CHAIN),$(METAL_BUILT)) > $(SIGNOFF_LOGS)/metal.log 2>&1 & metal=$$!; \
+	    $(call signoff_chain,$(RELEASE_CHAIN),$(RELEASE_BUILT)) || failed=1; \
+	    wait $$grade || failed=1; \
+	    wait $$metal || failed=1; \
+	    echo "==== grade, release 1.3 and probe chain (log $(SIGNOFF_LOGS)/grade.log)"; cat $(SIGNOFF_LOGS)/grade.log || failed=1; \
+	    echo "==== metal-only sign-off chain (log $(SIGNOFF_LOGS)/metal.log)"; cat $(SIGNOFF_LOGS)/metal.log || failed=1; \
+	else \
+	    $(call signoff_chain,$(SIGNOFF_LISTS)) || failed=1; \
+	fi; \
+	$(foreach list,$(SIGNOFF_LISTS),for step in $($(list)); do \
+	    grep -qxE "(PASS|FAIL) $$step" $(SIGNOFF_LOGS)/$(list).txt \
+	        || { echo "FAIL $$step (no verdict)" >> $(SIGNOFF_LOGS)/$(list).txt; failed=1; }; \
+	done;) \
+	cat $(SIGNOFF_LOGS)/shared.txt $(SIGNOFF_LISTS:%=$(SIGNOFF_LOGS)/%.txt) > $(CHECKS)/signoff-summary.txt || failed=1; \
+	$(call signoff_steps,$(GRADE_AFTER_STEPS) $(SPARE_AFTER_STEPS),$(CHECKS)/signoff-summary.txt); \
 	for step in $(LISTED_MISSES); do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then verdict="PASS"; else verdict="MISS"; fi; \
@@ -289,7 +342,7 @@ signoff:
 	echo "==== summary"; cat $(CHECKS)/signoff-summary.txt; \
 	test $$failed -eq 0
 
-.PHONY: check-final check-final-bad signoff-run signoff
+.PHONY: check-final check-final-bad signoff-run signoff-shared signoff
 
 # The same shift on the final netlist, after the tree, repair and routing
 # have rebuilt cells on the chains.

@@ -40,6 +40,11 @@ if {[info exists ::env(PICTURE_MARKERS)]} {
 if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
     foreach pattern $::env(PICTURE_HIGHLIGHT) { select -type Inst -name $pattern -highlight 0 }
 }
+# cells whose names match PICTURE_REPEATERS, such as a metal-only change's
+# repeaters, in a colour of their own
+if {[info exists ::env(PICTURE_REPEATERS)]} {
+    foreach pattern $::env(PICTURE_REPEATERS) { select -type Inst -name $pattern -highlight 2 }
+}
 # nets listed one a line in the file that PICTURE_NETS names, such as a
 # metal-only change's new routes, in colour
 if {[info exists ::env(PICTURE_NETS)]} {

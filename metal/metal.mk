@@ -416,17 +416,29 @@ metal-read-views: metal-views metal-table-check
 #  Picture
 # ------------------------------------------------------------------------------
 
-# the README's picture of release 1.4: the routed layout with the spares in
-# use and the nets that the change rerouted highlighted, committed
+# the README's pictures of the metal-only release: the routed layout, and
+# the region of the register bridge at about 1 um a pixel, with the spares
+# of the change's logic, its repeaters and the nets that it rerouted
+# highlighted, committed
+METAL_BRIDGE_AREA := 650 650 1500 1300
+
+metal_picture = PICTURE_DEF=$(METAL_FINAL)/pcr.def PICTURE_IMAGE=$(1) PICTURE_WIDTH=$(2) $(if $(3),PICTURE_AREA="$(3)") \
+	    PICTURE_NETS=$(METAL_STAGE)/nets.txt \
+	    PICTURE_HIGHLIGHT="$$(awk -F'\t' 'NR > 2 && $$4 !~ /^repeater of / { printf "%s ", $$3 }' $(METAL_USED))" \
+	    PICTURE_REPEATERS="$$(awk -F'\t' 'NR > 2 && $$4 ~ /^repeater of / { printf "%s ", $$3 }' $(METAL_USED))" \
+	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(METAL)/picture \
+	    openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(METAL)/picture/$(notdir $(1)).log 2>&1 \
+	    && test -s $(1) || { echo "no picture written: $(METAL)/picture/$(notdir $(1)).log"; false; }
+
 doc/pcr_metal_layout.png: $(METAL_FINAL)/pcr.def flow/picture.tcl
 	@mkdir -p $(METAL)/picture
-	PICTURE_DEF=$(METAL_FINAL)/pcr.def PICTURE_IMAGE=$@ PICTURE_WIDTH=900 PICTURE_NETS=$(METAL_STAGE)/nets.txt \
-	    PICTURE_HIGHLIGHT="$$(awk -F'\t' 'NR > 2 { printf "%s ", $$3 }' $(METAL_USED))" \
-	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(METAL)/picture \
-	    openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(METAL)/picture/readme.log 2>&1
-	@test -s $@ || { echo "no picture written: $(METAL)/picture/readme.log"; false; }
+	$(call metal_picture,$@,900,)
 
-metal-picture: doc/pcr_metal_layout.png
+doc/pcr_metal_bridge.png: $(METAL_FINAL)/pcr.def flow/picture.tcl
+	@mkdir -p $(METAL)/picture
+	$(call metal_picture,$@,1000,$(METAL_BRIDGE_AREA))
+
+metal-picture: doc/pcr_metal_layout.png doc/pcr_metal_bridge.png
 
 .PHONY: metal-picture
 

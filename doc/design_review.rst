@@ -239,10 +239,59 @@ No.  Failing case                                    Severity  Fix              
      hold at D pins alone.                                     and removal of each new reset pin are judged  sign-off timing
                                                                in both modes at ss and ff, and the stage's
                                                                hold repair takes D, SCD and new reset pins.
-40   The read-data registers of the register bridge  serious   Buffers are handed out nearest first, pairs   listed: see
-     have three islands within 200 um, with one                of spare inverters repeat a net where no      section 17.5 of
-     buffer, one mux and one inverter each, and the            buffer is near, and spare delay cells where   the specification
-     weak gates of the read multiplexer miss the               neither is (7 misses to 2). A NAND form of
-     1.5 ns slew limit at ss beyond about 150 um.              a write or read-data mux left 5 or 6 (X25
-                                                               to X28, not kept); what remains is listed.
+40   The read-data registers of the register bridge  serious   Buffers are handed out nearest first, pairs   closed in release
+     have three islands within 200 um, with one                of spare inverters repeat a net where no      1.5 by X29's stage
+     buffer, one mux and one inverter each, and the            buffer is near, and spare delay cells where   (runs/metal_release15.rst)
+     weak gates of the read multiplexer miss the               neither is (7 misses to 2). A NAND form of a
+     1.5 ns slew limit at ss beyond about 150 um.              write or read-data mux left 5 or 6 (X25 to
+                                                               X28, not kept), so release 1.4 lists the
+                                                               two. Release 1.5 plans the repeaters over
+                                                               the whole change before the first route, on
+                                                               stronger free spares farther away and one
+                                                               NOR gate, and leaves no miss.
+===  ==============================================  ========  ============================================  ==================
+
+The plan of release 1.5, which closes the metal-only change, was reviewed in
+the same way, against the requirements, release 1.4's run record, the spare
+table, the stage's scripts and the slow corner's Liberty. Its findings R1 to
+R5 are listed below as cases 41 to 45, and the fix of each was taken into
+the plan.
+
+===  ==============================================  ========  ============================================  ==================
+No.  Failing case                                    Severity  Fix                                           Covered by
+===  ==============================================  ========  ============================================  ==================
+41   The 1x gates nor2_1, o21ai_1, xor2_1 and        serious   The kinds are ranked by the slow corner's     sign-off's
+     a21oi_1 allow 45 to 50 fF at ss, half the                 maximum capacitance (buf_6, inv_2, then       electrical check
+     delay cell's 101 fF. Write-data bit 7's net               dlygate4sd3_1 with nand2_1, then the 1x       on 1.5 (S18), the
+     runs about 740 um and carries 136 fF, so a                gates), each stage drives only within the     repeater table
+     repeater at the driver and one at the middle              reach of its own master, and a21oi_1 and      with segment loads
+     leave about 67 fF on each gate, and the net               o21ai_1 are driven through B1. In X29         (runs/metal_release15_repeaters.tsv)
+     still fails. The first draft handed these                 write-data bit 7 drives a buf_6 over 745 um.
+     gates out before delay cells.
+42   The stage stops on a spare in use with an       serious   A repeater gate keeps exactly the side pins   metal-check-spares
+     input still on a tie, the spare check judges a            that its form names on its own island's tie   on 1.5 (X29),
+     spare in use as logic with no tied input, and             at the non-controlling value. The stage's     metal-check-spares-bad,
+     the budget has no rows for OAI or XOR gates,              list of spares in use names them in a sixth   metal-check-spares-repeater-bad
+     so the first gate used as a repeater fails                column, tied (A=LO), and the stage guard,
+     three of the project's own steps.                         the spare check and the budget judge read it
+                                                               together.
+43   Release 1.4's count estimated 17 repeaters      serious   The count is the repeater plan, run inside    metal-count-check
+     from places guessed before assignment, while              the stage on its own assignment before the    on 1.5 (X29),
+     the stage used 21. It counted the same free               first route, one spare for each use within    metal-count-replan,
+     spares for up to three overlapping regions, an            each master's reach and a pair as two         metal-count-bad
+     inverter pair as one, and a 200 um radius                 spares. A net that no chain serves stops the  (short in region
+     beyond the 1x gates' reach.                               stage. X29 found 22 nets over their driver's  spare_i42)
+                                                               reach and served all 22 with 24 spares.
+44   The new flops' Q nets run hundreds of um and    serious   A chain of repeaters that holds a logic gate  metal-check-final
+     take repeaters, and the next flop's scan input            never carries a scan data pin, so scan paths  (trace) and
+     hangs on them. Both chain traces pass through             keep to buffers, inverters and delay cells.   metal-scan-sim-final
+     buffers, inverters and delay cells alone, so              In X29 the one gate repeater,                 of every chain on
+     chains 1 to 3 would fail the trace while the              spare_i76_nor0, carries a read-data bit       1.5 (X29),
+     shift simulation passes.                                  alone.                                        metal-trace-bad
+45   In release 1.4 one delay cell on the CONTROL    serious   Every chain is timed at ss after the first    the stage's
+     decode's seven-load net took setup from +0.866            route and is taken out when the worst setup   refusal rule
+     to +0.147 ns (a trial before X24), and three              slack through it falls under +0.2 ns on the   (X29), sign-off
+     or four 1x stages on the select would cost                stage's timer. The decode's near loads stay   timing at ss (S18)
+     more.                                                     on its own driver. X29 refused no chain, the
+                                                               worst through a repeater being +1.378 ns.
 ===  ==============================================  ========  ============================================  ==================

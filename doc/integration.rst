@@ -638,29 +638,38 @@ The items listed with release 1.2 stay listed with release 1.3, but for
 the grade's routing, and release 1.3 adds those of the Vryheid-PCR
 specification, section 16.7.
 
-----------------------------------------------
-13 Release 1.4, a metal-only functional change
-----------------------------------------------
+--------------------------------------------
+13 Releases 1.4 and 1.5, a metal-only change
+--------------------------------------------
 
 Release 1.4 is release 1.3 with lane switch-off (CONTROL[7:4]) and the
 register FIT_STATUS (address 0x06), made in metal alone for a metal spin of
-release 1.3's mask set (Vryheid-PCR specification, section 17). The chip
-tells it apart by the ID register, 0x5043_0304. Its register map is given
-in Vryheid-PCR interface, section 10. Every cell of release 1.3 stays where
-it is, fill and decap included, so the outline, the pins and the abstract
-are release 1.3's, and sign-off's frozen check keeps base layers, pins and
-outline against release 1.3's final layout. Its sign-off configuration is
-``pcr_metal`` (signoff/pcr_metal.toml), with the limits of ``pcr``.
+release 1.3's mask set (Vryheid-PCR specification, section 17). Release 1.5
+is the same change with its layout closed (Vryheid-PCR specification,
+section 17.6). It has release 1.4's function, RTL and register map, given
+in Vryheid-PCR interface, section 10, and the chip tells both apart from
+release 1.3 by the ID register, 0x5043_0304 (version 0x03). Every cell of
+release 1.3 stays where it is, fill and decap included, so the outline, the
+pins and the abstract are release 1.3's, and sign-off's frozen check keeps
+base layers, pins and outline against release 1.3's final layout. The
+sign-off configuration is ``pcr_metal`` (signoff/pcr_metal.toml), with the
+limits of ``pcr``, and it builds release 1.5's layout.
 
 Software written for an earlier release must write CONTROL[7:4] as 0, since
 ones there now take front-end lanes out of service. A lane out of service
 drops its events for every consumer, so the map and the slot metrics then
 count the other lanes alone.
 
+For the chip, release 1.5 differs from release 1.4 only in the wiring of the
+metal layers. Its function, pins, outline, ID version and classes of masks
+are release 1.4's, and no base layer differs. The change's long nets are
+repeated by free spare buffers, inverters, delay cells and one NOR gate,
+planned over the whole change, so the metal masks must be taken from release
+1.5's GDS and not from release 1.4's.
+
 The masks of the metal spin are listed below (``make metal-masks``, which
-compares release 1.4's GDS layer by layer with the digest of release 1.3's
-release run S13). Wells, diffusion, implants, poly, licon, via4 and met5
-are unchanged.
+compares the GDS layer by layer with the digest of release 1.3's release run
+S13). Wells, diffusion, implants, poly, licon, via4 and met5 are unchanged.
 
 =================  ================================================
 Masks              Layers
@@ -670,18 +679,34 @@ Changed            li1 (pins and labels), mcon, met1, via, met2,
 Unchanged          every other layer of the GDS
 =================  ================================================
 
-``make metal-views`` writes release 1.4's views into ``build/metal/handoff``
-with the names of section 8.1, adds spare_table.tsv, the spares that stay
-free for a later change (metal/spare_table.tsv), and masks.txt, the list
-above, and ``make metal-read-views`` reads them back. The netlist holds
-every spare, used or not, and leaves out fill, decap and taps.
+The spares of release 1.5 are listed below (run X29, ``make
+metal-budget-used`` and ``make metal-table-check``). The spares left free
+for a later change are in metal/spare_table.tsv, issued again for release
+1.5.
+
+==============  =====  ======================================================
+Spares          Cells  Functions
+==============  =====  ======================================================
+Change's logic  40     7 flops, 11 muxes, 10 NAND, 6 inverters, 4 AND-OR-
+                       invert, 2 NOR, as in release 1.4
+Repeaters       24     14 buffers, 6 delay cells, 3 inverters, 1 NOR
+Left free       1,127  every function, the 182 tie cells included
+==============  =====  ======================================================
+
+``make metal-views`` writes the views from release 1.5's database into
+``build/metal/handoff`` with the names of section 8.1, and adds
+spare_table.tsv, the spares that stay free, and masks.txt, the list of
+masks above.
+``make metal-read-views`` reads them back as section 8.2 describes. The
+netlist holds every spare, used or not, and leaves out fill, decap and taps.
 
 The new flops join the core chains, so the chains have the lengths listed
-below in release 1.4 (``make metal-scan-sim-final`` shifts each).
+below in releases 1.4 and 1.5 (``make metal-check-final`` on run X29, and
+``make metal-scan-sim-final`` shifts each).
 
-=====  =======  =====================
-Chain  Domain   Flops in release 1.4
-=====  =======  =====================
+=====  =======  ======
+Chain  Domain   Flops
+=====  =======  ======
 0      core     827
 1      core     828
 2      core     830
@@ -690,13 +715,32 @@ Chain  Domain   Flops in release 1.4
 5      core     826
 6      evt      692
 7      cfg      67
-=====  =======  =====================
+=====  =======  ======
 
-Release 1.4 is not signed off. Two nets that the change loads stay over
-the slew or load limit at ss_100C_1v60 (worst 2.02 ns against 1.5 ns, run
-X24), both inside the block on the path of a CONTROL write to lane_off[3],
-so sign-off's electrical check stays open (runs/metal_release14.rst).
-Setup is +0.869 ns and hold +0.093 ns inside the block (run S16), as in
-release 1.3 within 20 ps, and every port budget holds (make
-metal-read-views). Every other figure is listed with its run in the README
-and in Vryheid-PCR specification, section 17.
+The figures of release 1.5's layout are listed below, from run X29 (the
+metal-only stage, on its own timer) and the make targets named.
+
+==========================================  ==============================
+Figure                                      Release 1.5
+==========================================  ==============================
+Cells added, moved, resized or removed      none (X29)
+Nets over the slew or load limit at ss      0 (X29)
+Worst slew at a repeater's loads at ss      1.194 ns, limit 1.5 ns (make
+                                            metal-repeater-table)
+Setup slack, func, ss_100C_1v60             +0.890 ns (X29)
+Hold slack, ff_n40C_1v95, both modes        +0.094 ns (X29)
+core_clk insertion at ss_100C_1v60          2.937 ns at most (make
+                                            metal-check-clocks)
+core_clk skew outside the schedule at ss    0.452 ns (make
+                                            metal-check-clocks)
+Clock pin slew at tt_025C_1v80              0.142 ns at most (make
+                                            metal-check-clocks)
+Nets rerouted                               151 (X29)
+==========================================  ==============================
+
+Release 1.4 is not signed off and is replaced by release 1.5 in
+``pcr_metal``. Two nets that its change loads stay over the slew or load
+limit at ss_100C_1v60 (worst 2.02 ns against 1.5 ns, run X24), both on the
+path of a CONTROL write to lane_off[3]. Its layout is rebuilt from commit
+c21b80f (runs/metal_release14.rst), and release 1.5's record is
+runs/metal_release15.rst.

@@ -38,7 +38,9 @@ not kept, and the others are in their record. Run S14 is sign-off's layout,
 timing and logic checks on X14's layout, S15 the whole sign-off of X23's,
 S16 sign-off with --record on X24's layout, which wrote the rows of
 ``pcr_metal``, and S17 the release run of all five, which signed off 1.0 to
-1.3 again and failed 1.4 on electrical alone.
+1.3 again and failed 1.4 on electrical alone. Run X29 is release 1.5's
+metal-only stage through make, timed by its own timer, and its layout is
+the one that ``pcr_metal`` now builds.
 Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
@@ -128,6 +130,7 @@ X27    metal-only, 1.4  work     +0.872    0      +0.095    n/a         0      n
 X28    metal-only, 1.4  work     +0.872    0      +0.093    n/a         0      n/a         metal_release14.rst
 L7     landing checks   20ebc85  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 L6     landing checks   97f6710  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
+X29    metal-only, 1.5  5e0ea12  +0.890    0      +0.094    n/a         0      n/a         metal_release15.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

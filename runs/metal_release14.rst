@@ -156,8 +156,9 @@ _28805_ (CONTROL)       nand2_1          lane_off's write muxes
 _32544_ (read bit 6)    nand4_1          read-data mux
 ======================  ===============  ===================================
 
-The cause is the island mix near two places where the change lands
-together. The read-data registers of the register bridge (around 1,150 to
+The misses gather near two places where the change lands together, and
+the island mix there was short within the reach of release 1.4's repair.
+The read-data registers of the register bridge (around 1,150 to
 1,260 um by 1,100 to 1,150 um) have three islands within 200 um, and the
 event FIFO's output register at the west edge one within 150 um. Each
 island has one buffer, one mux and one inverter, while the change needs
@@ -172,7 +173,10 @@ to 2. A fifth, lane_off[3]'s write mux as three NAND functions on spare
 OR-AND-invert cells, or a read-data mux so as to free a mux by the bridge
 for it (X25 to X28, below), cleared the two but left 5 or 6 others. The two
 misses of X24 stay listed (design review case 40); no cell was added or
-moved to close them.
+moved to close them. Release 1.5 showed that the island mix was not the
+limit. Planning the repeaters over the whole change before the first route
+found stronger free spares farther away, and one NOR gate, and closed both
+nets in metal alone (run X29, runs/metal_release15.rst).
 
 A fifth kind of attempt, the write mux of lane_off[3] in another form,
 ran by hand on the script of commit 2a6ba0f (runs X25 to X28, each

@@ -17,13 +17,20 @@ chip's next mask set: 1.1's function, outline and pins, laid out afresh
 with 91 islands of spare cells, ID version bits on tie cells and decap, and
 a scripted stage that makes a functional fix in metal alone. Release 1.4 is
 the first such fix: lane switch-off and the register FIT_STATUS, made on
-1.3's routed database with 63 spare cells and new wiring alone.
+1.3's routed database with 63 spare cells and new wiring alone. Release 1.5
+is the same fix with its layout closed, on 64 spare cells.
 
-![Routed layout of pcr, release 1.4: the nets that the metal-only change routes on release 1.3's layout, in yellow (run X24)](doc/pcr_metal_layout.png)
+![Routed layout of pcr, release 1.5 (run X29)](doc/pcr_metal_layout.png)
+
+*Release 1.5, the whole die: the nets that the metal-only change routes on release 1.3's layout in yellow, its logic spares highlighted and its repeaters in a colour of their own (run X29, make metal-picture).*
+
+![Register bridge region of pcr, release 1.5 (run X29)](doc/pcr_metal_bridge.png)
+
+*Release 1.5, the register bridge's region from 650 to 1500 um by 650 to 1300 um, at about 1 um a pixel, in the same colours.*
 
 ## Targets and results
 
-Five releases stand; four are signed off. Release 1.0 is commit 025b5c6, frozen: its RTL,
+Six releases stand; four are signed off. Release 1.0 is commit 025b5c6, frozen: its RTL,
 testbench and scripts are unchanged since, and `make` still builds its
 database as released. Release 1.1 is commit b33d1f3: the register
 WINDOW_TOTAL and the ID version 0x02, as an ECO on the routed database of
@@ -51,40 +58,44 @@ with their vias change. It is not signed off: run S15, the whole sign-off of
 run X23's layout, passed 29 checks and left electrical open on seven nets
 that the change loads over the slew or load limit at ss; run X24 repeats
 five of them with spare delay cells, and two stay over the limit. Run S16
-wrote `pcr_metal`'s rows into runs/signoff.csv. Each figure below
+wrote `pcr_metal`'s rows into runs/signoff.csv. Release 1.5, `pcr_metal`
+from commit 5e0ea12 on, keeps release 1.4's function, RTL, bench and ID
+version 0x03 on the same metal spin and closes its layout with repeaters
+planned over the whole change on 24 free spares, so that run X29 leaves no
+net over the slew or load limit (runs/metal_release15.rst). Each figure below
 names its run, and runs/README.rst has the run table. Figures on SRAM
 paths rest on the macros' typical-only Liberty and are estimates.
 
-| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) | 1.4, metal-only (X24, S16, S17) |
-|---|---|---|---|---|---|---|
-| core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns | 13.333 ns | 13.333 ns |
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) | +0.869 ns (func), +13.348 ns (shift, the same recovery) |
-| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns | +0.095 ns | +0.093 ns (S16) |
-| evt_clk, cfg_clk, scan_clk setup and hold, port budgets (slot_ready 6.0, slot out 5.3, ptg 6.7 ns) | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 | met; slot_ready +0.919 ns at the model (doc/integration.rst, section 11) | met; models read back (make spare-read-views) | met; models read back (make metal-read-views) |
-| crossing and reset bounds | 12.0 ns; 11.0 ns for 1.2, Gray pointers 6.0 ns | met | met | met | met | met |
-| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss | 2.967 ns at ss | 2.935 ns at ss | 2.947 ns at ss, new sinks included (make metal-check-clocks) |
-| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | 0.525 ns at ss | 0.463 ns at ss | 0.450 ns at ss | 0.462 ns at ss |
-| scheduled offsets realized | within 150 ps | no offset needed (flow/clock_schedule.tsv) | no offset needed (eco/clock_schedule.tsv) | no offset needed (grade/clock_schedule.tsv, runs/grade_schedule.rst) | no offset needed (spare/clock_schedule.tsv) | no offset needed (spare/clock_schedule.tsv) |
-| hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) | 0.12% (109 cells) | 0.14% (118 cells) | 0.14% (118 cells); no spare delay cell needed for hold, 7 repeat nets for slew |
-| utilization, aspect, die area | 45% (+-1 point), 3:2, <= 4.48e6 um2 | 45.00%, 4.464e6 um2 | 45.03%, 4.464e6 um2 | 45.36%, 4.464e6 um2 | 45.27%, 4.464e6 um2 | 45.27%, 4.464e6 um2 |
-| outline and pins of 1.1 | equal | n/a | n/a | equal (make grade-check-outline) | equal (make spare-check-outline) | equal (frozen against 1.3) |
-| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% | 0.26% | 0.29% | 0.26% | 0.26% |
-| global route overflow | none | 0 | 0 | 2 tracks over the adjusted capacity on 2 edges with free tracks; detailed routing clean | 0 | n/a; no router violation |
-| ingest per update lane; events per second | >= 1.0; 360 M for 1.2 | 1.00 (LANES = 4) | 1.00 | 1.00; 360 M events/s | 1.00 | 1.00 |
-| frame boundary to new centre | <= 512 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles |
-| size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells | 28,320 cells | 26,320 cells | 1.3's cells; 63 spares put to use |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean |
-| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) | 93.5 mW at 90 MHz (estimate) | 84.4 mW (estimate) | 84.4 mW (estimate, S16) |
-| bench, coverage, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.39%; RTL equal to 1.1's (make spare-equiv-release) | pass, twelve runs with the new functions in registers; lines 99.59%, branches 98.42%; synthesis onto spares equal to 1.4's RTL (make metal-equiv-synth) |
-| gate-level runs | pass | pass | pass | pass, 24 of 24, with the grade's bench patch (runs/grade_reset_groups.rst) | pass, 24 of 24 | pass, 24 of 24 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20; 16 broken copies of the new logic all caught |
-| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) | pass (8 chains, 827 to 67 flops) | pass (8 chains, 827 to 67 flops; the 99 spare flops in none) | pass (8 chains, 826 to 830 core flops; the 7 new flops in chains 1 to 3) |
-| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a | n/a | 0, 0; 154 (S17; at most 404) |
-| spare islands, cells | every site within 200 um of a whole island | n/a | n/a | n/a | 91 islands, 1,191 cells; worst site 199.69 um (make spare-check-islands) | 63 spares used; 946 left free, with 182 ties (metal/spare_table.tsv) |
-| spare area | 1.5% to 3% of cell area | n/a | n/a | n/a | 9,701 um2, 2.69% | as 1.3 |
-| decap | out of utilization, hold share and netlist | n/a | n/a | n/a | 154,981 cells, 1.85e6 um2 | as 1.3 |
-| metal-only stage on the probe | base layers, pins, outline frozen; one new cell fails | n/a | n/a | n/a | frozen, equivalence and timing pass (+0.720 ns, +0.094 ns), 17 spares; one new cell fails frozen (run M6) | the stage on the release: frozen and equivalence pass; 2 nets over the slew or load limit (listed) |
+| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) | 1.4, metal-only (X24, S16, S17) | 1.5, metal-only (X29) |
+|---|---|---|---|---|---|---|---|
+| core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns | 13.333 ns | 13.333 ns | 13.333 ns |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) | +0.869 ns (func), +13.348 ns (shift, the same recovery) | +0.890 ns (func, X29's stage timer) |
+| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns | +0.095 ns | +0.093 ns (S16) | +0.094 ns (X29's stage timer) |
+| evt_clk, cfg_clk, scan_clk setup and hold, port budgets (slot_ready 6.0, slot out 5.3, ptg 6.7 ns) | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 | met; slot_ready +0.919 ns at the model (doc/integration.rst, section 11) | met; models read back (make spare-read-views) | met; models read back (make metal-read-views) | |
+| crossing and reset bounds | 12.0 ns; 11.0 ns for 1.2, Gray pointers 6.0 ns | met | met | met | met | met | |
+| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss | 2.967 ns at ss | 2.935 ns at ss | 2.947 ns at ss, new sinks included (make metal-check-clocks) | 2.937 ns at ss, new sinks included (make metal-check-clocks) |
+| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | 0.525 ns at ss | 0.463 ns at ss | 0.450 ns at ss | 0.462 ns at ss | 0.452 ns at ss |
+| scheduled offsets realized | within 150 ps | no offset needed (flow/clock_schedule.tsv) | no offset needed (eco/clock_schedule.tsv) | no offset needed (grade/clock_schedule.tsv, runs/grade_schedule.rst) | no offset needed (spare/clock_schedule.tsv) | no offset needed (spare/clock_schedule.tsv) | no offset needed (spare/clock_schedule.tsv) |
+| hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) | 0.12% (109 cells) | 0.14% (118 cells) | 0.14% (118 cells); no spare delay cell needed for hold, 7 repeat nets for slew | 0.14% (118 cells); no spare delay cell needed for hold, 6 repeat nets for slew |
+| utilization, aspect, die area | 45% (+-1 point), 3:2, <= 4.48e6 um2 | 45.00%, 4.464e6 um2 | 45.03%, 4.464e6 um2 | 45.36%, 4.464e6 um2 | 45.27%, 4.464e6 um2 | 45.27%, 4.464e6 um2 | 45.27%, 4.464e6 um2 (make metal-check-final) |
+| outline and pins of 1.1 | equal | n/a | n/a | equal (make grade-check-outline) | equal (make spare-check-outline) | equal (frozen against 1.3) | cells and base layers equal to 1.3's (make metal-masks) |
+| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% | 0.26% | 0.29% | 0.26% | 0.26% | |
+| global route overflow | none | 0 | 0 | 2 tracks over the adjusted capacity on 2 edges with free tracks; detailed routing clean | 0 | n/a; no router violation | n/a; no router violation |
+| ingest per update lane; events per second | >= 1.0; 360 M for 1.2 | 1.00 (LANES = 4) | 1.00 | 1.00; 360 M events/s | 1.00 | 1.00 | 1.00 |
+| frame boundary to new centre | <= 512 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles |
+| size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells | 28,320 cells | 26,320 cells | 1.3's cells; 63 spares put to use | 1.3's cells; 64 spares put to use |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean | |
+| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) | 93.5 mW at 90 MHz (estimate) | 84.4 mW (estimate) | 84.4 mW (estimate, S16) | |
+| bench, coverage, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.39%; RTL equal to 1.1's (make spare-equiv-release) | pass, twelve runs with the new functions in registers; lines 99.59%, branches 98.42%; synthesis onto spares equal to 1.4's RTL (make metal-equiv-synth) | bench and coverage as 1.4, whose RTL and bench it keeps |
+| gate-level runs | pass | pass | pass | pass, 24 of 24, with the grade's bench patch (runs/grade_reset_groups.rst) | pass, 24 of 24 | pass, 24 of 24 | |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20; 16 broken copies of the new logic all caught | as 1.4, whose RTL and bench it keeps |
+| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) | pass (8 chains, 827 to 67 flops) | pass (8 chains, 827 to 67 flops; the 99 spare flops in none) | pass (8 chains, 826 to 830 core flops; the 7 new flops in chains 1 to 3) | pass (8 chains, 826 to 830 core flops; make metal-scan-sim-final, make metal-xsim) |
+| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a | n/a | 0, 0; 154 (S17; at most 404) | 0, 0; 151 (X29; at most 323) |
+| spare islands, cells | every site within 200 um of a whole island | n/a | n/a | n/a | 91 islands, 1,191 cells; worst site 199.69 um (make spare-check-islands) | 63 spares used; 946 left free and 182 ties (metal/spare_table.tsv of c21b80f) | 64 spares used; 1,127 cells left free, the 182 ties included (metal/spare_table.tsv) |
+| spare area | 1.5% to 3% of cell area | n/a | n/a | n/a | 9,701 um2, 2.69% | as 1.3 | as 1.3 |
+| decap | out of utilization, hold share and netlist | n/a | n/a | n/a | 154,981 cells, 1.85e6 um2 | as 1.3 | as 1.3 |
+| metal-only stage on the probe | base layers, pins, outline frozen; one new cell fails | n/a | n/a | n/a | frozen, equivalence and timing pass (+0.720 ns, +0.094 ns), 17 spares; one new cell fails frozen (run M6) | the stage on the release: frozen and equivalence pass; 2 nets over the slew or load limit (listed) | the stage on the release: 0 nets over the slew or load limit, 24 repeaters planned before the first route, verdict PASS (X29) |
 
 ## Status
 
@@ -92,7 +103,8 @@ Releases 1.0 to 1.3 are **signed off** (runs S13 and S17, SIGNOFF PASS for `pcr`
 `pcr_eco`, `pcr90` and `pcr_spare`; 1.0 to 1.2 also S10, 1.0 and 1.1 S8
 and S9). Release 1.4 (`pcr_metal`) is **not signed off**: sign-off's
 electrical check stays open on two nets of run X24's layout (seven on X23's
-in run S15), listed in tb/pending with the metal-only stage's own verdict.
+in run S15), which tb/pending listed with the metal-only stage's own
+verdict until release 1.5 closed them.
 Run S16 wrote `pcr_metal`'s rows into runs/signoff.csv. Its release run
 S17, make signoff with --release from a clean checkout of commit c21b80f
 (runs/signoff_release.rst), rebuilt all five layouts in 252 minutes and
@@ -100,7 +112,15 @@ gave SIGNOFF PASS again for `pcr`, `pcr_eco`, `pcr90` and `pcr_spare`, to
 the last digit of S13, and SIGNOFF FAIL for `pcr_metal` on electrical
 alone (30 checks passed, record among them); of make signoff's steps only
 metal-signoff-run and metal-stage-check failed, the two listed misses, and
-every bad input failed as it must. The layouts of 1.0 and
+every bad input failed as it must. Release 1.5 replaces 1.4's layout in
+`pcr_metal` from commit 5e0ea12 on, and 1.4's layout is rebuilt from commit
+c21b80f. Release 1.5's stage, run X29, gave repeaters to the 22 nets of the
+change over their drivers' reach on 24 free spares before the first route,
+left no net over a slew or load limit, and ended with setup +0.890 ns at ss
+and hold +0.094 ns at ff on its own timer and the verdict PASS (`make
+metal-stage-check`). The own checks of 1.5 that its record lists passed on
+X29's layout, their bad inputs failed as they must, and tb/pending is empty
+(runs/metal_release15.rst). The layouts of 1.0 and
 1.1 are unchanged; their hand-off views were issued again from commit
 c7a266c (run H3), with the SPEF from sign-off's own extraction and the
 block's derate in every model arc (runs/handoff_derates.rst). Open and
@@ -170,11 +190,21 @@ listed items, recorded in runs/:
   nets took repeaters that others needed, and five or six nets stayed over
   the limit (hand runs X25 to X28, not kept). With
   X24's repeaters, 21 stand against the 17 budgeted for slew and load.
+  Release 1.5 closes both nets (run X29).
 - 1.4: the count of the change before layout (metal/spare_budget.tsv)
   shows four groups short of free spares within 200 um of where they are
   needed. The metal-only stage's guard that no cell was added or moved
   failed twice, on a diode that the router's own antenna cure put over
   fill (runs X10, X11); the router now cures antennas with metal alone.
+- 1.5: the repeater plan used no nand2_1, xor2_1, a21oi_1 or o21ai_1 and no
+  HI tie net, so no layout has them, and the spare check's rules for those
+  forms ran only on a test copy of 1.4's layout. The refusal of a chain
+  under +0.2 ns of setup never fired in X29 and has no bad input yet. The
+  count of repeaters is an estimate from the places of the pins (0.19 fF/um,
+  85% margin), judged afterwards by the stage's own timer and by sign-off.
+  The count before assignment (metal/spare_budget.tsv) still shows four
+  groups short of free spares within 200 um, for information only, since the
+  count that stops the stage is the repeater plan (runs/metal_release15.rst).
 - The timer set-up that follows sign-off does not refresh its parasitics
   when one session extracts twice. The metal-only stage reads each
   extraction under a name of its own; a repair stage's line after a repair
@@ -189,7 +219,8 @@ patches in eco/, applied to a copy under build/, release 1.2 uses 1.1's
 copy as it is, and release 1.3 adds one patch of its own to that copy
 (spare/version_rtl.patch), proved equal to 1.1's RTL. Release 1.4 adds
 eco/bringup_rtl.patch to 1.3's copy, and its synthesis onto the spare
-cells is proved equal to that RTL (make metal-equiv-synth). The design is flat, so the sign-off command's flat
+cells is proved equal to that RTL (make metal-equiv-synth). Release 1.5
+uses 1.4's RTL unchanged. The design is flat, so the sign-off command's flat
 timing is the block's timing; there is no hierarchy to time apart.
 
 ## Tools

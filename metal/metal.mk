@@ -173,6 +173,22 @@ $(METAL_FINAL)/pcr.def $(METAL_FINAL)/pcr.v $(METAL_FINAL)/pcr.gds $(METAL_USED)
 
 metal-stage: $(METAL_DB)
 
+# The refusal of slow repeater chains, drilled: the stage run again into a
+# folder of its own with the bar raised from +0.2 ns to +3.0 ns of setup at
+# ss must take out at least one chain and name it.
+METAL_REPEAT_DRILL := $(METAL)/repeat-drill
+
+metal-repeat-drill: $(METAL_STAGE)/inputs.sha
+	@mkdir -p $(METAL_REPEAT_DRILL)/final
+	cd $(SPARE_ROOT) && METAL_RULES=release METAL_REPEAT_SETUP=3.0 METAL_CONES=$(CURDIR)/$(METAL_CONES) \
+	    METAL_DIR=$(CURDIR)/$(METAL_REPEAT_DRILL) METAL_FINAL=$(CURDIR)/$(METAL_REPEAT_DRILL)/final \
+	    $(call lay_out,spare/metal.tcl,$(CURDIR)/$(METAL_REPEAT_DRILL)/metal.log)
+	@grep -E '^metal: .* refused on ' $(METAL_REPEAT_DRILL)/metal.log \
+	    || { echo "metal-repeat-drill: no chain refused under +3.0 ns"; false; }
+	@echo "metal-repeat-drill: $$(grep -cE '^metal: .* refused on ' $(METAL_REPEAT_DRILL)/metal.log) chains refused under +3.0 ns, as they must be"
+
+.PHONY: metal-repeat-drill
+
 # The stage keeps its database when the changed layout misses a limit, so
 # that sign-off and the other checks can judge it; its verdict is judged
 # here.
@@ -459,7 +475,7 @@ metal-signoff-run: metal-layout
 
 METAL_SIGNOFF_STEPS := metal-signoff-run metal-stage-check metal-check-clocks metal-check-final metal-read-views metal-scan-sim-final \
                        metal-xsim metal-base-check metal-base-bad metal-masks metal-masks-bad metal-budget-check \
-                       metal-budget-used metal-budget-used-bad metal-count-check metal-count-replan metal-count-bad \
+                       metal-budget-used metal-budget-used-bad metal-count-check metal-count-replan metal-count-bad metal-repeat-drill \
                        metal-check-spares metal-check-spares-bad metal-check-spares-repeater-bad metal-trace-bad \
                        metal-table-check metal-table-check-bad \
                        metal-equiv-synth metal-bench-broken

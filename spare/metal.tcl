@@ -1092,8 +1092,10 @@ proc apply_plan {file} {
 # A chain whose worst setup slack at ss through any stage falls under
 # repeat_setup is taken out again: its loads go back to the net, each
 # stage's pins back to their ties, and its spares are barred from the next
-# plan.
+# plan. METAL_REPEAT_SETUP overrides the bar.
 set repeat_setup 0.2
+if {[info exists ::env(METAL_REPEAT_SETUP)]} { set repeat_setup $::env(METAL_REPEAT_SETUP) }
+if {![string is double -strict $repeat_setup]} { error "metal: METAL_REPEAT_SETUP is not a number: $repeat_setup" }
 proc stage_setup {inst} {
     set output [lindex [lmap iterm [[$::block findInst $inst] getITerms] {
         if {![$iterm isOutputSignal]} continue

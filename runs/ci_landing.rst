@@ -158,3 +158,13 @@ step passed, in 1,844 s (30.7 min), under the 45 minutes allowed::
     PASS  ci-function                   1844 s
     all steps in 1844 s
     32 passed, 0 failed
+
+Run L8 is the same on a clean clone of commit 1930f24, with an empty HOME,
+beside the metal-only sign-off run S18 at six threads, which ran to the end
+of that session and left no record. Between 20ebc85 and 1930f24 the
+metal-only stage's script, its repeater planner, its make file, the
+budget's counter and the spare check changed, and CI gained the repeater
+count's replan and its bad input (``metal-count-replan``,
+``metal-count-bad``). Every step passed, in 2,063 s (34.4 min), under the 45
+minutes allowed: 34 passed, 0 failed. The per-step times of that run were
+not kept.

@@ -118,6 +118,37 @@ Setup slack, func, ss, stage's timer            +0.866 ns           +0.890 ns
 Hold slack, ff, stage's timer                   +0.093 ns           +0.094 ns
 ==============================================  ==================  ==================
 
+The new registers took the same spare flops, clock leaves and chain links
+as in X24, since the assignment is release 1.4's (the stage's
+``new_flops.txt``). Recovery and removal of every new reset pin, and hold at
+its data and scan data pins, in both modes at ss and ff, are listed below
+(the stage's ``new_registers.txt``, worst over the seven registers).
+
+======  ======  ============  ===========  ============  ===============
+Mode    Corner  Recovery      Removal      Hold at D     Hold at SCD
+======  ======  ============  ===========  ============  ===============
+func    ss      +5.410 ns     +4.041 ns    +1.904 ns     +0.578 ns
+func    ff      +10.306 ns    +1.371 ns    +0.534 ns     +0.104 ns
+shift   ss      +14.731 ns    +5.091 ns    +1.904 ns     +0.578 ns
+shift   ff      +20.453 ns    +1.779 ns    +0.534 ns     +0.104 ns
+======  ======  ============  ===========  ============  ===============
+
+The lane gating's paths, to the four event-valid registers at the FIFO's
+output, before and after the stage (worst over the scenes, the stage's
+log) are these:
+
+==========================  =====================  =====================
+Endpoint                    Setup                  Hold
+==========================  =====================  =====================
+word_event_valid[0]/D       +7.137 -> +4.601 ns    +0.235 -> +0.640 ns
+word_event_valid[1]/D       +7.282 -> +5.173 ns    +0.213 -> +0.647 ns
+word_event_valid[2]/D       +6.573 -> +3.670 ns    +0.222 -> +0.614 ns
+word_event_valid[3]/D       +5.645 -> +4.128 ns    +0.224 -> +0.476 ns
+==========================  =====================  =====================
+
+The worst read-data pin went from +5.936 to +1.378 ns of setup
+(``_32390_/B1``, behind spare_i76_dly0), against +1.922 ns in X24.
+
 4 Repeaters
 ===========
 

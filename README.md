@@ -251,10 +251,13 @@ equivalence with its RTL and with 1.1's RTL (and a moved version bit, which
 must fail), early sign-off, floorplan check, scan shift and spare check,
 with the bad inputs of the spare, chain and decap checks, and release 1.4's
 bench, synthesis onto the spare cells with its proof and its count against
-the committed budget, and six broken copies of its new logic, which must
-each fail the bench. A clean clone of 97f6710 with an empty HOME passed all
-32 steps in 1,769 s (29.5 min), beside a stage run (run L6,
-runs/ci_landing.rst); most of it is the grade's mutants. Beside a sign-off
+the committed budget, the committed repeater count planned again and
+planned with the logic-gate repeaters barred, which must come out short,
+and six broken copies of its new logic, which must each fail the bench.
+A clean clone of 1930f24 with an empty HOME passed all 34 steps in 2,063 s
+(34.4 min), beside a metal-only sign-off run (run L8, runs/ci_landing.rst);
+most of it is the grade's mutants. A clean clone of 97f6710 passed its 32
+steps in 1,769 s beside a stage run (run L6). Beside a sign-off
 run, d5011ac's took 1,909 s (run L4); on a quiet machine release 1.3's
 landing took 1,794 s (run L3).
 
@@ -275,10 +278,12 @@ Other targets:
 | `make eco-bench-bad` | the fit run on a copy of the 1.1 register file that loads WINDOW_TOTAL only after a made fit, which must fail |
 | `make eco-bench`, `make eco-read-views`, `make eco-check-final`, `make eco-scan-sim-final`, `make eco-xsim` | the release's checks on the ECO's sources and layout |
 | `make eco-frozen-table` | the frozen check's exceptions (signoff/pcr_eco_frozen.toml) from a run of the ECO |
-| `make metal-stage` | release 1.4: the base-layer check against metal/base_digest.txt, then the metal-only stage on release 1.3's final database, into build/metal/final |
-| `make metal-bench`, `make metal-bench-broken` | release 1.4's bench on its RTL, and the sixteen broken copies of its new logic, each of which must fail |
-| `make metal-cones`, `make metal-budget`, `make metal-budget-check`, `make metal-count` | the change's cones on 1.3's final netlist, its count of spares by function and region (metal/spare_budget.tsv), and the count against the placed netlist |
-| `make metal-check-clocks`, `make metal-check-final`, `make metal-check-spares`, `make metal-scan-sim-final`, `make metal-xsim`, `make metal-read-views`, `make metal-masks`, `make metal-budget-used`, `make metal-table-check`, `make metal-stage-check` | release 1.4's own checks, with the bad inputs `metal-trace-bad`, `metal-check-spares-bad`, `metal-base-bad`, `metal-masks-bad`, `metal-budget-used-bad` and `metal-table-check-bad` |
+| `make metal-stage` | release 1.5 (release 1.4's change with its layout closed): the base-layer check against metal/base_digest.txt, then the metal-only stage on release 1.3's final database, into build/metal/final; release 1.4's layout is the same target in a clone of commit c21b80f |
+| `make metal-bench`, `make metal-bench-broken` | the metal-only change's bench on its RTL, and the sixteen broken copies of its new logic, each of which must fail |
+| `make metal-cones`, `make metal-budget`, `make metal-budget-check`, `make metal-count` | the change's cones on 1.3's final netlist, its budget of spares by function and use (metal/spare_budget.tsv, from the cones and the repeater count), and its cells counted against the placed netlist |
+| `make metal-count-table`, `make metal-count-check`, `make metal-count-replan`, `make metal-count-bad` | the stage's count of repeaters and its setup (metal/repeater_count.tsv, metal/repeater_setup.json) from the stage's folder, the stage's count against them, the committed setup planned again, and planned with the logic-gate repeaters barred, which must come out short in the register bridge's region |
+| `make metal-repeat-drill`, `make metal-repeater-table`, `make metal-picture` | the stage with the bar of its repeater timing raised to +3.0 ns, which must refuse a chain; the record's table of repeaters (runs/metal_release15_repeaters.tsv, METAL_14_DB naming release 1.4's database); the README's pictures |
+| `make metal-check-clocks`, `make metal-check-final`, `make metal-check-spares`, `make metal-scan-sim-final`, `make metal-xsim`, `make metal-read-views`, `make metal-masks`, `make metal-budget-used`, `make metal-table-check`, `make metal-stage-check` | the metal-only release's own checks, with the bad inputs `metal-trace-bad`, `metal-check-spares-bad`, `metal-check-spares-repeater-bad`, `metal-base-bad`, `metal-masks-bad`, `metal-budget-used-bad` and `metal-table-check-bad` |
 | `make timer-compare` | the flow's timer set-up that follows sign-off, against a sign-off report |
 | `make grade-layout` | the 90 MHz grade in build/grade/root: release 1.1's sources, synthesis at 11.111 ns, the release's flow with 1.1's core and pins, repair on the sign-off-matched timer, GDS, views, clock check |
 | `make grade-paths`, `make grade-paths-placed`, `make grade-paths-release` | the worst path of each group of the grade's plan on the grade's routed and placed layouts and on 1.1's layout at 11.111 ns |
@@ -294,7 +299,7 @@ Other targets:
 | `make spare-table`, `make spare-table-check`, `make spare-table-check-bad` | spare/spare_table.tsv from the final layout, the hand-off table read back against it, and a copy with one spare moved, which must fail |
 | `make spare-check-outline`, `make spare-picture` | 1.3's abstract against 1.1's outline and pins, and the README's picture |
 | `make probe-metal`, `make probe-signoff`, `make probe-frozen-bad`, `make probe-version`, `make probe-version-bad` | the metal-only stage on the probe patch (spare/probe_rtl.patch, not released), its frozen, equivalence and timing sign-off, the probe with one new cell, which must fail frozen, and the ID read-back on the probe and on 1.3, which must fail |
-| `make signoff` | everything from a clean checkout to GDS for 1.0, then the ECO of 1.1, and beside them the grade and then release 1.3 with its probe, the whole sign-off of each (SIGNOFF_ARGS passes options such as --record) and the project's own checks on each layout (clock check, final utilization, outline and hold buffers, read-back of the hand-off views, scan shift on the final netlist, four-state reset simulation, the grade's and 1.3's outlines against 1.1's, the grade's bench on a FIFO blind to evt_rst_n, 1.3's spare, table, version and decap checks with their bad inputs, its equivalence with 1.1's RTL, and the metal-only probe with its bad inputs), then the LANES = 3 run as a listed miss |
+| `make signoff` | everything from a clean checkout to GDS: one make builds what several configurations share (the SRAM views, 1.1's and 1.3's sources, 1.3's layout and the metal-only layout), then three chains run side by side: 1.0 and the ECO of 1.1 followed by the metal-only release's own checks; the grade followed by release 1.3 with its probe; and the metal-only release's sign-off. Each runs the whole sign-off of its configurations (SIGNOFF_ARGS passes options such as --record) and the project's own checks on each layout (clock check, final utilization, outline and hold buffers, read-back of the hand-off views, scan shift on the final netlist, four-state reset simulation, the grade's bench on a FIFO blind to evt_rst_n, 1.3's spare, table, version and decap checks with their bad inputs, its equivalence with 1.1's RTL, the metal-only probe and the metal-only release's checks with their bad inputs); then the grade's and 1.3's outlines against 1.1's and the LANES = 3 run as a listed miss |
 
 Make build/ a link to a folder outside the checkout before building.
 
@@ -311,4 +316,7 @@ Make build/ a link to a folder outside the checkout before building.
   integration datasheet and cases 23 to 28 of the review
 - Release 1.3, spare cells and metal-only changes, is section 16 of the
   specification, section 12 of the integration datasheet and cases 30 to 34
+  of the review
+- Releases 1.4 and 1.5, the metal-only change, are section 17 of the
+  specification, section 13 of the integration datasheet and cases 35 to 45
   of the review

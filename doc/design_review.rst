@@ -292,6 +292,6 @@ No.  Failing case                                    Severity  Fix              
      decode's seven-load net took setup from +0.866            route and is taken out when the worst setup   refusal rule
      to +0.147 ns (a trial before X24), and three              slack through it falls under +0.2 ns on the   (X29), sign-off
      or four 1x stages on the select would cost                stage's timer. The decode's near loads stay   timing at ss (S18)
-     more.                                                     on its own driver. X29 refused no chain, the
-                                                               worst through a repeater being +1.378 ns.
+     more.                                                     on its own driver. X29 refused no chain, the  metal-repeat-drill
+                                                               worst through a repeater being +1.378 ns.     (X30)
 ===  ==============================================  ========  ============================================  ==================

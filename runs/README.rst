@@ -42,6 +42,8 @@ S16 sign-off with --record on X24's layout, which wrote the rows of
 metal-only stage through make, timed by its own timer, and its layout is
 the one that ``pcr_metal`` now builds. Run S18, sign-off with --record on
 X29's layout, was cut off when its session ended and left no record.
+Run X30 is the same stage again through make at c494c11, with its repeat
+drill.
 Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
@@ -133,6 +135,7 @@ L7     landing checks   20ebc85  n/a       n/a    n/a       n/a         n/a    n
 L8     landing checks   1930f24  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 L6     landing checks   97f6710  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 X29    metal-only, 1.5  5e0ea12  +0.890    0      +0.094    n/a         0      n/a         metal_release15.rst
+X30    metal-only, 1.5  c494c11  +0.890    0      +0.094    n/a         0      n/a         metal_release15.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

@@ -217,6 +217,8 @@ metal-count-replan                the committed setup planned again gives the
                                   committed table
 metal-count-bad                   21 of 22 nets served with the logic-gate kinds
                                   barred, 1 short in region spare_i42 (new)
+metal-repeat-drill                3 chains refused under a bar of +3.0 ns (run X30,
+                                  below) (new)
 metal-table-check                 1,127 free spare cells as in metal/spare_table.tsv
 metal-table-check-bad             fails on spare_i18_nand0 listed as free
 ================================  =====================================================
@@ -260,8 +262,10 @@ or were checked only in part.
   HI tie net, so no layout has them. The spare check's rules for those forms
   ran only on a test copy of release 1.4's layout, edited by hand in a
   scratch folder.
-- The refusal of a chain under +0.2 ns of setup never fired in X29, and it
-  has no bad input yet.
+- The refusal of a chain under +0.2 ns of setup never fired in X29. Its
+  drill (run X30, section 7) shows it firing only with the bar raised to
+  +3.0 ns, so a refusal at the released bar of +0.2 ns has not been seen on
+  a real layout.
 - The count is an estimate from the places of the pins, at 0.19 fF/um and
   an 85% margin. It is judged afterwards by the stage's own timer and by
   sign-off, and not by itself.
@@ -271,3 +275,31 @@ or were checked only in part.
   the count that stops the stage is the repeater plan::
 
       budget: 4 of 15 groups short of free spares within 200 um: g_lane[2] mux 6 needed, 2 within 200 um, all within 353 um; u_lane_dist dff 4 needed, 2 within 200 um, all within 229 um; u_pcr_regs nand 7 needed, 2 within 200 um, all within 309 um; u_spot_fit nand 3 needed, 1 within 200 um, all within 278 um
+
+7 Run X30, the stage again and its repeat drill
+===============================================
+
+Run X30 is ``make metal-stage THREADS=6`` and then ``make
+metal-repeat-drill THREADS=6`` at commit c494c11, in the work tree, into an
+empty build folder. Between 5e0ea12 and c494c11 the stage's script gained
+only the METAL_REPEAT_SETUP override of the bar, which the stage itself
+does not set. The stage repeated X29: the same 22 nets with the same 24
+repeaters, 151 nets touched, +26,772.4 um of wire, setup +0.890 ns at ss,
+hold +0.094 ns at ff, verdict PASS.
+
+The drill runs the same stage into a folder of its own
+(build/metal/repeat-drill) with the bar raised from +0.2 ns to +3.0 ns of
+setup at ss, and must refuse at least one chain and name it. It refused the
+three chains with less than +3.0 ns through them, took 5 minutes, and
+ended as it must::
+
+    metal: spare_i76_dly0 refused on _10799_: setup +1.378 ns at ss through it, under +3.000 ns
+    metal: spare_i76_nor0 -> spare_i34_inv0 refused on _10954_: setup +2.902 ns at ss through it, under +3.000 ns
+    metal: spare_i85_dly0 refused on _10905_: setup +2.111 ns at ss through it, under +3.000 ns
+    metal-repeat-drill: 3 chains refused under +3.0 ns, as they must be
+
+With their spares barred, the plans of the three repair rounds found no
+other chain for _10954_ and _10799_ (``SHORT in region spare_i42`` and
+``spare_i76``), _10905_ was within its limits without a repeater, and the
+drill's layout ended with 2 nets over a slew or load limit and the verdict
+FAIL. That layout is the drill's alone and is not used.

@@ -262,7 +262,7 @@ No.  Failing case                                    Severity  Fix              
 ===  ==============================================  ========  ============================================  ==================
 41   The 1x gates nor2_1, o21ai_1, xor2_1 and        serious   The kinds are ranked by the slow corner's     sign-off's
      a21oi_1 allow 45 to 50 fF at ss, half the                 maximum capacitance (buf_6, inv_2, then       electrical check
-     delay cell's 101 fF. Write-data bit 7's net               dlygate4sd3_1 with nand2_1, then the 1x       on 1.5 (S18), the
+     delay cell's 101 fF. Write-data bit 7's net               dlygate4sd3_1 with nand2_1, then the 1x       on 1.5 (S19), the
      runs about 740 um and carries 136 fF, so a                gates), each stage drives only within the     repeater table
      repeater at the driver and one at the middle              reach of its own master, and a21oi_1 and      with segment loads
      leave about 67 fF on each gate, and the net               o21ai_1 are driven through B1. In X29         (runs/metal_release15_repeaters.tsv)
@@ -291,7 +291,7 @@ No.  Failing case                                    Severity  Fix              
 45   In release 1.4 one delay cell on the CONTROL    serious   Every chain is timed at ss after the first    the stage's
      decode's seven-load net took setup from +0.866            route and is taken out when the worst setup   refusal rule
      to +0.147 ns (a trial before X24), and three              slack through it falls under +0.2 ns on the   (X29), sign-off
-     or four 1x stages on the select would cost                stage's timer. The decode's near loads stay   timing at ss (S18)
+     or four 1x stages on the select would cost                stage's timer. The decode's near loads stay   timing at ss (S19)
      more.                                                     on its own driver. X29 refused no chain, the  metal-repeat-drill
                                                                worst through a repeater being +1.378 ns.     (X30)
 ===  ==============================================  ========  ============================================  ==================

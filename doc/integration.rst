@@ -735,8 +735,18 @@ core_clk skew outside the schedule at ss    0.452 ns (make
                                             metal-check-clocks)
 Clock pin slew at tt_025C_1v80              0.142 ns at most (make
                                             metal-check-clocks)
-Nets rerouted                               151 (X29)
+Nets rerouted                               151 (X29); 152 by sign-off's
+                                            frozen check (S19)
+Sign-off's electrical check                 pass at every corner in both
+                                            modes (S19)
+Setup slack by sign-off, func, ss           +0.894 ns (S19)
+Hold slack by sign-off, ff, both modes      +0.094 ns (S19)
 ==========================================  ==============================
+
+Release 1.5 is not yet signed off. In its release run S19 sign-off's
+bench, coverage, gate-level, mutant, power and IR drop checks had no result,
+since every build of the bench ran past the tools' time-out
+(runs/signoff_release.rst); every other check passed.
 
 Release 1.4 is not signed off and is replaced by release 1.5 in
 ``pcr_metal``. Two nets that its change loads stay over the slew or load

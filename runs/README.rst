@@ -44,6 +44,9 @@ the one that ``pcr_metal`` now builds. Run S18, sign-off with --record on
 X29's layout, was cut off when its session ended and left no record.
 Run X30 is the same stage again through make at c494c11, with its repeat
 drill.
+Run S19 is the release run of all five at c494c11, which signed off 1.0
+to 1.3 again and failed 1.5 on time-outs of its bench builds alone, its
+electrical check passing.
 Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
@@ -136,6 +139,11 @@ L8     landing checks   1930f24  n/a       n/a    n/a       n/a         n/a    n
 L6     landing checks   97f6710  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 X29    metal-only, 1.5  5e0ea12  +0.890    0      +0.094    n/a         0      n/a         metal_release15.rst
 X30    metal-only, 1.5  c494c11  +0.890    0      +0.094    n/a         0      n/a         metal_release15.rst
+S19    make signoff     c494c11  +0.984    0      +0.083    0           0      348,126     signoff_release.rst
+       (1.0 to 1.5)              +0.974    0      +0.082    0           0      349,079     eco_window_total.rst
+                                 +0.776    0      +0.098    2 tracks    0      363,889     grade_reset_groups.rst
+                                 +0.884    0      +0.095    0           0      359,988     spare_islands.rst
+                                 +0.894    0      +0.094    n/a         0      359,988     metal_release15.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

@@ -303,3 +303,24 @@ other chain for _10954_ and _10799_ (``SHORT in region spare_i42`` and
 ``spare_i76``), _10905_ was within its limits without a repeater, and the
 drill's layout ended with 2 nets over a slew or load limit and the verdict
 FAIL. That layout is the drill's alone and is not used.
+
+8 Release run S19
+=================
+
+The release run S19 at commit c494c11 (runs/signoff_release.rst) rebuilt
+release 1.5's layout byte for byte as in X30 and judged it with sign-off.
+Electrical passed at every corner in both modes, 19 of 19 items (worst
+slew at ss 0.9017 ns against 1.5 ns, at an SRAM address pin, and no pin
+over its load), and so did frozen (0 cells added, removed, resized or
+moved, 152 nets rerouted), equivalence, slack (setup +0.894 ns func and
++13.344 ns shift at ss, hold +0.094 ns at ff), clocks, DRC, LVS, antennas
+and routing: 23 checks. Every own check of release 1.5 in make signoff
+passed, with its bad inputs and the repeat drill failing as they must.
+
+``pcr_metal`` is still not signed off. Its bench, coverage, gate-level,
+power, IR drop and mutant checks failed because every build of release
+1.4's bench, one C++ file of about 18.9 MB, ran past sign-off's 60-minute
+time-out beside the other chains' builds, and goals and record failed for
+want of the bench's figures. The configuration now sets patience = 5
+(commit 9bbb4c0); a release run with it is still to be made.
+

@@ -315,3 +315,112 @@ the new logic (``metal-bench-broken: all 16 broken copies fail their
 runs``), besides those of releases 1.1 to 1.3. The two failures are the
 listed misses of tb/pending: sign-off's electrical check and the stage's
 own verdict on the same two nets.
+
+Release run of release 1.5, run S19
+===================================
+
+Run S19 (commit c494c11, ``make signoff THREADS=6 SIGNOFF_ARGS=--release``
+from a clean clone into an empty build folder) is the first release run of
+release 1.5 and the first with make signoff's three chains. It took
+13,271 s (221 min), over the three hours aimed at, and did not sign off
+release 1.5. The shared build (the SRAM views, 1.1's and 1.3's sources,
+1.3's layout and 1.5's metal-only layout) took 8 minutes. After it, the
+chain of 1.0, 1.1 and 1.5's own checks took 200 minutes (sign-off of
+``pcr`` 70 and of ``pcr_eco`` 94), the chain of the grade, 1.3 and its
+probe 206 (sign-off of ``pcr90`` 91 and of ``pcr_spare`` 100), and the
+chain of ``pcr_metal``'s sign-off 211; the outline checks and the listed
+miss took the last 3 minutes (times from the step logs' dates). The three
+chains ran nearly as long as one another, and the gain over S17's 252
+minutes in turn was 31 minutes. Releases 1.0 to 1.3 passed as before::
+
+    SIGNOFF PASS pcr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pcr_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pcr90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pcr_spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL pcr_metal (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals, record; not applicable: rebuilt, levels, faults
+
+Their setup slacks (+0.983537, +0.973667, +0.776284 and +0.883952 ns) and
+hold slacks (+0.083439, +0.081847, +0.097683 and +0.095097 ns) are S17's to
+the last digit, and every figure that runs/signoff.csv holds for the four
+equals the run's at the file's six digits (20, 20, 21 and 20 figures).
+Release 1.3's layout matched the digest of S13 (``base-check: PASS 281676
+components in 632 rows and 35 base layers as in the digest of release 1.3,
+run S13, no metal changed``), and release 1.5's final DEF is byte for byte
+that of run X30 in the work tree.
+
+``pcr_metal`` failed on time-outs alone. Every build of release 1.4's
+bench, which release 1.5 keeps, ran past sign-off's 60-minute time-out::
+
+    ERROR coverage     1 of 2 items passed, 3710 s
+            error run: make had not finished after 60 minutes (patience = 3 triples every time-out); see .../pcr_metal/coverage/line0/compile.log
+    ERROR bench        0 of 1 items passed, 7310 s
+    ERROR gatesim      0 of 2 items passed, 7445 s
+    ERROR power        0 of 1 items passed, 11003 s
+    ERROR ir           0 of 1 items passed, 11003 s
+    ERROR mutants      0 of 1 items passed, 12645 s
+    ERROR goals        1 of 2 items passed, 0 s
+    FAIL  record       13 of 14 items passed, 0 s
+            fail measured: 8 recorded figures were not measured: bench_cycles, bench_ingest_events_per_cycle, ...
+
+(the same error for the bench, the two gate-level builds, the activity run
+of power and IR drop, and the mutants' first build; goals and record
+failed for want of the bench's figures). That bench builds one C++ file of
+about 18.9 MB (runs/metal_release14.rst, run S15), which took about 45
+minutes alone at -O1. In S19 its builds started beside the benches of
+``pcr`` and ``pcr90``, whose chains started at the same moment, and none
+ended within the hour. S17, in which the configurations ran one after
+another, built the same bench within the time-out.
+
+Every other check of ``pcr_metal`` passed on release 1.5's layout. Above
+all, electrical passed at every corner in both modes (19 of 19 items; at
+ss, worst slew 0.9017 ns at u_map[3].u_macro/addr1[0], against 1.5 ns, and
+worst load 24.38 fF at ``_24090_/Y``, against 29.31 fF), where S17 failed
+it on two nets of release 1.4. Its figures: cells added, removed, resized
+and moved 0, 152 nets rerouted (frozen); setup +0.894 ns (func) and
++13.344 ns (shift) at ss, hold +0.094 ns at ff; clock latency 3.014 ns,
+skew 0.481 ns, clock pin slew 119.7 ps; DRC, LVS, antennas and routing
+clean; equivalence with the synthesis onto spares and with release 1.4's
+RTL.
+
+The summary of make signoff, which ended with status 2, had every step
+but one PASS::
+
+    PASS signoff-shared
+    PASS signoff-run, check-clocks, check-final, read-views, scan-sim-final, xsim
+    PASS eco-signoff-run, eco-check-clocks, eco-check-final, eco-read-views, eco-scan-sim-final, eco-xsim
+    PASS grade-signoff-run, grade-check-clocks, grade-check-final, grade-read-views, grade-scan-sim-final, grade-xsim
+    PASS grade-bench-bad
+    PASS spare-signoff-run, spare-check-clocks, spare-check-final, spare-read-views, spare-scan-sim-final, spare-xsim
+    PASS spare-check-islands, spare-check-islands-bad, spare-check-chains-bad, spare-check-decap-bad
+    PASS spare-equiv-release, spare-equiv-release-bad, spare-table-check, spare-table-check-bad
+    PASS probe-signoff, probe-frozen-bad, probe-version, probe-version-bad, probe-hold-drill
+    FAIL metal-signoff-run
+    PASS metal-stage-check, metal-check-clocks, metal-check-final, metal-read-views, metal-scan-sim-final, metal-xsim
+    PASS metal-base-check, metal-base-bad, metal-masks, metal-masks-bad
+    PASS metal-budget-check, metal-budget-used, metal-budget-used-bad
+    PASS metal-count-check, metal-count-replan, metal-count-bad, metal-repeat-drill
+    PASS metal-check-spares, metal-check-spares-bad, metal-check-spares-repeater-bad, metal-trace-bad
+    PASS metal-table-check, metal-table-check-bad, metal-equiv-synth, metal-bench-broken
+    PASS grade-check-outline, spare-check-outline
+    MISS lanes3 (listed miss, not part of the sign-off)
+
+Every bad input failed as it must: metal-base-bad (``base-check: FAIL
+differs from the digest of release 1.3, run S13 in 1 row, cell total``),
+metal-masks-bad (poly), metal-budget-used-bad (``budget: FAIL cells nand
+10 used of 3``), metal-check-spares-bad (``check ties: FAIL 1:
+spare_i00_inv0/A is on net2000, driven by rebuffer2000/X, not
+spare_i00_tie0/LO``), metal-check-spares-repeater-bad (``check in_use:
+FAIL 1: spare_i76_nor0/B is on tie net spare_i76_tie0_low but not listed as
+tied``), metal-count-bad (``repeaters: SHORT in region spare_i42: 1 nets
+without a chain of free spares: _10954_``), metal-trace-bad (``chain 7
+(cfg) holds spare_i25_dff0 of domain 'core'``), metal-table-check-bad, the
+repeat drill (``metal-repeat-drill: 3 chains refused under +3.0 ns, as they
+must be``) and the sixteen broken copies of the new logic
+(``metal-bench-broken: all 16 broken copies fail their runs``), besides
+those of releases 1.1 to 1.3.
+
+From commit 9bbb4c0 ``pcr_metal``'s configuration sets patience = 5, which
+gives each of its tools five times the base time-out (100 minutes for a
+bench build) and changes no bar. No release run has been made with it yet,
+and the wall time of the three chains, whose longest step is ``pcr_metal``'s
+sign-off with these builds, has still to come under three hours.

@@ -66,11 +66,11 @@ net over the slew or load limit (runs/metal_release15.rst). Each figure below
 names its run, and runs/README.rst has the run table. Figures on SRAM
 paths rest on the macros' typical-only Liberty and are estimates.
 
-| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) | 1.4, metal-only (X24, S16, S17) | 1.5, metal-only (X29) |
+| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) | 1.4, metal-only (X24, S16, S17) | 1.5, metal-only (X29, S19) |
 |---|---|---|---|---|---|---|---|
 | core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns | 13.333 ns | 13.333 ns | 13.333 ns |
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) | +0.869 ns (func), +13.348 ns (shift, the same recovery) | +0.890 ns (func, X29's stage timer) |
-| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns | +0.095 ns | +0.093 ns (S16) | +0.094 ns (X29's stage timer) |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) | +0.869 ns (func), +13.348 ns (shift, the same recovery) | +0.894 ns (func), +13.344 ns (shift, the same recovery) (S19) |
+| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns | +0.095 ns | +0.093 ns (S16) | +0.094 ns (S19) |
 | evt_clk, cfg_clk, scan_clk setup and hold, port budgets (slot_ready 6.0, slot out 5.3, ptg 6.7 ns) | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 | met; slot_ready +0.919 ns at the model (doc/integration.rst, section 11) | met; models read back (make spare-read-views) | met; models read back (make metal-read-views) | |
 | crossing and reset bounds | 12.0 ns; 11.0 ns for 1.2, Gray pointers 6.0 ns | met | met | met | met | met | |
 | core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss | 2.967 ns at ss | 2.935 ns at ss | 2.947 ns at ss, new sinks included (make metal-check-clocks) | 2.937 ns at ss, new sinks included (make metal-check-clocks) |
@@ -80,22 +80,22 @@ paths rest on the macros' typical-only Liberty and are estimates.
 | utilization, aspect, die area | 45% (+-1 point), 3:2, <= 4.48e6 um2 | 45.00%, 4.464e6 um2 | 45.03%, 4.464e6 um2 | 45.36%, 4.464e6 um2 | 45.27%, 4.464e6 um2 | 45.27%, 4.464e6 um2 | 45.27%, 4.464e6 um2 (make metal-check-final) |
 | outline and pins of 1.1 | equal | n/a | n/a | equal (make grade-check-outline) | equal (make spare-check-outline) | equal (frozen against 1.3) | cells and base layers equal to 1.3's (make metal-masks) |
 | signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% | 0.26% | 0.29% | 0.26% | 0.26% | |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% | 0.26% | 0.29% | 0.26% | 0.26% | not measured: the activity build of S19 timed out |
 | global route overflow | none | 0 | 0 | 2 tracks over the adjusted capacity on 2 edges with free tracks; detailed routing clean | 0 | n/a; no router violation | n/a; no router violation |
 | ingest per update lane; events per second | >= 1.0; 360 M for 1.2 | 1.00 (LANES = 4) | 1.00 | 1.00; 360 M events/s | 1.00 | 1.00 | 1.00 |
 | frame boundary to new centre | <= 512 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles |
 | size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells | 28,320 cells | 26,320 cells | 1.3's cells; 63 spares put to use | 1.3's cells; 64 spares put to use |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean | |
-| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) | 93.5 mW at 90 MHz (estimate) | 84.4 mW (estimate) | 84.4 mW (estimate, S16) | |
-| bench, coverage, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.39%; RTL equal to 1.1's (make spare-equiv-release) | pass, twelve runs with the new functions in registers; lines 99.59%, branches 98.42%; synthesis onto spares equal to 1.4's RTL (make metal-equiv-synth) | bench and coverage as 1.4, whose RTL and bench it keeps |
-| gate-level runs | pass | pass | pass | pass, 24 of 24, with the grade's bench patch (runs/grade_reset_groups.rst) | pass, 24 of 24 | pass, 24 of 24 | |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean | clean (S19) |
+| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) | 93.5 mW at 90 MHz (estimate) | 84.4 mW (estimate) | 84.4 mW (estimate, S16) | not measured: the activity build of S19 timed out |
+| bench, coverage, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.39%; RTL equal to 1.1's (make spare-equiv-release) | pass, twelve runs with the new functions in registers; lines 99.59%, branches 98.42%; synthesis onto spares equal to 1.4's RTL (make metal-equiv-synth) | bench and coverage as 1.4, whose RTL and bench it keeps; not run on 1.5 by sign-off, whose builds timed out in S19; equivalence and crossings pass (S19) |
+| gate-level runs | pass | pass | pass | pass, 24 of 24, with the grade's bench patch (runs/grade_reset_groups.rst) | pass, 24 of 24 | pass, 24 of 24 | not run: the builds of S19 timed out |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20; 16 broken copies of the new logic all caught | as 1.4, whose RTL and bench it keeps |
 | scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) | pass (8 chains, 827 to 67 flops) | pass (8 chains, 827 to 67 flops; the 99 spare flops in none) | pass (8 chains, 826 to 830 core flops; the 7 new flops in chains 1 to 3) | pass (8 chains, 826 to 830 core flops; make metal-scan-sim-final, make metal-xsim) |
 | ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a | n/a | 0, 0; 154 (S17; at most 404) | 0, 0; 151 (X29; at most 323) |
 | spare islands, cells | every site within 200 um of a whole island | n/a | n/a | n/a | 91 islands, 1,191 cells; worst site 199.69 um (make spare-check-islands) | 63 spares used; 946 left free and 182 ties (metal/spare_table.tsv of c21b80f) | 64 spares used; 1,127 cells left free, the 182 ties included (metal/spare_table.tsv) |
 | spare area | 1.5% to 3% of cell area | n/a | n/a | n/a | 9,701 um2, 2.69% | as 1.3 | as 1.3 |
 | decap | out of utilization, hold share and netlist | n/a | n/a | n/a | 154,981 cells, 1.85e6 um2 | as 1.3 | as 1.3 |
-| metal-only stage on the probe | base layers, pins, outline frozen; one new cell fails | n/a | n/a | n/a | frozen, equivalence and timing pass (+0.720 ns, +0.094 ns), 17 spares; one new cell fails frozen (run M6) | the stage on the release: frozen and equivalence pass; 2 nets over the slew or load limit (listed) | the stage on the release: 0 nets over the slew or load limit, 24 repeaters planned before the first route, verdict PASS (X29) |
+| metal-only stage on the probe | base layers, pins, outline frozen; one new cell fails | n/a | n/a | n/a | frozen, equivalence and timing pass (+0.720 ns, +0.094 ns), 17 spares; one new cell fails frozen (run M6) | the stage on the release: frozen and equivalence pass; 2 nets over the slew or load limit (listed) | the stage on the release: 0 nets over the slew or load limit, 24 repeaters planned before the first route, verdict PASS (X29); sign-off's electrical check passes at every corner in both modes (S19) |
 
 ## Status
 
@@ -120,7 +120,20 @@ left no net over a slew or load limit, and ended with setup +0.890 ns at ss
 and hold +0.094 ns at ff on its own timer and the verdict PASS (`make
 metal-stage-check`). The own checks of 1.5 that its record lists passed on
 X29's layout, their bad inputs failed as they must, and tb/pending is empty
-(runs/metal_release15.rst). The layouts of 1.0 and
+(runs/metal_release15.rst). Release 1.5 is **not yet signed off**: its
+first release run S19, make signoff with --release from a clean clone of
+commit c494c11 (runs/signoff_release.rst), took 221 minutes, gave SIGNOFF
+PASS again for `pcr`, `pcr_eco`, `pcr90` and `pcr_spare`, to the last digit
+of S17, and rebuilt 1.5's layout byte for byte, on which sign-off's
+electrical check now passes at every corner in both modes, with 22 other
+checks. `pcr_metal` still ended SIGNOFF FAIL: every build of release 1.4's
+bench (one C++ file of about 18.9 MB) ran past sign-off's 60-minute
+time-out beside the other chains, so bench, coverage, gate-level runs,
+mutants, power, IR drop, goals and record have no result on 1.5. Every
+other step of make signoff passed, and every bad input, the repeat drill
+among them, failed as it must. From commit 9bbb4c0 `pcr_metal` sets
+patience = 5 (100 minutes for such a build); the release run that would
+sign 1.5 off with it, in under three hours, is still to be made. The layouts of 1.0 and
 1.1 are unchanged; their hand-off views were issued again from commit
 c7a266c (run H3), with the SPEF from sign-off's own extraction and the
 block's derate in every model arc (runs/handoff_derates.rst). Open and

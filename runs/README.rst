@@ -24,7 +24,7 @@ signed off 1.2. Runs D2 and D3 are bench runs of the grade's patched model
 on its RTL and synthesized netlist, and build no layout. Run L1 is CI's
 landing checks from a clean clone, timed on a quiet machine, L2 the same
 beside other runs and L3 on a quiet machine with release 1.3's steps, L4
-with release 1.4's steps beside run S15, L5 the same beside run S17, L6 the same beside run X27, L7 the same on a quiet machine, and L8 the same with release 1.5's count steps beside run S18. Runs V1 to V4 are of release 1.3 (``pcr_spare``);
+with release 1.4's steps beside run S15, L5 the same beside run S17, L6 the same beside run X27, L7 the same on a quiet machine, L8 the same with release 1.5's count steps beside run S18, and L9 the same beside runs S19 and S20. Runs V1 to V4 are of release 1.3 (``pcr_spare``);
 V1 to V3 ran on a work tree over the commit named, and V3 reached the scan
 stage alone, to count islands. Runs S11 and S12 are sign-off of V4's layout,
 whole and with --record, and S13 is the release run of all four, whose
@@ -136,6 +136,7 @@ X27    metal-only, 1.4  work     +0.872    0      +0.095    n/a         0      n
 X28    metal-only, 1.4  work     +0.872    0      +0.093    n/a         0      n/a         metal_release14.rst
 L7     landing checks   20ebc85  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 L8     landing checks   1930f24  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
+L9     landing checks   b52693a  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 L6     landing checks   97f6710  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 X29    metal-only, 1.5  5e0ea12  +0.890    0      +0.094    n/a         0      n/a         metal_release15.rst
 X30    metal-only, 1.5  c494c11  +0.890    0      +0.094    n/a         0      n/a         metal_release15.rst

@@ -168,3 +168,24 @@ count's replan and its bad input (``metal-count-replan``,
 ``metal-count-bad``). Every step passed, in 2,063 s (34.4 min), under the 45
 minutes allowed: 34 passed, 0 failed. The per-step times of that run were
 not kept.
+
+Run L9 is the same on a clean clone of commit b52693a, with an empty HOME,
+beside the last minutes of release run S19 and then, for 31 of its 41
+minutes, beside sign-off of ``pcr_metal`` alone (run S20) at six threads;
+the machine was not quiet. Between 1930f24 and b52693a the metal-only
+stage's script gained the override of its repeater bar, its make file the
+repeat drill, and documents and run records changed. Every step passed, in
+2,430 s (40.5 min), under the 45 minutes allowed; release 1.5's steps
+took::
+
+    PASS  metal-bench                    506 s
+    PASS  metal-synth                     11 s
+    PASS  metal-equiv-synth               11 s
+    PASS  metal-count                     35 s
+    PASS  metal-count-replan               0 s
+    PASS  metal-count-bad                  1 s
+    PASS  metal-bench-broken-ci          487 s
+    PASS  ci-function                   2430 s
+    all steps in 2430 s
+    34 passed, 0 failed
+

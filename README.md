@@ -267,9 +267,13 @@ bench, synthesis onto the spare cells with its proof and its count against
 the committed budget, the committed repeater count planned again and
 planned with the logic-gate repeaters barred, which must come out short,
 and six broken copies of its new logic, which must each fail the bench.
-A clean clone of 1930f24 with an empty HOME passed all 34 steps in 2,063 s
-(34.4 min), beside a metal-only sign-off run (run L8, runs/ci_landing.rst);
-most of it is the grade's mutants. A clean clone of 97f6710 passed its 32
+The spare check's bad inputs, the repeat drill and the other checks of
+1.5's layout need the stage's routed database, which CI does not build, so
+they run in make signoff alone. A clean clone of b52693a with an empty HOME passed all 34 steps in 2,430 s
+(40.5 min), beside a sign-off run of the metal-only release (run L9,
+runs/ci_landing.rst), and 1930f24's took 2,063 s beside another (run L8);
+most of it is the grade's mutants. No run on a quiet machine has been
+timed since release 1.5's steps were added. A clean clone of 97f6710 passed its 32
 steps in 1,769 s beside a stage run (run L6). Beside a sign-off
 run, d5011ac's took 1,909 s (run L4); on a quiet machine release 1.3's
 landing took 1,794 s (run L3).

@@ -46,7 +46,9 @@ Run X30 is the same stage again through make at c494c11, with its repeat
 drill.
 Run S19 is the release run of all five at c494c11, which signed off 1.0
 to 1.3 again and failed 1.5 on time-outs of its bench builds alone, its
-electrical check passing.
+electrical check passing. Run S20 is sign-off of 1.5 alone with --release
+at 9bbb4c0, stopped at its session's end before its bench builds had
+ended, with no verdict.
 Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
@@ -145,6 +147,7 @@ S19    make signoff     c494c11  +0.984    0      +0.083    0           0      3
                                  +0.776    0      +0.098    2 tracks    0      363,889     grade_reset_groups.rst
                                  +0.884    0      +0.095    0           0      359,988     spare_islands.rst
                                  +0.894    0      +0.094    n/a         0      359,988     metal_release15.rst
+S20    1.5, release     9bbb4c0  n/a       n/a    n/a       n/a         n/a    n/a         signoff_release.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

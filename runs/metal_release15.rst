@@ -322,5 +322,8 @@ power, IR drop and mutant checks failed because every build of release
 1.4's bench, one C++ file of about 18.9 MB, ran past sign-off's 60-minute
 time-out beside the other chains' builds, and goals and record failed for
 want of the bench's figures. The configuration now sets patience = 5
-(commit 9bbb4c0); a release run with it is still to be made.
+(commit 9bbb4c0). Run S20, sign-off of release 1.5 alone with it, built
+its first two benches in 65 and 67 minutes, within the new time-out, and
+was stopped at the end of its session with no verdict
+(runs/signoff_release.rst). A release run with it is still to be made.
 

@@ -421,6 +421,22 @@ those of releases 1.1 to 1.3.
 
 From commit 9bbb4c0 ``pcr_metal``'s configuration sets patience = 5, which
 gives each of its tools five times the base time-out (100 minutes for a
-bench build) and changes no bar. No release run has been made with it yet,
-and the wall time of the three chains, whose longest step is ``pcr_metal``'s
-sign-off with these builds, has still to come under three hours.
+bench build) and changes no bar.
+
+Run S20 is ``signoff run signoff/pcr_metal.toml -j 6 --release`` alone, at
+commit 9bbb4c0 on S19's build, with its own output folder; CI's run L9 ran
+beside it for its first 31 minutes. Sign-off built the bench two builds at
+a time. The first two, the gate-level build of the synthesis netlist and
+the mutants' first build, took 65 and 67 minutes from their C++ files
+(05:19 to 06:24 and 05:20 to 06:27), within the new time-out; the bench
+and the final netlist's gate-level build followed, with coverage and
+activity still waiting. The run was stopped after 98 minutes, at the end of
+its session, with eight checks passed (lock, design, size, structure,
+crossings, antenna, placement, frozen) and no verdict.
+
+Two things stay open. No release run has signed off release 1.5 yet. And
+at six sign-off cores ``pcr_metal``'s bench builds alone come in waves of
+two builds of about an hour each, at least three waves before its mutants
+run, so its sign-off alone takes over three hours on this machine, and the
+three chains of make signoff cannot end within the three hours aimed at
+until those builds run more of them at once or in less time.

@@ -132,8 +132,12 @@ time-out beside the other chains, so bench, coverage, gate-level runs,
 mutants, power, IR drop, goals and record have no result on 1.5. Every
 other step of make signoff passed, and every bad input, the repeat drill
 among them, failed as it must. From commit 9bbb4c0 `pcr_metal` sets
-patience = 5 (100 minutes for such a build); the release run that would
-sign 1.5 off with it, in under three hours, is still to be made. The layouts of 1.0 and
+patience = 5 (100 minutes for such a build). Run S20, its sign-off alone
+with it, built the first two benches in 65 and 67 minutes and was stopped
+at the end of its session with no verdict. The release run that would sign
+1.5 off is still to be made; with two such builds at a time, `pcr_metal`'s
+sign-off alone takes over three hours, so make signoff does not yet end
+within the three hours aimed at. The layouts of 1.0 and
 1.1 are unchanged; their hand-off views were issued again from commit
 c7a266c (run H3), with the SPEF from sign-off's own extraction and the
 block's derate in every model arc (runs/handoff_derates.rst). Open and

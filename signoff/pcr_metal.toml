@@ -7,11 +7,10 @@ name    = "pcr_metal"
 design  = "build/metal/src/design.json"
 
 # Release 1.4's bench, which release 1.5 keeps, makes one C++ file of about
-# 18.9 MB (its register port's task inlined about 11,000 times), whose build
-# takes about 45 minutes at -O1 alone and took over the 60-minute time-out
-# that the default allows when the release run's three chains build their
-# benches side by side (run S19). Five times the base time-out gives that
-# build 100 minutes; no bar changes.
+# 18.9 MB (its register port's task inlined about 11,000 times). In release
+# run S19 every build of it ran past the 60-minute time-out that the default
+# allows, and alone it took 65 to 67 minutes (run S20). Five times the base
+# time-out gives such a build 100 minutes; no bar changes.
 patience = 5
 
 # ------------------------------------------------------------------------------

@@ -231,15 +231,16 @@ logic behind it is in reset.
 ==========  ============================================================================
 Reset       Effect at the ports
 ==========  ============================================================================
-core_rst_n  slot_valid and ptg_valid are low, and cfg_ack stays low. The event FIFO is
-            emptied and events are ignored. A register request that is pending is
-            served after the reset, so a write lands in the reset registers and a read
-            returns a value from after the reset. The slot stream starts again with
-            both banks empty, and the centre is (992, 992).
+core_rst_n  slot_valid and ptg_valid are low, and so is cfg_ack, apart from an
+            acknowledge raised before the reset (Vryheid-PCR interface, section 8).
+            The event FIFO is emptied and events are ignored. A register request that
+            is pending is served after the reset, so a write lands in the reset
+            registers and a read returns a value from after the reset. The slot stream
+            starts again with both banks empty, and the centre is (992, 992).
 evt_rst_n   The words in the FIFO are lost whole, with their strobes. A lost frame
-            strobe merges two frames in the map. A lost symbol strobe leaves its bank
-            open, so the slot stream has one record fewer and the next record of that
-            parity holds two symbols. The core keeps running.
+            strobe merges two frames in the map. A lost symbol strobe changes the slot
+            stream as Vryheid-PCR specification, section 10.2, gives. The core keeps
+            running.
 cfg_rst_n   cfg_ack is low. An access that the core has seen completes whole, and one
             that it has not seen is dropped whole. The registers are not changed.
 ==========  ============================================================================

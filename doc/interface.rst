@@ -130,16 +130,16 @@ unchanged, until the beat is transferred. slot_data has no meaning while
 slot_valid is low. With slot_ready high the block can send a beat in each
 cycle.
 
-Symbols are sent in the order of their strobes. A symbol is sent after the
-strobe that ends it, so the last symbol before a pause waits for the next
-strobe. The block holds up to two closed symbols while slot_ready is low. A
-symbol that would need a third place is discarded and counted in
-SYMBOL_DISCARDS, and two all-zero beats are sent in its place, ahead of the
-next symbol that is kept. The decoder therefore receives two beats for each
-symbol, in symbol order, as long as fewer than 256 symbols in a row are
-discarded. A received symbol without events also gives two all-zero beats.
-With slot_ready held high, no symbol of twelve core_clk cycles (160 ns) or
-longer is discarded.
+Symbols are sent in the order of their strobes, except around a strobe that
+an event reset loses (section 4.3). A symbol is sent after the strobe that
+ends it, so the last symbol before a pause waits for the next strobe. The
+block holds up to two closed symbols while slot_ready is low. A symbol that
+would need a third place is discarded and counted in SYMBOL_DISCARDS, and two
+all-zero beats are sent in its place, ahead of the next symbol that is kept.
+The decoder therefore receives two beats for each symbol, in symbol order, as
+long as fewer than 256 symbols in a row are discarded. A received symbol
+without events also gives two all-zero beats. With slot_ready held high, no
+symbol of twelve core_clk cycles (160 ns) or longer is discarded.
 
 4.3 Event resets
 ~~~~~~~~~~~~~~~~
@@ -155,8 +155,8 @@ sums over its words outside the run.
 Two event resets can fall within one symbol. Each reset then loses a run of
 its own, set by its own edges and independent of the other, and the symbol's
 metrics and guard count are the sums over every word outside both runs. A
-symbol strobe in a lost word is lost with it, as the specification
-describes.
+symbol strobe in a lost word is lost with it, and its effect on the slot
+stream is given in Vryheid-PCR specification, section 10.2.
 
 -----------------
 5 Pointing report
@@ -302,6 +302,10 @@ cfg_rdata     0                    cfg_rst_n
 scan_out      0 outside scan_mode  none (gated by scan_mode)
 ============  ===================  =========================
 
+In a core reset cfg_ack is 0, except that an acknowledge that the core raised
+before core_rst_n fell can still rise at the first or second cfg_clk edge of
+the reset, with its result, and stays high until cfg_req falls.
+
 ---------------------
 9 Concurrent requests
 ---------------------
@@ -396,19 +400,21 @@ core_rst_n  events    Events are ignored while the core is in reset. Words sampl
                       between. Their map events are discarded during the 1,024-cycle
                       initialization walk, while weights and slot metrics already run.
 core_rst_n  slot      slot_valid is low in reset. The first symbol sent is the first
-                      whole symbol between two strobes that ends after an event has
-                      loaded the parity.
+                      whole symbol between two strobes that ends at or after the word
+                      whose event first loads the parity.
 core_rst_n  pointing  ptg_valid is low in reset. The first report follows the first
                       frame strobe after the initialization walk.
-core_rst_n  register  cfg_ack is low until the core has left reset. A request raised in
-                      the first cfg_clk cycle after the rise, or held through the reset,
-                      is served two to three core_clk cycles after the core's release
-                      and acknowledged as in section 6.2.
+core_rst_n  register  cfg_ack is low in reset, apart from an acknowledge raised before
+                      the reset (section 8). A request raised in the first cfg_clk cycle
+                      after the rise, or held through the reset, is served two to three
+                      core_clk cycles after the core's release and acknowledged as in
+                      section 6.2.
 cfg_rst_n   register  cfg_ack is low in reset. A request raised in the first cfg_clk
                       cycle after the rise is taken once the reset synchronizer has
                       released (two edges) and the acknowledge synchronizer, which
-                      restarts at busy, reads low (two more edges). It is then served as
-                      in section 6.2.
+                      restarts at busy, reads low (two more edges). It is served as in
+                      section 6.2. cfg_ack then rises at the eighth or ninth cfg_clk
+                      edge after cfg_rst_n rises.
 ==========  ========  ==================================================================
 
 ---------------------------

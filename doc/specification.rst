@@ -365,7 +365,8 @@ peak (px, py). The peak is the position of the largest sum, with ties going to
 the first in raster order (iy ascending, then ix ascending). If T is below
 WINDOW_FLOOR, the centre is kept, no report is sent and the fit ends there.
 Otherwise the centroid of each axis is qx = min(floor(64*Mx / T), 4095) and
-cx = 64*ox + qx, and likewise for y.
+cx = 64*ox + qx, and likewise for y. T = 0, which only a floor of 0 lets
+through, gives qx = qy = 4,095.
 
 6.4 Log table
 ~~~~~~~~~~~~~
@@ -459,17 +460,19 @@ applied in the cycle in which the word reaches the accumulator.
 2. At a strobe the new parity is that of the word's lowest valid lane if it
    has one, and not-P otherwise.
 3. If known and started are set and the ending symbol was not discarded, the
-   bank of the ending parity is closed and waits to be sent.
+   bank of the ending parity is closed and waits to be sent, unless it already
+   waits.
 4. If started is clear, the bank of the ending parity and all that has been
    accumulated since reset are cleared without sending. Started is then set.
 5. If the bank of the new parity still waits, the new symbol is discarded
    (section 8.4). Otherwise it opens in that bank.
 6. Events of the strobe word belong to the new symbol.
 
-A strobe that comes before P is known therefore closes nothing. Nothing is
-sent after a reset until P has been loaded from an event and a whole symbol
-has been received between two strobes. The banks then follow the symbols
-whichever parity was open when the reset ended.
+The rules are applied in order, and the ending parity is the one other than
+the new parity. A strobe that comes before P is known therefore closes
+nothing. Nothing is sent after a reset until P has been loaded from an event
+and a whole symbol has been received between two strobes. The banks then
+follow the symbols whichever parity was open when the reset ended.
 
 8.3 Sending
 ~~~~~~~~~~~
@@ -524,12 +527,12 @@ functional clock.
 Control signals cross between clocks only through pcr_sync_bit
 synchronizers. These carry the FIFO's Gray pointers (three stages), the reset
 detectors of the FIFO (two stages) and the request and acknowledge levels of
-the register bridge (two stages). Each crossing is bounded by a maximum delay
-of 12 ns, below the 13.333 ns period of the fastest reading clock, so that a
-Gray pointer step reaches the first stage within one period. The FIFO store
-and the bridge's hold registers are read only after their pointer or level
-has crossed, and their paths carry the same bound. No multicycle or false
-path is used inside a clock.
+the register bridge (two stages). The Gray pointers are bounded at 6.0 ns and
+every other crossing at 12 ns, below the 13.333 ns period of the fastest
+reading clock, so that a Gray pointer step reaches the first stage within one
+period. The FIFO store and the bridge's hold registers are read only after
+their pointer or level has crossed, and their paths carry the 12 ns bound. No
+multicycle or false path is used inside a clock.
 
 9.3 Clock trees
 ~~~~~~~~~~~~~~~
@@ -631,13 +634,17 @@ Reset       Effect
 core_rst_n  The core domain restarts with the initialization walk, the centre at (992, 992),
             registers and counters at their reset values and both slot banks empty. slot_valid and
             ptg_valid are low. The FIFO is emptied on both sides, and events are ignored while the
-            core is in reset. cfg_ack stays low, and a pending register request is served after the
-            core leaves reset, so a write lands in the reset register file and a read returns a
-            value from after the reset.
+            core is in reset. cfg_ack is low apart from an acknowledge raised before the reset
+            (Vryheid-PCR interface, section 8). A pending register request is served after the core
+            leaves reset, so a write lands in the reset register file and a read returns a value
+            from after the reset.
 evt_rst_n   The FIFO is emptied on both sides, and the words in it are lost whole with their
             strobes. The core keeps running. A lost frame strobe merges two frames in the map. A
-            lost symbol strobe leaves the open bank unclosed, so the slot stream has one record
-            fewer and the next record of that parity holds two symbols.
+            lost symbol strobe is not seen by the slot accumulator, which goes on by section 8.2
+            with the words that arrive. The slot stream then has one record fewer, or two when the
+            bank of the lost symbol's parity still waits. Up to the second strobe after the loss, a
+            record can hold two symbols, be all zero, or come ahead of the record of the symbol
+            before it.
 cfg_rst_n   The cfg side of the bridge restarts, and cfg_ack is low. An access that the core has
             already seen completes whole in the core domain, and one that it has not seen is dropped
             whole. The registers and the rest of the core are not affected.
@@ -667,8 +674,9 @@ level, and the core either has served the whole access or drops it whole. The
 cfg side's acknowledge synchronizer resets to 1, which reads as busy, so that
 after a cfg reset the cfg side takes no new request until the core has
 dropped an acknowledge left from before. A core reset clears the acknowledge
-level, so cfg_ack stays low, and a request still pending is served after the
-core leaves reset.
+level, so no acknowledge rises later in the reset, although one that the core
+raised before the reset still passes the synchronizer (Vryheid-PCR interface,
+section 8). A request still pending is served after the core leaves reset.
 
 ---------------------------
 11 Floorplan and power grid

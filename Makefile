@@ -169,8 +169,9 @@ include mk/timer.mk
 include eco/eco.mk
 include grade/grade.mk
 include spare/spare.mk
-include metal/metal.mk
+include metal/digest.mk
+include fix/fix.mk
 
-all: layout eco-layout grade-layout spare-layout
+all: layout eco-layout grade-layout spare-layout fix-layout
 
 .PHONY: all

@@ -186,7 +186,7 @@ CI_STEPS := place equiv equiv-bad ci-early check-floorplan check-floorplan-bad \
             spare-place spare-equiv spare-equiv-release spare-equiv-release-bad spare-ci-early \
             spare-check-floorplan spare-scan-sim spare-check-islands-placed spare-check-islands-bad \
             spare-check-chains-bad spare-check-decap-bad \
-            metal-bench metal-synth metal-equiv-synth metal-count metal-count-replan metal-count-bad metal-bench-broken-ci
+            fix-place fix-equiv fix-ci-early fix-check-floorplan fix-bench fix-bench-bad fix-bench-broken-ci
 
 ci:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/ci-summary.txt
@@ -258,41 +258,40 @@ eco-signoff-run: eco-layout
 	set -o pipefail; signoff run signoff/pcr_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(CHECKS)/eco-signoff-run.txt
 	@grep -q '^SIGNOFF PASS' $(CHECKS)/eco-signoff-run.txt || { echo "eco-signoff-run: no SIGNOFF PASS"; false; }
 
-# the metal-only release's sign-off, and its own checks
-METAL_RUN_STEPS   = $(filter %-signoff-run,$(METAL_SIGNOFF_STEPS))
-METAL_CHECK_STEPS = $(filter-out %-signoff-run,$(METAL_SIGNOFF_STEPS))
+# release 1.6's sign-off, and its own checks
+FIX_RUN_STEPS   = $(filter %-signoff-run,$(FIX_SIGNOFF_STEPS))
+FIX_CHECK_STEPS = $(filter-out %-signoff-run,$(FIX_SIGNOFF_STEPS))
 
 # The step lists run in three chains side by side, each chain one step at
-# a time at THREADS. The metal-only release's sign-off is the longest step,
-# so it is a chain of its own, which starts as soon as its layout is built.
-# Releases 1.0 and 1.1 make the second chain and the grade, release 1.3 and
-# its probe the third. The metal-only release's own checks read only its
-# layout and sources, so they close the second chain, which is the shorter
-# one. The outline checks compare the grade's and 1.3's abstracts with
-# 1.1's and run after every chain has ended.
-RELEASE_CHAIN := SIGNOFF_STEPS METAL_CHECK_STEPS
+# a time. Release 1.6's sign-off builds the largest bench and is the longest
+# step, so it is a chain of its own, which starts as soon as its layout is
+# built, with SIGNOFF_JOBS cores. Releases 1.0 and 1.1 make the second chain
+# and the grade, release 1.3 and its probe the third. Release 1.6's own
+# checks read only its layout and sources, so they close the second chain,
+# which is the shorter one. The outline checks compare the grade's, 1.3's
+# and 1.6's abstracts with 1.1's and run after every chain has ended.
+RELEASE_CHAIN := SIGNOFF_STEPS FIX_CHECK_STEPS
 GRADE_CHAIN   := GRADE_SIGNOFF_STEPS SPARE_SIGNOFF_STEPS
-METAL_CHAIN   := METAL_RUN_STEPS
-SIGNOFF_LISTS := SIGNOFF_STEPS GRADE_SIGNOFF_STEPS SPARE_SIGNOFF_STEPS METAL_RUN_STEPS METAL_CHECK_STEPS
+FIX_CHAIN     := FIX_RUN_STEPS
+SIGNOFF_LISTS := SIGNOFF_STEPS GRADE_SIGNOFF_STEPS SPARE_SIGNOFF_STEPS FIX_RUN_STEPS FIX_CHECK_STEPS
 SIGNOFF_LOGS  := $(CHECKS)/signoff
 
 # Stamps and set-up rules run on every make. Two makes that run the same one
 # at once can leave a stamp half written, and then rebuild a layout that the
 # other chain is reading. The targets that more than one chain reaches (the
-# SRAM views, 1.1's sources, 1.3's sources and layout, and the metal-only
-# layout) are therefore built first, in one make. Afterwards each chain
-# takes the ones that another chain evaluates as built (make -o), so that
-# every stamp is run by one chain alone, and nothing that a chain reads is
-# rebuilt or removed under it. A make inside a step does not inherit -o,
-# and the broken copies of the metal-only change reach 1.3's sources that
-# way, so those sources go with the metal-only checks. If the shared build
-# fails, the chains run one after another, so that each step still builds
-# what it needs and gets its own verdict. A step without a verdict line, as
-# from a chain that was killed, fails.
-SIGNOFF_SHARED := sram-views eco-src spare-finish metal-layout
-RELEASE_BUILT   = spare-finish
+# SRAM views, 1.1's sources, 1.3's sources and layout, and 1.6's layout)
+# are therefore built first, in one make. Afterwards each chain takes the
+# ones that another chain evaluates as built (make -o), so that every stamp
+# is run by one chain alone, and nothing that a chain reads is rebuilt or
+# removed under it. Release 1.6's work folder reaches 1.3's sources, so it
+# goes with 1.6's own checks. If the shared build fails, the chains run one
+# after another, so that each step still builds what it needs and gets its
+# own verdict. A step without a verdict line, as from a chain that was
+# killed, fails.
+SIGNOFF_SHARED := sram-views eco-src spare-finish fix-layout
+RELEASE_BUILT   = $(FIX_SETUP)
 GRADE_BUILT     = $(ECO_DESIGN) $(SPARE_DESIGN)
-METAL_BUILT     = metal-layout
+FIX_BUILT       = fix-layout
 
 signoff-shared: $(SIGNOFF_SHARED)
 
@@ -319,12 +318,12 @@ signoff:
 	$(call signoff_steps,signoff-shared,$(SIGNOFF_LOGS)/shared.txt); \
 	if [ $$failed -eq 0 ]; then \
 	    $(call signoff_chain,$(GRADE_CHAIN),$(GRADE_BUILT)) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
-	    $(call signoff_chain,$(METAL_CHAIN),$(METAL_BUILT)) > $(SIGNOFF_LOGS)/metal.log 2>&1 & metal=$$!; \
+	    $(call signoff_chain,$(FIX_CHAIN),$(FIX_BUILT)) > $(SIGNOFF_LOGS)/fix.log 2>&1 & fix=$$!; \
 	    $(call signoff_chain,$(RELEASE_CHAIN),$(RELEASE_BUILT)) || failed=1; \
 	    wait $$grade || failed=1; \
-	    wait $$metal || failed=1; \
+	    wait $$fix || failed=1; \
 	    echo "==== grade, release 1.3 and probe chain (log $(SIGNOFF_LOGS)/grade.log)"; cat $(SIGNOFF_LOGS)/grade.log || failed=1; \
-	    echo "==== metal-only sign-off chain (log $(SIGNOFF_LOGS)/metal.log)"; cat $(SIGNOFF_LOGS)/metal.log || failed=1; \
+	    echo "==== release 1.6 sign-off chain (log $(SIGNOFF_LOGS)/fix.log)"; cat $(SIGNOFF_LOGS)/fix.log || failed=1; \
 	else \
 	    $(call signoff_chain,$(SIGNOFF_LISTS)) || failed=1; \
 	fi; \
@@ -333,7 +332,7 @@ signoff:
 	        || { echo "FAIL $$step (no verdict)" >> $(SIGNOFF_LOGS)/$(list).txt; failed=1; }; \
 	done;) \
 	cat $(SIGNOFF_LOGS)/shared.txt $(SIGNOFF_LISTS:%=$(SIGNOFF_LOGS)/%.txt) > $(CHECKS)/signoff-summary.txt || failed=1; \
-	$(call signoff_steps,$(GRADE_AFTER_STEPS) $(SPARE_AFTER_STEPS),$(CHECKS)/signoff-summary.txt); \
+	$(call signoff_steps,$(GRADE_AFTER_STEPS) $(SPARE_AFTER_STEPS) $(FIX_AFTER_STEPS),$(CHECKS)/signoff-summary.txt); \
 	for step in $(LISTED_MISSES); do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then verdict="PASS"; else verdict="MISS"; fi; \

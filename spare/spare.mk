@@ -189,7 +189,9 @@ spare-check-outline: spare-lef eco-views
 # Release 1.3's layout and views, the whole sign-off of pcr_spare, then the
 # project's own checks on it: the release's checks, the spare and version
 # checks with their bad inputs, decap against utilization, equivalence with
-# release 1.1, and the metal-only stage on its probe.
+# release 1.1, the rebuilt base layers against the digest of the layout that
+# was taped out, with a moved cell, which must fail, and the metal-only
+# stage on its probe.
 spare-signoff-run: spare-layout
 	@mkdir -p $(CHECKS)
 	set -o pipefail; signoff run signoff/pcr_spare.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(CHECKS)/spare-signoff-run.txt
@@ -198,7 +200,7 @@ spare-signoff-run: spare-layout
 SPARE_SIGNOFF_STEPS := spare-signoff-run spare-check-clocks spare-check-final spare-read-views \
                        spare-scan-sim-final spare-xsim spare-check-islands spare-check-islands-bad \
                        spare-check-chains-bad spare-check-decap-bad spare-equiv-release spare-equiv-release-bad \
-                       spare-table-check spare-table-check-bad \
+                       spare-table-check spare-table-check-bad metal-base-check metal-base-bad \
                        probe-signoff probe-frozen-bad probe-version probe-version-bad probe-hold-drill
 SPARE_AFTER_STEPS   := spare-check-outline
 

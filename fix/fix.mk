@@ -67,7 +67,7 @@ FIX_SETUP := $(FIX_ROOT)/flow/settings.tcl
 
 $(FIX_SETUP): $(FIX_DESIGN) FORCE
 	@mkdir -p $(FIX_ROOT)/flow $(FIX_ROOT)/constraints $(FIX_ROOT)/build
-	@for name in $(SPARE_LINKS) fix; do ln -sfn $(CURDIR)/$$name $(FIX_ROOT)/$$name; done
+	@for name in $(SPARE_LINKS); do ln -sfn $(CURDIR)/$$name $(FIX_ROOT)/$$name; done
 	@ln -sfn $(CURDIR)/$(FIX_SRC)/rtl $(FIX_ROOT)/rtl
 	@ln -sfn $(CURDIR)/$(FIX_SRC)/tb $(FIX_ROOT)/tb
 	@ln -sfn $(CURDIR)/$(FIX_DESIGN) $(FIX_ROOT)/design.json

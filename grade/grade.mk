@@ -79,7 +79,7 @@ grade-bench-bad: $(GRADE_DESIGN)
 # the folder holds the grade's stages.
 GRADE_ROOT  := $(GRADE)/root
 GRADE_SETUP := $(GRADE_ROOT)/flow/settings.tcl
-GRADE_LINKS := Makefile mk tools scripts tests signoff eco grade spare metal doc
+GRADE_LINKS := Makefile mk tools scripts tests signoff eco grade spare metal fix doc
 
 # $(call grade_copy,FROM,TO): a real copy, replaced only when its content
 # changes, so that its date moves only then

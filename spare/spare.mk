@@ -46,7 +46,7 @@ spare-bench: $(SPARE_DESIGN)
 # routed layout uses the sign-off-matched timer, as the grade's does.
 SPARE_ROOT  := $(SPARE)/root
 SPARE_SETUP := $(SPARE_ROOT)/flow/settings.tcl
-SPARE_LINKS := Makefile mk tools scripts tests signoff eco grade spare metal doc
+SPARE_LINKS := Makefile mk tools scripts tests signoff eco grade spare metal fix doc
 
 $(SPARE_SETUP): $(SPARE_DESIGN) FORCE
 	@mkdir -p $(SPARE_ROOT)/flow $(SPARE_ROOT)/constraints $(SPARE_ROOT)/build

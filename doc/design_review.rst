@@ -295,3 +295,46 @@ No.  Failing case                                    Severity  Fix              
      more.                                                     on its own driver. X29 refused no chain, the  metal-repeat-drill
                                                                worst through a repeater being +1.378 ns.     (X30)
 ===  ==============================================  ========  ============================================  ==================
+
+A fault found in the released RTL is listed below as case 46, with its fix
+in release 1.6. The plan of release 1.6 was then reviewed in the same way,
+against the requirements, the specification and the RTL change, and its
+findings are cases 47 to 52.
+
+===  ==============================================  ========  ============================================  ==================
+No.  Failing case                                    Severity  Fix                                           Covered by
+===  ==============================================  ========  ============================================  ==================
+46   The filter's one multiplier registers the x     serious   The clamped gain is copied into five flops    fit run's gain
+     product at the end of STEP_FILTER_Y and the y             at the end of STEP_FILTER_X, and both         sweep (B4 fails,
+     product a cycle later, each with the live                 products use the copy (release 1.6).          B5 passes),
+     gain. A FILTER_GAIN write served at the edge                                                            fix-bench-bad,
+     between them, from 14 to 9 with centre (962,                                                            fix-bench-broken
+     1000) and measurement (928, 958), gave (932,
+     976) where (942, 976) or (932, 963) is
+     allowed. Releases 1.0 to 1.5 have it.
+47   Release 1.6 is a new layout, so a chip on       serious   None in make: release 1.6 carries 1.5's       metal-base-check
+     release 1.3's base layers can carry only                  function in RTL, and the metal-only stage     and metal-base-bad
+     release 1.5, whose stage, views and sign-off              and pcr_metal run at commit 45dd9c1. The      in make signoff
+     make no longer builds. An edit of 1.3's                   digest check of 1.3's base layers stays in
+     settings for 1.6 could change 1.3's rebuild               make signoff with its bad input, and the
+     with no check failing.                                    README says that 1.5 is the metal spin.
+48   Interface section 9.1, case 18, was stated      moderate  Interface section 11 gives release 1.6's ID   registers run on
+     for every release, and no document gave                   (0x5043_0404), states that releases 1.0 to    1.6 (B5, S21)
+     version 0x04. A write from 8 to 16 at the                 1.5 miss case 18, and gives the rule for
+     split edge with both offsets at +64 moves the             software.
+     centre by (+32, +64) on release 1.5.
+49   The 90 MHz grade keeps the fault, with no       moderate  Listed with release 1.2 in the README and     listed item
+     record.                                                   in interface section 11. No corrected grade
+                                                               is released.
+50   Release 1.6's outline, pins and spare places    moderate  pcr_fix keeps pins and outline against 1.3's  sign-off's frozen
+     had no named check, so a pin moved 20 um                  final layout in its [frozen] table, and the   check (S21),
+     would pass sign-off and the floorplan check.              own checks of 1.3 run on 1.6's layout.        fix-check-outline,
+                                                                                                             fix-table-check
+51   A write whose old and new gains give the same   minor     The sweep counts a frame only when its        the sweep's own
+     centre on one axis (8 to 9 with d_y = +1) can             candidates differ on both axes and both       line (B5),
+     mark the split edge as tested without showing             axes used the Gaussian fit.                   gain_copy_each_cycle
+     the fault.                                                                                              and gain_copy_late
+52   The sixteen broken copies of the bring-up       minor     The copies run on release 1.6's sources       fix-bench-broken,
+     logic no longer run, although release 1.6                 (eco/filter_gain_broken.tsv, with the         fix-bench-broken-ci
+     ships that logic.                                         version row set for 0x04).
+===  ==============================================  ========  ============================================  ==================

@@ -754,4 +754,69 @@ Release 1.4 is not signed off and is replaced by release 1.5 in
 limit at ss_100C_1v60 (worst 2.02 ns against 1.5 ns, run X24), both on the
 path of a CONTROL write to lane_off[3]. Its layout is rebuilt from commit
 c21b80f (runs/metal_release14.rst), and release 1.5's record is
-runs/metal_release15.rst.
+runs/metal_release15.rst. The make targets of this section run at commit
+45dd9c1, where make signoff still builds release 1.5 (section 14).
+
+---------------------------------------
+14 Release 1.6, one filter gain per fit
+---------------------------------------
+
+Release 1.6 is release 1.5's function, register map and ports with the
+filter's gain taken once per fit (Vryheid-PCR specification, section 18).
+Releases 1.0 to 1.5, the 90 MHz grade among them, filter x and y with
+different gains when a FILTER_GAIN write is served at the edge that
+registers the filter's x product, and software that drives them writes
+FILTER_GAIN only while no fit runs (Vryheid-PCR interface, section 11).
+Release 1.6 reads 0x5043_0404 from the ID register.
+
+Release 1.6 is laid out afresh, so it needs a full mask set. A chip already
+made on release 1.3's base layers keeps the fault, and its metal spin stays
+release 1.5, which is rebuilt at commit 45dd9c1 (section 13). Release 1.6
+keeps release 1.3's 91 spare islands in the same places, so that its own
+later fixes can be made in metal alone, and its ports, pin positions and
+outline are release 1.1's: ``make fix-check-outline`` compares its abstract
+with 1.1's shape by shape, and sign-off's frozen check compares its pins
+and outline with release 1.3's final layout. Its sign-off configuration is
+``pcr_fix`` (signoff/pcr_fix.toml), with the limits of ``pcr``.
+
+``make fix-views`` writes its views into ``build/fix/root/build/flow/handoff``
+with the names of section 8.1, and ``make fix-read-views`` reads them back
+as section 8.2 describes. The hand-off spare table equals release 1.3's
+committed spare/spare_table.tsv row by row (``make fix-table-check``).
+
+The chains have the lengths listed below (``make fix-check-final`` on run
+X32, and ``make fix-scan-sim-final`` shifts each).
+
+=====  =======  ======
+Chain  Domain   Flops
+=====  =======  ======
+0      core     829
+1      core     829
+2      core     829
+3      core     829
+4      core     829
+5      core     828
+6      evt      692
+7      cfg      67
+=====  =======  ======
+
+Insertion at the boundary, counted as in section 4.2 (``make
+fix-check-clocks``, run X32), is listed below.
+
+========  ============  ==============  ============  ===========
+Clock     Corner        Earliest (ns)   Latest (ns)   Mean (ns)
+========  ============  ==============  ============  ===========
+core_clk  ss_100C_1v60  2.292           3.000         2.709
+core_clk  tt_025C_1v80  1.254           1.646         1.481
+core_clk  ff_n40C_1v95  0.830           1.089         0.981
+evt_clk   ss_100C_1v60  1.586           1.845         1.717
+evt_clk   tt_025C_1v80  0.863           1.001         0.933
+evt_clk   ff_n40C_1v95  0.577           0.669         0.624
+cfg_clk   ss_100C_1v60  1.159           1.286         1.222
+cfg_clk   tt_025C_1v80  0.613           0.681         0.647
+cfg_clk   ff_n40C_1v95  0.399           0.444         0.421
+========  ============  ==============  ============  ===========
+
+The SRAM clock pins arrive at 2.680 to 2.970 ns at ss_100C_1v60, and the
+skew among the 4,989 core_clk sinks is 0.467 ns there. No group of the
+schedule needs an offset (spare/clock_schedule.tsv).

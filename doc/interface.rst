@@ -457,8 +457,8 @@ Address  Name                 Access  Fields                                    
 0x10+i   WEIGHT_THRESHOLD[i]  RW      [15:0] threshold i, for i = 0 to 14        1.0   16*(i+1)^2
 =======  ===================  ======  =========================================  ====  ===========
 
-The version field reads 0x01 in release 1.0, 0x02 in releases 1.1 to 1.3
-and 0x03 in release 1.4. The rules of section 7.1 hold: every register is
+The version field reads 0x01 in release 1.0, 0x02 in releases 1.1 to 1.3,
+0x03 in releases 1.4 and 1.5 and 0x04 in release 1.6. The rules of section 7.1 hold: every register is
 reset by core_rst_n alone, RO registers ignore writes, addresses not listed
 (0x07 among them) read 0 and ignore writes, and unused bits read 0.
 
@@ -522,3 +522,22 @@ No.  Case                            Outcome
      the core_clk edge at which a    one cycle later returns the new ones. All three bits
      fit ends.                       always come from the same fit.
 ===  ==============================  ==========================================================
+
+--------------
+11 Release 1.6
+--------------
+
+Release 1.6 has release 1.5's registers, which are those of section 10,
+with the version field 0x04, so ID reads 0x5043_0404 at LANES = 4
+(Vryheid-PCR specification, section 18). Everything else in sections 1 to
+10 holds for it.
+
+Releases 1.0 to 1.5, the 90 MHz grade of release 1.2 among them, do not
+meet case 18 of section 9.1 for FILTER_GAIN. In those releases a write of
+FILTER_GAIN that the core serves at the edge between the fit's x and y
+products filters x with the old gain and y with the new one. That edge is
+the one that registers the x product, two edges before the centre is loaded
+and three before ptg_valid rises. Software that drives those releases
+avoids the split by writing FILTER_GAIN only while no fit runs, for example
+just after a pointing report. Release 1.6 meets case 18, and every fit
+takes the old or the new gain on both axes.

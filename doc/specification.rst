@@ -410,7 +410,8 @@ With m the measured position and c the previous centre of an axis, d = m - c
 (signed) and the new centre is c + ((g*d) >>> 4), clamped to 0 to 1,984. The
 gain g is min(FILTER_GAIN, 16), and >>> is an arithmetic shift, which rounds
 toward minus infinity. A gain of 16 takes the measurement, and 0 holds the
-centre.
+centre. Both axes of a fit use one value of g (section 18.1 gives the
+releases that read it twice).
 
 Both axes of the centre are registered at the same edge, and report_valid
 pulses in the cycle in which the new centre first appears. The weight lanes
@@ -1337,6 +1338,9 @@ axes used the Gaussian fit. The ID version becomes 0x03. What software sees
 is specified in Vryheid-PCR interface, section 10. Releases 1.0 to 1.3 stay
 buildable and signed off as released. Release 1.5 (sections 17.6 and 17.7) is
 the same change with its layout closed by repeaters on free logic spares.
+The make targets of this section run at commit 45dd9c1, because release 1.6
+(section 18) carries the change in its RTL and make no longer builds the
+metal-only change.
 
 The RTL change is eco/bringup_rtl.patch on release 1.3's sources (release
 1.1's RTL with the window total patches and spare/version_rtl.patch,
@@ -1676,4 +1680,110 @@ Nets rerouted                                          at most 323
 Worst setup slack through a repeater at ss             +0.2 ns at least
 Nets over the slew, load or fanout limit               0
 Base layers against the digest of release 1.3          unchanged
+=====================================================  ===================
+
+---------------------------------------
+18 Release 1.6, one filter gain per fit
+---------------------------------------
+
+18.1 The correction
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 is the 75 MHz block with release 1.5's function, register map
+and ports, and one correction in the filter of section 6.6. One multiplier
+forms both products of a fit: it registers the x product at the end of the
+step STEP_FILTER_Y and the y product one cycle later. Releases 1.0 to 1.5
+read g from the register in each of those cycles, so a FILTER_GAIN write
+that the core serves at the edge between them filters x with the old gain
+and y with the new one, against section 6.6 and case 18 of Vryheid-PCR
+interface, section 9.1. Release 1.6 copies g once, at the end of the step
+STEP_FILTER_X, and both products use the copy, so every fit takes the old or
+the new gain on both axes. The ID version becomes 0x04.
+
+The other register fields that an operation of several cycles reads were
+read in the RTL for the same fault, and neither has it. WINDOW_FLOOR is
+compared with the window total at one edge, at the floor step, and the made
+flags of WINDOW_TOTAL and FIT_STATUS follow from that one decision.
+hist_shift is read once for each word of a roll, and that word's four
+history values and the window sums' newest frame come from the same
+registered value, so a write during a roll takes effect from one word on,
+as case 17 of Vryheid-PCR interface, section 9.1, allows.
+
+18.2 Build and layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is eco/filter_gain_rtl.patch and the bench change
+eco/filter_gain_bench.patch, applied by make after the bring-up patches of
+release 1.4 to a copy of release 1.3's sources. The copy of the gain is five
+flops on the tracker's gated clock, without reset, since each fit loads it
+before its first use.
+
+A metal-only change on release 1.3's layout cannot carry the correction.
+The copy sits between the gain and the filter's multiplier, so every product
+bit's cone changes, and the metal-only stage's cone comparison against
+release 1.3's netlist stopped at the D pin of product bit 12 (run X31). Release 1.6 is
+therefore synthesized and laid out afresh, as release 1.3 is: release 1.3's
+settings, its 91 spare islands in the same places, its skew schedule and
+repair, in release 1.1's outline with release 1.1's pins, with the ID
+version on the tie cells of section 16.3 (bits 0 and 1 on LO, bit 2 on HI).
+Its sign-off configuration is ``pcr_fix``, with the limits of ``pcr``,
+modes func and shift and the same corners.
+
+Release 1.6 is a new layout, so it needs new base masks, and a chip on
+release 1.3's base layers keeps the fault with release 1.5 as its metal
+spin. Release 1.6 carries release 1.5's function in its RTL, so the
+metal-only change of releases 1.4 and 1.5 (metal/metal.mk and the scripts
+and tables that it names, signoff/pcr_metal.toml and
+eco/bringup_broken.tsv) is no longer built by make, make signoff or CI.
+Those files stay as they are and run at commit 45dd9c1, where make signoff
+rebuilds release 1.5 and runs its sign-off, which no release run has yet
+passed. The digest of release 1.3's base layers, on which release 1.5's
+masks rest, stays in make signoff (``make metal-base-check``, with a moved
+cell that must fail in ``make metal-base-bad``), and so do release 1.3's
+probe of the metal-only stage and release 1.1's ECO, whose abstract is the
+slot that releases 1.2, 1.3 and 1.6 keep.
+
+18.3 Verification
+~~~~~~~~~~~~~~~~~
+
+The bench change keeps the twelve runs. The run fit serves FILTER_GAIN
+writes through the fit of frames with a spot that moves on both axes, and
+checks every centre against the model's fit with the old gain on both axes
+and with the new gain on both axes. A centre that is neither fails the run,
+and so does a sweep that leaves a core_clk edge between the window sums and
+the report without a served write. ``make fix-bench-bad`` runs the fit run
+on release 1.5's filter, which must fail. The broken copies of
+eco/filter_gain_broken.tsv, which are release 1.4's broken copies of the
+bring-up logic with the version row set for 0x04 and two copies of the
+gain copy (loaded in every cycle, and loaded a step late), must each fail
+their run (``make fix-bench-broken``).
+
+The own checks of sections 14.2 and 16 run on release 1.6's final layout as
+on release 1.3's: ``make fix-check-clocks``, ``fix-check-final``,
+``fix-read-views``, ``fix-scan-sim-final``, ``fix-xsim``,
+``fix-check-islands`` (with the version ties at 0x04), ``fix-table-check``
+(the spare table against release 1.3's) and ``fix-check-outline`` (the
+abstract against release 1.1's). Sign-off's frozen check keeps the pins and
+outline of release 1.3's final layout. CI places release 1.6, proves its
+placed netlist equal to its RTL, runs sign-off's early check and the
+floorplan check on it, and runs the bench, ``make fix-bench-bad`` and eight
+of the broken copies.
+
+18.4 Targets
+~~~~~~~~~~~~
+
+Every target of the requirements holds for release 1.6 as for release 1.3,
+with the targets below.
+
+=====================================================  ===================
+Target                                                 Value
+=====================================================  ===================
+ID version                                             0x04
+Spare islands and cells                                as release 1.3's
+                                                       table
+Outline and pins                                       release 1.1's, and
+                                                       release 1.3's by
+                                                       sign-off's frozen
+                                                       check
+Gain of both axes of a fit                             one value
 =====================================================  ===================

@@ -60,6 +60,26 @@ pcr_eco,setup_slack_ns,0.973667
 pcr_eco,synth_cells,27002
 pcr_eco,timed_endpoints,30125
 pcr_eco,wire_length_um,1.84819e+06
+pcr_fix,bench_cycles,5515
+pcr_fix,bench_ingest_events_per_cycle,4
+pcr_fix,bench_report_cycles_max,334
+pcr_fix,bench_update_lanes,4
+pcr_fix,bench_workload_end_ns,89428
+pcr_fix,bench_workload_start_ns,15883
+pcr_fix,cell_area_um2,361144
+pcr_fix,core_area_um2,4.3735e+06
+pcr_fix,die_area_um2,4.46423e+06
+pcr_fix,excepted_endpoints,306
+pcr_fix,exceptions,24
+pcr_fix,hold_slack_ns,0.1134
+pcr_fix,ingest_per_lane,1
+pcr_fix,max_delays_ns,18
+pcr_fix,period_ns,13.333
+pcr_fix,power_mw,84.613
+pcr_fix,setup_slack_ns,1.25785
+pcr_fix,synth_cells,26557
+pcr_fix,timed_endpoints,30187
+pcr_fix,wire_length_um,1.83188e+06
 pcr_metal,bench_cycles,5515
 pcr_metal,bench_ingest_events_per_cycle,4
 pcr_metal,bench_report_cycles_max,334

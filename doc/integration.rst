@@ -820,3 +820,21 @@ cfg_clk   ff_n40C_1v95  0.399           0.444         0.421
 The SRAM clock pins arrive at 2.680 to 2.970 ns at ss_100C_1v60, and the
 skew among the 4,989 core_clk sinks is 0.467 ns there. No group of the
 schedule needs an offset (spare/clock_schedule.tsv).
+
+The figures of release 1.6 are listed below, from its sign-off run S21 and
+the make targets named on run X32's layout.
+
+==========================================  ==========================================
+Figure                                      Release 1.6
+==========================================  ==========================================
+ID register                                 0x5043_0404
+Cells after synthesis                       26,557 (S21)
+Utilization                                 45.30% (make fix-check-final)
+core_clk sinks                              4,989
+Hold buffers                                76 cells, 0.09% of cell area
+Setup inside the block, func, ss            +1.258 ns (S21)
+Recovery inside the block, shift, ss        +14.042 ns (S21)
+Hold inside the block, ff                   +0.113 ns (S21)
+Power on the workload (estimate)            84.6 mW (S21)
+Static IR drop per rail (estimate)          0.26% (S21)
+==========================================  ==========================================

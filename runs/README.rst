@@ -48,7 +48,14 @@ Run S19 is the release run of all five at c494c11, which signed off 1.0
 to 1.3 again and failed 1.5 on time-outs of its bench builds alone, its
 electrical check passing. Run S20 is sign-off of 1.5 alone with --release
 at 9bbb4c0, stopped at its session's end before its bench builds had
-ended, with no verdict.
+ended, with no verdict. Run X31 is the metal-only stage's cone
+comparison of release 1.6's change, which stopped in the filter's
+multiplier. Runs B4 and B5 are the bench with release 1.6's gain sweep on
+release 1.5's RTL, where its fit run fails, and on release 1.6's. Run X32
+is release 1.6's layout (``pcr_fix``), timed by the repair stage's timer,
+X33 the same layout rebuilt in a clean clone, O1 its own checks as make
+signoff's first chain runs them, and S21 its whole sign-off with --record,
+which wrote the rows of ``pcr_fix``. Run L10 is the landing checks with release 1.6's steps.
 Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
@@ -148,6 +155,14 @@ S19    make signoff     c494c11  +0.984    0      +0.083    0           0      3
                                  +0.884    0      +0.095    0           0      359,988     spare_islands.rst
                                  +0.894    0      +0.094    n/a         0      359,988     metal_release15.rst
 S20    1.5, release     9bbb4c0  n/a       n/a    n/a       n/a         n/a    n/a         signoff_release.rst
+X31    metal cones,1.6  45dd9c1  n/a       n/a    n/a       n/a         n/a    n/a         filter_gain_release16.rst
+B4     bench, 1.5 RTL   45dd9c1  n/a       n/a    n/a       n/a         n/a    n/a         filter_gain_release16.rst
+B5     bench, 1.6 RTL   45dd9c1  n/a       n/a    n/a       n/a         n/a    n/a         filter_gain_release16.rst
+X32    layout, 1.6      45dd9c1  +1.004    0      +0.131    2 tracks    0      361,144     filter_gain_release16.rst
+X33    layout, 1.6      362e8b5  +1.004    0      +0.131    2 tracks    0      361,144     filter_gain_release16.rst
+O1     own checks, 1.6  8ed66a7  n/a       n/a    n/a       n/a         n/a    n/a         filter_gain_release16.rst
+S21    1.6, record      0d177fc  +1.258    0      +0.113    n/a         0      361,144     filter_gain_release16.rst
+L10    landing checks   362e8b5  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

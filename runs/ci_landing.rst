@@ -189,3 +189,30 @@ took::
     all steps in 2430 s
     34 passed, 0 failed
 
+
+Run L10 is the same on a clean clone of commit 362e8b5, with an empty HOME,
+beside release 1.6's sign-off S21 at nine cores for the whole of its 28
+minutes; the machine was not quiet. Between b52693a and 362e8b5 CI dropped
+the metal-only steps of releases 1.4 and 1.5 and took release 1.6's. A
+first try on 0d177fc failed every step that runs in the grade's or release
+1.3's work folder, since those folders did not yet link fix/, which the
+Makefile now includes; 362e8b5 links it. Every step passed, in 1,659 s
+(27.7 min), under the 45 minutes allowed; release 1.6's steps took::
+
+    PASS  fix-place                       26 s
+    PASS  fix-equiv                       20 s
+    PASS  fix-ci-early                    49 s
+    PASS  fix-check-floorplan              0 s
+    PASS  fix-bench                      221 s
+    PASS  fix-bench-bad                  263 s
+    PASS  fix-bench-broken-ci            491 s
+    PASS  ci-function                   1659 s
+    all steps in 1659 s
+    34 passed, 0 failed
+
+fix-bench-bad failed as it must, on the mixed centre of frame 158 (x with
+gain 4, y with gain 14), and each of the eight broken copies failed its
+run, gain_copy_each_cycle with 1 mismatch and gain_copy_late with 49 in
+the fit run. The function checks of release 1.0 and of the grade passed,
+bench, coverage and mutants, with survivors 5, 8, 25, 29, 99 and 109 in
+both.

@@ -18,19 +18,19 @@ with 91 islands of spare cells, ID version bits on tie cells and decap, and
 a scripted stage that makes a functional fix in metal alone. Release 1.4 is
 the first such fix: lane switch-off and the register FIT_STATUS, made on
 1.3's routed database with 63 spare cells and new wiring alone. Release 1.5
-is the same fix with its layout closed, on 64 spare cells.
+is the same fix with its layout closed, on 64 spare cells. Release 1.6 is
+release 1.5's function with one correction: the filter takes FILTER_GAIN
+once per fit, where releases 1.0 to 1.5 could filter x and y with different
+gains. It is synthesized and laid out afresh with release 1.3's spare
+islands, in 1.1's outline and with 1.1's pins, and needs a full mask set.
 
-![Routed layout of pcr, release 1.5 (run X29)](doc/pcr_metal_layout.png)
+![Routed layout of pcr, release 1.6 (run X32)](doc/pcr_fix_layout.png)
 
-*Release 1.5, the whole die: the nets that the metal-only change routes on release 1.3's layout in yellow, its logic spares highlighted and its repeaters in a colour of their own (run X29, make metal-picture).*
-
-![Register bridge region of pcr, release 1.5 (run X29)](doc/pcr_metal_bridge.png)
-
-*Release 1.5, the register bridge's region from 650 to 1500 um by 650 to 1300 um, at about 1 um a pixel, in the same colours.*
+*Release 1.6, the whole die, with its 91 spare islands highlighted (run X32, make fix-picture).*
 
 ## Targets and results
 
-Six releases stand; four are signed off. Release 1.0 is commit 025b5c6, frozen: its RTL,
+Seven releases stand; four are signed off, and release 1.6 has passed its whole sign-off. Release 1.0 is commit 025b5c6, frozen: its RTL,
 testbench and scripts are unchanged since, and `make` still builds its
 database as released. Release 1.1 is commit b33d1f3: the register
 WINDOW_TOTAL and the ID version 0x02, as an ECO on the routed database of
@@ -62,83 +62,84 @@ wrote `pcr_metal`'s rows into runs/signoff.csv. Release 1.5, `pcr_metal`
 from commit 5e0ea12 on, keeps release 1.4's function, RTL, bench and ID
 version 0x03 on the same metal spin and closes its layout with repeaters
 planned over the whole change on 24 free spares, so that run X29 leaves no
-net over the slew or load limit (runs/metal_release15.rst). Each figure below
-names its run, and runs/README.rst has the run table. Figures on SRAM
+net over the slew or load limit (runs/metal_release15.rst). Release 1.6,
+`pcr_fix` (signoff/pcr_fix.toml, fix/, eco/filter_gain_*.patch), is
+release 1.5's function with the filter gain taken once per fit and ID
+version 0x04, synthesized and laid out afresh as 1.3 is, with 1.3's spare
+islands, in 1.1's outline and with 1.1's pins (run X32,
+runs/filter_gain_release16.rst). Each figure below names its run, and runs/README.rst has the run table. Figures on SRAM
 paths rest on the macros' typical-only Liberty and are estimates.
 
-| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) | 1.4, metal-only (X24, S16, S17) | 1.5, metal-only (X29, S19) |
-|---|---|---|---|---|---|---|---|
-| core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns | 13.333 ns | 13.333 ns | 13.333 ns |
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) | +0.869 ns (func), +13.348 ns (shift, the same recovery) | +0.894 ns (func), +13.344 ns (shift, the same recovery) (S19) |
-| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns | +0.095 ns | +0.093 ns (S16) | +0.094 ns (S19) |
-| evt_clk, cfg_clk, scan_clk setup and hold, port budgets (slot_ready 6.0, slot out 5.3, ptg 6.7 ns) | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 | met; slot_ready +0.919 ns at the model (doc/integration.rst, section 11) | met; models read back (make spare-read-views) | met; models read back (make metal-read-views) | |
-| crossing and reset bounds | 12.0 ns; 11.0 ns for 1.2, Gray pointers 6.0 ns | met | met | met | met | met | |
-| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss | 2.967 ns at ss | 2.935 ns at ss | 2.947 ns at ss, new sinks included (make metal-check-clocks) | 2.937 ns at ss, new sinks included (make metal-check-clocks) |
-| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | 0.525 ns at ss | 0.463 ns at ss | 0.450 ns at ss | 0.462 ns at ss | 0.452 ns at ss |
-| scheduled offsets realized | within 150 ps | no offset needed (flow/clock_schedule.tsv) | no offset needed (eco/clock_schedule.tsv) | no offset needed (grade/clock_schedule.tsv, runs/grade_schedule.rst) | no offset needed (spare/clock_schedule.tsv) | no offset needed (spare/clock_schedule.tsv) | no offset needed (spare/clock_schedule.tsv) |
-| hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) | 0.12% (109 cells) | 0.14% (118 cells) | 0.14% (118 cells); no spare delay cell needed for hold, 7 repeat nets for slew | 0.14% (118 cells); no spare delay cell needed for hold, 6 repeat nets for slew |
-| utilization, aspect, die area | 45% (+-1 point), 3:2, <= 4.48e6 um2 | 45.00%, 4.464e6 um2 | 45.03%, 4.464e6 um2 | 45.36%, 4.464e6 um2 | 45.27%, 4.464e6 um2 | 45.27%, 4.464e6 um2 | 45.27%, 4.464e6 um2 (make metal-check-final) |
-| outline and pins of 1.1 | equal | n/a | n/a | equal (make grade-check-outline) | equal (make spare-check-outline) | equal (frozen against 1.3) | cells and base layers equal to 1.3's (make metal-masks) |
-| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 |
-| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% | 0.26% | 0.29% | 0.26% | 0.26% | not measured: the activity build of S19 timed out |
-| global route overflow | none | 0 | 0 | 2 tracks over the adjusted capacity on 2 edges with free tracks; detailed routing clean | 0 | n/a; no router violation | n/a; no router violation |
-| ingest per update lane; events per second | >= 1.0; 360 M for 1.2 | 1.00 (LANES = 4) | 1.00 | 1.00; 360 M events/s | 1.00 | 1.00 | 1.00 |
-| frame boundary to new centre | <= 512 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles |
-| size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells | 28,320 cells | 26,320 cells | 1.3's cells; 63 spares put to use | 1.3's cells; 64 spares put to use |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean | clean (S19) |
-| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) | 93.5 mW at 90 MHz (estimate) | 84.4 mW (estimate) | 84.4 mW (estimate, S16) | not measured: the activity build of S19 timed out |
-| bench, coverage, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.39%; RTL equal to 1.1's (make spare-equiv-release) | pass, twelve runs with the new functions in registers; lines 99.59%, branches 98.42%; synthesis onto spares equal to 1.4's RTL (make metal-equiv-synth) | bench and coverage as 1.4, whose RTL and bench it keeps; not run on 1.5 by sign-off, whose builds timed out in S19; equivalence and crossings pass (S19) |
-| gate-level runs | pass | pass | pass | pass, 24 of 24, with the grade's bench patch (runs/grade_reset_groups.rst) | pass, 24 of 24 | pass, 24 of 24 | not run: the builds of S19 timed out |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20; 16 broken copies of the new logic all caught | as 1.4, whose RTL and bench it keeps |
-| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) | pass (8 chains, 827 to 67 flops) | pass (8 chains, 827 to 67 flops; the 99 spare flops in none) | pass (8 chains, 826 to 830 core flops; the 7 new flops in chains 1 to 3) | pass (8 chains, 826 to 830 core flops; make metal-scan-sim-final, make metal-xsim) |
-| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a | n/a | 0, 0; 154 (S17; at most 404) | 0, 0; 151 (X29; at most 323) |
-| spare islands, cells | every site within 200 um of a whole island | n/a | n/a | n/a | 91 islands, 1,191 cells; worst site 199.69 um (make spare-check-islands) | 63 spares used; 946 left free and 182 ties (metal/spare_table.tsv of c21b80f) | 64 spares used; 1,127 cells left free, the 182 ties included (metal/spare_table.tsv) |
-| spare area | 1.5% to 3% of cell area | n/a | n/a | n/a | 9,701 um2, 2.69% | as 1.3 | as 1.3 |
-| decap | out of utilization, hold share and netlist | n/a | n/a | n/a | 154,981 cells, 1.85e6 um2 | as 1.3 | as 1.3 |
-| metal-only stage on the probe | base layers, pins, outline frozen; one new cell fails | n/a | n/a | n/a | frozen, equivalence and timing pass (+0.720 ns, +0.094 ns), 17 spares; one new cell fails frozen (run M6) | the stage on the release: frozen and equivalence pass; 2 nets over the slew or load limit (listed) | the stage on the release: 0 nets over the slew or load limit, 24 repeaters planned before the first route, verdict PASS (X29); sign-off's electrical check passes at every corner in both modes (S19) |
+| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) | 1.4, metal-only (X24, S16, S17) | 1.5, metal-only (X29, S19) | 1.6, one gain per fit (X32, S21) |
+|---|---|---|---|---|---|---|---|---|
+| core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns | 13.333 ns | 13.333 ns | 13.333 ns | 13.333 ns |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) | +0.869 ns (func), +13.348 ns (shift, the same recovery) | +0.894 ns (func), +13.344 ns (shift, the same recovery) (S19) | +1.258 ns (func), +14.042 ns (shift, the same recovery) (S21) |
+| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.083 ns | +0.082 ns | +0.098 ns | +0.095 ns | +0.093 ns (S16) | +0.094 ns (S19) | +0.113 ns (S21) |
+| evt_clk, cfg_clk, scan_clk setup and hold, port budgets (slot_ready 6.0, slot out 5.3, ptg 6.7 ns) | met | met; margins in doc/integration.rst | met; within 20 ps of 1.0 | met; slot_ready +0.919 ns at the model (doc/integration.rst, section 11) | met; models read back (make spare-read-views) | met; models read back (make metal-read-views) | | met (S21); models read back (make fix-read-views) |
+| crossing and reset bounds | 12.0 ns; 11.0 ns for 1.2, Gray pointers 6.0 ns | met | met | met | met | met | | met (S21) |
+| core_clk insertion at every sink, macros included | <= 3.5 ns (built for 3.1) | 2.989 ns at ss | 2.989 ns at ss | 2.967 ns at ss | 2.935 ns at ss | 2.947 ns at ss, new sinks included (make metal-check-clocks) | 2.937 ns at ss, new sinks included (make metal-check-clocks) | 3.000 ns at ss (make fix-check-clocks) |
+| core_clk skew excluding the schedule | <= 0.6 ns | 0.525 ns at ss | 0.525 ns at ss | 0.463 ns at ss | 0.450 ns at ss | 0.462 ns at ss | 0.452 ns at ss | 0.467 ns at ss |
+| scheduled offsets realized | within 150 ps | no offset needed (flow/clock_schedule.tsv) | no offset needed (eco/clock_schedule.tsv) | no offset needed (grade/clock_schedule.tsv, runs/grade_schedule.rst) | no offset needed (spare/clock_schedule.tsv) | no offset needed (spare/clock_schedule.tsv) | no offset needed (spare/clock_schedule.tsv) | no offset needed (spare/clock_schedule.tsv) |
+| hold buffers | < 8% of cell area | 0.10% (76 cells) | 0.10% (76 cells) | 0.12% (109 cells) | 0.14% (118 cells) | 0.14% (118 cells); no spare delay cell needed for hold, 7 repeat nets for slew | 0.14% (118 cells); no spare delay cell needed for hold, 6 repeat nets for slew | 0.09% (76 cells) |
+| utilization, aspect, die area | 45% (+-1 point), 3:2, <= 4.48e6 um2 | 45.00%, 4.464e6 um2 | 45.03%, 4.464e6 um2 | 45.36%, 4.464e6 um2 | 45.27%, 4.464e6 um2 | 45.27%, 4.464e6 um2 | 45.27%, 4.464e6 um2 (make metal-check-final) | 45.30%, 4.464e6 um2 (make fix-check-final) |
+| outline and pins of 1.1 | equal | n/a | n/a | equal (make grade-check-outline) | equal (make spare-check-outline) | equal (frozen against 1.3) | cells and base layers equal to 1.3's (make metal-masks) | equal (make fix-check-outline); pins and outline of 1.3 by sign-off's frozen check (S21) |
+| signal and grid layers | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 | met1-met4, met4-met5 |
+| static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.26% | 0.26% | 0.29% | 0.26% | 0.26% | not measured: the activity build of S19 timed out | 0.26% (S21) |
+| global route overflow | none | 0 | 0 | 2 tracks over the adjusted capacity on 2 edges with free tracks; detailed routing clean | 0 | n/a; no router violation | n/a; no router violation | 2 tracks over the adjusted capacity on 2 edges, none short of tracks; detailed routing clean |
+| ingest per update lane; events per second | >= 1.0; 360 M for 1.2 | 1.00 (LANES = 4) | 1.00 | 1.00; 360 M events/s | 1.00 | 1.00 | 1.00 | 1.00 (S21) |
+| frame boundary to new centre | <= 512 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles | 334 cycles (S21) |
+| size (estimate about 37,000) | <= 74,000 | 26,468 cells | 27,002 cells | 28,320 cells | 26,320 cells | 1.3's cells; 63 spares put to use | 1.3's cells; 64 spares put to use | 26,557 cells (S21) |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean | clean (S19) | clean (S21) |
+| power on the workload | none | 84.1 mW (estimate) | 84.2 mW (estimate) | 93.5 mW at 90 MHz (estimate) | 84.4 mW (estimate) | 84.4 mW (estimate, S16) | not measured: the activity build of S19 timed out | 84.6 mW (estimate, S21) |
+| bench, coverage, equivalence, crossings | pass | pass; lines 99.58%, branches 98.37% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.38% | pass; lines 99.59%, branches 98.39%; RTL equal to 1.1's (make spare-equiv-release) | pass, twelve runs with the new functions in registers; lines 99.59%, branches 98.42%; synthesis onto spares equal to 1.4's RTL (make metal-equiv-synth) | bench and coverage as 1.4, whose RTL and bench it keeps; not run on 1.5 by sign-off, whose builds timed out in S19; equivalence and crossings pass (S19) | pass, twelve runs with the gain sweep in run fit; lines 99.59%, branches 98.43% (S21) |
+| gate-level runs | pass | pass | pass | pass, 24 of 24, with the grade's bench patch (runs/grade_reset_groups.rst) | pass, 24 of 24 | pass, 24 of 24 | not run: the builds of S19 timed out | pass, 24 of 24 (S21) |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20; 16 broken copies of the new logic all caught | as 1.4, whose RTL and bench it keeps | 26 of 30, 19 of 20; 18 broken copies all caught (make fix-bench-broken) |
+| scan shift of every chain, four-state reset | pass | pass (8 chains, 824 to 67 flops) | pass (chain 3 842 flops) | pass (8 chains, 827 to 67 flops) | pass (8 chains, 827 to 67 flops; the 99 spare flops in none) | pass (8 chains, 826 to 830 core flops; the 7 new flops in chains 1 to 3) | pass (8 chains, 826 to 830 core flops; make metal-scan-sim-final, make metal-xsim) | pass (8 chains, 829 to 67 flops; make fix-scan-sim-final, make fix-xsim) |
+| ECO: cells added, moved; nets rerouted | <= 282, 0; <= 854 | n/a | 222, 0; 830 | n/a | n/a | 0, 0; 154 (S17; at most 404) | 0, 0; 151 (X29; at most 323) | n/a |
+| spare islands, cells | every site within 200 um of a whole island | n/a | n/a | n/a | 91 islands, 1,191 cells; worst site 199.69 um (make spare-check-islands) | 63 spares used; 946 left free and 182 ties (metal/spare_table.tsv of c21b80f) | 64 spares used; 1,127 cells left free, the 182 ties included (metal/spare_table.tsv) | 91 islands, 1,191 cells as 1.3's table (make fix-check-islands, make fix-table-check); worst site 199.69 um |
+| spare area | 1.5% to 3% of cell area | n/a | n/a | n/a | 9,701 um2, 2.69% | as 1.3 | as 1.3 | 9,701 um2, 2.69% |
+| decap | out of utilization, hold share and netlist | n/a | n/a | n/a | 154,981 cells, 1.85e6 um2 | as 1.3 | as 1.3 | 154,814 cells, 1.85e6 um2 |
+| metal-only stage on the probe | base layers, pins, outline frozen; one new cell fails | n/a | n/a | n/a | frozen, equivalence and timing pass (+0.720 ns, +0.094 ns), 17 spares; one new cell fails frozen (run M6) | the stage on the release: frozen and equivalence pass; 2 nets over the slew or load limit (listed) | the stage on the release: 0 nets over the slew or load limit, 24 repeaters planned before the first route, verdict PASS (X29); sign-off's electrical check passes at every corner in both modes (S19) | n/a; 1.3's probe stands for the same islands |
 
 ## Status
 
-Releases 1.0 to 1.3 are **signed off** (runs S13 and S17, SIGNOFF PASS for `pcr`,
-`pcr_eco`, `pcr90` and `pcr_spare`; 1.0 to 1.2 also S10, 1.0 and 1.1 S8
-and S9). Release 1.4 (`pcr_metal`) is **not signed off**: sign-off's
-electrical check stays open on two nets of run X24's layout (seven on X23's
-in run S15), which tb/pending listed with the metal-only stage's own
-verdict until release 1.5 closed them.
-Run S16 wrote `pcr_metal`'s rows into runs/signoff.csv. Its release run
-S17, make signoff with --release from a clean checkout of commit c21b80f
-(runs/signoff_release.rst), rebuilt all five layouts in 252 minutes and
-gave SIGNOFF PASS again for `pcr`, `pcr_eco`, `pcr90` and `pcr_spare`, to
-the last digit of S13, and SIGNOFF FAIL for `pcr_metal` on electrical
-alone (30 checks passed, record among them); of make signoff's steps only
-metal-signoff-run and metal-stage-check failed, the two listed misses, and
-every bad input failed as it must. Release 1.5 replaces 1.4's layout in
-`pcr_metal` from commit 5e0ea12 on, and 1.4's layout is rebuilt from commit
-c21b80f. Release 1.5's stage, run X29, gave repeaters to the 22 nets of the
-change over their drivers' reach on 24 free spares before the first route,
-left no net over a slew or load limit, and ended with setup +0.890 ns at ss
-and hold +0.094 ns at ff on its own timer and the verdict PASS (`make
-metal-stage-check`). The own checks of 1.5 that its record lists passed on
-X29's layout, their bad inputs failed as they must, and tb/pending is empty
-(runs/metal_release15.rst). Release 1.5 is **not yet signed off**: its
-first release run S19, make signoff with --release from a clean clone of
-commit c494c11 (runs/signoff_release.rst), took 221 minutes, gave SIGNOFF
-PASS again for `pcr`, `pcr_eco`, `pcr90` and `pcr_spare`, to the last digit
-of S17, and rebuilt 1.5's layout byte for byte, on which sign-off's
-electrical check now passes at every corner in both modes, with 22 other
-checks. `pcr_metal` still ended SIGNOFF FAIL: every build of release 1.4's
-bench (one C++ file of about 18.9 MB) ran past sign-off's 60-minute
-time-out beside the other chains, so bench, coverage, gate-level runs,
-mutants, power, IR drop, goals and record have no result on 1.5. Every
-other step of make signoff passed, and every bad input, the repeat drill
-among them, failed as it must. From commit 9bbb4c0 `pcr_metal` sets
-patience = 5 (100 minutes for such a build). Run S20, its sign-off alone
-with it, built the first two benches in 65 and 67 minutes and was stopped
-at the end of its session with no verdict. The release run that would sign
-1.5 off is still to be made; with two such builds at a time, `pcr_metal`'s
-sign-off alone takes over three hours, so make signoff does not yet end
-within the three hours aimed at. The layouts of 1.0 and
-1.1 are unchanged; their hand-off views were issued again from commit
+Release 1.6 (`pcr_fix`) mends a fault that releases 1.0 to 1.5 carry, the
+90 MHz grade among them: a FILTER_GAIN write that the core serves at the
+edge that registers the filter's x product filters x with the old gain and
+y with the new one (Vryheid-PCR interface, section 11, which gives the rule
+for software on those releases). Its whole sign-off, run S21 with --record
+(runs/filter_gain_release16.rst), gave **SIGNOFF PASS** in modes func and
+shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Thirty checks passed,
+and rebuilt, levels, faults and record had nothing to judge, record because
+--record writes the rows that later runs compare with. Every own check of
+1.6 passed on its layout (run O1), fix-bench-bad failed as it must (run
+L10), and so did each of the eighteen broken copies (run O1). No
+release run of `pcr_fix`, and no make signoff with it, has been made yet.
+A chip on release 1.3's base layers keeps the fault, since release 1.6
+needs a full mask set, and its metal spin stays release 1.5.
+
+From commit 0d177fc on, make, make signoff and CI no longer build the
+metal-only change of releases 1.4 and 1.5 (metal/metal.mk and the scripts
+and tables that it names, signoff/pcr_metal.toml, eco/bringup_broken.tsv),
+whose function release 1.6 carries in its RTL. Those files stay in the tree
+and run at commit 45dd9c1, where `make metal-stage` rebuilds release 1.5's
+layout and make signoff runs `pcr_metal`'s sign-off; release 1.4's layout is
+rebuilt at commit c21b80f. Release 1.3's base digest check (metal/digest.mk)
+stays in make signoff.
+
+Releases 1.0 to 1.3 are **signed off** (runs S13 and S17, and again S19,
+SIGNOFF PASS for `pcr`, `pcr_eco`, `pcr90` and `pcr_spare`; 1.0 to 1.2 also
+S10, 1.0 and 1.1 S8 and S9). Release 1.4 is **not signed off**: sign-off's
+electrical check stays open on two nets of run X24's layout (release run
+S17). Release 1.5 is **not signed off**: in its release run S19
+(runs/signoff_release.rst) sign-off's electrical check passed at every
+corner in both modes with 22 other checks, but every build of its bench
+(one C++ file of about 18.9 MB, which release 1.6's bench shares) ran past
+the 60-minute time-out, so bench, coverage, gate-level runs, mutants, power,
+IR drop, goals and record had no result. `pcr_metal` and `pcr_fix` set
+patience = 5 (100 minutes for such a build).
+
+The layouts of 1.0 and 1.1 are unchanged; their hand-off views were issued again from commit
 c7a266c (run H3), with the SPEF from sign-off's own extraction and the
 block's derate in every model arc (runs/handoff_derates.rst). Open and
 listed items, recorded in runs/:
@@ -222,6 +223,22 @@ listed items, recorded in runs/:
   The count before assignment (metal/spare_budget.tsv) still shows four
   groups short of free spares within 200 um, for information only, since the
   count that stops the stage is the repeater plan (runs/metal_release15.rst).
+- 1.6: the fit run's sweep predicts the edge that serves each write from
+  the request time and the bridge's timing, and its acknowledge check would
+  not see a one-cycle shift of the bridge. It takes the fit's start as 66
+  edges before the report, three more than the fit takes, so a longer fit
+  would leave its first edges unswept. With two writes in one fit the model
+  accepts any of the three gains that the register held, and it accepts
+  the old gain for a write served during the roll. One seed and one clock
+  phase are run, and a gain copy loaded in every cycle fails the fit run on
+  one frame alone (run O1, runs/filter_gain_release16.rst).
+- 1.6: the twelve bench runs took 44 s at -O0 on a loaded machine (38 s
+  without the gain sweep, run B5), against the 40 s that sign-off asks of
+  all runs together; sign-off's own build ran them in 8.1 s (S21).
+- 1.6: global routing ends 2 tracks over the adjusted capacity on 2 gcell
+  edges, none short of tracks; detailed routing is clean (run X32).
+- 1.2: the 90 MHz grade keeps the filter gain fault, and no corrected
+  grade is released.
 - The timer set-up that follows sign-off does not refresh its parasitics
   when one session extracts twice. The metal-only stage reads each
   extraction under a name of its own; a repair stage's line after a repair
@@ -236,8 +253,10 @@ patches in eco/, applied to a copy under build/, release 1.2 uses 1.1's
 copy as it is, and release 1.3 adds one patch of its own to that copy
 (spare/version_rtl.patch), proved equal to 1.1's RTL. Release 1.4 adds
 eco/bringup_rtl.patch to 1.3's copy, and its synthesis onto the spare
-cells is proved equal to that RTL (make metal-equiv-synth). Release 1.5
-uses 1.4's RTL unchanged. The design is flat, so the sign-off command's flat
+cells is proved equal to that RTL (make metal-equiv-synth at commit
+45dd9c1). Release 1.5 uses 1.4's RTL unchanged. Release 1.6 adds
+eco/filter_gain_rtl.patch after 1.4's patch, and sign-off proves its
+netlists equal to that RTL. The design is flat, so the sign-off command's flat
 timing is the block's timing; there is no hierarchy to time apart.
 
 ## Tools
@@ -266,21 +285,16 @@ equivalence, early sign-off and floorplan check, the grade's bench on a
 FIFO blind to evt_rst_n, which must fail, and release 1.3's placement,
 equivalence with its RTL and with 1.1's RTL (and a moved version bit, which
 must fail), early sign-off, floorplan check, scan shift and spare check,
-with the bad inputs of the spare, chain and decap checks, and release 1.4's
-bench, synthesis onto the spare cells with its proof and its count against
-the committed budget, the committed repeater count planned again and
-planned with the logic-gate repeaters barred, which must come out short,
-and six broken copies of its new logic, which must each fail the bench.
-The spare check's bad inputs, the repeat drill and the other checks of
-1.5's layout need the stage's routed database, which CI does not build, so
-they run in make signoff alone. A clean clone of b52693a with an empty HOME passed all 34 steps in 2,430 s
-(40.5 min), beside a sign-off run of the metal-only release (run L9,
-runs/ci_landing.rst), and 1930f24's took 2,063 s beside another (run L8);
-most of it is the grade's mutants. No run on a quiet machine has been
-timed since release 1.5's steps were added. A clean clone of 97f6710 passed its 32
-steps in 1,769 s beside a stage run (run L6). Beside a sign-off
-run, d5011ac's took 1,909 s (run L4); on a quiet machine release 1.3's
-landing took 1,794 s (run L3).
+with the bad inputs of the spare, chain and decap checks, and release 1.6's
+placement, equivalence with its RTL, early sign-off, floorplan check and
+bench, its fit run on a tracker whose products read the live gain, which
+must fail on a mixed centre, and eight broken copies of its bring-up logic
+and gain copy, which must each fail their run. A clean clone of 362e8b5
+with an empty HOME passed all 34 steps in 1,659 s (27.7 min), beside
+release 1.6's sign-off S21 at nine cores (run L10, runs/ci_landing.rst).
+Most of it is the grade's coverage and mutants. No landing run on a quiet
+machine has been timed with release 1.6's steps; on a quiet machine
+release 1.3's landing took 1,794 s (run L3).
 
 Other targets:
 
@@ -299,12 +313,6 @@ Other targets:
 | `make eco-bench-bad` | the fit run on a copy of the 1.1 register file that loads WINDOW_TOTAL only after a made fit, which must fail |
 | `make eco-bench`, `make eco-read-views`, `make eco-check-final`, `make eco-scan-sim-final`, `make eco-xsim` | the release's checks on the ECO's sources and layout |
 | `make eco-frozen-table` | the frozen check's exceptions (signoff/pcr_eco_frozen.toml) from a run of the ECO |
-| `make metal-stage` | release 1.5 (release 1.4's change with its layout closed): the base-layer check against metal/base_digest.txt, then the metal-only stage on release 1.3's final database, into build/metal/final; release 1.4's layout is the same target in a clone of commit c21b80f |
-| `make metal-bench`, `make metal-bench-broken` | the metal-only change's bench on its RTL, and the sixteen broken copies of its new logic, each of which must fail |
-| `make metal-cones`, `make metal-budget`, `make metal-budget-check`, `make metal-count` | the change's cones on 1.3's final netlist, its budget of spares by function and use (metal/spare_budget.tsv, from the cones and the repeater count), and its cells counted against the placed netlist |
-| `make metal-count-table`, `make metal-count-check`, `make metal-count-replan`, `make metal-count-bad` | the stage's count of repeaters and its setup (metal/repeater_count.tsv, metal/repeater_setup.json) from the stage's folder, the stage's count against them, the committed setup planned again, and planned with the logic-gate repeaters barred, which must come out short in the register bridge's region |
-| `make metal-repeat-drill`, `make metal-repeater-table`, `make metal-picture` | the stage with the bar of its repeater timing raised to +3.0 ns, which must refuse a chain; the record's table of repeaters (runs/metal_release15_repeaters.tsv, METAL_14_DB naming release 1.4's database); the README's pictures |
-| `make metal-check-clocks`, `make metal-check-final`, `make metal-check-spares`, `make metal-scan-sim-final`, `make metal-xsim`, `make metal-read-views`, `make metal-masks`, `make metal-budget-used`, `make metal-table-check`, `make metal-stage-check` | the metal-only release's own checks, with the bad inputs `metal-trace-bad`, `metal-check-spares-bad`, `metal-check-spares-repeater-bad`, `metal-base-bad`, `metal-masks-bad`, `metal-budget-used-bad` and `metal-table-check-bad` |
 | `make timer-compare` | the flow's timer set-up that follows sign-off, against a sign-off report |
 | `make grade-layout` | the 90 MHz grade in build/grade/root: release 1.1's sources, synthesis at 11.111 ns, the release's flow with 1.1's core and pins, repair on the sign-off-matched timer, GDS, views, clock check |
 | `make grade-paths`, `make grade-paths-placed`, `make grade-paths-release` | the worst path of each group of the grade's plan on the grade's routed and placed layouts and on 1.1's layout at 11.111 ns |
@@ -320,7 +328,13 @@ Other targets:
 | `make spare-table`, `make spare-table-check`, `make spare-table-check-bad` | spare/spare_table.tsv from the final layout, the hand-off table read back against it, and a copy with one spare moved, which must fail |
 | `make spare-check-outline`, `make spare-picture` | 1.3's abstract against 1.1's outline and pins, and the README's picture |
 | `make probe-metal`, `make probe-signoff`, `make probe-frozen-bad`, `make probe-version`, `make probe-version-bad` | the metal-only stage on the probe patch (spare/probe_rtl.patch, not released), its frozen, equivalence and timing sign-off, the probe with one new cell, which must fail frozen, and the ID read-back on the probe and on 1.3, which must fail |
-| `make signoff` | everything from a clean checkout to GDS: one make builds what several configurations share (the SRAM views, 1.1's and 1.3's sources, 1.3's layout and the metal-only layout), then three chains run side by side: 1.0 and the ECO of 1.1 followed by the metal-only release's own checks; the grade followed by release 1.3 with its probe; and the metal-only release's sign-off. Each runs the whole sign-off of its configurations (SIGNOFF_ARGS passes options such as --record) and the project's own checks on each layout (clock check, final utilization, outline and hold buffers, read-back of the hand-off views, scan shift on the final netlist, four-state reset simulation, the grade's bench on a FIFO blind to evt_rst_n, 1.3's spare, table, version and decap checks with their bad inputs, its equivalence with 1.1's RTL, the metal-only probe and the metal-only release's checks with their bad inputs); then the grade's and 1.3's outlines against 1.1's and the LANES = 3 run as a listed miss |
+| `make fix-layout` | release 1.6 in build/fix/root: release 1.3's sources with the bring-up and filter gain patches, the flow of release 1.3 with its spare islands and 1.1's core and pins, GDS, views, clock check |
+| `make fix-bench`, `make fix-bench-bad` | the twelve bench runs on release 1.6's RTL, and the fit run on a tracker whose products read the live gain, which must fail |
+| `make fix-bench-broken`, `make fix-bench-broken-ci` | the eighteen broken copies of eco/filter_gain_broken.tsv, and the eight that CI runs, each of which must fail its run |
+| `make fix-check-clocks`, `make fix-check-final`, `make fix-read-views`, `make fix-scan-sim-final`, `make fix-xsim`, `make fix-check-islands`, `make fix-table-check`, `make fix-check-outline`, `make fix-picture` | release 1.6's own checks: clocks, final floorplan, views read back, scan shift, four-state reset, spare islands with the version ties at 0x04, the spare table against release 1.3's, the abstract against 1.1's, and the README's picture |
+| `make metal-base-check`, `make metal-base-bad` | release 1.3's rebuilt base layers against the committed digest (metal/base_digest.txt), and a copy with one cell moved, which must fail |
+| metal-only targets | `make metal-stage`, `make metal-bench-broken`, the metal-only release's checks and the rest of metal/metal.mk run at commit 45dd9c1, where the Makefile includes it |
+| `make signoff` | everything from a clean checkout to GDS: one make builds what several configurations share (the SRAM views, 1.1's and 1.3's sources, 1.3's layout and 1.6's layout), then three chains run side by side: 1.0 and the ECO of 1.1 followed by release 1.6's own checks; the grade followed by release 1.3 with its base digest check and its probe; and release 1.6's sign-off, with SIGNOFF_JOBS cores (default THREADS). Each runs the whole sign-off of its configurations (SIGNOFF_ARGS passes options such as --record) and the project's own checks on each layout (clock check, final utilization, outline and hold buffers, read-back of the hand-off views, scan shift on the final netlist, four-state reset simulation, the grade's bench on a FIFO blind to evt_rst_n, 1.3's spare, table, version and decap checks with their bad inputs, its equivalence with 1.1's RTL, the metal-only probe, and 1.6's spare, table and broken-copy checks); then the grade's, 1.3's and 1.6's outlines against 1.1's and the LANES = 3 run as a listed miss |
 
 Make build/ a link to a folder outside the checkout before building.
 
@@ -341,3 +355,6 @@ Make build/ a link to a folder outside the checkout before building.
 - Releases 1.4 and 1.5, the metal-only change, are section 17 of the
   specification, section 13 of the integration datasheet and cases 35 to 45
   of the review
+- Release 1.6, one filter gain per fit, is section 18 of the specification,
+  section 11 of the interface, section 14 of the integration datasheet and
+  cases 46 to 52 of the review

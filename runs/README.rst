@@ -55,7 +55,8 @@ release 1.5's RTL, where its fit run fails, and on release 1.6's. Run X32
 is release 1.6's layout (``pcr_fix``), timed by the repair stage's timer,
 X33 the same layout rebuilt in a clean clone, O1 its own checks as make
 signoff's first chain runs them, and S21 its whole sign-off with --record,
-which wrote the rows of ``pcr_fix``. Run L10 is the landing checks with release 1.6's steps.
+which wrote the rows of ``pcr_fix``, and S22 its sign-off with --release in
+a clean clone. Run L10 is the landing checks with release 1.6's steps.
 Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
@@ -162,6 +163,7 @@ X32    layout, 1.6      45dd9c1  +1.004    0      +0.131    2 tracks    0      3
 X33    layout, 1.6      362e8b5  +1.004    0      +0.131    2 tracks    0      361,144     filter_gain_release16.rst
 O1     own checks, 1.6  8ed66a7  n/a       n/a    n/a       n/a         n/a    n/a         filter_gain_release16.rst
 S21    1.6, record      0d177fc  +1.258    0      +0.113    n/a         0      361,144     filter_gain_release16.rst
+S22    1.6, release     0ce8b4f  +1.258    0      +0.113    n/a         0      361,144     filter_gain_release16.rst
 L10    landing checks   362e8b5  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 

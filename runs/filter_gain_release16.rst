@@ -1,5 +1,5 @@
 ================================================
-Release 1.6, one filter gain per fit, X31 to S21
+Release 1.6, one filter gain per fit, X31 to S22
 ================================================
 
 Release 1.6 is release 1.5's function with the filter's gain taken once per
@@ -7,8 +7,8 @@ fit (Vryheid-PCR specification, section 18), synthesized and laid out
 afresh as release 1.3 is. Its runs are X31 (the metal-only stage's cone
 comparison, tried first), B4 and B5 (the new bench sweep on release 1.5's
 RTL and on release 1.6's), X32 and X33 (the layout, and its rebuild from a
-clean clone), S21 (its whole sign-off, with --record) and L10 (the landing
-checks).
+clean clone), O1 (its own checks), S21 (its whole sign-off, with --record),
+S22 (the same with the release bars) and L10 (the landing checks).
 
 1 Cause
 =======
@@ -216,12 +216,26 @@ bring-up logic. The bench's twelve runs took 8.1 s in sign-off's own build.
 The frozen check found 0 changes of pins and outline against release 1.3's
 final layout.
 
+Run S22 is ``signoff run signoff/pcr_fix.toml -j 14 --release --out
+build/signoff/s22`` in the clean clone of L10 and X33, pulled to commit
+0ce8b4f (which holds S21's rows), after ``make spare-finish fix-layout
+THREADS=6`` there left the DEF of X32 unchanged, 79 minutes (4,718 s) on an
+otherwise quiet machine. Every figure equals S21's, and the record check
+compared them with the committed rows::
+
+    PASS  gatesim      24 of 24 items passed, 4520 s
+    PASS  power        5 of 5 items passed, 4547 s
+    PASS  ir           2 of 2 items passed, 4710 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS pcr_fix: 31 passed; not applicable: rebuilt, levels, faults
+
 6 What is open
 ==============
 
 ``make signoff`` has not run with release 1.6 in it, so make signoff's new
 chains have run only in parts: the shared build (X33's make fix-layout in a
 clean clone), release 1.6's own checks with ``make -o`` as the first chain
-runs them (O1) and the sign-off (S21). No release run (--release, which
-compares with the rows that S21 wrote) has been made of ``pcr_fix``.
-The 90 MHz grade keeps the fault, and no corrected grade is released.
+runs them (O1) and the sign-off (S21, and S22 with the release bars). The
+release run of all four configurations that make signoff now builds is the
+one that signs release 1.6 off. The 90 MHz grade keeps the fault, and no
+corrected grade is released.

@@ -56,7 +56,8 @@ is release 1.6's layout (``pcr_fix``), timed by the repair stage's timer,
 X33 the same layout rebuilt in a clean clone, O1 its own checks as make
 signoff's first chain runs them, and S21 its whole sign-off with --record,
 which wrote the rows of ``pcr_fix``, and S22 its sign-off with --release in
-a clean clone. Run L10 is the landing checks with release 1.6's steps.
+a clean clone. Run L10 is the landing checks with release 1.6's steps
+beside S21, and L11 the same on a machine that ran nothing else.
 Each run's record is named in the last column.
 
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
@@ -164,6 +165,7 @@ X33    layout, 1.6      362e8b5  +1.004    0      +0.131    2 tracks    0      3
 O1     own checks, 1.6  8ed66a7  n/a       n/a    n/a       n/a         n/a    n/a         filter_gain_release16.rst
 S21    1.6, record      0d177fc  +1.258    0      +0.113    n/a         0      361,144     filter_gain_release16.rst
 S22    1.6, release     0ce8b4f  +1.258    0      +0.113    n/a         0      361,144     filter_gain_release16.rst
+L11    landing checks   b8042b2  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 L10    landing checks   362e8b5  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 

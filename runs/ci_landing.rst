@@ -216,3 +216,24 @@ run, gain_copy_each_cycle with 1 mismatch and gain_copy_late with 49 in
 the fit run. The function checks of release 1.0 and of the grade passed,
 bench, coverage and mutants, with survivors 5, 8, 25, 29, 99 and 109 in
 both.
+
+Run L11 is the same on a clean clone of commit b8042b2, with an empty HOME,
+on a machine that ran nothing else. Between 362e8b5 and b8042b2 only
+documents, run records, tools/README.rst and runs/signoff.csv changed.
+Every step passed, in 1,823 s (30.4 min), under the 45 minutes allowed;
+release 1.6's steps took::
+
+    PASS  fix-place                       27 s
+    PASS  fix-equiv                       20 s
+    PASS  fix-ci-early                    47 s
+    PASS  fix-check-floorplan              0 s
+    PASS  fix-bench                      359 s
+    PASS  fix-bench-bad                  397 s
+    PASS  fix-bench-broken-ci            504 s
+    PASS  ci-function                   1823 s
+    all steps in 1823 s
+    34 passed, 0 failed
+
+The run took longer than L10 beside S21, and its bench builds longer than
+L10's, although nothing else ran; the cause was not looked into.
+

@@ -295,10 +295,10 @@ bench, its fit run on a tracker whose products read the live gain, which
 must fail on a mixed centre, and eight broken copies of its bring-up logic
 and gain copy, which must each fail their run. A clean clone of 362e8b5
 with an empty HOME passed all 34 steps in 1,659 s (27.7 min), beside
-release 1.6's sign-off S21 at nine cores (run L10, runs/ci_landing.rst).
-Most of it is the grade's coverage and mutants. No landing run on a quiet
-machine has been timed with release 1.6's steps; on a quiet machine
-release 1.3's landing took 1,794 s (run L3).
+release 1.6's sign-off S21 at nine cores (run L10, runs/ci_landing.rst),
+and a clean clone of b8042b2 passed them in 1,823 s (30.4 min) on a
+machine that ran nothing else (run L11). Most of it is the grade's
+coverage and mutants.
 
 Other targets:
 

@@ -777,7 +777,10 @@ later fixes can be made in metal alone, and its ports, pin positions and
 outline are release 1.1's: ``make fix-check-outline`` compares its abstract
 with 1.1's shape by shape, and sign-off's frozen check compares its pins
 and outline with release 1.3's final layout. Its sign-off configuration is
-``pcr_fix`` (signoff/pcr_fix.toml), with the limits of ``pcr``.
+``pcr_fix`` (signoff/pcr_fix.toml), with the limits of ``pcr``. Release
+1.6 is signed off: run S23, make signoff with --release from a clean
+checkout of commit bb3aa0a, gave SIGNOFF PASS for pcr_fix in modes func and
+shift at every corner, with every own check passing on its layout.
 
 ``make fix-views`` writes its views into ``build/fix/root/build/flow/handoff``
 with the names of section 8.1, and ``make fix-read-views`` reads them back
@@ -821,8 +824,9 @@ The SRAM clock pins arrive at 2.680 to 2.970 ns at ss_100C_1v60, and the
 skew among the 4,989 core_clk sinks is 0.467 ns there. No group of the
 schedule needs an offset (spare/clock_schedule.tsv).
 
-The figures of release 1.6 are listed below, from its sign-off run S21 and
-the make targets named on run X32's layout.
+The figures of release 1.6 are listed below, from its sign-off run S21, which
+S23 repeated figure for figure, and the make targets named on run X32's
+layout.
 
 ==========================================  ==========================================
 Figure                                      Release 1.6

@@ -232,10 +232,7 @@ compared them with the committed rows::
 6 What is open
 ==============
 
-``make signoff`` has not run with release 1.6 in it, so make signoff's new
-chains have run only in parts: the shared build (X33's make fix-layout in a
-clean clone), release 1.6's own checks with ``make -o`` as the first chain
-runs them (O1) and the sign-off (S21, and S22 with the release bars). The
-release run of all four configurations that make signoff now builds is the
-one that signs release 1.6 off. The 90 MHz grade keeps the fault, and no
+Run S23, ``make signoff`` with --release from a clean checkout of commit
+bb3aa0a, signed off release 1.6 with releases 1.0 to 1.3
+(runs/signoff_release.rst). The 90 MHz grade keeps the fault, and no
 corrected grade is released.

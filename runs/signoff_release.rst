@@ -440,3 +440,94 @@ two builds of about an hour each, at least three waves before its mutants
 run, so its sign-off alone takes over three hours on this machine, and the
 three chains of make signoff cannot end within the three hours aimed at
 until those builds run more of them at once or in less time.
+
+Release run of release 1.6, run S23
+===================================
+
+Run S23 (commit bb3aa0a, ``make signoff THREADS=6 SIGNOFF_ARGS=--release``
+from a clean clone into an empty build folder, 8,747 s or 146 min on a
+machine with no other run) is the release run of release 1.6 and the first
+make signoff with ``pcr_fix`` in it. The shared build (the SRAM views, 1.1's
+and 1.3's sources, 1.3's layout and 1.6's layout) took 4 minutes. After it,
+the chain of 1.0, 1.1 and 1.6's own checks took 117 minutes (sign-off of
+``pcr`` 47 and of ``pcr_eco`` 57), the chain of the grade, 1.3 and its
+probe 130 (sign-off of ``pcr90`` 60 and of ``pcr_spare`` 58), and the chain
+of ``pcr_fix``'s sign-off 140; the outline checks and the listed miss took
+the last 2 minutes (times from the step logs' dates). No build of any bench
+ran into its time-out. All five configurations passed with no open item::
+
+    SIGNOFF PASS pcr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pcr_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pcr90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pcr_spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pcr_fix: 31 passed; not applicable: rebuilt, levels, faults
+
+Releases 1.0 to 1.3 ended as in S19, to the last digit (setup +0.983537,
++0.973667, +0.776284 and +0.883952 ns, hold +0.083439, +0.081847,
++0.097683 and +0.095097 ns), and each passed its record check. Release
+1.3's layout matched the digest of S13 (``make metal-base-check``).
+Release 1.6's final DEF is byte for byte that of X32 in the work tree and
+of X33, and every figure of its sign-off equals S21's and S22's; its record
+check passed against S21's rows (22 of 22 items). Its own checks gave O1's
+lines again::
+
+    check insertion: PASS 3.000 ns at u_pcr_regs.weight_threshold[179]$_DFFE_PP0P_/CLK (limit 3.500), 4989 sinks, SRAM clock pins 2.680 to 2.970 ns
+    check skew: PASS 0.467 ns over 4989 sinks outside the schedule (limit 0.600), 2.534 to 3.000 ns, mean 2.844
+    check hold_cells: PASS 76 buffers, 315 um2 of 361144 um2, 0.09 % (limit 8.00 %)
+    check utilization: PASS 45.30 %
+    SCAN PASS: 8 chains shifted
+    XSIM PASS: control outputs known in 54397 samples after reset
+    check version: PASS eight ties read 0x04
+    fix-table-check: 1191 spares as in spare/spare_table.tsv
+    fix-bench-broken: all 18 broken copies fail their runs
+    check outline: PASS SIZE 2580.6 BY 1729.92 ;, 293 pins and their 1127 items equal to build/eco/handoff/pcr.lef
+
+The figures of release 1.6 from S23 are listed below with those of S21.
+
+=======================================  ===============  ===============  ===============
+Figure                                   Target           S21 (0d177fc)    S23 (bb3aa0a)
+=======================================  ===============  ===============  ===============
+setup slack, func, ss                    0 or more        +1.257851 ns     +1.257851 ns
+setup slack, shift, ss                   0 or more        +14.041921 ns    +14.041921 ns
+hold slack, ff                           0 or more        +0.1134 ns       +0.1134 ns
+lines, branches                          90%, 90%         99.59%, 98.43%   99.59%, 98.43%
+mutants, all and control                 26/30, 14/20     26/30, 19/20     26/30, 19/20
+gate-level runs                          all              24 of 24         24 of 24
+static IR drop per rail                  3%               0.26%            0.26%
+power on the workload (estimate)         none             84.6 mW          84.6 mW
+cells after synthesis                    none             26,557           26,557
+DRC, LVS, antenna, routing               clean            clean            clean
+=======================================  ===============  ===============  ===============
+
+The summary of make signoff, which ended with status 0:
+
+::
+
+    PASS signoff-shared
+    PASS signoff-run, check-clocks, check-final, read-views, scan-sim-final, xsim
+    PASS eco-signoff-run, eco-check-clocks, eco-check-final, eco-read-views, eco-scan-sim-final, eco-xsim
+    PASS grade-signoff-run, grade-check-clocks, grade-check-final, grade-read-views, grade-scan-sim-final, grade-xsim
+    PASS grade-bench-bad
+    PASS spare-signoff-run, spare-check-clocks, spare-check-final, spare-read-views, spare-scan-sim-final, spare-xsim
+    PASS spare-check-islands, spare-check-islands-bad, spare-check-chains-bad, spare-check-decap-bad
+    PASS spare-equiv-release, spare-equiv-release-bad, spare-table-check, spare-table-check-bad
+    PASS metal-base-check, metal-base-bad
+    PASS probe-signoff, probe-frozen-bad, probe-version, probe-version-bad, probe-hold-drill
+    PASS fix-signoff-run, fix-check-clocks, fix-check-final, fix-read-views, fix-scan-sim-final, fix-xsim
+    PASS fix-check-islands, fix-table-check, fix-bench-broken
+    PASS grade-check-outline, spare-check-outline, fix-check-outline
+    MISS lanes3 (listed miss, not part of the sign-off)
+
+Every bad input failed as it must: grade-bench-bad (the FIFO blind to
+evt_rst_n fails reset_evt), 1.3's island, chain, decap, equivalence and
+table checks on their bad inputs, metal-base-bad, probe-frozen-bad
+(``SIGNOFF FAIL pcr_probe (not signed off): 0 passed; failed: frozen``),
+probe-version-bad, and the eighteen broken copies of release 1.6. The
+lanes3 run printed its listed miss (``lanes3: 2.472 events a cycle, ratio
+0.82 against 1.0``). ``make fix-bench-bad``, release 1.5's filter under
+the gain sweep, is not a step of make signoff; CI runs it (L10, L11).
+
+Releases 1.4 and 1.5 are no longer built by make signoff and were not run.
+What stays open is listed in the README: the 90 MHz grade keeps the filter
+gain fault, and the weaknesses of the gain sweep stand as in
+runs/filter_gain_release16.rst.

@@ -30,8 +30,8 @@ islands, in 1.1's outline and with 1.1's pins, and needs a full mask set.
 
 ## Targets and results
 
-Seven releases stand; four are signed off, and release 1.6 has passed
-its whole sign-off with the release bars. Release 1.0 is commit 025b5c6,
+Seven releases stand, and five are signed off: 1.0 to 1.3 and 1.6.
+Release 1.0 is commit 025b5c6,
 frozen: its RTL, testbench and scripts are unchanged since, and `make` still builds its
 database as released. Release 1.1 is commit b33d1f3: the register
 WINDOW_TOTAL and the ID version 0x02, as an ECO on the routed database of
@@ -71,7 +71,7 @@ islands, in 1.1's outline and with 1.1's pins (run X32,
 runs/filter_gain_release16.rst). Each figure below names its run, and runs/README.rst has the run table. Figures on SRAM
 paths rest on the macros' typical-only Liberty and are estimates.
 
-| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) | 1.4, metal-only (X24, S16, S17) | 1.5, metal-only (X29, S19) | 1.6, one gain per fit (X32, S21, S22) |
+| Target | Limit | 1.0 (S6, S8, S9, S10) | 1.1 (S8, S9, S10) | 1.2, 90 MHz (N5, N6, S10) | 1.3, spares (V4, S11, S13) | 1.4, metal-only (X24, S16, S17) | 1.5, metal-only (X29, S19) | 1.6, one gain per fit (X32, S21, S22, S23) |
 |---|---|---|---|---|---|---|---|---|
 | core_clk period | 13.333 ns; 11.111 ns for 1.2 | 13.333 ns | 13.333 ns | 11.111 ns | 13.333 ns | 13.333 ns | 13.333 ns | 13.333 ns |
 | core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.40 ns | slack >= 0 | +0.984 ns (func), +13.233 ns (shift, recovery of the reset) | +0.974 ns (func), +12.108 ns (shift, the same recovery) | +0.776 ns (func), +14.356 ns (shift, the same recovery) | +0.884 ns (func), +13.351 ns (shift, the same recovery) | +0.869 ns (func), +13.348 ns (shift, the same recovery) | +0.894 ns (func), +13.344 ns (shift, the same recovery) (S19) | +1.258 ns (func), +14.042 ns (shift, the same recovery) (S21) |
@@ -108,17 +108,16 @@ Release 1.6 (`pcr_fix`) mends a fault that releases 1.0 to 1.5 carry, the
 90 MHz grade among them: a FILTER_GAIN write that the core serves at the
 edge that registers the filter's x product filters x with the old gain and
 y with the new one (Vryheid-PCR interface, section 11, which gives the rule
-for software on those releases). Its whole sign-off, run S21 with --record
-(runs/filter_gain_release16.rst), gave **SIGNOFF PASS** in modes func and
-shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Thirty checks passed,
-and rebuilt, levels, faults and record had nothing to judge, record because
---record writes the rows that later runs compare with. Every own check of
-1.6 passed on its layout (run O1), fix-bench-bad failed as it must (run
-L10), and so did each of the eighteen broken copies (run O1). Run S22,
-`pcr_fix`'s sign-off with --release in a clean clone of commit 0ce8b4f,
-gave **SIGNOFF PASS** again, 31 checks with record among them, every figure
-equal to S21's. No make signoff with release 1.6 in it has run yet, and
-that release run is what signs 1.6 off.
+for software on those releases). Release 1.6 is **signed off**: its
+release run S23, `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of commit bb3aa0a (runs/signoff_release.rst, 146 minutes),
+rebuilt every layout and gave **SIGNOFF PASS** for `pcr_fix` in modes func
+and shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, 31 checks with
+record among them, beside SIGNOFF PASS for `pcr`, `pcr_eco`, `pcr90` and
+`pcr_spare`. Every own check passed on all five layouts and on the probe,
+every bad input failed as it must, the eighteen broken copies of 1.6 among
+them, and every figure of 1.6 equals that of its sign-off runs S21 (with
+--record, runs/filter_gain_release16.rst) and S22.
 A chip on release 1.3's base layers keeps the fault, since release 1.6
 needs a full mask set, and its metal spin stays release 1.5.
 
@@ -131,7 +130,7 @@ layout and make signoff runs `pcr_metal`'s sign-off; release 1.4's layout is
 rebuilt at commit c21b80f. Release 1.3's base digest check (metal/digest.mk)
 stays in make signoff.
 
-Releases 1.0 to 1.3 are **signed off** (runs S13 and S17, and again S19,
+Releases 1.0 to 1.3 are **signed off** (runs S13 and S17, and again S19 and S23,
 SIGNOFF PASS for `pcr`, `pcr_eco`, `pcr90` and `pcr_spare`; 1.0 to 1.2 also
 S10, 1.0 and 1.1 S8 and S9). Release 1.4 is **not signed off**: sign-off's
 electrical check stays open on two nets of run X24's layout (release run

@@ -57,7 +57,7 @@ X33 the same layout rebuilt in a clean clone, O1 its own checks as make
 signoff's first chain runs them, and S21 its whole sign-off with --record,
 which wrote the rows of ``pcr_fix``, and S22 its sign-off with --release in
 a clean clone. Run L10 is the landing checks with release 1.6's steps
-beside S21, and L11 the same on a machine that ran nothing else. Run S23
+beside S21, and L11 and L12 the same on a machine that ran nothing else. Run S23
 is the release run of all five at bb3aa0a, which signed off 1.0 to 1.3
 again and 1.6, whose line is the last.
 Each run's record is named in the last column.
@@ -174,6 +174,7 @@ S23    make signoff     bb3aa0a  +0.984    0      +0.083    0           0      3
        1.6)                      +0.776    0      +0.098    2 tracks    0      363,889     grade_reset_groups.rst
                                  +0.884    0      +0.095    0           0      359,988     spare_islands.rst
                                  +1.258    0      +0.113    2 tracks    0      361,144     filter_gain_release16.rst
+L12    landing checks   e677054  n/a       n/a    n/a       n/a         n/a    n/a         ci_landing.rst
 =====  ===============  =======  ========  =====  ========  ==========  =====  ==========  ==========================
 
 The figures of the last recorded sign-off run are in signoff.csv, which the

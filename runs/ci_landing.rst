@@ -237,3 +237,26 @@ release 1.6's steps took::
 The run took longer than L10 beside S21, and its bench builds longer than
 L10's, although nothing else ran; the cause was not looked into.
 
+
+Run L12 is the same on a clean clone of commit e677054, with an empty HOME,
+started 12 minutes after the release run S23 had ended, with nothing else
+running. Between b8042b2 and e677054 only documents and run records
+changed. Every step passed, in 2,497 s (41.6 min); release 1.6's steps
+took::
+
+    PASS  fix-place                       39 s
+    PASS  fix-equiv                       22 s
+    PASS  fix-ci-early                    64 s
+    PASS  fix-check-floorplan              1 s
+    PASS  fix-bench                      443 s
+    PASS  fix-bench-bad                  503 s
+    PASS  fix-bench-broken-ci            744 s
+    PASS  ci-function                   2497 s
+    all steps in 2497 s
+    34 passed, 0 failed
+
+The same checks of nearly the same commit took longer in each of L10, L11
+and L12 (1,659, 1,823 and 2,497 s). Release 1.6's bench was built in 188,
+327 and 407 s, and the function checks' coverage of release 1.0 and the
+grade ended at 1,307 and 1,657 s in L10, 702 and 925 s in L11, and 1,754
+and 2,118 s in L12. The cause was not looked into.
